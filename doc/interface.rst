@@ -109,16 +109,16 @@ ordered ahead of lane 1.
 
 .. table:: Table 2.1. Operation lane
 
-   ========= ======= =====================================================
-   Bits      Field   Description
-   ========= ======= =====================================================
-   3:0       opcode  Table 2.2
-   15:4      --      Ignored
-   31:16     tag     Returned in the response
-   63:32     vertex  Source vertex, 0 to 2,047
-   95:64     neighbor Neighbor value; register address for CFG opcodes
-   127:96    data    Write data for CFG_WRITE
-   ========= ======= =====================================================
+   ========= ========= =====================================================
+   Bits      Field     Description
+   ========= ========= =====================================================
+   3:0       opcode    Table 2.2
+   15:4      --        Ignored
+   31:16     tag       Returned in the response
+   63:32     vertex    Source vertex, 0 to 2,047
+   95:64     neighbor  Neighbor value; register address for CFG opcodes
+   127:96    data      Write data for CFG_WRITE
+   ========= ========= =====================================================
 
 The opcodes are given in Table 2.2.
 
@@ -245,8 +245,8 @@ CFG_WRITE to STATUS with bit 0 at 1, and reads as the value after the write.
 
 Each vertex holds a set of neighbors. INSERT of a neighbor that is in the set
 answers PRESENT, otherwise it adds the neighbor and answers ADDED, or answers
-SPILL when the vertex's storage has no room (section 4.3 of the design
-specification gives the exact condition). DELETE of a neighbor in the set
+SPILL when the vertex's storage has no room (sections 4.2 to 4.5 of the
+design specification give the exact conditions). DELETE of a neighbor in the set
 removes it and answers REMOVED, otherwise ABSENT. PROBE answers FOUND or
 ABSENT and changes nothing. The counts in every response are those of the
 vertex after the operation.
@@ -289,7 +289,9 @@ A CFG_WRITE or CFG_READ is a barrier. Operations transferred ahead of it,
 including lane 0 of its own beat, are dispatched and must all be answered
 by their slices before the packet is applied. Operations transferred after
 it, including lane 1 of its own beat, are held in the top until the packet
-has been applied and its CFG_ACK queued. So an INSERT in lane 1 of a beat
+has been applied and its CFG_ACK has left the top's local response queue,
+so the CFG_ACK is transferred ahead of every response of a younger
+operation. So an INSERT in lane 1 of a beat
 whose lane 0 is CLEAR acts on the cleared set and answers ADDED.
 
 A CLEAR additionally waits, after it has been applied, until every slice
@@ -306,8 +308,8 @@ operations beside the rehashing insert. A vertex that receives more than
 15 operations while it doubles a table of N buckets therefore fills the
 in-flight table. The slice's ingress queue then fills, the top runs out of
 that slice's credits, and because the top dispatches in order, ``op_ready``
-falls and the whole stream stalls until the rehash ends. Section 4.4 of the
-design specification gives the rehash time, and so the rate above which a
+falls and the whole stream stalls until the rehash ends. Sections 4.5 and
+4.7 of the design specification give the rehash time, and so the rate above which a
 single vertex stalls the stream. Operations spread over other vertices do
 not stall the stream.
 
@@ -387,7 +389,9 @@ and its response transferred.
 -----------------------
 
 ``pm_ready_off`` is 1 in OFF whenever the synchronized ``pm_off_req`` is 1,
-however OFF was entered, and 0 in every other state. The regulator may cut
+however OFF was entered, and 0 in every other state. It is driven from a
+register, so it follows ``pm_off_req`` three ``clk_core`` edges late, and
+falls at the edge that leaves OFF. The regulator may cut
 VDDS only while ``pm_ready_off`` and ``pm_off_req`` are both 1, and must
 raise ``pm_power_good`` again before it drops ``pm_off_req``. Both inputs
 pass two-flop synchronizers, so the sequencer sees them two ``clk_core``

@@ -38,6 +38,216 @@ Table 1.1 gives the main figures.
    DMA latency                    3 clk_dma cycles
    ============================== ===================================
 
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The engine has two clocks, asynchronous to each other. ``clk_core`` runs the
+stream interfaces, the top's core logic and the slices, and ``clk_dma`` runs
+only the DMA feed-through. No signal crosses between them. Table 2.1 gives
+the periods and the clock uncertainty used at sign-off.
+
+.. table:: Table 2.1. Clocks
+
+   ========== ========== ========== ================= ================= ==============================
+   Clock      Period     Shift      Setup uncertainty Hold uncertainty  Loads
+   ========== ========== ========== ================= ================= ==============================
+   clk_core   1.25 ns    10 ns      38 ps             8 ps              Top core logic, eight slices
+   clk_dma    1.00 ns    10 ns      30 ps             8 ps              DMA feed-through
+   ========== ========== ========== ================= ================= ==============================
+
+Each slice receives ``clk_core`` through a clock gate in the top, which stops
+the slice clock while the slice is off. The slices have no other clock.
+
+2.2 Modes
+---------
+
+Timing is closed in the three modes of Table 2.2. The slice is timed in
+``func`` and ``shift`` only, because it is off in ``sleep``.
+
+.. table:: Table 2.2. Timing modes
+
+   ======= ======= ======== ================ ==========================================================
+   Mode    Slices  scan_en  Periods          Paths constrained
+   ======= ======= ======== ================ ==========================================================
+   func    on      0        1.25 and 1.00 ns All functional paths of both levels and all port budgets
+   sleep   off     0        1.25 and 1.00 ns The top alone, with the clamps on and the slice clocks off
+   shift   on      1        10 and 10 ns     The scan chains on both clocks
+   ======= ======= ======== ================ ==========================================================
+
+In ``sleep`` the clamps hold the slice outputs at 0, and no path from a slice
+is timed. The mode covers the streams, the configuration registers, the power
+sequencer and the DMA feed-through as they run with VDDS cut. In ``shift``
+hold is the binding check, and section 6.4 gives how ``scan_en`` is treated
+there.
+
+2.3 Resets
+----------
+
+The two external resets are active low and asynchronous at their pins. Each
+passes a synchronizer of two plain flops on its clock for its assertion as
+well as its release. The raw pin therefore reaches no register that drives a
+port or a running neighbor. Registers that need a reset have a synchronous
+one, because no ASAP7 scan flop has an asynchronous reset. Table 2.3
+summarizes the resets.
+
+.. table:: Table 2.3. Resets
+
+   =========== ============ ============================== ==================================================
+   Reset       Clock        Minimum length                 Scope
+   =========== ============ ============================== ==================================================
+   rst_core_n  clk_core     4 clk_core cycles              Top core logic, and the slices through OFF
+   rst_dma_n   clk_dma      4 clk_dma cycles               DMA feed-through
+   rst_n       slice clock  16 cycles with the clock on    One slice and the top's credits and buffer for it
+   =========== ============ ============================== ==================================================
+
+The edges at which each reset takes effect and ends, and what it loses, are
+given in the interface specification, section 5 (Resets). A core reset leaves
+the DMA feed-through running, and a DMA reset leaves the core logic running.
+The power sequencer in the top drives the slice resets.
+
+Flops of the synchronizers are on no scan chain. The synchronizers of
+``pm_off_req`` and ``pm_power_good`` have no reset, so ``pm_ready_off`` keeps
+following ``pm_off_req`` through a core reset.
+
+3 Top level
+===========
+
+``ase_top`` takes operation beats at the north edge, sends each valid lane to
+the slice of its vertex, and merges the slice responses with the top's answers
+into response beats. The input, dispatch and merge logic sits in the north
+half of the spine's middle, with the response buffers beside it. Each path
+across the slice boundary runs from a register through wire and at most a
+clamp or a short enable decode into a register. Table 3.1 lists the storage
+of the top.
+
+.. table:: Table 3.1. Storage of the top
+
+   ===================== ================== ======================================================
+   Store                 Size               Contents
+   ===================== ================== ======================================================
+   Input register        1 beat             Two lanes with their decode
+   Skid register         1 beat             A beat that arrives after the input register stalls
+   Dispatch credits      8 x 4 bits         Free ingress-queue entries of each slice
+   Outstanding counts    8 x 7 bits         Operations dispatched to each slice and not answered
+   Response buffers      8 x 4 x 53 bits    Slice responses, one buffer per slice
+   Local queue           4 lanes            ERROR and CFG_ACK answers of the top
+   Output register       1 beat             The beat on ``rsp_*``
+   Output skid register  1 beat             A merged beat waiting for the output register
+   DMA stages            3 x 513 bits       Feed-through data and valid
+   ===================== ================== ======================================================
+
+3.1 Operation path
+------------------
+
+The input register and a skid register hold one beat each. ``op_ready`` is
+registered, so one more beat can arrive after the input register stalls, and
+the skid register takes it. ``op_ready`` is the ready register ANDed with the
+inverted output of the core reset synchronizer, and no beat is therefore taken
+in a cycle in which the core logic is in reset.
+
+Each lane is decoded as the beat enters. The decode sorts the lane into a
+vertex operation, a configuration operation, an error or a NOP by the rules
+of the interface specification, section 2, and computes its slice, one-hot,
+with the slice hash given there. The result is stored with the lane. Only the
+credit check and the lane enables then lie between the input register and
+the slice input registers.
+
+Dispatch takes the lanes of the input register in order. A vertex lane is
+dispatched when its slice has a credit, lane 1 does not go ahead of lane 0,
+and both lanes can go in one cycle, to one slice or to two. The two 58-bit
+dispatch lanes are driven straight from the input register onto one broadcast
+bus that reaches all eight slices, and each slice has its pair of lane
+enables (``disp_valid``). The top spends a credit for each enabled lane and
+recovers one for each ``disp_credit`` pulse. An error lane is answered by the
+top through the local queue and is not dispatched.
+
+``disp_credit``, ``ctl_ready`` and ``ctl_idle`` are registered in the top
+behind the clamps, in registers with a reset. An unknown output of a waking
+slice therefore cannot reach the credit, barrier or drain logic.
+
+3.2 Response path
+-----------------
+
+A slice response leaves the slice from a register, passes the slice's clamps
+at its port edge, and is written into the slice's four-entry response buffer
+at the spine's middle. The slice holds four credits for this buffer and
+spends one for each response. A write therefore cannot find the buffer
+full, and the path from the slice pins needs no full check. Each entry loads
+through a clock gate enabled by the clamped valid bit. The top pulses
+``resp_credit`` when it frees an entry.
+
+The merge serves nine sources, the eight response buffers and the local
+queue, in round-robin order, and takes up to two of them in a cycle. It
+rebuilds each vertex from the slice number and the directory index, formats
+the response lanes and loads the output register, lane 0 first. An output
+skid register holds one more beat. The merge fills a beat only while the skid
+register is free, so that its decision does not depend on ``rsp_ready``. A
+slice answers the operations on one vertex in order and each buffer is read
+in order, so responses for one vertex keep their order through the merge.
+
+3.3 Configuration and barrier
+-----------------------------
+
+A CFG_WRITE or CFG_READ lane at the head of the dispatch order starts the
+barrier of the interface specification, section 4.3. Younger lanes, lane 1 of
+the same beat included, stay in the input register. The packet is applied
+once all older operations have been answered, which the top sees as all
+slices reporting ``ctl_idle``, all outstanding counts at 0 and all response
+buffers empty. Its CFG_ACK then enters the local queue, and the younger lanes
+are released after it.
+
+A write of CLEAR pulses ``ctl_clear`` to all slices for one cycle, and its
+CFG_ACK waits until all slices report ``ctl_ready`` at the end of their
+sweep. The barrier ignores ``ctl_ready`` for four cycles after the pulse.
+The signal reaches the barrier through a register in the slice and another
+in the top, and without the wait its stale value would acknowledge the CLEAR
+before any sweep had started.
+
+3.4 Power sequencer, clamps and slice clocks
+--------------------------------------------
+
+The power sequencer runs the states of the interface specification, Table
+6.1, on ``clk_core``. It decodes the clamp enable, the slice reset, the slice
+clock enable and ``pm_ready_off`` from its next state into registers, so
+these controls are free of glitches and change at the edge that changes the
+state. One set of controls serves all eight slices.
+
+The clamps are AND gates in a wrapper at each slice's port edge, one per
+slice output, and each slice output idles at 0. The clamp enable is the
+sequencer's isolation control ANDed with the inverse of ``scan_en``, which
+lets scan shift through a powered slice while the sequencer holds it
+isolated. Each ``scan_out`` of the top is ANDed with ``scan_en`` to keep an
+unknown chain value of a waking slice off the ports.
+
+Each slice clock passes a clock gate in the top, the wrapper of ICGx1 with
+its SE input tied to ``scan_en``. The sequencer stops the gate in OFF and
+runs it in all other states. WAKE therefore clocks the slices for 16 cycles
+under reset before the clamps open.
+
+3.5 DMA feed-through
+--------------------
+
+The feed-through carries the 512 data bits and the valid bit through three
+register stages on ``clk_dma`` and VDD, and works in all power states.
+Table 3.2 gives the place of each stage along the spine.
+
+.. table:: Table 3.2. DMA stages
+
+   ====== ======================================================== =====================
+   Stage  Place                                                    Route to next stage
+   ====== ======================================================== =====================
+   1      West end of the spine, at the ``dma_i_*`` pins           about 355 um
+   2      Spine's middle, in the south half away from core logic   about 355 um
+   3      East end of the spine, at the ``dma_o_*`` pins           --
+   ====== ======================================================== =====================
+
+The data registers load only with valid, through the clock-gate wrapper. The
+load is also blocked in reset, because the edge that clears the valid bit of
+stage 3 could otherwise still change ``dma_o_data``.
+
 4 Slice
 =======
 
@@ -205,3 +415,423 @@ An update writes the directory one edge before its bank row, at the edges
 that the directory read and the window read of an operation issued four
 cycles later would use, so the issue logic leaves that issue cycle empty.
 An update therefore costs two issue cycles.
+
+5 Floorplan and power
+=====================
+
+5.1 Slice
+---------
+
+The slice is a rectangle of about 165 x 135 um of core, routed on M1 to M6.
+Its six macros stand in one row along the edge away from the ports, in pairs
+that face a shared logic channel. A fakeram macro has all its pins on its
+left edge, and the west macro of each pair is mirrored to face them east.
+Table 5.1 gives the row from west to east.
+
+.. table:: Table 5.1. Slice macro row, west to east
+
+   ====== ============= =========== ====================
+   Place  Macro         Placement   Pins face
+   ====== ============= =========== ====================
+   1      Bank 0        mirrored    east, channel 1
+   2      Bank 1        as drawn    west, channel 1
+   3      Inline store  mirrored    east, channel 2
+   4      Directory     as drawn    west, channel 2
+   5      Bank 2        mirrored    east, channel 3
+   6      Bank 3        as drawn    west, channel 3
+   ====== ============= =========== ====================
+
+Channels 1 and 3 hold the read registers, slot comparators and write-back
+multiplexers of their two banks. Channel 2 holds the issue logic between the
+inline store and the directory. The ingress queue, hazard tracker, in-flight
+table, run allocator, rehash engine and response queue fill the band between
+the macro row and the port edge, and the port registers sit within 20 um of
+their pins. The slice exposes VDDS and VSS on M6.
+
+The outline follows from a utilization of 54%, counted as standard cells,
+taps and macros over the core. Table 5.2 gives the areas. The cell area
+assumes a register-heavy mix of about 4,000 scan flops at 0.36 um2 and 19,000
+other cells at about 0.14 um2, or 0.18 um2 a cell on average.
+
+.. table:: Table 5.2. Slice area
+
+   ============================================== ============
+   Item                                           Area (um2)
+   ============================================== ============
+   5 x fakeram_256x128, 16.72 x 84 um             7,022
+   1 x fakeram_256x64, 16.72 x 42 um              702
+   23,000 standard cells at 0.18 um2              4,140
+   Taps and end caps                              130
+   Total                                          11,995
+   Core at 54%, 11,995 / 0.54                     22,212
+   ============================================== ============
+
+The macro row sets the width. Six macros take 6 x 16.72 = 100.3 um, and with
+three channels of about 20 um and about 5 um of halos the core is 165 um
+wide. The height is then 22,212 / 165 = 134.6 um, rounded to 135 um, which
+gives an 84 um macro row and a 51 um logic band. At 165 x 135 um the
+utilization is 53.8%, and the cells fill 29% of the area beside the macros,
+which leaves room for the 128-bit bank buses. The final outline is fixed at
+first synthesis by the flow from the synthesized cell area, and is recorded
+in runs/.
+
+5.2 Top
+-------
+
+The top is about 710 x 360 um, routed on M1 to M7, with M8 and M9 for power
+only. Four slices stand in a north row (R0) and four in a south row (MX), each
+with its port edge facing a horizontal spine 64 um high across the full
+width. Plain channels of 10 um run between the slice columns and along the
+north and south edges, within the limit of 12 um. Table 5.3 derives the
+outline, with each slice block taken as its core and a margin of about 2 um
+on each side (169 x 139 um).
+
+.. table:: Table 5.3. Top outline
+
+   ========================================== =========== ===========
+   Item                                       Width (um)  Height (um)
+   ========================================== =========== ===========
+   Slice blocks, four across and two high     676         278
+   Channels between the four columns          30          --
+   Channels along the north and south edges   --          20
+   Spine                                      --          64
+   Total                                      706         362
+   ========================================== =========== ===========
+
+The outline is set at about 710 x 360 um, and like the slice's it is fixed at
+first synthesis and recorded in runs/.
+
+The operation and response streams enter at the north edge over the two
+middle columns and run on M7 over the north slices, which route only up to
+M6, to the logic in the north half of the spine's middle. The DMA bus runs
+along the spine on M4 and M6, because M7 is vertical. The clamps sit in the
+spine at each slice's pins, and the scan ports are on the south edge.
+
+5.3 Spine tracks
+----------------
+
+Table 5.4 counts the horizontal signals that cross the spine just west or
+east of its middle. Only the four slices of one half send signals across that
+cut, and their scan wires are counted in full as an upper bound.
+
+.. table:: Table 5.4. Signals across the middle of the spine
+
+   ======================================================= ========
+   Bus                                                     Signals
+   ======================================================= ========
+   DMA bus, data and valid                                 513
+   Dispatch lanes, 2 x 58 bits, broadcast                  116
+   Lane enables, 2 per slice                               8
+   Responses, 53 bits and valid per slice                  216
+   Credits, ``disp_credit`` and ``resp_credit``            8
+   Status, ``ctl_ready`` and ``ctl_idle``                  8
+   Shared slice reset, ``ctl_clear`` and clamp enable      3
+   Shared clock enable and ``scan_en``                     2
+   Scan chains, 4 in and 4 out per slice                   32
+   Total                                                   906
+   ======================================================= ========
+
+Table 5.5 gives the horizontal tracks of the spine. The pitches are those of
+the ASAP7 technology LEF. The count assumes that the spine's M6 carries a VDD
+and VSS strap pair of 0.288 um every 4.32 um. With the 72 nm spacing that
+wide M6 needs, each pair blocks 14 of the 67.5 tracks in its period. The
+global router derates the routing layers by 25%.
+
+.. table:: Table 5.5. Horizontal tracks of the spine
+
+   ================================== ======== ======== ==========
+   Item                               M4       M6       Total
+   ================================== ======== ======== ==========
+   Track pitch                        48 nm    64 nm    --
+   Tracks in 64 um                    1,333    1,000    2,333
+   Blocked by straps, 14.8 x 14       --       207      207
+   Free tracks                        1,333    793      2,126
+   After 25% derating                 --       --       1,595
+   Signals of Table 5.4               --       --       906 (57%)
+   ================================== ======== ======== ==========
+
+5.4 Bumps and power grid
+------------------------
+
+Bumps stand on a 50 um grid. The bump in column c and row r carries VDD when
+(c + r) mod 3 is 0, VDDS when it is 1 and VSS when it is 2, so each net has
+one bump per 3 x 50 x 50 = 7,500 um2. The top holds about 14 x 7 bumps, about
+33 of each net. At least one row lies over the 64 um spine, with about 5 VDD
+bumps, and VDD reaches the spine's cells mostly from bumps over the slices.
+
+M8 and M9 carry power only, in wide straps under the bump columns and rows.
+M7 carries VDD, VDDS and VSS straps interleaved with its signal tracks, and
+drops VDDS and VSS onto each slice's M6 pins. For IR analysis each bump is
+modelled as its pad, a set of feed points on the M9 and M8 straps beneath it,
+because a single point per bump overstates the drop in the thin M9.
+
+The static drop on each supply net must stay within 3% of the supply at 1.25
+times the peak workload. Drop is linear in current, so at the measured peak
+workload, the workload run of section 8, the limit is 3% / 1.25 = 2.4%. The
+drops of the two levels add, and the specification's limits share the 2.4%
+as Table 5.6 gives.
+
+.. table:: Table 5.6. Static IR drop at the measured peak workload
+
+   ================================================== ======= ===========
+   Level                                              Limit   At 0.63 V
+   ================================================== ======= ===========
+   Slice, from its M6 pins                            0.4%    2.5 mV
+   Top, from the bumps to its cells and slice pins    2.0%    12.6 mV
+   Total                                              2.4%    15.1 mV
+   ================================================== ======= ===========
+
+SRAM power for IR analysis is taken as 1.8 mW per 256x128 and 1.1 mW per
+256x64, which are estimates. That is 10.1 mW a slice and 80.8 mW for the 48
+macros. The kit's SRAM Liberty also states a clock-pin energy of 1.345 pJ an
+edge, about 2.2 mW at 800 MHz, and 0.13 mW of leakage, which sign-off would
+add to those figures. The flow therefore gives sign-off a run-time copy of
+each SRAM view with its power groups removed.
+
+At most 28% of the cells are SLVT. Flops and clock buffers are LVT, and SLVT
+cells enter only in timing repair.
+
+6 Timing
+========
+
+6.1 Corners
+-----------
+
+Each mode of Table 2.2 is signed off at the corners of Table 6.1, with the
+clock uncertainty of Table 2.1. Cells and nets carry OCV derates of 5%, early
+and late. The SRAM macros carry 10%, because their Liberty is typical only
+(section 7).
+
+.. table:: Table 6.1. Sign-off corners
+
+   ======= ========================== ======== =============
+   Check   Corner                     RC       OCV derate
+   ======= ========================== ======== =============
+   Setup   SS, 0.63 V, 100 C          maximum  5%, SRAM 10%
+   Hold    SS, 0.63 V, 100 C          maximum  5%, SRAM 10%
+   Hold    FF                         minimum  5%, SRAM 10%
+   ======= ========================== ======== =============
+
+6.2 Port budgets
+----------------
+
+Table 6.2 gives the port budgets. They count from the mean clock arrival at
+the port registers. Top inputs are driven by a BUFx2_ASAP7_75t_R, and top
+outputs drive 10 fF.
+
+.. table:: Table 6.2. Port budgets
+
+   ============================================ ========== ========== ======== ========
+   Ports                                        Edge       Clock      Input    Output
+   ============================================ ========== ========== ======== ========
+   ``op_valid``, ``op_data``, ``rsp_ready``     north      clk_core   500 ps   --
+   ``op_ready``, ``rsp_valid``, ``rsp_data``    north      clk_core   --       560 ps
+   ``pm_ready_off``                             north      clk_core   --       560 ps
+   ``dma_i_valid``, ``dma_i_data``              west       clk_dma    450 ps   --
+   ``dma_o_valid``, ``dma_o_data``              east       clk_dma    --       450 ps
+   Slice ports on ``clk_core``                  port edge  clk_core   800 ps   800 ps
+   ============================================ ========== ========== ======== ========
+
+``rst_core_n``, ``rst_dma_n``, ``pm_off_req`` and ``pm_power_good`` are
+asynchronous. Each is bounded by a maximum delay of 1.0 ns to its first
+synchronizer flop, and has no hold check.
+
+6.3 Slice boundary
+------------------
+
+Slice ports get 0.80 ns of input and output delay, 64% of the period. The
+slice keeps 0.45 ns for the path between a pin and its port register, which
+is ample for 20 um of wire. The top gets 0.80 ns for the path between its
+register and the slice pin, and loses part of it to the register, the clocks
+and OCV, as Table 6.3 gives. The register figure is that of DFFHQNx2 at SS.
+The skew allows for the slice's clock tree, which is built inside the
+hardened slice and can only be balanced as a whole.
+
+.. table:: Table 6.3. The top's share of a slice port path
+
+   ======================================================================= ==========
+   Item                                                                    Time (ps)
+   ======================================================================= ==========
+   Top's share, the slice port delay                                       800
+   Setup uncertainty                                                       -38
+   Clock to output of the launching register, or setup of the capturing    -65
+   Skew between the top's register and the slice's port registers          -100
+   OCV, 5% of about 1.4 ns of clock and data path not shared               -70
+   Left for wire and logic                                                 527
+   ======================================================================= ==========
+
+About 0.5 ns is therefore left for wire and a clamp or a decode. The
+farthest slice pins lie about 330 um of route from the spine's middle. On M4
+with a BUFx4 every 110 um, wire costs about 0.8 ps/um at SS (85 ps a stage),
+and the 330 um route takes about 265 ps. Table 6.4 gives the boundary paths
+of the top against the 527 ps.
+
+.. table:: Table 6.4. Slice boundary paths in the top
+
+   ============================================ ========================== ======= ======= =======
+   Path                                         Logic                      Wire    Total   Margin
+   ============================================ ========================== ======= ======= =======
+   Response, slice to response buffer           clamp, 45 ps               265 ps  310 ps  217 ps
+   Credit and status, slice to top register     clamp, 45 ps               265 ps  310 ps  217 ps
+   Lane enable, input register to slice         credit and enable, 100 ps  265 ps  365 ps  162 ps
+   Dispatch lane data, input register to slice  --                         265 ps  265 ps  262 ps
+   ============================================ ========================== ======= ======= =======
+
+Both levels are also timed flat, with the netlist and parasitics of each
+slice, because sign-off times the top against the slice's Liberty view and
+does not check that the two budgets meet.
+
+6.4 Scan
+--------
+
+Scan chains never mix clocks, and no chain holds a synchronizer flop or ends
+on the first stage of one. Each slice has four chains on its gated
+``clk_core``. The top has four chains of its core flops and two of the
+DMA flops, on the scan ports of the interface specification, Table 8.1. Each
+chain holds at most about 1,300 flops, 13 us of shift at 100 MHz. Table 6.5
+gives the expected lengths.
+
+.. table:: Table 6.5. Scan chains
+
+   ================== ========== ======= ================ ===============
+   Part               Clock      Chains  Flops            Flops a chain
+   ================== ========== ======= ================ ===============
+   Slice              clk_core   4       about 4,000      about 1,000
+   Top core logic     clk_core   4       about 3,000      about 750
+   DMA feed-through   clk_dma    2       1,539            770
+   ================== ========== ======= ================ ===============
+
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, so a
+shift-mode SDC that sets ``scan_en`` to 1 leaves the registers behind a
+clock gate untimed, and the flow would not repair their hold. The flow's
+shift-mode SDC therefore leaves ``scan_en`` free. Only the sign-off shift
+mode holds ``scan_en`` at 1, and sign-off times the gated registers itself.
+
+7 Memory timing
+===============
+
+The SRAMs are fakeram macros of the kit, with a synchronous read. Table 7.1
+gives the arcs of their Liberty view, which exists only at the typical corner
+(TT, 0.7 V, 25 C). The slow and fast corners use these arcs with the 10%
+derate of section 6.1, so every timing and power figure that rests on them is
+an estimate.
+
+.. table:: Table 7.1. SRAM arcs
+
+   ========================================== ========== ===========
+   Arc                                        Liberty    Derated
+   ========================================== ========== ===========
+   Clock to read data                         218 ps     240 ps
+   Setup of address, data, write and enable   50 ps      --
+   Hold of address, data, write and enable    50 ps      --
+   ========================================== ========== ===========
+
+After the derated read, the setup uncertainty and the setup of a DFFHQNx2,
+about 0.9 ns of the period remains for the wire from the macro pins and the
+logic behind a read. The 50 ps hold applies at all corners, and the macro
+inputs need hold buffers, for which the logic channels leave room.
+
+The kit's behavioural model of these macros ORs each write into the stored
+row and drives unknown read data whenever ``ce_in`` is 0. The first would
+corrupt stored rows, and the second would carry unknown values into slice
+registers in a four-state simulation. The project therefore uses its own
+model of each macro, with a plain write and read data held between reads,
+in all simulations and at sign-off. Read data in a write cycle is not used
+by the design (section 4.1).
+
+8 Verification
+==============
+
+8.1 Reference model
+-------------------
+
+The specification and a transaction-level reference model in SystemVerilog
+come before the RTL. The model applies each lane in transfer order with the
+hash, windows, run allocation and rehash rules of section 4, and keeps the
+configuration registers, so it predicts the status and counts of each
+response. The only status that depends on timing is the SPILL of an insert
+that needs a rehash while another runs in its slice, and the testbench tells
+the model which rehash runs from the responses it has seen.
+
+8.2 Testbench
+-------------
+
+One self-checking testbench of ``ase_top``, written from the interface
+specification and this document, serves both levels. The slice's sign-off
+configuration names a slice instance in it, and all eight copies are tested.
+The testbench checks each response against the reference model, the order
+of responses for each vertex and the barrier rule. It also checks that the
+outputs change only at an edge of their clock, and that each DMA beat
+leaves three ``clk_dma`` cycles after it entered. Table 8.1 lists its runs,
+each selected by the plusarg ``+test=NAME``.
+
+.. list-table:: Table 8.1. Testbench runs
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Content
+     - Figures and goals
+   * - basic
+     - Registers, inline vertices, conversion to a table, invalid and NOP
+       lanes, a short random mix over all slices
+     - --
+   * - growth
+     - One vertex grown to 1,024 buckets, SPILL with a taken buddy and with
+       a second rehash in one slice
+     - --
+   * - hazard
+     - Both lanes of a beat on one vertex, back-to-back updates and probes,
+       a hot vertex under rehash, steady probes during a rehash
+     - --
+   * - config
+     - CLEAR in either lane amid traffic, STATUS and CONTROL, barriers in
+       random traffic
+     - --
+   * - reset
+     - Each reset alone in traffic, both at their minimum length, random
+       start states, an access in the first cycle after each reset
+     - --
+   * - power
+     - Off request in a full-rate burst, power faults in traffic and in
+       DRAIN, core reset and a falling off request in DRAIN
+     - --
+   * - workload
+     - Two operations every cycle on distinct vertices while all slices
+       rehash and the DMA bus toggles
+     - ``ops_per_cycle`` at least 2.0, ``dma_latency_cycles`` 3
+   * - latency
+     - Probe hits on an idle engine, single lanes and same-slice pairs
+     - ``hit_latency_cycles`` at most 11
+   * - random
+     - Random traffic with a CLEAR, at a varying ``rsp_ready`` rate
+     - --
+
+The workload run is the peak workload for power and IR drop. The figures are
+printed as ``FIGURE`` lines and judged against the goals of the
+specification's limits.
+
+8.3 Protocol models
+-------------------
+
+The per-vertex ordering and replay rules of the hazard tracker, the credit
+links, the barriers and the power sequence are model-checked in Murphi before
+the hazard tracker's RTL. ``make model`` runs the models outside CI. The
+protocol model document gives their sizes, what they leave out and the rules
+that they settled.
+
+8.4 Sign-off
+------------
+
+The installed ``signoff`` command is the project's sign-off. Each level has
+a sign-off configuration that includes the specification's limits. The
+command checks the
+testbench on the RTL and the netlists, coverage and mutants, equivalence,
+clock-domain crossings, timing in all modes at the slow and fast corners,
+placement, routing, the power grid, static IR drop, DRC and LVS. Scripts of
+the project cover the rest: a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, a
+four-state power-down and power-up simulation of the final netlist, flat
+timing of both levels, and each target that ``signoff`` does not measure.
+Runs that decided something are recorded in runs/, and the README gives what
+has been run and what has not.
