@@ -1,0 +1,1344 @@
+// ============================================================================
+// ase_tb.sv
+// Self-checking top-level testbench of ase_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module ase_tb;
+
+  import ase_pkg::*;
+  import ase_ref_model_pkg::*;
+  import ase_scoreboard_pkg::*;
+  import ase_stimulus_pkg::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         op_valid;
+  logic [255:0] op_data;
+  logic         op_ready;
+  logic         rsp_valid;
+  logic [255:0] rsp_data;
+  logic         rsp_ready;
+  logic         pm_off_req;
+  logic         pm_power_good;
+  logic         pm_ready_off;
+  logic         clk_dma;
+  logic         rst_dma_n;
+  logic         dma_i_valid;
+  logic [511:0] dma_i_data;
+  logic         dma_o_valid;
+  logic [511:0] dma_o_data;
+  logic         scan_en;
+  logic [37:0]  scan_in;
+  logic [37:0]  scan_out;
+
+  ase_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .op_valid      (op_valid),
+    .op_data       (op_data),
+    .op_ready      (op_ready),
+    .rsp_valid     (rsp_valid),
+    .rsp_data      (rsp_data),
+    .rsp_ready     (rsp_ready),
+    .pm_off_req    (pm_off_req),
+    .pm_power_good (pm_power_good),
+    .pm_ready_off  (pm_ready_off),
+    .clk_dma       (clk_dma),
+    .rst_dma_n     (rst_dma_n),
+    .dma_i_valid   (dma_i_valid),
+    .dma_i_data    (dma_i_data),
+    .dma_o_valid   (dma_o_valid),
+    .dma_o_data    (dma_o_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+  localparam real DMA_PERIOD_NS   = 1.0;
+  localparam int  CORE_RESET_MIN  = 4;
+  localparam int  DMA_RESET_MIN   = 4;
+  localparam int  WAKE_TO_ON_MIN  = 16 + 1 + 256;
+  localparam int  SYNC_EDGES_MAX  = 5;
+  localparam int  WAIT_LIMIT      = 20000;
+
+  typedef enum int {
+    DMA_IDLE,
+    DMA_RANDOM,
+    DMA_TOGGLE
+  } dma_mode_t;
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string         test_name;
+  int            seed;
+  real           period_ns;
+  bit            started;
+  ase_ref_model  model;
+  ase_scoreboard board;
+  ase_stimulus   stim;
+
+  bit            offer_enable;
+  bit            traffic_on;
+  int            traffic_depth;
+  int            rsp_ready_percent;
+  dma_mode_t     dma_mode;
+
+  // Core side
+  longint        core_cycle;
+  real           core_edge_time;
+  int            core_low_edges;
+  int            core_high_edges;
+  int            off_req_high_edges;
+  int            off_req_low_edges;
+  int            power_good_low_edges;
+  bit            core_checks_on;
+  int            ready_low_edges;
+  longint        ready_hold_until;
+  bit            prev_rsp_valid;
+  bit            prev_rsp_ready;
+  logic [255:0]  prev_rsp_data;
+
+  // Measurement
+  bit            window_open;
+  longint        window_cycles;
+  longint        window_lanes;
+  longint        stall_cycles;
+
+  // DMA side
+  longint        dma_cycle;
+  real           dma_edge_time;
+  int            dma_low_edges;
+  bit            dma_checks_on;
+  bit            dma_sync_stage1;
+  bit            dma_sync_stage2;
+  bit            dma_history_valid [1:8];
+  logic [511:0]  dma_history_data  [1:8];
+  bit            dma_history_reset [1:3];
+  logic [511:0]  dma_last_out;
+  logic [511:0]  dma_toggle_base;
+  longint        dma_beats_out;
+  int            dma_latency_min;
+  int            dma_latency_max;
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    void'($urandom(seed));
+
+    model = new();
+    board = new(model);
+    stim  = new(board);
+
+    clk_core             = 1'b0;
+    clk_dma              = 1'b0;
+    rst_core_n           = 1'b0;
+    rst_dma_n            = 1'b0;
+    op_valid             = 1'b0;
+    op_data              = '0;
+    rsp_ready            = 1'b0;
+    pm_off_req           = 1'b0;
+    pm_power_good        = 1'b1;
+    dma_i_valid          = 1'b0;
+    dma_i_data           = '0;
+    scan_en              = 1'b0;
+    scan_in              = '0;
+
+    offer_enable         = 1'b1;
+    rsp_ready_percent    = 100;
+    dma_mode             = DMA_RANDOM;
+    traffic_on           = 1'b0;
+    traffic_depth        = 0;
+    core_cycle           = 0;
+    core_edge_time       = 0.0;
+    core_low_edges       = 0;
+    core_high_edges      = 0;
+    off_req_high_edges   = 0;
+    off_req_low_edges    = 100;
+    power_good_low_edges = 0;
+    core_checks_on       = 1'b0;
+    ready_low_edges      = 0;
+    ready_hold_until     = 0;
+    prev_rsp_valid       = 1'b0;
+    prev_rsp_ready       = 1'b0;
+    prev_rsp_data        = '0;
+    window_open          = 1'b0;
+    window_cycles        = 0;
+    window_lanes         = 0;
+    stall_cycles         = 0;
+    dma_cycle            = 0;
+    dma_edge_time        = 0.0;
+    dma_low_edges        = 0;
+    dma_checks_on        = 1'b0;
+    dma_sync_stage1      = 1'b0;
+    dma_sync_stage2      = 1'b0;
+    for (int j = 1; j <= 8; j++) begin
+      dma_history_valid[j] = 1'b0;
+      dma_history_data[j]  = '0;
+    end
+    for (int j = 1; j <= 3; j++) dma_history_reset[j] = 1'b1;
+    dma_last_out         = '0;
+    dma_toggle_base      = stim.random_wide();
+    dma_beats_out        = 0;
+    dma_latency_min      = 1000;
+    dma_latency_max      = 0;
+
+    // The core reset puts the sequencer in OFF, and nothing is judged
+    // until op_ready first rises after WAKE and INIT.
+    board.discard   = 1'b1;
+    board.sets_lost = 1'b1;
+    started         = 1'b1;
+
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(DMA_PERIOD_NS * 0.3);
+        forever #(DMA_PERIOD_NS / 2.0) clk_dma = ~clk_dma;
+      end
+    join_none
+
+    repeat (8) @(posedge clk_core);
+    #(period_ns * 0.4);
+    rst_core_n = 1'b1;
+    rst_dma_n  = 1'b1;
+
+    case (test_name)
+      "basic":    run_basic();
+      "growth":   run_growth();
+      "hazard":   run_hazard();
+      "config":   run_config();
+      "reset":    run_reset();
+      "power":    run_power();
+      "workload": run_workload();
+      "latency":  run_latency();
+      "random":   run_random();
+      default:    bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #1ms;
+    bench_fail("watchdog: the run did not finish in 1 ms of simulated time");
+  end
+
+  // ==========================================================================
+  // Core monitor and driver
+  // ==========================================================================
+  always @(posedge clk_core) begin
+    if (started) begin
+      core_edge_time = $realtime;
+      core_cycle++;
+
+      // Edges since each asynchronous input last changed
+      if (!rst_core_n) begin
+        core_low_edges++;
+        core_high_edges = 0;
+      end else begin
+        core_low_edges = 0;
+        core_high_edges++;
+      end
+      if (pm_off_req) begin
+        off_req_high_edges++;
+        off_req_low_edges = 0;
+      end else begin
+        off_req_high_edges = 0;
+        off_req_low_edges++;
+      end
+      if (!pm_power_good) power_good_low_edges++;
+      else                power_good_low_edges = 0;
+      if (core_low_edges >= 4) core_checks_on = 1'b1;
+
+      if (core_checks_on) check_core_outputs();
+
+      // Sets are lost only through OFF, WAKE and INIT, which keep op_ready
+      // low for longer than any back-pressure from a flow-control stall.
+      if (core_checks_on && op_ready && ready_low_edges >= WAKE_TO_ON_MIN && (board.discard || board.sets_lost)) begin
+        board.flush();
+        model.clear();
+        board.discard   = 1'b0;
+        board.sets_lost = 1'b0;
+      end
+      if (op_ready) ready_low_edges = 0;
+      else          ready_low_edges++;
+
+      // Transfers
+      if (core_checks_on && op_valid && op_ready) begin
+        board.on_transfer(op_data, core_cycle);
+        if (stim.queue.size() == 0 || stim.queue[0] != op_data) begin
+          bench_fail($sformatf("cycle %0d: driver lost track of the offered beat", core_cycle));
+        end
+        void'(stim.queue.pop_front());
+        if (window_open) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            if (op_data[128 * lane +: 4] != OP_NOP) window_lanes++;
+          end
+        end
+      end
+      if (window_open) begin
+        window_cycles++;
+        if (op_valid && !op_ready) stall_cycles++;
+      end
+      if (core_checks_on && rsp_valid && rsp_ready) board.on_response(rsp_data, core_cycle);
+
+      prev_rsp_valid = rsp_valid;
+      prev_rsp_ready = rsp_ready;
+      prev_rsp_data  = rsp_data;
+
+      // Next beat and response ready
+      if (offer_enable && stim.queue.size() > 0) begin
+        op_valid <= 1'b1;
+        op_data  <= stim.queue[0];
+      end else begin
+        op_valid <= 1'b0;
+        op_data  <= stim.lane_nop() ^ {stim.lane_nop(), 128'b0};
+      end
+      rsp_ready <= ($urandom_range(99) < rsp_ready_percent);
+    end
+  end
+
+  task automatic check_core_outputs();
+    if (scan_out != '0) bench_fail($sformatf("cycle %0d: scan_out %h with scan_en 0", core_cycle, scan_out));
+
+    // Core reset: op_ready low from the second edge, rsp_valid from the third
+    if (core_low_edges >= 3 && op_ready) bench_fail($sformatf("cycle %0d: op_ready high in core reset", core_cycle));
+    if (core_low_edges >= 4 && rsp_valid) bench_fail($sformatf("cycle %0d: rsp_valid high in core reset", core_cycle));
+    if (op_ready && core_low_edges == 0 && core_high_edges <= WAKE_TO_ON_MIN) begin
+      bench_fail($sformatf("cycle %0d: op_ready high %0d edges after the core reset, before WAKE and INIT could end",
+                           core_cycle, core_high_edges));
+    end
+    if (op_ready && core_cycle <= ready_hold_until) begin
+      bench_fail($sformatf("cycle %0d: op_ready high before WAKE and INIT could end", core_cycle));
+    end
+
+    // Power requests
+    if (op_ready && off_req_high_edges > SYNC_EDGES_MAX) begin
+      bench_fail($sformatf("cycle %0d: op_ready high %0d edges into pm_off_req", core_cycle, off_req_high_edges));
+    end
+    if (op_ready && power_good_low_edges > SYNC_EDGES_MAX) begin
+      bench_fail($sformatf("cycle %0d: op_ready high with pm_power_good low", core_cycle));
+    end
+    if (pm_ready_off) begin
+      if (op_ready) bench_fail($sformatf("cycle %0d: pm_ready_off and op_ready both high", core_cycle));
+      if (off_req_low_edges > SYNC_EDGES_MAX) begin
+        bench_fail($sformatf("cycle %0d: pm_ready_off high %0d edges after pm_off_req fell", core_cycle,
+                             off_req_low_edges));
+      end
+      if (!board.discard && board.outstanding() != 0) begin
+        bench_fail($sformatf("cycle %0d: pm_ready_off with %0d accepted operations unanswered", core_cycle,
+                             board.outstanding()));
+      end
+      board.sets_lost = 1'b1;
+    end
+
+    // A response holds until it is taken
+    if (prev_rsp_valid && !prev_rsp_ready && !board.discard && core_low_edges == 0) begin
+      if (!rsp_valid || rsp_data != prev_rsp_data) begin
+        bench_fail($sformatf("cycle %0d: response beat changed before it was taken", core_cycle));
+      end
+    end
+  endtask
+
+  // Outputs change only at a rising edge of their own clock
+  always @(op_ready or rsp_valid or rsp_data or pm_ready_off) begin
+    if (core_checks_on && $realtime != core_edge_time) begin
+      bench_fail($sformatf("core output changed at %0.3f ns, away from the clk_core edge at %0.3f ns",
+                           $realtime, core_edge_time));
+    end
+  end
+
+  always @(dma_o_valid or dma_o_data) begin
+    if (dma_checks_on && $realtime != dma_edge_time) begin
+      bench_fail($sformatf("DMA output changed at %0.3f ns, away from the clk_dma edge at %0.3f ns",
+                           $realtime, dma_edge_time));
+    end
+  end
+
+  // ==========================================================================
+  // DMA driver and reference
+  // ==========================================================================
+  always @(posedge clk_dma) begin
+    if (started) begin
+      bit          reset_active;
+      bit          expect_valid;
+      dma_edge_time = $realtime;
+      dma_cycle++;
+
+      if (!rst_dma_n) dma_low_edges++;
+      if (dma_low_edges >= 5) dma_checks_on = 1'b1;
+
+      // Bench copy of the two-flop reset synchronizer
+      reset_active    = !dma_sync_stage2;
+      dma_sync_stage2 = dma_sync_stage1;
+      dma_sync_stage1 = rst_dma_n;
+
+      // A beat survives when the synchronized reset was low at each of its three edges
+      expect_valid = dma_history_valid[3] && !dma_history_reset[3] && !dma_history_reset[2] &&
+                     !dma_history_reset[1];
+      if (dma_checks_on) begin
+        if (dma_o_valid != expect_valid) begin
+          bench_fail($sformatf("clk_dma cycle %0d: dma_o_valid %0d, expected %0d", dma_cycle, dma_o_valid,
+                               expect_valid));
+        end
+        if (expect_valid && dma_o_data != dma_history_data[3]) begin
+          bench_fail($sformatf("clk_dma cycle %0d: dma_o_data is not the beat of three cycles before", dma_cycle));
+        end
+        if (!dma_o_valid && dma_o_data != dma_last_out) begin
+          bench_fail($sformatf("clk_dma cycle %0d: dma_o_data changed while dma_o_valid was 0", dma_cycle));
+        end
+        if (dma_o_valid) begin
+          dma_beats_out++;
+          for (int j = 1; j <= 8; j++) begin
+            if (dma_history_valid[j] && dma_history_data[j] == dma_o_data) begin
+              if (j < dma_latency_min) dma_latency_min = j;
+              if (j > dma_latency_max) dma_latency_max = j;
+              break;
+            end
+          end
+        end
+      end
+      dma_last_out = dma_o_data;
+
+      for (int j = 8; j > 1; j--) begin
+        dma_history_valid[j] = dma_history_valid[j - 1];
+        dma_history_data[j]  = dma_history_data[j - 1];
+      end
+      dma_history_valid[1] = dma_i_valid;
+      dma_history_data[1]  = dma_i_data;
+      dma_history_reset[3] = dma_history_reset[2];
+      dma_history_reset[2] = dma_history_reset[1];
+      dma_history_reset[1] = reset_active;
+
+      case (dma_mode)
+        DMA_RANDOM: begin
+          dma_i_valid <= 1'($urandom_range(1));
+          dma_i_data  <= stim.random_wide();
+        end
+        DMA_TOGGLE: begin
+          logic [511:0] beat;
+          beat        = dma_cycle[0] ? ~dma_toggle_base : dma_toggle_base;
+          beat[31:0]  = dma_cycle[31:0];
+          dma_i_valid <= 1'b1;
+          dma_i_data  <= beat;
+        end
+        default: begin
+          dma_i_valid <= 1'b0;
+          dma_i_data  <= stim.random_wide();
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Wait until every queued beat is transferred
+  task automatic wait_sent(input string what);
+    int waited;
+    waited = 0;
+    while (stim.queue.size() != 0) begin
+      @(posedge clk_core);
+      if (++waited > WAIT_LIMIT) bench_fail($sformatf("%s: beats not accepted within %0d cycles", what, WAIT_LIMIT));
+    end
+    @(posedge clk_core);
+  endtask
+
+  // Wait until every beat is transferred and answered
+  task automatic drain(input string what);
+    int waited;
+    waited = 0;
+    while (stim.queue.size() != 0 || board.outstanding() != 0) begin
+      @(posedge clk_core);
+      if (++waited > WAIT_LIMIT) begin
+        bench_fail($sformatf("%s: %0d beats unsent and %0d operations unanswered after %0d cycles", what,
+                             stim.queue.size(), board.outstanding(), WAIT_LIMIT));
+      end
+    end
+  endtask
+
+  task automatic wait_ready(input string what, input int limit);
+    int waited;
+    waited = 0;
+    while (!(op_ready && !board.discard && !board.sets_lost)) begin
+      @(posedge clk_core);
+      if (++waited > limit) bench_fail($sformatf("%s: op_ready not back within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_ready_off(input string what, input int limit);
+    int waited;
+    waited = 0;
+    while (!pm_ready_off) begin
+      @(posedge clk_core);
+      if (++waited > limit) bench_fail($sformatf("%s: pm_ready_off not high within %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic void expect_true(input bit condition, input string what);
+    if (!condition) bench_fail($sformatf("test construction: %s", what));
+  endfunction
+
+  // ==========================================================================
+  // Resets and power control
+  // ==========================================================================
+  function automatic void loss_event();
+    board.flush();
+    board.discard   = 1'b1;
+    board.sets_lost = 1'b1;
+  endfunction
+
+  task automatic core_reset(input int low_cycles, input real fall_fraction);
+    @(posedge clk_core);
+    #(period_ns * fall_fraction);
+    rst_core_n  = 1'b0;
+    model.fault = 1'b0;
+    loss_event();
+    #(period_ns * low_cycles);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic dma_reset(input int low_cycles, input real fall_fraction);
+    @(posedge clk_dma);
+    #(DMA_PERIOD_NS * fall_fraction);
+    rst_dma_n = 1'b0;
+    #(DMA_PERIOD_NS * low_cycles);
+    rst_dma_n = 1'b1;
+  endtask
+
+  // pm_power_good falls outside OFF
+  task automatic power_fault();
+    @(posedge clk_core);
+    #(period_ns * 0.35);
+    pm_power_good = 1'b0;
+    model.fault   = 1'b1;
+    loss_event();
+  endtask
+
+  task automatic set_power_good(input bit value);
+    @(posedge clk_core);
+    #(period_ns * 0.6);
+    pm_power_good = value;
+  endtask
+
+  task automatic set_off_request(input bit value);
+    @(posedge clk_core);
+    #(period_ns * 0.45);
+    pm_off_req = value;
+  endtask
+
+  // Regulator side of a full power cycle, from pm_ready_off to ON
+  task automatic regulator_cycle(input string what);
+    expect_true(pm_ready_off && pm_off_req, "regulator cycle starts in OFF");
+    set_power_good(1'b0);
+    cycles(40);
+    if (!pm_ready_off) bench_fail($sformatf("%s: pm_ready_off fell while VDDS was off", what));
+    set_power_good(1'b1);
+    cycles(10);
+    set_off_request(1'b0);
+    ready_hold_until = core_cycle + WAKE_TO_ON_MIN;
+    wait_ready(what, 2000);
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+  // Keeps the offer queue fed while traffic_on is set
+  task automatic start_traffic(input int depth);
+    traffic_on    = 1'b1;
+    traffic_depth = depth;
+    fork
+      begin
+        while (traffic_on) begin
+          while (stim.queue.size() < traffic_depth) stim.send(stim.random_lane(), stim.random_lane());
+          @(posedge clk_core);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    @(posedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+  task automatic finish_run();
+    stop_traffic();
+    drain("end of run");
+    cycles(20);
+    if (board.outstanding() != 0) bench_fail("operations left unanswered at the end");
+    if (dma_checks_on && dma_beats_out == 0 && test_name != "latency") bench_fail("no DMA beat was checked");
+    $display("run %s: %0d lanes accepted, %0d answered, %0d clk_core cycles", test_name, board.accepted_lanes,
+             board.answered_lanes, core_cycle);
+    $display("BENCH PASS");
+    $finish(0);
+  endtask
+
+  // ==========================================================================
+  // Run: basic
+  // ==========================================================================
+  task automatic run_basic();
+    logic [10:0] vertex_a;
+    logic [10:0] vertex_b;
+    logic [10:0] vertex_c;
+
+    vertex_a = vertex_of(3'd0, 8'd5);
+    vertex_b = vertex_of(3'd0, 8'd6);
+    vertex_c = vertex_of(3'd0, 8'd7);
+    rsp_ready_percent = 70;
+    wait_ready("start", 1000);
+
+    // Registers
+    stim.send1(stim.lane_config(1'b0, REG_ID, 32'h0));
+    stim.send1(stim.lane_config(1'b0, REG_CONTROL, 32'h0));
+    stim.send1(stim.lane_config(1'b0, REG_STATUS, 32'h0));
+    stim.send1(stim.lane_config(1'b1, REG_ID, 32'hDEAD_BEEF));
+    stim.send1(stim.lane_config(1'b1, REG_STATUS, 32'h1));
+    stim.send1(stim.lane_config(1'b1, REG_CONTROL, 32'h0));
+    stim.send(stim.lane_config(1'b0, REG_STATUS, 32'h0), stim.lane_config(1'b0, REG_ID, 32'h0));
+
+    // Empty and inline vertex
+    stim.probe(vertex_a, 100);
+    stim.delete(vertex_a, 100);
+    stim.insert(vertex_a, 300);
+    stim.insert(vertex_a, 100);
+    stim.insert(vertex_a, 400);
+    stim.insert(vertex_a, 200);
+    stim.insert(vertex_a, 100);
+    stim.probe(vertex_a, 200);
+    stim.probe(vertex_a, 250);
+    stim.delete(vertex_a, 200);
+    stim.probe(vertex_a, 100);
+    stim.probe(vertex_a, 300);
+    stim.probe(vertex_a, 400);
+    stim.probe(vertex_a, 200);
+    stim.insert(vertex_a, 250);
+    stim.delete(vertex_a, 100);
+    stim.delete(vertex_a, 400);
+    stim.insert(vertex_a, 50);
+    stim.insert(vertex_a, 32'h8000_0000);
+    stim.probe(vertex_a, 50);
+    stim.probe(vertex_a, 250);
+    stim.probe(vertex_a, 300);
+    stim.probe(vertex_a, 32'h8000_0000);
+
+    // Conversion on the fifth insert, then table operations
+    stim.insert(vertex_a, 32'h0000_0133);
+    stim.probe(vertex_a, 50);
+    stim.probe(vertex_a, 250);
+    stim.probe(vertex_a, 300);
+    stim.probe(vertex_a, 32'h8000_0000);
+    stim.probe(vertex_a, 32'h0000_0133);
+    stim.insert(vertex_a, 300);
+    stim.delete(vertex_a, 250);
+    stim.probe(vertex_a, 250);
+    stim.insert(vertex_a, 250);
+    stim.insert(vertex_a, 600);
+    stim.insert(vertex_a, 601);
+    stim.delete(vertex_a, 50);
+    stim.delete(vertex_a, 300);
+    stim.insert(vertex_a, 602);
+    for (int j = 0; j < 8; j++) stim.insert(vertex_a, 32'h0001_0000 + 37 * j);
+    stim.delete(vertex_a, 250);
+    stim.delete(vertex_a, 600);
+    stim.delete(vertex_a, 601);
+    stim.delete(vertex_a, 602);
+    stim.delete(vertex_a, 32'h8000_0000);
+    stim.delete(vertex_a, 32'h0000_0133);
+    for (int j = 0; j < 8; j++) stim.delete(vertex_a, 32'h0001_0000 + 37 * j);
+    stim.probe(vertex_a, 602);
+    stim.insert(vertex_a, 700);
+    stim.probe(vertex_a, 700);
+
+    // Inline vertex emptied by deletes
+    stim.insert(vertex_b, 9);
+    stim.insert(vertex_b, 3);
+    stim.insert(vertex_b, 6);
+    stim.delete(vertex_b, 3);
+    stim.delete(vertex_b, 9);
+    stim.delete(vertex_b, 6);
+    stim.probe(vertex_b, 6);
+    stim.delete(vertex_b, 6);
+    stim.insert(vertex_b, 6);
+    drain("basic sets");
+
+    // Invalid lanes mixed with valid ones on one vertex
+    stim.send(stim.lane_op(OP_INSERT, vertex_c, 11), stim.lane_raw(4'd6, {21'b0, vertex_c}, 11));
+    stim.send(stim.lane_raw(4'd15, {21'b0, vertex_c}, 11), stim.lane_op(OP_PROBE, vertex_c, 11));
+    for (int code = 7; code <= 14; code++) begin
+      stim.send(stim.lane_op(OP_INSERT, vertex_c, 32'(20 + code)), stim.lane_raw(4'(code), {21'b0, vertex_c}, 32'(20 + code)));
+    end
+    stim.send(stim.lane_raw(OP_INSERT, 32'd2048, 5), stim.lane_op(OP_DELETE, vertex_c, 27));
+    stim.send(stim.lane_raw(OP_DELETE, 32'hFFFF_FFFF, 5), stim.lane_op(OP_PROBE, vertex_c, 27));
+    stim.send(stim.lane_raw(OP_PROBE, 32'h0001_0003, 5), stim.lane_op(OP_INSERT, vertex_c, 27));
+    stim.send(stim.lane_op(OP_INSERT, vertex_c, SLOT_TOMBSTONE), stim.lane_op(OP_PROBE, vertex_c, SLOT_EMPTY));
+    stim.send(stim.lane_op(OP_DELETE, vertex_c, SLOT_EMPTY), stim.lane_op(OP_DELETE, vertex_c, SLOT_TOMBSTONE));
+    stim.send(stim.lane_op(OP_PROBE, vertex_c, SLOT_TOMBSTONE), stim.lane_op(OP_INSERT, vertex_c, SLOT_EMPTY));
+    stim.send(stim.lane_op(OP_DELETE, vertex_c, 11), stim.lane_config(1'b0, 8'h03, 0));
+    stim.send(stim.lane_config(1'b1, 8'hFF, 1), stim.lane_op(OP_PROBE, vertex_c, 11));
+    stim.send(stim.lane_config(1'b1, 8'h80, 1), stim.lane_op(OP_INSERT, vertex_c, 11));
+
+    // NOP lanes
+    stim.send(stim.lane_nop(), stim.lane_op(OP_PROBE, vertex_c, 11));
+    stim.send(stim.lane_nop(), stim.lane_nop());
+    stim.send(stim.lane_op(OP_PROBE, vertex_c, 27), stim.lane_nop());
+    drain("invalid lanes");
+
+    // Short random mix over every slice
+    stim.make_pool(24);
+    rsp_ready_percent = 50;
+    stim.random_beats(300);
+    drain("basic random");
+  endtask
+
+  // ==========================================================================
+  // Run: growth
+  // ==========================================================================
+  // The chain of rehashes marks each buddy only as its step starts, so the
+  // slice must see no conversion until the chain has answered.
+  task automatic grow_until_spill(input logic [10:0] vertex, input logic [9:0] hash, input int first,
+                                  input string what);
+    for (int j = first; j < first + 64; j++) begin
+      stim.insert(vertex, neighbor_with_hash(hash, j));
+      wait_sent(what);
+      if (stim.last_status() == ST_SPILL) begin
+        drain(what);
+        return;
+      end
+    end
+    bench_fail($sformatf("test construction: %s never answered SPILL", what));
+  endtask
+
+  task automatic run_growth();
+    logic [10:0] vertex_g;
+    logic [10:0] vertex_b;
+    logic [10:0] vertex_c;
+    logic [10:0] vertex_d;
+    logic [10:0] vertex_e;
+    logic [10:0] vertex_f;
+    logic [31:0] stored [$];
+    logic [31:0] value;
+
+    rsp_ready_percent = 90;
+    wait_ready("start", 1000);
+
+    // One vertex grown to 1,024 buckets. Random neighbors and tombstones
+    // first, then a hash whose window wraps at every size.
+    vertex_g = vertex_of(3'd0, 8'd17);
+    for (int j = 0; j < 24; j++) begin
+      value = $urandom() & 32'h3FFF_FFFF;
+      stored.push_back(value);
+      stim.insert(vertex_g, value);
+    end
+    for (int j = 0; j < 6; j++) stim.delete(vertex_g, stored[4 * j]);
+    grow_until_spill(vertex_g, 10'h3FE, 0, "growth to 1,024 buckets");
+    expect_true(model.table_buckets(vertex_g) == 1024, "vertex grown to 1,024 buckets");
+    for (int j = 0; j < 4; j++) stim.insert(vertex_g, neighbor_with_hash(10'h3FE ^ 10'h200, 100 + j));
+    stim.insert(vertex_g, neighbor_with_hash(10'h3FE, 200));
+    foreach (stored[j]) stim.probe(vertex_g, stored[j]);
+    for (int j = 0; j < 20; j++) stim.probe(vertex_g, neighbor_with_hash(10'h3FE, j));
+    for (int j = 0; j < 150; j++) begin
+      value = $urandom() & 32'h7FFF_FFFF;
+      stored.push_back(value);
+      stim.insert(vertex_g, value);
+    end
+    for (int j = 0; j < 40; j++) stim.delete(vertex_g, stored[$urandom_range(stored.size() - 1)]);
+    for (int j = 0; j < 40; j++) stim.insert(vertex_g, stored[$urandom_range(stored.size() - 1)]);
+    foreach (stored[j]) stim.probe(vertex_g, stored[j]);
+    drain("growth to 1,024 buckets");
+
+    // The table holds every run of slice 0, so a conversion has none
+    for (int j = 0; j < 5; j++) stim.insert(vertex_of(3'd0, 8'd18), 32'h0000_0900 + 3 * j);
+    wait_sent("conversion in a full slice");
+    expect_true(stim.last_status() == ST_SPILL && model.free_runs(0) == 0, "conversion in a full slice");
+    stim.probe(vertex_of(3'd0, 8'd18), 32'h0000_090C);
+    drain("conversion in a full slice");
+
+    // Buddy taken: vertex_b (run 0) stops at 512 buckets because
+    // vertex_c holds run 128, the second run in bit-reversed order.
+    vertex_b = vertex_of(3'd1, 8'd3);
+    vertex_c = vertex_of(3'd1, 8'd9);
+    vertex_d = vertex_of(3'd1, 8'd20);
+    for (int j = 0; j < 5; j++) stim.insert(vertex_b, 32'h0000_1000 + 67 * j);
+    drain("first table");
+    for (int j = 0; j < 5; j++) stim.insert(vertex_c, 32'h0000_2000 + 71 * j);
+    drain("second table");
+    expect_true(model.table_first_bucket(vertex_b) == 0 && model.table_first_bucket(vertex_c) == 512,
+                "bit-reversed runs 0 and 128");
+    grow_until_spill(vertex_b, 10'h155, 0, "growth into a taken buddy");
+    expect_true(model.table_buckets(vertex_b) == 512, "first table stops at 512 buckets");
+    stim.insert(vertex_b, neighbor_with_hash(10'h155 ^ 10'h100, 300));
+    stim.insert(vertex_b, neighbor_with_hash(10'h155 ^ 10'h200, 301));
+    drain("growth into a taken buddy");
+    grow_until_spill(vertex_c, 10'h2AA, 0, "growth of the second table");
+    expect_true(model.table_buckets(vertex_c) == 512, "second table grows to 512 buckets");
+    stim.insert(vertex_c, neighbor_with_hash(10'h2AA ^ 10'h100, 300));
+    drain("growth of the second table");
+    for (int j = 0; j < 5; j++) stim.insert(vertex_d, 32'h0000_3000 + 73 * j);
+    wait_sent("conversion with no free run");
+    expect_true(stim.last_status() == ST_SPILL && model.free_runs(1) == 0, "conversion with no free run");
+    stim.probe(vertex_d, 32'h0000_3000);
+    for (int j = 0; j < 20; j++) stim.probe(vertex_b, neighbor_with_hash(10'h155, j));
+    for (int j = 0; j < 20; j++) stim.probe(vertex_c, neighbor_with_hash(10'h2AA, j));
+    drain("buddy taken");
+
+    // A second rehash in one slice while the first runs answers SPILL
+    vertex_e = vertex_of(3'd2, 8'd7);
+    vertex_f = vertex_of(3'd2, 8'd8);
+    stim.fill_same_hash(vertex_e, 10'h0F1, 0, 16);
+    drain("rehash pair, first vertex");
+    stim.fill_same_hash(vertex_f, 10'h10E, 0, 16);
+    drain("rehash pair, second vertex");
+    stim.insert(vertex_e, neighbor_with_hash(10'h0F1, 16));
+    cycles(4);
+    stim.insert(vertex_f, neighbor_with_hash(10'h10E, 16));
+    wait_sent("rehash pair");
+    expect_true(stim.last_status() == ST_SPILL && model.table_buckets(vertex_f) == 4, "second rehash refused");
+    drain("rehash pair");
+    grow_until_spill(vertex_f, 10'h10E, 17, "second vertex after the first rehash");
+    expect_true(model.table_buckets(vertex_f) == 512, "second vertex grows after the first rehash");
+    for (int j = 0; j < 18; j++) stim.probe(vertex_e, neighbor_with_hash(10'h0F1, j));
+    drain("growth end");
+  endtask
+
+  // ==========================================================================
+  // Run: hazard
+  // ==========================================================================
+  task automatic run_hazard();
+    logic [10:0] vertices [8];
+    logic [10:0] vertex_hot;
+    logic [10:0] vertex_r;
+    logic [10:0] others [$];
+    logic [127:0] trigger;
+    op_lane_t     trigger_fields;
+    longint       start_cycle;
+    longint       rehash_cycles;
+    int           count;
+
+    rsp_ready_percent = 80;
+    wait_ready("start", 1000);
+    for (int k = 0; k < 8; k++) vertices[k] = vertex_of(3'd3, 8'(30 + k));
+
+    // Two lanes of one beat on one vertex, inline and table
+    stim.insert(vertices[0], 40);
+    stim.insert(vertices[0], 20);
+    for (int j = 0; j < 8; j++) stim.insert(vertices[1], 32'h0000_5000 + 13 * j);
+    stim.send(stim.lane_op(OP_INSERT, vertices[0], 30), stim.lane_op(OP_PROBE, vertices[0], 30));
+    stim.send(stim.lane_op(OP_INSERT, vertices[0], 10), stim.lane_op(OP_INSERT, vertices[0], 10));
+    stim.send(stim.lane_op(OP_DELETE, vertices[0], 20), stim.lane_op(OP_PROBE, vertices[0], 20));
+    stim.send(stim.lane_op(OP_DELETE, vertices[0], 40), stim.lane_op(OP_DELETE, vertices[0], 40));
+    stim.send(stim.lane_op(OP_INSERT, vertices[0], 50), stim.lane_op(OP_INSERT, vertices[0], 60));
+    stim.send(stim.lane_op(OP_INSERT, vertices[0], 70), stim.lane_op(OP_PROBE, vertices[0], 70));
+    stim.send(stim.lane_op(OP_PROBE, vertices[0], 10), stim.lane_op(OP_PROBE, vertices[0], 10));
+    stim.send(stim.lane_op(OP_INSERT, vertices[1], 77), stim.lane_op(OP_PROBE, vertices[1], 77));
+    stim.send(stim.lane_op(OP_DELETE, vertices[1], 77), stim.lane_op(OP_INSERT, vertices[1], 77));
+    stim.send(stim.lane_op(OP_INSERT, vertices[1], 78), stim.lane_op(OP_DELETE, vertices[1], 78));
+    stim.send(stim.lane_op(OP_PROBE, vertices[1], 78), stim.lane_op(OP_PROBE, vertices[1], 77));
+
+    // Update then probe in the next beats
+    for (int j = 0; j < 6; j++) begin
+      stim.send1(stim.lane_op(OP_INSERT, vertices[1], 32'h0000_6000 + j));
+      stim.send1(stim.lane_op(OP_PROBE, vertices[1], 32'h0000_6000 + j));
+      stim.send1(stim.lane_op(OP_DELETE, vertices[0], 10 * j));
+      stim.send1(stim.lane_op(OP_PROBE, vertices[0], 10 * j));
+    end
+    drain("same-vertex hazards");
+
+    // Back-to-back updates and probes on different vertices of one slice
+    for (int k = 2; k < 8; k++) begin
+      for (int j = 0; j < 6; j++) stim.insert(vertices[k], 32'h0001_0000 * k + 97 * j);
+    end
+    drain("tables for back-to-back traffic");
+    for (int beat = 0; beat < 300; beat++) begin
+      logic [127:0] lanes [2];
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [10:0] vertex;
+        logic [31:0] neighbor;
+        int          choice;
+        vertex   = vertices[2 + (2 * beat + lane) % 6];
+        neighbor = 32'h0001_0000 * (2 + (2 * beat + lane) % 6) + 97 * $urandom_range(15);
+        choice   = $urandom_range(2);
+        lanes[lane] = stim.lane_op(choice == 0 ? OP_INSERT : (choice == 1 ? OP_DELETE : OP_PROBE), vertex, neighbor);
+      end
+      stim.send(lanes[0], lanes[1]);
+    end
+    drain("back-to-back traffic on one slice");
+
+    // Hot vertex under rehash: the in-flight table fills and the stream stalls
+    rsp_ready_percent = 100;
+    vertex_hot = vertex_of(3'd4, 8'd40);
+    for (int s = 0; s < 8; s++) begin
+      if (s != 4) begin
+        for (int k = 0; k < 4; k++) others.push_back(vertex_of(3'(s), 8'(140 + k)));
+      end
+    end
+    stim.fill_same_hash(vertex_hot, 10'h2C3, 0, 16);
+    drain("hot vertex fill");
+    stim.insert(vertex_hot, neighbor_with_hash(10'h2C3, 16));
+    for (int beat = 0; beat < 300; beat++) begin
+      logic [127:0] hot_lane;
+      case (beat % 4)
+        0: hot_lane = stim.lane_op(OP_PROBE, vertex_hot, neighbor_with_hash(10'h2C3, beat % 17));
+        1: hot_lane = stim.lane_op(OP_INSERT, vertex_hot, 32'h0002_0000 + beat);
+        2: hot_lane = stim.lane_op(OP_PROBE, vertex_hot, 32'h0002_0000 + beat - 1);
+        default: hot_lane = stim.lane_op(OP_DELETE, vertex_hot, 32'h0002_0000 + beat - 2);
+      endcase
+      stim.send(hot_lane, stim.lane_op(beat % 3 == 0 ? OP_PROBE : OP_INSERT, others[beat % others.size()],
+                             32'(1 + (beat / others.size()) % 3)));
+    end
+    stall_cycles = 0;
+    window_open  = 1'b1;
+    wait_sent("hot vertex");
+    window_open  = 1'b0;
+    drain("hot vertex");
+    expect_true(model.table_buckets(vertex_hot) == 1024, "hot vertex grows to 1,024 buckets");
+    if (stall_cycles == 0) bench_fail("hot vertex under rehash: the stream never stalled");
+    $display("FIGURE hot_vertex_stall_cycles %0d", stall_cycles);
+
+    // Steady probes on one slice while a rehash of 252 buckets runs. Runs
+    // 128 and 64 are taken first, so the table stops at 256 buckets.
+    vertex_r = vertex_of(3'd5, 8'd50);
+    stim.fill_same_hash(vertex_r, 10'h0A5, 0, 16);
+    drain("rehash under probes, fill");
+    for (int j = 0; j < 5; j++) stim.insert(vertex_of(3'd5, 8'd51), 32'h0000_7000 + 5 * j);
+    drain("rehash under probes, second table");
+    for (int j = 0; j < 5; j++) stim.insert(vertex_of(3'd5, 8'd52), 32'h0000_7100 + 5 * j);
+    drain("rehash under probes, third table");
+    trigger = stim.lane_op(OP_INSERT, vertex_r, neighbor_with_hash(10'h0A5, 16));
+    trigger_fields = trigger;
+    stim.send1(trigger);
+    wait_sent("rehash under probes, trigger");
+    start_cycle = core_cycle;
+    count = 0;
+    while (board.pending.exists(trigger_fields.tag)) begin
+      while (stim.queue.size() < 4) begin
+        stim.send1(stim.lane_op(OP_PROBE, vertex_of(3'd5, 8'(60 + count % 150)), 32'(count)));
+        count++;
+      end
+      @(posedge clk_core);
+      if (core_cycle - start_cycle > WAIT_LIMIT) bench_fail("rehash under steady probes never finished");
+    end
+    rehash_cycles = core_cycle - start_cycle;
+    drain("rehash under probes");
+    expect_true(model.table_buckets(vertex_r) == 256, "rehashed table stops at 256 buckets");
+    $display("FIGURE rehash_cycles_under_probes %0d", rehash_cycles);
+  endtask
+
+  // ==========================================================================
+  // Run: config
+  // ==========================================================================
+  task automatic run_config();
+    logic [10:0] vertex_g;
+    rsp_ready_percent = 85;
+    wait_ready("start", 1000);
+
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < 6; j++) stim.insert(vertex_of(3'(s), 8'd70), 32'h0000_0100 * s + 11 * j);
+      stim.insert(vertex_of(3'(s), 8'd71), 5);
+      stim.insert(vertex_of(3'(s), 8'd71), 6);
+    end
+    drain("config setup");
+
+    // CLEAR in lane 1 after traffic and an insert in lane 0, then traffic in the next beat
+    stim.make_pool(16);
+    stim.random_beats(20);
+    stim.send(stim.lane_op(OP_INSERT, vertex_of(3'd0, 8'd72), 5), stim.lane_config(1'b1, REG_CONTROL, 32'h1));
+    stim.send(stim.lane_op(OP_INSERT, vertex_of(3'd0, 8'd72), 5), stim.lane_op(OP_PROBE, vertex_of(3'd1, 8'd70), 32'h0000_0100));
+    stim.random_beats(20);
+    drain("CLEAR with traffic");
+
+    // CLEAR in lane 0 and an insert in lane 1 of the same beat
+    stim.send(stim.lane_config(1'b1, REG_CONTROL, 32'h1), stim.lane_op(OP_INSERT, vertex_of(3'd0, 8'd73), 9));
+    stim.send(stim.lane_op(OP_PROBE, vertex_of(3'd0, 8'd73), 9), stim.lane_op(OP_PROBE, vertex_of(3'd0, 8'd72), 5));
+    drain("insert after CLEAR");
+    stim.probe(vertex_of(3'd0, 8'd73), 9);
+    drain("insert after CLEAR survives");
+
+    // STATUS and CONTROL without CLEAR
+    stim.send1(stim.lane_config(1'b0, REG_STATUS, 32'h0));
+    stim.send1(stim.lane_config(1'b1, REG_STATUS, 32'h1));
+    stim.send1(stim.lane_config(1'b1, REG_STATUS, 32'h0));
+    stim.send(stim.lane_config(1'b1, REG_CONTROL, 32'hFFFF_FFFE), stim.lane_op(OP_PROBE, vertex_of(3'd0, 8'd73), 9));
+    stim.send(stim.lane_config(1'b0, REG_CONTROL, 32'h0), stim.lane_config(1'b0, REG_STATUS, 32'h0));
+    stim.send(stim.lane_config(1'b0, 8'h42, 32'h0), stim.lane_op(OP_INSERT, vertex_of(3'd0, 8'd73), 10));
+    drain("registers");
+
+    // Barriers inside a random stream
+    rsp_ready_percent = 60;
+    for (int j = 0; j < 6; j++) begin
+      stim.random_beats(15);
+      stim.send(stim.random_lane(), stim.lane_config(1'b0, 8'($urandom_range(2)), 32'h0));
+      stim.send(stim.lane_config(1'b0, REG_ID, 32'h0), stim.random_lane());
+    end
+    drain("barriers in traffic");
+
+    // After CLEAR every run is free, so a vertex of slice 0 grows to
+    // 1,024 buckets again although slice 0 held tables before.
+    stim.send1(stim.lane_config(1'b1, REG_CONTROL, 32'h1));
+    drain("CLEAR before growth");
+    rsp_ready_percent = 100;
+    vertex_g = vertex_of(3'd0, 8'd80);
+    stim.fill_same_hash(vertex_g, 10'h1C7, 0, 17);
+    stim.insert(vertex_g, neighbor_with_hash(10'h1C7 ^ 10'h200, 40));
+    wait_sent("growth after CLEAR");
+    expect_true(stim.last_status() == ST_ADDED && model.table_buckets(vertex_g) == 1024, "growth after CLEAR");
+    drain("growth after CLEAR");
+  endtask
+
+  // ==========================================================================
+  // Run: reset
+  // ==========================================================================
+  // The beat queued first is taken at the first edge with op_ready high again
+  task automatic first_access_after(input string what);
+    logic [10:0] vertex;
+    vertex = vertex_of(3'($urandom_range(7)), 8'($urandom_range(255, 240)));
+    stim.send(stim.lane_op(OP_INSERT, vertex, 32'h0000_00AB), stim.lane_op(OP_PROBE, vertex, 32'h0000_00AB));
+    wait_ready(what, 2000);
+    stim.send(stim.lane_config(1'b0, REG_STATUS, 32'h0), stim.lane_op(OP_PROBE, vertex, 32'h0000_00AB));
+    drain(what);
+  endtask
+
+  task automatic run_reset();
+    stim.make_pool(32);
+    rsp_ready_percent = 80;
+    dma_mode = DMA_TOGGLE;
+    wait_ready("start", 1000);
+
+    // Core reset alone in mid-traffic, DMA running
+    start_traffic(6);
+    cycles(300);
+    core_reset(CORE_RESET_MIN, 0.88);
+    stop_traffic();
+    first_access_after("core reset alone");
+
+    // DMA reset alone in mid-traffic
+    start_traffic(6);
+    cycles(100);
+    dma_reset(DMA_RESET_MIN, 0.9);
+    cycles(100);
+    dma_reset(DMA_RESET_MIN, 0.1);
+    cycles(100);
+    stop_traffic();
+    drain("DMA reset alone");
+
+    // Both at their minimum length together
+    start_traffic(6);
+    cycles(200);
+    fork
+      core_reset(CORE_RESET_MIN, 0.6);
+      dma_reset(DMA_RESET_MIN, 0.2);
+    join
+    stop_traffic();
+    first_access_after("both resets");
+
+    // Random start states
+    for (int round = 0; round < 3; round++) begin
+      int kind;
+      start_traffic($urandom_range(6, 1));
+      rsp_ready_percent = $urandom_range(100, 30);
+      dma_mode = $urandom_range(1) ? DMA_TOGGLE : DMA_RANDOM;
+      cycles($urandom_range(400, 40));
+      kind = $urandom_range(2);
+      fork
+        if (kind != 1) core_reset(CORE_RESET_MIN + $urandom_range(3), real'($urandom_range(95, 5)) / 100.0);
+        if (kind != 0) dma_reset(DMA_RESET_MIN + $urandom_range(3), real'($urandom_range(95, 5)) / 100.0);
+      join
+      stop_traffic();
+      if (kind != 1) begin
+            first_access_after("reset from a random state");
+      end else begin
+        drain("DMA reset from a random state");
+      end
+    end
+
+    // Core reset in each cycle of the pm_power_good synchronizer transitions
+    rsp_ready_percent = 100;
+    for (int offset = 0; offset < 4; offset++) begin
+      start_traffic(4);
+      cycles(30);
+      power_fault();
+      cycles(offset);
+      core_reset(CORE_RESET_MIN, 0.5);
+      stop_traffic();
+        cycles(20);
+      set_power_good(1'b1);
+      cycles(offset);
+      core_reset(CORE_RESET_MIN, 0.5);
+      ready_hold_until = core_cycle + WAKE_TO_ON_MIN;
+      first_access_after("core reset across pm_power_good");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: power
+  // ==========================================================================
+  task automatic run_power();
+    logic [10:0] vertex;
+    stim.make_pool(32);
+    rsp_ready_percent = 100;
+    wait_ready("start", 1000);
+
+    // Off request during a full-rate burst
+    start_traffic(8);
+    cycles(200);
+    set_off_request(1'b1);
+    wait_ready_off("off request in a burst", 3000);
+    stop_traffic();
+    regulator_cycle("power cycle");
+    for (int k = 0; k < stim.pool_vertex.size(); k++) stim.probe(stim.pool_vertex[k], stim.pool_neighbor(k, 0));
+    stim.send1(stim.lane_config(1'b0, REG_STATUS, 32'h0));
+    drain("after the power cycle");
+
+    // Power fault in traffic, then traffic, credits and STATUS
+    start_traffic(8);
+    cycles(150);
+    power_fault();
+    cycles(30);
+    stop_traffic();
+    set_power_good(1'b1);
+    ready_hold_until = core_cycle + WAKE_TO_ON_MIN;
+    wait_ready("power fault", 2000);
+    for (int j = 0; j < 24; j++) begin
+      stim.send(stim.lane_op(OP_INSERT, vertex_of(3'd0, 8'(10 + j)), 32'(j + 1)),
+           stim.lane_op(OP_INSERT, vertex_of(3'd0, 8'(40 + j)), 32'(j + 1)));
+    end
+    stim.send(stim.lane_config(1'b0, REG_STATUS, 32'h0), stim.lane_op(OP_PROBE, vertex_of(3'd0, 8'd10), 1));
+    stim.send1(stim.lane_config(1'b1, REG_STATUS, 32'h1));
+    stim.send1(stim.lane_config(1'b0, REG_STATUS, 32'h0));
+    drain("after the power fault");
+
+    // pm_off_req falls during DRAIN, which a held response keeps open
+    vertex = vertex_of(3'd0, 8'd90);
+    for (int j = 0; j < 4; j++) stim.insert(vertex, 32'(100 + j));
+    drain("drain setup");
+    rsp_ready_percent = 0;
+    start_traffic(4);
+    cycles(40);
+    set_off_request(1'b1);
+    cycles(30);
+    if (op_ready || pm_ready_off) bench_fail("DRAIN with a held response: op_ready or pm_ready_off high");
+    set_off_request(1'b0);
+    cycles(10);
+    rsp_ready_percent = 100;
+    cycles(100);
+    stop_traffic();
+    drain("off request withdrawn");
+    for (int j = 0; j < 4; j++) stim.probe(vertex, 32'(100 + j));
+    drain("sets kept after DRAIN");
+
+    // Core reset during DRAIN: OFF with pm_ready_off while pm_off_req stays high
+    rsp_ready_percent = 0;
+    start_traffic(4);
+    cycles(40);
+    set_off_request(1'b1);
+    cycles(30);
+    stop_traffic();
+    core_reset(CORE_RESET_MIN, 0.7);
+    rsp_ready_percent = 100;
+    wait_ready_off("core reset during DRAIN", 200);
+    regulator_cycle("core reset during DRAIN");
+    stim.send1(stim.lane_config(1'b0, REG_STATUS, 32'h0));
+    stim.probe(vertex, 32'd100);
+    drain("after core reset during DRAIN");
+
+    // Power fault during DRAIN
+    rsp_ready_percent = 0;
+    start_traffic(4);
+    cycles(40);
+    set_off_request(1'b1);
+    cycles(30);
+    stop_traffic();
+    power_fault();
+    rsp_ready_percent = 100;
+    wait_ready_off("power fault during DRAIN", 200);
+    set_power_good(1'b1);
+    cycles(10);
+    set_off_request(1'b0);
+    ready_hold_until = core_cycle + WAKE_TO_ON_MIN;
+    wait_ready("power fault during DRAIN", 2000);
+    stim.send1(stim.lane_config(1'b0, REG_STATUS, 32'h0));
+    stim.send1(stim.lane_config(1'b1, REG_STATUS, 32'h1));
+    stim.random_beats(40);
+    drain("after power fault during DRAIN");
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  task automatic run_workload();
+    logic [10:0]  busy [8];
+    logic [127:0] triggers [8];
+    bit           is_busy [logic [10:0]];
+    logic [10:0]  walk [$];
+    longint       window_start;
+    real          rate;
+
+    rsp_ready_percent = 100;
+    dma_mode = DMA_TOGGLE;
+    wait_ready("start", 1000);
+
+    // One vertex per slice whose next insert rehashes until 1,024 buckets
+    for (int s = 0; s < 8; s++) begin
+      busy[s] = vertex_of(3'(s), 8'd200);
+      is_busy[busy[s]] = 1'b1;
+    end
+    for (int j = 0; j < 16; j++) begin
+      for (int s = 0; s < 8; s += 2) begin
+        stim.send(stim.lane_op(OP_INSERT, busy[s], neighbor_with_hash(10'(37 * s + 5), j)),
+             stim.lane_op(OP_INSERT, busy[s + 1], neighbor_with_hash(10'(37 * s + 42), j)));
+      end
+    end
+    drain("workload setup");
+    cycles(10);
+
+    // Two operations on every cycle over distinct vertices
+    for (int v = 0; v < VERTICES; v++) begin
+      if (!is_busy.exists(11'(v))) walk.push_back(11'(v));
+    end
+    offer_enable = 1'b0;
+    for (int s = 0; s < 8; s += 2) begin
+      stim.send(stim.lane_op(OP_INSERT, busy[s], neighbor_with_hash(10'(37 * s + 5), 16)),
+           stim.lane_op(OP_INSERT, busy[s + 1], neighbor_with_hash(10'(37 * s + 42), 16)));
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < walk.size(); k += 2) begin
+        logic [127:0] lanes_out [2];
+        for (int lane = 0; lane < 2; lane++) begin
+          logic [10:0] vertex;
+          vertex = walk[(k + lane) % walk.size()];
+          case ((pass * 2 + lane + k / 2) % 4)
+            0: lanes_out[lane] = stim.lane_op(OP_INSERT, vertex, 32'(vertex) * 3 + 1);
+            1: lanes_out[lane] = stim.lane_op(pass == 0 ? OP_INSERT : OP_PROBE, vertex, 32'(vertex) * 3 + 2);
+            2: lanes_out[lane] = stim.lane_op(pass == 0 ? OP_PROBE : OP_DELETE, vertex, 32'(vertex) * 3 + 1);
+            default: lanes_out[lane] = stim.lane_op(OP_INSERT, vertex, 32'(vertex) * 3 + pass + 5);
+          endcase
+        end
+        stim.send(lanes_out[0], lanes_out[1]);
+      end
+    end
+    offer_enable = 1'b1;
+    @(posedge clk_core);
+    for (int s = 0; s < 8; s += 2) triggers[s] = stim.queue[s / 2][127:0];
+
+    // The window runs from the last trigger until the first rehash chain ends
+    cycles(12);
+    window_cycles = 0;
+    window_lanes  = 0;
+    stall_cycles  = 0;
+    window_open   = 1'b1;
+    window_start  = core_cycle;
+    while (stim.queue.size() > 0) begin
+      bit chain_done;
+      chain_done = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        if (model.rehash_index[s] < 0) chain_done = 1'b1;
+      end
+      if (chain_done) break;
+      @(posedge clk_core);
+    end
+    window_open = 1'b0;
+    expect_true(window_cycles >= 500, $sformatf("workload window of %0d cycles", window_cycles));
+    rate = real'(window_lanes) / real'(window_cycles);
+    drain("workload");
+    for (int s = 0; s < 8; s++) begin
+      expect_true(model.table_buckets(busy[s]) == 1024, "every slice rehashed to 1,024 buckets");
+    end
+    if (dma_latency_min != dma_latency_max) bench_fail("DMA latency varies");
+    $display("workload window: %0d cycles from cycle %0d, %0d lanes, %0d stall cycles", window_cycles,
+             window_start, window_lanes, stall_cycles);
+    $display("FIGURE ops_per_cycle %0.3f", rate);
+    $display("FIGURE dma_latency_cycles %0d", dma_latency_max);
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+  task automatic measure(input logic [127:0] lane0, input logic [127:0] lane1, inout longint worst);
+    op_lane_t fields [2];
+    fields[0] = lane0;
+    fields[1] = lane1;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (fields[lane].opcode != OP_NOP) board.track[fields[lane].tag] = 1'b1;
+    end
+    stim.send(lane0, lane1);
+    drain("latency probe");
+    for (int lane = 0; lane < 2; lane++) begin
+      if (fields[lane].opcode != OP_NOP) begin
+        if (!board.latency.exists(fields[lane].tag)) bench_fail("latency probe not measured");
+        if (board.latency[fields[lane].tag] > worst) worst = board.latency[fields[lane].tag];
+      end
+    end
+    cycles(6);
+  endtask
+
+  task automatic run_latency();
+    logic [10:0] inline_vertex [8];
+    logic [10:0] table_vertex  [8];
+    longint      worst;
+
+    rsp_ready_percent = 100;
+    dma_mode = DMA_IDLE;
+    wait_ready("start", 1000);
+    for (int s = 0; s < 8; s++) begin
+      inline_vertex[s] = vertex_of(3'(s), 8'd10);
+      table_vertex[s]  = vertex_of(3'(s), 8'd11);
+      for (int j = 0; j < 3; j++) stim.insert(inline_vertex[s], 32'(1000 + 7 * j));
+      for (int j = 0; j < 7; j++) stim.insert(table_vertex[s], 32'(2000 + 11 * j));
+    end
+    drain("latency setup");
+    cycles(20);
+
+    worst = 0;
+    for (int s = 0; s < 8; s++) begin
+      measure(stim.lane_op(OP_PROBE, inline_vertex[s], 1007), stim.lane_nop(), worst);
+      measure(stim.lane_op(OP_PROBE, table_vertex[s], 2022), stim.lane_nop(), worst);
+      measure(stim.lane_nop(), stim.lane_op(OP_PROBE, inline_vertex[s], 1014), worst);
+      measure(stim.lane_op(OP_PROBE, inline_vertex[s], 1000), stim.lane_op(OP_PROBE, table_vertex[s], 2066), worst);
+      measure(stim.lane_op(OP_PROBE, table_vertex[s], 2000), stim.lane_op(OP_PROBE, inline_vertex[s], 1007), worst);
+      measure(stim.lane_op(OP_PROBE, table_vertex[s], 2011), stim.lane_op(OP_PROBE, table_vertex[s], 2033), worst);
+      measure(stim.lane_op(OP_PROBE, inline_vertex[s], 1014), stim.lane_op(OP_PROBE, inline_vertex[s], 1000), worst);
+      measure(stim.lane_op(OP_PROBE, inline_vertex[s], 1007), stim.lane_op(OP_PROBE, table_vertex[(s + 1) % 8], 2044), worst);
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+  task automatic run_random();
+    stim.make_pool(48);
+    wait_ready("start", 1000);
+    for (int phase = 0; phase < 12; phase++) begin
+      rsp_ready_percent = $urandom_range(100, 25);
+      stim.random_beats($urandom_range(300, 100));
+      if (phase == 6) stim.send(stim.lane_config(1'b1, REG_CONTROL, 32'h1), stim.random_lane());
+      wait_sent("random traffic");
+      cycles($urandom_range(30));
+    end
+    drain("random traffic");
+    for (int s = 0; s < 8; s++) begin
+      expect_true(model.rehash_index[s] < 0, "random traffic left no rehash");
+    end
+  endtask
+
+endmodule
