@@ -183,7 +183,11 @@ module ase_probe_pipeline
 
   always_comb begin
     s3_target_data = target_bucket;
-    s3_target_data[32*target_position[1:0] +: 32] = s3_delete ? SLOT_TOMBSTONE : s3_neighbor;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (target_position[1:0] == 2'(slot)) begin
+        s3_target_data[32*slot +: 32] = s3_delete ? SLOT_TOMBSTONE : s3_neighbor;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
