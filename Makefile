@@ -16,8 +16,9 @@ export THREADS
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
 -include model/model.mk
+-include tests/fourstate/fourstate.mk
 
-.PHONY: help lint bench ci
+.PHONY: help lint bench ci ci-function ci-flow ci-early
 
 help:
 	@echo "make lint       Verilator lint of both levels"
@@ -36,3 +37,31 @@ SIM_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_L.s
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module ase_slice $(RTL_SLICE) $(SIM_MODELS)
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module ase_top $(RTL_TOP) $(SIM_MODELS) --bbox-unsup
+
+# ----------------------------------------------------------------------------
+# Sign-off checks run while working
+# ----------------------------------------------------------------------------
+SIGNOFF       ?= signoff
+SIGNOFF_JOBS  ?= 8
+FUNCTION_TOP  ?= lock,design,bench,mutants
+FUNCTION_SLICE ?= lock,design,bench
+
+bench:
+	$(SIGNOFF) run signoff/ase_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_slice
+	$(SIGNOFF) run signoff/ase_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The bench's mutants run at the top, where every slice copy is exercised.
+ci-function:
+	$(SIGNOFF) run signoff/ase_slice.toml --only $(FUNCTION_SLICE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/ase_top.toml --only $(FUNCTION_TOP) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
+
+ci-flow: slice-place slice-check top-synth
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/ase_slice.toml --early $(BUILD)/flow/slice/6_detail_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
+	$(SIGNOFF) run signoff/ase_top.toml --early $(BUILD)/flow/top/1_synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
+
+ci: ci-function ci-flow ci-early

@@ -153,14 +153,16 @@ marked planned have not been made yet.
        in lane 1 and in the next beat.
      - serious
      - The barrier dispatches only older operations and holds younger ones
-       until the CFG_ACK is queued (interface specification, section 4.3).
+       until the CFG_ACK has left the top (interface specification,
+       section 4.3).
      - ``config``
    * - S2
      - Steady probes to one slice would starve its rehash forever.
      - serious
      - The issue logic bounds the wait of the rehash (design specification,
        sections 4.5 and 4.7).
-     - ``hazard``, steady probes during a rehash
+     - ``hazard``, steady probes during a chain of rehashes, checked
+       against the bound of 4N + 8 cycles for each
    * - S3
      - A core reset or power fault during DRAIN left ``pm_ready_off`` at 0
        while ``pm_off_req`` stayed at 1, and neither side could move.

@@ -303,9 +303,9 @@ run is free. The ERROR answer of an invalid CFG operation is not a barrier.
 ------------------------------
 
 Every operation on a vertex under rehash waits in the slice's in-flight
-table. A table of ``IN_FLIGHT`` entries (16) holds at most 15 waiting
+table. A table of ``IN_FLIGHT`` entries (8) holds at most 7 waiting
 operations beside the rehashing insert. A vertex that receives more than
-15 operations while it doubles a table of N buckets therefore fills the
+7 operations while it doubles a table of N buckets therefore fills the
 in-flight table. The slice's ingress queue then fills, the top runs out of
 that slice's credits, and because the top dispatches in order, ``op_ready``
 falls and the whole stream stalls until the rehash ends. Sections 4.5 and

@@ -33,7 +33,7 @@ Table 1.1 gives the main figures.
    DMA clock ``clk_dma``          1.00 ns, asynchronous to clk_core
    Vertices                       2,048, 256 per slice
    Buckets per slice              1,024 of four 32-bit slots
-   In-flight operations per slice ``IN_FLIGHT``, 16
+   In-flight operations per slice ``IN_FLIGHT``, 8
    Hit latency                    9 cycles, 10 for lane 1 of a pair
    DMA latency                    3 clk_dma cycles
    ============================== ===================================
@@ -365,12 +365,52 @@ then lies inside its new window. Both rows are in the bank of bucket ``i``.
 When the last bucket is written, the directory word takes the new base and
 size and a tombstone count of 0, and the insert that started the rehash runs
 again on the doubled table. It can start a further rehash. Only one rehash
-runs at a time in a slice. An insert of another vertex that needs a rehash
-while one runs answers SPILL.
+runs at a time in a slice. A rehash runs from the resolve stage of the insert
+that starts it (edge 5 of Table 4.3) to the resolve stage of that insert's
+run on the doubled table, and an insert of another vertex that needs a
+rehash and resolves in that time answers SPILL.
 
-Operations on other vertices take priority for the banks, and the rehash
-advances in the cycles that they leave free. Section 4.7 states how the
-issue logic bounds the rehash's wait, and the rehash time that follows.
+The engine works in steps of four old buckets ``4g`` to ``4g + 3``, one in
+each bank, for ``g`` from 0 to ``N/4 - 1``. A step starts in an issue
+cycle ``t`` in which no operation issues. The four rows are read at edge
+``t + 1`` and held from edge ``t + 2`` in the registers of the slot compares,
+the rows of new buckets ``i`` are written at ``t + 3`` and those of new
+buckets ``i + N`` at ``t + 4``. The step therefore takes the four issue
+cycles ``t`` to ``t + 3``, none of which may have been taken by an update
+(section 4.7), and the next step can start at ``t + 4``. Four cycles after
+the last step, the directory write of the doubled table takes an issue cycle
+ahead of every operation, and the insert issues again in the next free issue
+cycle, ahead of every other waiting operation.
+
+Operations on other vertices take priority for the issue cycles. A step
+that has been ready for 8 issue cycles without starting holds off every
+operation until it starts, and it starts in the first issue cycle ``t`` in
+which ``t`` to ``t + 3`` are free. The wait before each step is thus at most
+8 cycles and then 4 more while the issue cycles taken by earlier updates
+pass. Table 4.4 gives the rehash time ``T``, from the issue
+of the insert that starts the rehash to its issue on the doubled table. Its
+response leaves ``T`` cycles later than that of an insert that needs no
+rehash, so after ``9 + T`` cycles at the ports. A further rehash adds its own
+time. The bound assumes that the top keeps returning response credits.
+
+.. table:: Table 4.4. Rehash time of a table of N buckets
+
+   ================================================ ======================
+   Traffic on other vertices of the slice           Rehash time ``T``
+   ================================================ ======================
+   None                                             ``N + 6``
+   A probe issued in every free issue cycle         ``3N + 5``
+   Any                                              at most ``4N + 8``
+   ================================================ ======================
+
+Every operation on the rehashing vertex waits in the in-flight table, which
+holds ``IN_FLIGHT - 1`` of them (7) beside the insert, and fewer while
+operations on other vertices are in flight. A vertex that receives more than
+7 operations within ``T`` cycles therefore fills the table. The head of the
+ingress queue then stalls (section 4.6), the slice returns no dispatch
+credits, and the top stalls the stream. Without other traffic the vertex
+stalls the stream above 7 operations in ``N + 6`` cycles, which for the
+largest rehash (N = 512) is one operation every 74 cycles.
 
 4.6 Hazard tracker
 ------------------
@@ -415,6 +455,15 @@ An update writes the directory one edge before its bank row, at the edges
 that the directory read and the window read of an operation issued four
 cycles later would use, so the issue logic leaves that issue cycle empty.
 An update therefore costs two issue cycles.
+
+Each issue cycle goes, in this order of priority, to the directory write at
+the end of a rehash, to the insert of a finished rehash, to a woken
+operation, to the head of the ingress queue and to a rehash step, except
+while a waiting rehash step holds off the operations (section 4.5). A held
+head moves into the in-flight table even in a cycle in which another
+operation issues. Every issued operation holds one of 8 places in the
+response queue until its response leaves, and no operation issues while all
+8 are held, so the pipeline never stalls.
 
 5 Floorplan and power
 =====================

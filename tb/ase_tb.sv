@@ -833,6 +833,7 @@ module ase_tb;
     op_lane_t     trigger_fields;
     longint       start_cycle;
     longint       rehash_cycles;
+    longint       rehash_bound;
     int           count;
 
     rsp_ready_percent = 80;
@@ -939,6 +940,13 @@ module ase_tb;
       if (core_cycle - start_cycle > WAIT_LIMIT) bench_fail("rehash under steady probes never finished");
     end
     rehash_cycles = core_cycle - start_cycle;
+    // The chain doubles 4 to 256 buckets and then answers SPILL. The design
+    // specification bounds each rehash of N old buckets by 4N + 8 cycles under
+    // any traffic, and the response by 9 cycles after the last one.
+    rehash_bound = 9;
+    for (int old_size = 4; old_size <= 128; old_size *= 2) rehash_bound += 4 * old_size + 8;
+    if (rehash_cycles > rehash_bound)
+      bench_fail($sformatf("rehash under steady probes took %0d cycles, bound %0d", rehash_cycles, rehash_bound));
     drain("rehash under probes");
     expect_true(model.table_buckets(vertex_r) == 256, "rehashed table stops at 256 buckets");
     $display("FIGURE rehash_cycles_under_probes %0d", rehash_cycles);

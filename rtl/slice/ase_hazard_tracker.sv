@@ -145,7 +145,7 @@ module ase_hazard_tracker
   // --------------------------------------------------------------------------
   // Entry state and payload
   // --------------------------------------------------------------------------
-  // The free entry takes the head in every cycle, allocated or not, which
+  // A free entry takes the head in every cycle, allocated or not, which
   // keeps the late allocate decision off these registers. Only valid needs it.
   always_ff @(posedge clk) begin
     for (int e = 0; e < IN_FLIGHT; e++) begin
@@ -161,7 +161,7 @@ module ase_hazard_tracker
       if (rehash_done && ENTRY_BITS'(e) == rerun_entry) begin
         state[e] <= READY;
       end
-      if (ENTRY_BITS'(e) == free_entry) begin
+      if (!valid[e] && ENTRY_BITS'(e) == free_entry) begin
         state[e]       <= allocate_waiting ? WAITING : ISSUED;
         predecessor[e] <= head_predecessor;
         op[e]          <= head;

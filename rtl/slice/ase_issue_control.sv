@@ -71,9 +71,10 @@ module ase_issue_control #(
   assign issue            = issue_ready | issue_head;
   assign issue_update     = issue_ready ? ready_update : head_update;
 
-  // A group reads the banks after this slot and writes them after the next
-  // two. Its rows wait in the window registers of stage 3, which the slot
-  // after it would load, so it takes that slot as well.
+  // A group reads the banks one edge after its slot and writes them three and
+  // four edges after it. Its rows wait in the window registers of stage 3,
+  // which an operation issued in the next slot would load, and the group
+  // takes that slot too.
   assign group_take = group_pending & ~|reserved & ~issue & ~final_take & ~sweep_active;
 
   assign idle = (responses_pending == '0);

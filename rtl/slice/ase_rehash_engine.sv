@@ -74,10 +74,10 @@ module ase_rehash_engine
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
-  // phases_clear repeats ~|phase[2:0] in a flop of its own, which keeps the
-  // capture enable of the 512 row registers off the issue decision.
   // A rehash stays active until its insert has run again, to keep other
   // vertices from taking the engine between the directory write and that run.
+  // phases_clear repeats ~|phase[2:0] in a flop of its own, which keeps the
+  // capture enable of the 512 row registers off the issue decision.
   always_ff @(posedge clk) begin
     if (reset) begin
       active        <= 1'b0;

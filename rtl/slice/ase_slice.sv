@@ -6,7 +6,7 @@
 module ase_slice
   import ase_pkg::*;
 #(
-  parameter int IN_FLIGHT = 16
+  parameter int IN_FLIGHT = 8
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
