@@ -96,7 +96,8 @@ pulses ``resp_credit`` for one cycle each time it frees a buffer entry.
 is sampled until the sweep ends. The top dispatches nothing to a slice whose
 ``ctl_ready`` is 0. ``ctl_idle`` is 1 when the ingress queue, the pipeline,
 the in-flight table and the response queue are empty and no rehash or sweep
-is running.
+is running. Because ``ctl_ready`` can still read 1 in the two edges after
+``ctl_clear`` is sampled, the top ignores it for 4 cycles after each pulse.
 
 2 Lane formats
 ==============
@@ -259,8 +260,9 @@ transferred, lane 0 of a beat ahead of lane 1. The order of responses for
 different vertices is free, and the host matches them by tag. Two
 exceptions apply:
 
-- An ERROR response can overtake earlier responses for the same vertex,
-  because the top answers it without dispatching it.
+- An ERROR response and the responses of other operations on the same
+  vertex are not ordered with each other, in either direction, because the
+  top answers an invalid lane without dispatching it.
 - A CFG_ACK has no vertex and is ordered by the barrier rule of section 4.3.
 
 The outcome where requests meet on one vertex or resource is given in
@@ -294,6 +296,7 @@ so the CFG_ACK is transferred ahead of every response of a younger
 operation. So an INSERT in lane 1 of a beat
 whose lane 0 is CLEAR acts on the cleared set and answers ADDED.
 
+The CFG_ACK is transferred after the responses of every older operation.
 A CLEAR additionally waits, after it has been applied, until every slice
 reports ``ctl_ready`` at the end of its 256-cycle sweep, and only then is
 its CFG_ACK queued. After a CLEAR every vertex is empty and every table
@@ -382,8 +385,9 @@ slices through the states of Table 6.1. A core reset enters OFF.
 ``op_ready`` can be 1 only in ON. In DRAIN the top keeps dispatching the
 operations that it holds. Everything is drained when the top's input buffer,
 every slice's queues, pipeline and in-flight table, the response buffers and
-the output register are empty, so every accepted operation has been answered
-and its response transferred.
+the output register are empty, and the top's count of operations outstanding
+at each slice is 0, so every accepted operation has been answered and its
+response transferred.
 
 6.2 Power-off handshake
 -----------------------
@@ -393,7 +397,10 @@ however OFF was entered, and 0 in every other state. It is driven from a
 register, so it follows ``pm_off_req`` three ``clk_core`` edges late, and
 falls at the edge that leaves OFF. The regulator may cut
 VDDS only while ``pm_ready_off`` and ``pm_off_req`` are both 1, and must
-raise ``pm_power_good`` again before it drops ``pm_off_req``. Both inputs
+raise ``pm_power_good`` again before it drops ``pm_off_req``. Once dropped,
+``pm_off_req`` must stay low until ``pm_ready_off`` has fallen, which takes
+at least 4 ``clk_core`` cycles. Otherwise the sequencer can leave OFF on a
+stale synchronized request while the regulator cuts VDDS. Both inputs
 pass two-flop synchronizers, so the sequencer sees them two ``clk_core``
 edges late.
 
@@ -403,11 +410,13 @@ edges late.
 A synchronized ``pm_power_good`` at 0 in any state other than OFF is a power
 fault. The clamps and the slice reset assert at once, the sequencer enters
 OFF and FAULT is set. Every operation that has been accepted and not yet
-answered is lost without a response, including those held in the top. A
-slice that loses its supply can send corrupt responses in the two cycles
-before the synchronizer reports the fault, so the host must discard every
-response transferred after ``pm_power_good`` falls until ``op_ready`` rises
-again. Every set is empty after the slices wake. The sequencer leaves OFF
+answered is lost without a response, including those held in the top, and
+the responses that the top holds are dropped, so ``rsp_valid`` falls at the
+edge after the fault is reported. A slice that loses its supply can send
+corrupt responses in the two cycles before the synchronizer reports the
+fault, so the host must discard every response transferred after
+``pm_power_good`` falls until ``op_ready`` rises again while
+``pm_power_good`` is 1. Every set is empty after the slices wake. The sequencer leaves OFF
 when ``pm_off_req`` is 0 and ``pm_power_good`` is 1, as after any other
 entry.
 

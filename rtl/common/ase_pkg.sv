@@ -10,15 +10,8 @@ package ase_pkg;
   // --------------------------------------------------------------------------
   localparam int SLICES        = 8;
   localparam int VERTICES      = 2048;
-  localparam int INDEX_BITS    = 8;
-  localparam int BUCKET_BITS   = 10;
-  localparam int RUN_BITS      = 8;
-  localparam int COUNT_BITS    = 13;
-  localparam int TAG_BITS      = 16;
   localparam int QUEUE_DEPTH   = 8;
   localparam int RSP_BUF_DEPTH = 4;
-  localparam int SLICE_CHAINS  = 4;
-  localparam int TOP_CHAINS    = 38;
 
   // --------------------------------------------------------------------------
   // Stream lane codes
@@ -112,9 +105,12 @@ package ase_pkg;
     return vertex[2:0] ^ vertex[5:3] ^ vertex[8:6] ^ {1'b0, vertex[10:9]};
   endfunction
 
+  // The three low vertex bits select the slice and are not part of the index
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [7:0] index_of(input logic [10:0] vertex);
     return vertex[10:3];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [10:0] vertex_of(input logic [2:0] slice, input logic [7:0] index);
     logic [2:0] low;

@@ -74,6 +74,7 @@ module ase_top
   logic slice_reset_n;
   logic slice_clock_enable;
   logic fault_set;
+  logic response_flush;
   logic drained;
   logic slices_ready;
 
@@ -262,9 +263,13 @@ module ase_top
     end
   end
 
+  // A power fault drops the responses that the top still holds, as a core
+  // reset does, so none of them is transferred once traffic resumes.
+  assign response_flush = core_reset || fault_set;
+
   ase_local_queue u_local_queue (
     .clk        (clk_core),
-    .reset      (core_reset),
+    .reset      (response_flush),
     .push       (local_push),
     .push_lane  (local_push_lane),
     .room       (local_room),
@@ -363,7 +368,7 @@ module ase_top
 
   ase_merge u_merge (
     .clk         (clk_core),
-    .reset       (core_reset),
+    .reset       (response_flush),
     .slice_valid (buffer_valid),
     .slice_data  (buffer_data),
     .slice_pop   (buffer_pop),
