@@ -826,8 +826,10 @@ each selected by the plusarg ``+test=NAME``.
        lanes, a short random mix over all slices
      - --
    * - growth
-     - One vertex grown to 1,024 buckets, SPILL with a taken buddy and with
-       a second rehash in one slice
+     - In every slice: one vertex grown to 1,024 buckets, SPILL with a
+       taken buddy and with a second rehash, absent probes and deletes on
+       full inline vertices, and 253 conversions that fill the runs in
+       bit-reversed order
      - --
    * - hazard
      - Both lanes of a beat on one vertex, back-to-back updates and probes,
@@ -839,7 +841,8 @@ each selected by the plusarg ``+test=NAME``.
      - --
    * - reset
      - Each reset alone in traffic, both at their minimum length, random
-       start states, an access in the first cycle after each reset
+       start states, an access in the first cycle after each reset, no
+       response to an operation lost at a core reset, empty sets after it
      - --
    * - power
      - Off request in a full-rate burst, power faults in traffic and in
@@ -850,7 +853,8 @@ each selected by the plusarg ``+test=NAME``.
        rehash and the DMA bus toggles
      - ``ops_per_cycle`` at least 2.0, ``dma_latency_cycles`` 3
    * - latency
-     - Probe hits on an idle engine, single lanes and same-slice pairs
+     - Probe hits on an idle engine, single lanes and same-slice pairs,
+       each exactly 9 cycles, or 10 for lane 1 of a same-slice pair
      - ``hit_latency_cycles`` at most 11
    * - random
      - Random traffic with a CLEAR, at a varying ``rsp_ready`` rate
@@ -864,8 +868,10 @@ specification's limits.
 -------------------
 
 The per-vertex ordering and replay rules of the hazard tracker, the credit
-links, the barriers and the power sequence are model-checked in Murphi before
-the hazard tracker's RTL. ``make model`` runs the models outside CI. The
+links, the barriers and the power sequence are model-checked in Murphi.
+The models were written alongside the RTL, not ahead of it, and the rules
+that they settled were then written into the interface specification and
+checked against the RTL. ``make model`` runs the models outside CI. The
 protocol model document gives their sizes, what they leave out and the rules
 that they settled.
 

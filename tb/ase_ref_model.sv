@@ -70,13 +70,15 @@ package ase_ref_model_pkg;
     return word;
   endfunction
 
-  // A neighbor with the given hash, distinct for every variant below 2^20
+  // A neighbor with the given hash, distinct for every variant below 2^22.
+  // Bits 21:20 of the variant become neighbor bits 31:30.
   function automatic logic [31:0] neighbor_with_hash(input logic [9:0] hash, input int variant);
     logic [31:0] value;
     value        = '0;
+    value[31:30] = variant[21:20];
     value[29:20] = variant[19:10];
     value[19:10] = variant[9:0];
-    value[9:0]   = hash ^ variant[9:0] ^ variant[19:10];
+    value[9:0]   = hash ^ variant[9:0] ^ variant[19:10] ^ {8'b0, variant[21:20]};
     return value;
   endfunction
 

@@ -41,6 +41,8 @@ package ase_scoreboard_pkg;
     longint       status_count [16];
     longint       latency      [logic [15:0]];
     bit           track        [logic [15:0]];
+    bit           watch        [logic [15:0]];
+    logic [3:0]   given_status [logic [15:0]];
     longint       clear_ack_cycles;
 
     function new(ase_ref_model model_handle);
@@ -96,6 +98,10 @@ package ase_scoreboard_pkg;
         if (entry.expected.kind == LANE_VERTEX) vertex_queue[int'(fields.vertex)].push_back(fields.tag);
         if (entry.expected.kind == LANE_CONFIG) barrier_order.push_back(entry.order);
         pending[fields.tag] = entry;
+        if (watch.exists(fields.tag)) begin
+          given_status[fields.tag] = entry.expected.status;
+          watch.delete(fields.tag);
+        end
         accepted_lanes++;
       end
     endfunction

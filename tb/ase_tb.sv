@@ -68,6 +68,9 @@ module ase_tb;
   localparam int  WAKE_TO_ON_MIN  = 16 + 1 + 256;
   localparam int  SYNC_EDGES_MAX  = 5;
   localparam int  WAIT_LIMIT      = 20000;
+  localparam int  HIT_LATENCY     = 9;
+  localparam int  HIGH_BITS       = 'h10_0000;
+  localparam int  FILL_HASH       = 'h2C6;
 
   typedef enum int {
     DMA_IDLE,
@@ -85,6 +88,7 @@ module ase_tb;
   ase_ref_model  model;
   ase_scoreboard board;
   ase_stimulus   stim;
+  logic [127:0]  lane_batch [$];
 
   bit            offer_enable;
   bit            traffic_on;
@@ -102,6 +106,7 @@ module ase_tb;
   int            power_good_low_edges;
   bit            core_checks_on;
   int            ready_low_edges;
+  bit            responses_lost;
   longint        ready_hold_until;
   bit            prev_rsp_valid;
   bit            prev_rsp_ready;
@@ -170,6 +175,7 @@ module ase_tb;
     power_good_low_edges = 0;
     core_checks_on       = 1'b0;
     ready_low_edges      = 0;
+    responses_lost       = 1'b0;
     ready_hold_until     = 0;
     prev_rsp_valid       = 1'b0;
     prev_rsp_ready       = 1'b0;
@@ -261,7 +267,10 @@ module ase_tb;
       end
       if (!pm_power_good) power_good_low_edges++;
       else                power_good_low_edges = 0;
-      if (core_low_edges >= 4) core_checks_on = 1'b1;
+      if (core_low_edges >= 4) begin
+        core_checks_on = 1'b1;
+        responses_lost = 1'b1;
+      end
 
       if (core_checks_on) check_core_outputs();
 
@@ -272,6 +281,7 @@ module ase_tb;
         model.clear();
         board.discard   = 1'b0;
         board.sets_lost = 1'b0;
+        responses_lost  = 1'b0;
       end
       if (op_ready) ready_low_edges = 0;
       else          ready_low_edges++;
@@ -317,6 +327,11 @@ module ase_tb;
     // Core reset: op_ready low from the second edge, rsp_valid from the third
     if (core_low_edges >= 3 && op_ready) bench_fail($sformatf("cycle %0d: op_ready high in core reset", core_cycle));
     if (core_low_edges >= 4 && rsp_valid) bench_fail($sformatf("cycle %0d: rsp_valid high in core reset", core_cycle));
+    // Every operation in flight at a core reset is lost, so nothing may be
+    // answered until op_ready has risen again after WAKE and INIT.
+    if (responses_lost && rsp_valid) begin
+      bench_fail($sformatf("cycle %0d: response after a core reset, before any operation was accepted again", core_cycle));
+    end
     if (op_ready && core_low_edges == 0 && core_high_edges <= WAKE_TO_ON_MIN) begin
       bench_fail($sformatf("cycle %0d: op_ready high %0d edges after the core reset, before WAKE and INIT could end",
                            core_cycle, core_high_edges));
@@ -714,111 +729,293 @@ module ase_tb;
   // ==========================================================================
   // Run: growth
   // ==========================================================================
-  // The chain of rehashes marks each buddy only as its step starts, so the
-  // slice must see no conversion until the chain has answered.
-  task automatic grow_until_spill(input logic [10:0] vertex, input logic [9:0] hash, input int first,
+  // Lanes are paired into beats in the order they are given
+  function automatic void batch(input logic [127:0] lane);
+    lane_batch.push_back(lane);
+    if (lane_batch.size() == 2) begin
+      stim.send(lane_batch[0], lane_batch[1]);
+      lane_batch.delete();
+    end
+  endfunction
+
+  function automatic void batch_end();
+    if (lane_batch.size() == 1) stim.send1(lane_batch[0]);
+    lane_batch.delete();
+  endfunction
+
+  // Status the model gives a watched lane at its transfer
+  function automatic logic [15:0] watched(input logic [127:0] lane);
+    op_lane_t fields;
+    fields = lane;
+    board.watch[fields.tag] = 1'b1;
+    batch(lane);
+    return fields.tag;
+  endfunction
+
+  function automatic logic [3:0] given(input logic [15:0] tag);
+    if (!board.given_status.exists(tag)) return ST_NONE;
+    return board.given_status[tag];
+  endfunction
+
+  task automatic clear_sets(input string what);
+    stim.send1(stim.lane_config(1'b1, REG_CONTROL, 32'h1));
+    drain(what);
+  endtask
+
+  // The chain of rehashes marks each buddy only as its step starts, so a
+  // slice must see no conversion until its chain has answered. Each slice
+  // gets one insert per round and none after its SPILL.
+  task automatic grow_until_spill(input logic [10:0] vertex [SLICES], input logic [9:0] hash, input int first,
                                   input string what);
+    bit          spilled [SLICES];
+    logic [15:0] tag     [SLICES];
+    int          left;
+    foreach (spilled[s]) spilled[s] = 1'b0;
+    left = SLICES;
     for (int j = first; j < first + 64; j++) begin
-      stim.insert(vertex, neighbor_with_hash(hash, j));
+      for (int s = 0; s < SLICES; s++) begin
+        if (!spilled[s]) tag[s] = watched(stim.lane_op(OP_INSERT, vertex[s], neighbor_with_hash(hash, j)));
+      end
+      batch_end();
       wait_sent(what);
-      if (stim.last_status() == ST_SPILL) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (!spilled[s] && given(tag[s]) == ST_SPILL) begin
+          spilled[s] = 1'b1;
+          left--;
+        end
+      end
+      if (left == 0) begin
         drain(what);
         return;
       end
     end
-    bench_fail($sformatf("test construction: %s never answered SPILL", what));
+    bench_fail($sformatf("test construction: %s never answered SPILL in every slice", what));
+  endtask
+
+  // Vertices first to last of every slice converted, eight at a time. A
+  // probe and a delete of an absent neighbor come before each conversion.
+  task automatic convert_range(input int first, input int last, input string what);
+    for (int start = first; start <= last; start += 8) begin
+      int stop;
+      stop = (start + 7 < last) ? start + 7 : last;
+      for (int step = 0; step < 7; step++) begin
+        for (int index = start; index <= stop; index++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            logic [10:0] vertex;
+            vertex = vertex_of(3'(s), 8'(index));
+            case (step)
+              4:       batch(stim.lane_op(OP_PROBE, vertex, neighbor_with_hash(FILL_HASH, 9)));
+              5:       batch(stim.lane_op(OP_DELETE, vertex, neighbor_with_hash(FILL_HASH, 9)));
+              6:       batch(stim.lane_op(OP_INSERT, vertex, neighbor_with_hash(FILL_HASH, 4)));
+              default: batch(stim.lane_op(OP_INSERT, vertex, neighbor_with_hash(FILL_HASH, step)));
+            endcase
+          end
+        end
+      end
+    end
+    batch_end();
+    drain(what);
   endtask
 
   task automatic run_growth();
-    logic [10:0] vertex_g;
-    logic [10:0] vertex_b;
-    logic [10:0] vertex_c;
-    logic [10:0] vertex_d;
-    logic [10:0] vertex_e;
-    logic [10:0] vertex_f;
-    logic [31:0] stored [$];
+    logic [10:0] grower [SLICES];
+    logic [10:0] first  [SLICES];
+    logic [10:0] second [SLICES];
+    logic [10:0] late   [SLICES];
+    logic [15:0] tag    [SLICES];
+    logic [31:0] stored [SLICES][$];
     logic [31:0] value;
 
     rsp_ready_percent = 90;
     wait_ready("start", 1000);
 
-    // One vertex grown to 1,024 buckets. Random neighbors and tombstones
-    // first, then a hash whose window wraps at every size.
-    vertex_g = vertex_of(3'd0, 8'd17);
+    // One vertex per slice grown to 1,024 buckets. Its first neighbors share
+    // a wrapping hash and set bits 31:30, and the second of them stays in slot
+    // 1 of its home bucket in bank 2 through every rehash. Random neighbors
+    // and tombstones follow.
+    for (int s = 0; s < SLICES; s++) grower[s] = vertex_of(3'(s), 8'd17);
+    for (int j = 0; j < 5; j++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        batch(stim.lane_op(OP_INSERT, grower[s], neighbor_with_hash(10'h3FE, HIGH_BITS + (j % 2) * 32'h20_0000 + j)));
+      end
+    end
     for (int j = 0; j < 24; j++) begin
-      value = $urandom() & 32'h3FFF_FFFF;
-      stored.push_back(value);
-      stim.insert(vertex_g, value);
+      for (int s = 0; s < SLICES; s++) begin
+        do value = $urandom(); while (value == SLOT_EMPTY || value == SLOT_TOMBSTONE);
+        stored[s].push_back(value);
+        batch(stim.lane_op(OP_INSERT, grower[s], value));
+      end
     end
-    for (int j = 0; j < 6; j++) stim.delete(vertex_g, stored[4 * j]);
-    grow_until_spill(vertex_g, 10'h3FE, 0, "growth to 1,024 buckets");
-    expect_true(model.table_buckets(vertex_g) == 1024, "vertex grown to 1,024 buckets");
-    for (int j = 0; j < 4; j++) stim.insert(vertex_g, neighbor_with_hash(10'h3FE ^ 10'h200, 100 + j));
-    stim.insert(vertex_g, neighbor_with_hash(10'h3FE, 200));
-    foreach (stored[j]) stim.probe(vertex_g, stored[j]);
-    for (int j = 0; j < 20; j++) stim.probe(vertex_g, neighbor_with_hash(10'h3FE, j));
+    for (int j = 0; j < 6; j++) begin
+      for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_DELETE, grower[s], stored[s][4 * j]));
+    end
+    batch_end();
+    grow_until_spill(grower, 10'h3FE, HIGH_BITS + 5, "growth to 1,024 buckets");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_buckets(grower[s]) == 1024, "vertex grown to 1,024 buckets");
+      for (int j = 0; j < 4; j++) batch(stim.lane_op(OP_INSERT, grower[s], neighbor_with_hash(10'h3FE ^ 10'h200, 100 + j)));
+      batch(stim.lane_op(OP_INSERT, grower[s], neighbor_with_hash(10'h3FE, 200)));
+      foreach (stored[s][j]) batch(stim.lane_op(OP_PROBE, grower[s], stored[s][j]));
+      for (int j = 0; j < 5; j++) begin
+        batch(stim.lane_op(OP_PROBE, grower[s], neighbor_with_hash(10'h3FE, HIGH_BITS + (j % 2) * 32'h20_0000 + j)));
+      end
+      for (int j = 5; j < 24; j++) batch(stim.lane_op(OP_PROBE, grower[s], neighbor_with_hash(10'h3FE, HIGH_BITS + j)));
+    end
     for (int j = 0; j < 150; j++) begin
-      value = $urandom() & 32'h7FFF_FFFF;
-      stored.push_back(value);
-      stim.insert(vertex_g, value);
+      for (int s = 0; s < SLICES; s++) begin
+        do value = $urandom(); while (value == SLOT_EMPTY || value == SLOT_TOMBSTONE);
+        stored[s].push_back(value);
+        batch(stim.lane_op(OP_INSERT, grower[s], value));
+      end
     end
-    for (int j = 0; j < 40; j++) stim.delete(vertex_g, stored[$urandom_range(stored.size() - 1)]);
-    for (int j = 0; j < 40; j++) stim.insert(vertex_g, stored[$urandom_range(stored.size() - 1)]);
-    foreach (stored[j]) stim.probe(vertex_g, stored[j]);
+    for (int j = 0; j < 40; j++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        batch(stim.lane_op(OP_DELETE, grower[s], stored[s][$urandom_range(stored[s].size() - 1)]));
+        batch(stim.lane_op(OP_INSERT, grower[s], stored[s][$urandom_range(stored[s].size() - 1)]));
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (stored[s][j]) batch(stim.lane_op(OP_PROBE, grower[s], stored[s][j]));
+    end
+    batch_end();
     drain("growth to 1,024 buckets");
 
-    // The table holds every run of slice 0, so a conversion has none
-    for (int j = 0; j < 5; j++) stim.insert(vertex_of(3'd0, 8'd18), 32'h0000_0900 + 3 * j);
+    // The table holds every run of its slice, so a conversion has none
+    for (int j = 0; j < 5; j++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (j == 4) begin
+          batch(stim.lane_op(OP_PROBE, vertex_of(3'(s), 8'd18), 32'h0000_0999));
+          batch(stim.lane_op(OP_DELETE, vertex_of(3'(s), 8'd18), 32'h0000_0999));
+          tag[s] = watched(stim.lane_op(OP_INSERT, vertex_of(3'(s), 8'd18), 32'h0000_0900 + 3 * j));
+        end else begin
+          batch(stim.lane_op(OP_INSERT, vertex_of(3'(s), 8'd18), 32'h0000_0900 + 3 * j));
+        end
+      end
+    end
+    batch_end();
     wait_sent("conversion in a full slice");
-    expect_true(stim.last_status() == ST_SPILL && model.free_runs(0) == 0, "conversion in a full slice");
-    stim.probe(vertex_of(3'd0, 8'd18), 32'h0000_090C);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(given(tag[s]) == ST_SPILL && model.free_runs(s) == 0, "conversion in a full slice");
+      batch(stim.lane_op(OP_PROBE, vertex_of(3'(s), 8'd18), 32'h0000_090C));
+    end
+    batch_end();
     drain("conversion in a full slice");
 
-    // Buddy taken: vertex_b (run 0) stops at 512 buckets because
-    // vertex_c holds run 128, the second run in bit-reversed order.
-    vertex_b = vertex_of(3'd1, 8'd3);
-    vertex_c = vertex_of(3'd1, 8'd9);
-    vertex_d = vertex_of(3'd1, 8'd20);
-    for (int j = 0; j < 5; j++) stim.insert(vertex_b, 32'h0000_1000 + 67 * j);
+    // Buddy taken: the first table (run 0) stops at 512 buckets because the
+    // second holds run 128, the second run in bit-reversed order.
+    clear_sets("CLEAR before the buddy test");
+    for (int s = 0; s < SLICES; s++) begin
+      first[s]  = vertex_of(3'(s), 8'd3);
+      second[s] = vertex_of(3'(s), 8'd9);
+      late[s]   = vertex_of(3'(s), 8'd20);
+    end
+    for (int j = 0; j < 5; j++) begin
+      for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, first[s], 32'h0000_1000 + 67 * j));
+    end
+    batch_end();
     drain("first table");
-    for (int j = 0; j < 5; j++) stim.insert(vertex_c, 32'h0000_2000 + 71 * j);
+    for (int j = 0; j < 5; j++) begin
+      for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, second[s], 32'h0000_2000 + 71 * j));
+    end
+    batch_end();
     drain("second table");
-    expect_true(model.table_first_bucket(vertex_b) == 0 && model.table_first_bucket(vertex_c) == 512,
-                "bit-reversed runs 0 and 128");
-    grow_until_spill(vertex_b, 10'h155, 0, "growth into a taken buddy");
-    expect_true(model.table_buckets(vertex_b) == 512, "first table stops at 512 buckets");
-    stim.insert(vertex_b, neighbor_with_hash(10'h155 ^ 10'h100, 300));
-    stim.insert(vertex_b, neighbor_with_hash(10'h155 ^ 10'h200, 301));
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_first_bucket(first[s]) == 0 && model.table_first_bucket(second[s]) == 512,
+                  "bit-reversed runs 0 and 128");
+    end
+    grow_until_spill(first, 10'h155, 0, "growth into a taken buddy");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_buckets(first[s]) == 512, "first table stops at 512 buckets");
+      batch(stim.lane_op(OP_INSERT, first[s], neighbor_with_hash(10'h155 ^ 10'h100, 300)));
+      batch(stim.lane_op(OP_INSERT, first[s], neighbor_with_hash(10'h155 ^ 10'h200, 301)));
+    end
+    batch_end();
     drain("growth into a taken buddy");
-    grow_until_spill(vertex_c, 10'h2AA, 0, "growth of the second table");
-    expect_true(model.table_buckets(vertex_c) == 512, "second table grows to 512 buckets");
-    stim.insert(vertex_c, neighbor_with_hash(10'h2AA ^ 10'h100, 300));
+    grow_until_spill(second, 10'h2AA, 0, "growth of the second table");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_buckets(second[s]) == 512, "second table grows to 512 buckets");
+      batch(stim.lane_op(OP_INSERT, second[s], neighbor_with_hash(10'h2AA ^ 10'h100, 300)));
+    end
+    batch_end();
     drain("growth of the second table");
-    for (int j = 0; j < 5; j++) stim.insert(vertex_d, 32'h0000_3000 + 73 * j);
+    for (int j = 0; j < 5; j++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (j == 4) tag[s] = watched(stim.lane_op(OP_INSERT, late[s], 32'h0000_3000 + 73 * j));
+        else        batch(stim.lane_op(OP_INSERT, late[s], 32'h0000_3000 + 73 * j));
+      end
+    end
+    batch_end();
     wait_sent("conversion with no free run");
-    expect_true(stim.last_status() == ST_SPILL && model.free_runs(1) == 0, "conversion with no free run");
-    stim.probe(vertex_d, 32'h0000_3000);
-    for (int j = 0; j < 20; j++) stim.probe(vertex_b, neighbor_with_hash(10'h155, j));
-    for (int j = 0; j < 20; j++) stim.probe(vertex_c, neighbor_with_hash(10'h2AA, j));
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(given(tag[s]) == ST_SPILL && model.free_runs(s) == 0, "conversion with no free run");
+      batch(stim.lane_op(OP_PROBE, late[s], 32'h0000_3000));
+      for (int j = 0; j < 20; j++) batch(stim.lane_op(OP_PROBE, first[s], neighbor_with_hash(10'h155, j)));
+      for (int j = 0; j < 20; j++) batch(stim.lane_op(OP_PROBE, second[s], neighbor_with_hash(10'h2AA, j)));
+    end
+    batch_end();
     drain("buddy taken");
 
-    // A second rehash in one slice while the first runs answers SPILL
-    vertex_e = vertex_of(3'd2, 8'd7);
-    vertex_f = vertex_of(3'd2, 8'd8);
-    stim.fill_same_hash(vertex_e, 10'h0F1, 0, 16);
+    // A second rehash in a slice while the first runs answers SPILL, and the
+    // second vertex grows once the first rehash has ended
+    clear_sets("CLEAR before the rehash pair");
+    for (int s = 0; s < SLICES; s++) begin
+      first[s]  = vertex_of(3'(s), 8'd7);
+      second[s] = vertex_of(3'(s), 8'd8);
+    end
+    for (int j = 0; j < 16; j++) begin
+      for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, first[s], neighbor_with_hash(10'h0F1, j)));
+    end
+    batch_end();
     drain("rehash pair, first vertex");
-    stim.fill_same_hash(vertex_f, 10'h10E, 0, 16);
+    for (int j = 0; j < 16; j++) begin
+      for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, second[s], neighbor_with_hash(10'h10E, j)));
+    end
+    batch_end();
     drain("rehash pair, second vertex");
-    stim.insert(vertex_e, neighbor_with_hash(10'h0F1, 16));
+    for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, first[s], neighbor_with_hash(10'h0F1, 16)));
+    batch_end();
     cycles(4);
-    stim.insert(vertex_f, neighbor_with_hash(10'h10E, 16));
+    for (int s = 0; s < SLICES; s++) tag[s] = watched(stim.lane_op(OP_INSERT, second[s], neighbor_with_hash(10'h10E, 16)));
+    batch_end();
     wait_sent("rehash pair");
-    expect_true(stim.last_status() == ST_SPILL && model.table_buckets(vertex_f) == 4, "second rehash refused");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(given(tag[s]) == ST_SPILL && model.table_buckets(second[s]) == 4, "second rehash refused");
+    end
     drain("rehash pair");
-    grow_until_spill(vertex_f, 10'h10E, 17, "second vertex after the first rehash");
-    expect_true(model.table_buckets(vertex_f) == 512, "second vertex grows after the first rehash");
-    for (int j = 0; j < 18; j++) stim.probe(vertex_e, neighbor_with_hash(10'h0F1, j));
-    drain("growth end");
+    grow_until_spill(second, 10'h10E, 17, "second vertex after the first rehash");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_buckets(second[s]) == 512, "second vertex grows after the first rehash");
+      for (int j = 0; j < 18; j++) batch(stim.lane_op(OP_PROBE, first[s], neighbor_with_hash(10'h0F1, j)));
+    end
+    batch_end();
+    drain("rehash pair end");
+
+    // Every run of every slice taken by conversions. The vertex at index 2
+    // gets run 64 and grows to 16 buckets, where run 68 of index 34 stops it.
+    // Index 253 then finds no free run.
+    clear_sets("CLEAR before the run fill");
+    convert_range(0, 34, "conversions up to run 68");
+    for (int s = 0; s < SLICES; s++) grower[s] = vertex_of(3'(s), 8'd2);
+    grow_until_spill(grower, 10'(FILL_HASH), 5, "growth stopped by run 68");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_first_bucket(grower[s]) == 256 && model.table_buckets(grower[s]) == 16,
+                  "index 2 holds runs 64 to 67");
+    end
+    convert_range(35, 253, "conversions to the last run");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.free_runs(s) == 0 && model.table_buckets(vertex_of(3'(s), 8'd252)) == 4 &&
+                  model.table_buckets(vertex_of(3'(s), 8'd253)) == 0, "every run taken once");
+    end
+    for (int index = 0; index < 254; index++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        batch(stim.lane_op(OP_PROBE, vertex_of(3'(s), 8'(index)), neighbor_with_hash(FILL_HASH, index % 5)));
+      end
+    end
+    for (int j = 0; j < 17; j++) begin
+      for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_PROBE, grower[s], neighbor_with_hash(FILL_HASH, j)));
+    end
+    batch_end();
+    drain("run fill");
   endtask
 
   // ==========================================================================
@@ -1017,12 +1214,18 @@ module ase_tb;
   // Run: reset
   // ==========================================================================
   // The beat queued first is taken at the first edge with op_ready high again
+  // Every set is empty afterwards, so each pool vertex is probed for a
+  // neighbor that the traffic before the reset may have stored.
   task automatic first_access_after(input string what);
     logic [10:0] vertex;
     vertex = vertex_of(3'($urandom_range(7)), 8'($urandom_range(255, 240)));
     stim.send(stim.lane_op(OP_INSERT, vertex, 32'h0000_00AB), stim.lane_op(OP_PROBE, vertex, 32'h0000_00AB));
     wait_ready(what, 2000);
     stim.send(stim.lane_config(1'b0, REG_STATUS, 32'h0), stim.lane_op(OP_PROBE, vertex, 32'h0000_00AB));
+    for (int k = 0; k < stim.pool_vertex.size(); k += 2) begin
+      stim.send(stim.lane_op(OP_PROBE, stim.pool_vertex[k], stim.pool_neighbor(k, k % 12)),
+                stim.lane_op(OP_PROBE, stim.pool_vertex[k + 1], stim.pool_neighbor(k + 1, k % 12)));
+    end
     drain(what);
   endtask
 
@@ -1073,7 +1276,7 @@ module ase_tb;
       join
       stop_traffic();
       if (kind != 1) begin
-            first_access_after("reset from a random state");
+        first_access_after("reset from a random state");
       end else begin
         drain("DMA reset from a random state");
       end
@@ -1088,7 +1291,7 @@ module ase_tb;
       cycles(offset);
       core_reset(CORE_RESET_MIN, 0.5);
       stop_traffic();
-        cycles(20);
+      cycles(20);
       set_power_good(1'b1);
       cycles(offset);
       core_reset(CORE_RESET_MIN, 0.5);
@@ -1290,9 +1493,19 @@ module ase_tb;
     end
     stim.send(lane0, lane1);
     drain("latency probe");
+
+    // Lane 1 waits a cycle behind lane 0 of its own slice
     for (int lane = 0; lane < 2; lane++) begin
       if (fields[lane].opcode != OP_NOP) begin
+        int expected;
+        expected = HIT_LATENCY;
+        if (lane == 1 && fields[0].opcode != OP_NOP &&
+            slice_of(fields[0].vertex[10:0]) == slice_of(fields[1].vertex[10:0])) expected++;
         if (!board.latency.exists(fields[lane].tag)) bench_fail("latency probe not measured");
+        if (board.latency[fields[lane].tag] != expected) begin
+          bench_fail($sformatf("probe of vertex %0d in lane %0d took %0d cycles, expected %0d", fields[lane].vertex,
+                               lane, board.latency[fields[lane].tag], expected));
+        end
         if (board.latency[fields[lane].tag] > worst) worst = board.latency[fields[lane].tag];
       end
     end
