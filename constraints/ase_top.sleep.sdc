@@ -1,0 +1,18 @@
+# ============================================================================
+# ase_top.sleep.sdc
+# Top-level constraints, slices powered off
+# ============================================================================
+
+source [file join [file dirname [info script]] ase_top.func.sdc]
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# With VDDS cut the slices drive nothing. Their clock-to-output arcs are
+# removed, so that no top register is timed from an unpowered slice, while
+# the clamps and their isolation enable stay timed in the top. The checks at
+# the slice inputs are kept, because the top keeps driving those pins and
+# they equal the functional ones. The enables that stop the slices are
+# register outputs, which case analysis could only hold by naming
+# synthesized cells.
+set_disable_timing [get_cells {g_slice*.u_slice}]

@@ -1,0 +1,109 @@
+# ============================================================================
+# common.tcl
+# Session setup shared by the flow stages
+# ============================================================================
+
+set level        $::env(FLOW_LEVEL)
+set build_dir    $::env(FLOW_BUILD)
+set report_dir   $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set library_dir  $platform_dir/lib/NLDM
+
+file mkdir $report_dir
+set_thread_count $::env(FLOW_THREADS)
+
+source $platform_dir/liberty_suppressions.tcl
+
+# The kit's FF and SS Liberty of a few RVT XOR cells disagree on one arc
+# group. The arc is read from each file as it stands.
+suppress_message STA 1111
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+proc cell_libraries {corner} {
+  global library_dir
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
+    }
+    lappend files $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# The SRAMs have one typical view, which serves every corner. The top reads
+# the slice's own view of each corner.
+proc macro_libraries {corner} {
+  global level library_dir
+  if {$level eq "ase_slice"} {
+    return [list $library_dir/fakeram_256x128.lib $library_dir/fakeram_256x64.lib]
+  }
+  set suffix [dict get {SS slow TT typical FF fast} $corner]
+  return [list $::env(FLOW_SLICE_VIEWS)/ase_slice_$suffix.lib]
+}
+
+proc read_corner_libraries {corners} {
+  define_corners {*}[dict keys $corners]
+  dict for {name corner} $corners {
+    foreach file [concat [cell_libraries $corner] [macro_libraries $corner]] {
+      read_liberty -corner $name $file
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage start
+# ----------------------------------------------------------------------------
+# Every stage reads the slow and fast corners, the database of the stage
+# before it and the flow's constraints.
+proc load_stage {database {corners {slow SS fast FF}}} {
+  global build_dir platform_dir
+  read_corner_libraries $corners
+  read_db $build_dir/$database
+  foreach file $::env(FLOW_SDC) {
+    read_sdc $file
+  }
+  source $platform_dir/setRC.tcl
+  set_flow_dont_use
+}
+
+# The platform's list, plus DFFHQx4, which has no scan twin. Scan flops and
+# clock gates are placed by the flow itself, never by the resizer.
+proc set_flow_dont_use {} {
+  set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4_*}]
+}
+
+proc save_stage {database} {
+  global build_dir
+  write_db $build_dir/$database
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc worst_slack {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return "none"
+  }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+proc report_stage_timing {stage} {
+  global report_dir
+  set file $report_dir/$stage.timing.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 10 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $file
+  report_checks -path_delay min -scenes fast -group_path_count 5 \
+    -format full_clock_expanded -digits 1 >> $file
+  report_checks -unconstrained -format end -group_path_count 20 >> $file
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts "flow: $stage $name setup [worst_slack -path_delay max -scenes slow -path_group $name] ps"
+  }
+  puts "flow: $stage register to register setup [worst_slack -path_delay max -scenes slow -from [all_registers] -to [all_registers]] ps"
+  puts "flow: $stage tns [format %.1f [sta::total_negative_slack -max]] ps"
+  puts "flow: $stage hold [worst_slack -path_delay min -scenes fast] ps"
+}

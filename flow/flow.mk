@@ -1,0 +1,226 @@
+# ============================================================================
+# flow.mk
+# Physical flow targets for ase_slice and ase_top
+# ============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow
+FLOW_THREADS ?= 4
+OPENROAD     ?= openroad
+
+SLICE_BUILD := $(FLOW_BUILD)/slice
+TOP_BUILD   := $(FLOW_BUILD)/top
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 has no scan twin, and synthesis maps to LVT alone.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+SLICE_SDC := $(PROJECT_DIR)/constraints/ase_slice.func.sdc $(PROJECT_DIR)/constraints/ase_slice.scan.sdc
+TOP_SDC   := $(PROJECT_DIR)/constraints/ase_top.func.sdc $(PROJECT_DIR)/constraints/ase_top.scan.sdc
+
+COMMON_RTL := $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))
+SLICE_RTL  ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv))
+TOP_RTL    ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+  SLICE_RTL="$(SLICE_RTL)" TOP_RTL="$(TOP_RTL)"
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+# A stage depends on a hash file that holds the hash of its inputs' content.
+# The file is rewritten only when that hash changes, so a stage reruns on a
+# changed input and never on a date alone. Each hash also takes in the hash
+# of the stage before, and the stage before is only an order-only
+# prerequisite.
+define content_hash
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+# $(call openroad_stage,LEVEL,BUILD,SDC,SCRIPT[,LOG][,SETTINGS])
+define openroad_stage
+	@mkdir -p $(2)/logs
+	@echo "flow: $(1) $(or $(5),$(basename $(notdir $@)))"
+	@cd $(PROJECT_DIR) && FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_SDC="$(3)" FLOW_SLICE_VIEWS=$(SLICE_BUILD) $(6) \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(4) \
+	  > $(2)/logs/$(or $(5),$(basename $(notdir $@))).log 2>&1 \
+	  || { tail -n 40 $(2)/logs/$(or $(5),$(basename $(notdir $@))).log; \
+	       echo "flow: $(1) $(or $(5),$(basename $(notdir $@))) failed"; exit 1; }
+	@grep -h "^flow:\|^floorplan:\|^pdn:\|^scan:" $(2)/logs/$(or $(5),$(basename $(notdir $@))).log || true
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Slice synthesis
+# ----------------------------------------------------------------------------
+SLICE_ORFS := $(SLICE_BUILD)/orfs/results/asap7/ase_slice/base
+
+$(SLICE_BUILD)/1_synth.hash: FORCE
+	$(call content_hash,$(COMMON_RTL) $(SLICE_RTL) $(FLOW_DIR)/slice/config.mk $(SLICE_SDC),$(SYNTH_DONT_USE))
+
+$(SLICE_BUILD)/1_synth.odb: $(SLICE_BUILD)/1_synth.hash
+	rm -rf $(SLICE_BUILD)/orfs
+	$(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/slice/config.mk WORK_HOME=$(SLICE_BUILD)/orfs synth \
+	  > $(SLICE_BUILD)/1_synth.log 2>&1 || { tail -n 40 $(SLICE_BUILD)/1_synth.log; exit 1; }
+	cp $(SLICE_ORFS)/1_2_yosys.v $(SLICE_BUILD)/1_synth.v
+	cp $(SLICE_BUILD)/orfs/reports/asap7/ase_slice/base/synth_stat.txt $(SLICE_BUILD)/1_synth.stat
+	cp $(SLICE_ORFS)/1_synth.odb $@
+
+# ----------------------------------------------------------------------------
+# Slice floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+$(SLICE_BUILD)/2_floorplan.hash: FORCE $(SLICE_BUILD)/1_synth.hash
+	$(call content_hash,$(SLICE_BUILD)/1_synth.hash $(FLOW_DIR)/common.tcl $(FLOW_DIR)/slice/2_floorplan.tcl $(SLICE_SDC))
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.hash | $(SLICE_BUILD)/1_synth.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/slice/2_floorplan.tcl)
+
+$(SLICE_BUILD)/3_pdn.hash: FORCE $(SLICE_BUILD)/2_floorplan.hash
+	$(call content_hash,$(SLICE_BUILD)/2_floorplan.hash $(FLOW_DIR)/slice/3_pdn.tcl)
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/3_pdn.hash | $(SLICE_BUILD)/2_floorplan.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/slice/3_pdn.tcl)
+
+$(SLICE_BUILD)/4_scan.hash: FORCE $(SLICE_BUILD)/3_pdn.hash
+	$(call content_hash,$(SLICE_BUILD)/3_pdn.hash $(FLOW_DIR)/4_scan.tcl)
+$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/4_scan.hash | $(SLICE_BUILD)/3_pdn.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/4_scan.tcl)
+
+$(SLICE_BUILD)/5_global_place.hash: FORCE $(SLICE_BUILD)/4_scan.hash
+	$(call content_hash,$(SLICE_BUILD)/4_scan.hash $(FLOW_DIR)/5_global_place.tcl)
+$(SLICE_BUILD)/5_global_place.odb: $(SLICE_BUILD)/5_global_place.hash | $(SLICE_BUILD)/4_scan.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/5_global_place.tcl)
+
+$(SLICE_BUILD)/6_detail_place.hash: FORCE $(SLICE_BUILD)/5_global_place.hash
+	$(call content_hash,$(SLICE_BUILD)/5_global_place.hash $(FLOW_DIR)/6_detail_place.tcl)
+$(SLICE_BUILD)/6_detail_place.odb: $(SLICE_BUILD)/6_detail_place.hash | $(SLICE_BUILD)/5_global_place.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/6_detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Slice abstract for the top
+# ----------------------------------------------------------------------------
+# Timing views are written one corner a session and from the constraints
+# without a driving cell on the clock.
+SLICE_VIEWS := $(SLICE_BUILD)/ase_slice.lef $(SLICE_BUILD)/ase_slice_slow.lib \
+               $(SLICE_BUILD)/ase_slice_typical.lib $(SLICE_BUILD)/ase_slice_fast.lib
+
+$(SLICE_BUILD)/7_abstract.hash: FORCE $(SLICE_BUILD)/6_detail_place.hash
+	$(call content_hash,$(SLICE_BUILD)/6_detail_place.hash $(FLOW_DIR)/7_abstract.tcl)
+$(SLICE_BUILD)/ase_slice.lef: $(SLICE_BUILD)/7_abstract.hash | $(SLICE_BUILD)/6_detail_place.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/7_abstract.tcl,7_abstract_slow,FLOW_VIEW=slow)
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/7_abstract.tcl,7_abstract_typical,FLOW_VIEW=typical)
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/7_abstract.tcl,7_abstract_fast,FLOW_VIEW=fast)
+
+# ----------------------------------------------------------------------------
+# Top synthesis, with the slice as a black box
+# ----------------------------------------------------------------------------
+TOP_ORFS := $(TOP_BUILD)/orfs/results/asap7/ase_top/base
+
+$(TOP_BUILD)/1_synth.hash: FORCE $(SLICE_BUILD)/7_abstract.hash
+	$(call content_hash,$(COMMON_RTL) $(TOP_RTL) $(FLOW_DIR)/top/config.mk $(TOP_SDC) $(SLICE_BUILD)/7_abstract.hash,$(SYNTH_DONT_USE))
+
+# The slice's ports as a black-box stub, from its netlist
+$(TOP_BUILD)/ase_slice_ports.v: $(SLICE_BUILD)/1_synth.odb
+	@mkdir -p $(@D)
+	yosys -q -p "read_verilog -lib $(SLICE_BUILD)/1_synth.v; select =ase_slice; write_verilog -blackboxes -selected $@"
+
+$(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.hash | $(SLICE_BUILD)/ase_slice.lef $(TOP_BUILD)/ase_slice_ports.v
+	rm -rf $(TOP_BUILD)/orfs
+	$(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
+	  SLICE_VIEWS=$(SLICE_BUILD) SLICE_PORTS=$(TOP_BUILD)/ase_slice_ports.v synth \
+	  > $(TOP_BUILD)/1_synth.log 2>&1 || { tail -n 40 $(TOP_BUILD)/1_synth.log; exit 1; }
+	cp $(TOP_ORFS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
+	cp $(TOP_BUILD)/orfs/reports/asap7/ase_top/base/synth_stat.txt $(TOP_BUILD)/1_synth.stat
+	cp $(TOP_ORFS)/1_synth.odb $@
+
+# ----------------------------------------------------------------------------
+# Top floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/2_floorplan.hash: FORCE $(TOP_BUILD)/1_synth.hash
+	$(call content_hash,$(TOP_BUILD)/1_synth.hash $(FLOW_DIR)/common.tcl $(FLOW_DIR)/top/2_floorplan.tcl $(TOP_SDC))
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.hash | $(TOP_BUILD)/1_synth.odb
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/top/2_floorplan.tcl)
+
+$(TOP_BUILD)/3_pdn.hash: FORCE $(TOP_BUILD)/2_floorplan.hash
+	$(call content_hash,$(TOP_BUILD)/2_floorplan.hash $(FLOW_DIR)/top/3_pdn.tcl)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.hash | $(TOP_BUILD)/2_floorplan.odb
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/top/3_pdn.tcl)
+
+$(TOP_BUILD)/4_scan.hash: FORCE $(TOP_BUILD)/3_pdn.hash
+	$(call content_hash,$(TOP_BUILD)/3_pdn.hash $(FLOW_DIR)/4_scan.tcl)
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.hash | $(TOP_BUILD)/3_pdn.odb
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/4_scan.tcl)
+
+$(TOP_BUILD)/5_global_place.hash: FORCE $(TOP_BUILD)/4_scan.hash
+	$(call content_hash,$(TOP_BUILD)/4_scan.hash $(FLOW_DIR)/5_global_place.tcl)
+$(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/5_global_place.hash | $(TOP_BUILD)/4_scan.odb
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/5_global_place.tcl)
+
+$(TOP_BUILD)/6_detail_place.hash: FORCE $(TOP_BUILD)/5_global_place.hash
+	$(call content_hash,$(TOP_BUILD)/5_global_place.hash $(FLOW_DIR)/6_detail_place.tcl)
+$(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/6_detail_place.hash | $(TOP_BUILD)/5_global_place.odb
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/6_detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan checks
+# ----------------------------------------------------------------------------
+# The check fails on a failed item, a missing database, a crash or after
+# ten minutes.
+# $(call floorplan_check,LEVEL,BUILD)
+define floorplan_check
+	@cd $(PROJECT_DIR) && FLOW_LEVEL=$(1) CHECK_DATABASE=$(2)/6_detail_place.odb \
+	  timeout 600 $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	  $(PROJECT_DIR)/scripts/check_floorplan.tcl
+endef
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# The pictures in runs/ are generated here from the placed DEF.
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+comma := ,
+space := $(subst ,, )
+
+# $(call layout_image,DEF,LEFS,PNG)
+define layout_image
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def=$(1) \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(2))) -rd png=$(3) -rd width=1100
+endef
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-abstract slice-check slice-image
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-image
+
+slice-synth:     $(SLICE_BUILD)/1_synth.odb
+slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
+slice-pdn:       $(SLICE_BUILD)/3_pdn.odb
+slice-scan:      $(SLICE_BUILD)/4_scan.odb
+slice-place:     $(SLICE_BUILD)/6_detail_place.odb
+slice-abstract:  $(SLICE_BUILD)/ase_slice.lef
+slice-check:     $(SLICE_BUILD)/6_detail_place.odb
+	$(call floorplan_check,ase_slice,$(SLICE_BUILD))
+
+slice-image:     $(SLICE_BUILD)/6_detail_place.odb
+	$(call layout_image,$(SLICE_BUILD)/6_detail_place.def,$(KIT_LEFS) $(SRAM_LEFS),$(PROJECT_DIR)/runs/ase_slice_placed.png)
+
+top-synth:       $(TOP_BUILD)/1_synth.odb
+top-floorplan:   $(TOP_BUILD)/2_floorplan.odb
+top-pdn:         $(TOP_BUILD)/3_pdn.odb
+top-scan:        $(TOP_BUILD)/4_scan.odb
+top-place:       $(TOP_BUILD)/6_detail_place.odb
+top-check:       $(TOP_BUILD)/6_detail_place.odb
+	$(call floorplan_check,ase_top,$(TOP_BUILD))
+top-image:       $(TOP_BUILD)/6_detail_place.odb
+	$(call layout_image,$(TOP_BUILD)/6_detail_place.def,$(KIT_LEFS) $(SLICE_BUILD)/ase_slice.lef,$(PROJECT_DIR)/runs/ase_top_placed.png)
