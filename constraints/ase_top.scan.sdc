@@ -30,13 +30,14 @@ set_load 10 [concat $core_scan_outputs $dma_scan_outputs]
 # ----------------------------------------------------------------------------
 # Scan ports on clk_core
 # ----------------------------------------------------------------------------
-# The south-edge budget leaves the spine 500 ps to reach the slices' own
-# 800 ps budget for scan_in and scan_en.
+# The tester side takes 100 ps, which leaves the top 700 ps to reach the
+# slices' own 800 ps budget for scan_in and scan_en, and the far clamps and
+# DMA stages time to return to the south edge at the functional period.
 set core_outside [at_mean_arrival clk_core]
 
-set_input_delay  {*}$core_outside -max 300 [concat $scan_enable $core_scan_inputs]
+set_input_delay  {*}$core_outside -max 100 [concat $scan_enable $core_scan_inputs]
 set_input_delay  {*}$core_outside -min 0   [concat $scan_enable $core_scan_inputs]
-set_output_delay {*}$core_outside -max 300 $core_scan_outputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 
 # ----------------------------------------------------------------------------
@@ -44,18 +45,9 @@ set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 # ----------------------------------------------------------------------------
 set dma_outside [at_mean_arrival clk_dma]
 
-set_input_delay  {*}$dma_outside -max 300 $dma_scan_inputs
+set_input_delay  {*}$dma_outside -max 100 $dma_scan_inputs
 set_input_delay  {*}$dma_outside -min 0   $dma_scan_inputs
-set_input_delay  {*}$dma_outside -max 300 -add_delay $scan_enable
+set_input_delay  {*}$dma_outside -max 100 -add_delay $scan_enable
 set_input_delay  {*}$dma_outside -min 0   -add_delay $scan_enable
-set_output_delay {*}$dma_outside -max 300 $dma_scan_outputs
+set_output_delay {*}$dma_outside -max 100 $dma_scan_outputs
 set_output_delay {*}$dma_outside -min 0   $dma_scan_outputs
-
-# ----------------------------------------------------------------------------
-# scan_en in both domains
-# ----------------------------------------------------------------------------
-# scan_en drives registers on both clocks, so it carries one delay on each.
-# Each register is checked only against the delay of its own clock, because
-# the two clocks are asynchronous and the other pairing does not exist.
-set_false_path -from [get_clocks clk_dma]  -through $scan_enable -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_dma]

@@ -20,7 +20,7 @@ TOP_BUILD   := $(FLOW_BUILD)/top
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 SLICE_SDC := $(PROJECT_DIR)/constraints/ase_slice.func.sdc $(PROJECT_DIR)/constraints/ase_slice.scan.sdc
-TOP_SDC   := $(PROJECT_DIR)/constraints/ase_top.func.sdc $(PROJECT_DIR)/constraints/ase_top.scan.sdc
+TOP_SDC   := $(PROJECT_DIR)/constraints/ase_top.func.sdc $(PROJECT_DIR)/constraints/ase_top.scan.sdc $(PROJECT_DIR)/constraints/ase_top.scan_flow.sdc
 
 COMMON_RTL := $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))
 SLICE_RTL  ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv))

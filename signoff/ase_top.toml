@@ -14,14 +14,70 @@ model = ["sim/fakeram_256x128.v"]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The hardened slice, by the abstract of its placed database. The views
+# are built by the flow (make slice-abstract) and are not committed.
+[[macro]]
+name = "ase_slice"
+lef  = "build/flow/slice/ase_slice.lef"
+lib  = { slow = "build/flow/slice/ase_slice_slow.lib", typical = "build/flow/slice/ase_slice_typical.lib", fast = "build/flow/slice/ase_slice_fast.lib" }
+
+# The stream and DMA ports keep the specification's budgets in shift mode
+[[timing.port]]
+name      = "op_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rsp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "dma_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Ports that the specification's limits leave to the project: the power
+# handshake output on the north edge keeps the stream ports' budget, the
+# scan ports are timed only at the 10 ns shift clock.
+[[timing.port]]
+name      = "pm_*"
+output_ns = [0.0, 0.56]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
 # Modes: functional, slices off, and scan shift with scan_en held
 [[mode]]
 name = "func"
-sdc  = ["constraints/ase_top.func.sdc", "constraints/ase_top.scan.sdc"]
+sdc  = ["constraints/ase_top.func.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.scan_held.sdc"]
 
 [[mode]]
 name = "sleep"
-sdc  = ["constraints/ase_top.sleep.sdc", "constraints/ase_top.scan.sdc"]
+sdc  = ["constraints/ase_top.sleep.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.scan_held.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,0 +1,15 @@
+# ============================================================================
+# ase_top.scan_flow.sdc
+# Scan enable pairing for the flow only
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# scan_en in both domains
+# ----------------------------------------------------------------------------
+# The flow leaves scan_en free, so that shift paths get hold repair, and
+# scan_en drives registers on both clocks with one delay on each. Each
+# register is checked only against the delay of its own clock, because the
+# two clocks are asynchronous and the other pairing does not exist. Sign-off
+# holds scan_en by case analysis in every mode and does not read this file.
+set_false_path -from [get_clocks clk_dma]  -through $scan_enable -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_dma]
