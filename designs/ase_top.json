@@ -85,7 +85,8 @@
   "model": "tb/ase_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "ase_slice"
   ],
   "platform": "asap7",
   "flow": {

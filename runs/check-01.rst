@@ -1,6 +1,6 @@
-=====================================================
+===========================================================
 check-01: Floorplan Check on a Database with a Turned Macro
-=====================================================
+===========================================================
 
 1 Run
 =====

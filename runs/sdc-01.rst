@@ -1,6 +1,6 @@
-=================================================
+===============================================
 sdc-01: Early Sign-Off of the Slice Constraints
-=================================================
+===============================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 slice-01: First Full-Size Slice Floorplan and Placement
-=====================================================
+=======================================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-==============================================
+=============================================
 slice-02: Macros Overlapping on the Site Grid
-==============================================
+=============================================
 
 1 Symptom
 =========

@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 top-01: First Top Placement, Scan Enable Timed Across Clocks
-==========================================================
+============================================================
 
 1 Run
 =====

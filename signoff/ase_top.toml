@@ -47,8 +47,9 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
 # Ports that the specification's limits leave to the project: the power
-# handshake output on the north edge keeps the stream ports' budget, the
-# scan ports are timed only at the 10 ns shift clock.
+# handshake output on the north edge keeps the stream ports' budget, and
+# the south-edge scan ports take 100 ps, so that the spine keeps 700 ps to
+# meet the slices' own 800 ps budget for scan_en and scan_in.
 [[timing.port]]
 name      = "pm_*"
 output_ns = [0.0, 0.56]
@@ -57,8 +58,8 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "scan_*"
-input_ns  = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 

@@ -77,9 +77,10 @@ tapcell -distance 25 -halo_width_x 1 -halo_width_y 1 \
 # Each region is a fence for the cells under the named instances. The DMA
 # stages sit at the west end, in the middle of the spine's south half and at
 # the east end. The core logic takes the north half of the spine's middle,
-# and each slice's clamps a band along its port edge. The placer honours only
-# fences with a group, so every region is exclusive, and port and repair
-# buffers, which join no group, are placed around them.
+# and each slice's clamps a band of 5 um along its port edge, of which the
+# first micron is the slice's keep-out. The placer honours only fences with
+# a group, so every region is exclusive, and port and repair buffers, which
+# join no group, are placed around them.
 proc spine_region {name box prefixes} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
@@ -117,9 +118,9 @@ spine_region core_logic [list [expr {$die_middle - 120}] $spine_middle [expr {$d
 for {set slice 0} {$slice < 8} {incr slice} {
   set x [expr {$channel + ($slice % 4) * ($slice_width + $channel)}]
   if {$slice < 4} {
-    set band [list $x [expr {$spine_top - 3}] [expr {$x + $slice_width}] $spine_top]
+    set band [list $x [expr {$spine_top - 5}] [expr {$x + $slice_width}] $spine_top]
   } else {
-    set band [list $x $spine_bottom [expr {$x + $slice_width}] [expr {$spine_bottom + 3}]]
+    set band [list $x $spine_bottom [expr {$x + $slice_width}] [expr {$spine_bottom + 5}]]
   }
   spine_region clamp$slice $band [list [string map [list @ $slice] {g_slice\\\[@\\\].u_clamp/*}]]
 }

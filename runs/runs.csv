@@ -1,0 +1,9 @@
+run,level,stage_reached,wns_clk_core_ps,wns_clk_dma_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,slvt_pct,outcome
+slice-01,ase_slice,6_detail_place,33.4,,0.0,-4.0,n/r,not routed,4642.6,53.6,34566,0.0,report after detailed placement crashed; fixed
+slice-02,ase_slice,7_abstract,27.9,,0.0,-3.4,n/r,not routed,4640.8,53.5,34552,0.0,check failed: inline store overlaps bank 1 by 0.03 um; fixed
+slice-03,ase_slice,7_abstract,9.3,,0.0,-3.3,n/r,not routed,4645.6,53.6,34592,0.0,check passed
+slice-04,ase_slice,7_abstract,25.1,,0.0,-0.5,0.0999,not routed,4290.7,53.7,32510,0.0,new RTL; check and early sign-off passed
+slice-05,ase_slice,7_abstract,50.5,,0.0,1.7,0.0989,not routed,3829.8,53.6,29491,0.0,new RTL; check and early sign-off passed
+top-01,ase_top,6_detail_place,-906.6,-865.7,-5027337.9,17.8,n/r,not routed,3182.1,73.7,20645,0.4,scan_en timed across clocks; constraints fixed
+top-01r,ase_top,6_detail_place,14.9,-115.7,-58693.9,17.8,n/r,not routed,3182.1,73.7,20645,0.4,top-01 database retimed with fixed constraints
+top-02,ase_top,6_detail_place,13.9,47.3,0.0,17.9,0.0988,not routed,3152.1,73.1,20303,0.1,check failed: placer ignored the spine regions
