@@ -103,26 +103,32 @@ proc spine_region {name box prefixes} {
   puts "floorplan: region $name [lmap value $box {format %.2f $value}], $count cells"
 }
 
-set dma_width 14.0
-spine_region dma_west [list [expr {$margin + 2}] $spine_bottom [expr {$margin + 2 + $dma_width}] $spine_top] \
+# The clamp bands take the 5 um of the spine next to each slice row, so the
+# other fences start inside them and never overlap.
+set band       5.0
+set band_south [expr {$spine_bottom + $band}]
+set band_north [expr {$spine_top - $band}]
+set dma_width  14.0
+
+spine_region dma_west [list [expr {$margin + 2}] $band_south [expr {$margin + 2 + $dma_width}] $band_north] \
   {u_dma_stage1/*}
-spine_region dma_middle [list [expr {$die_middle - 30}] $spine_bottom [expr {$die_middle + 30}] $spine_middle] \
+spine_region dma_middle [list [expr {$die_middle - 30}] $band_south [expr {$die_middle + 30}] $spine_middle] \
   {u_dma_stage2/*}
-spine_region dma_east [list [expr {$die_width - $margin - 2 - $dma_width}] $spine_bottom \
-                            [expr {$die_width - $margin - 2}] $spine_top] \
+spine_region dma_east [list [expr {$die_width - $margin - 2 - $dma_width}] $band_south \
+                            [expr {$die_width - $margin - 2}] $band_north] \
   {u_dma_stage3/*}
 
-spine_region core_logic [list [expr {$die_middle - 120}] $spine_middle [expr {$die_middle + 120}] $spine_top] \
+spine_region core_logic [list [expr {$die_middle - 120}] $spine_middle [expr {$die_middle + 120}] $band_north] \
   {u_ingress/* u_dispatch/* u_config/* u_local_queue/* u_merge/* u_power_seq/* g_error* *u_response_buffer/*}
 
 for {set slice 0} {$slice < 8} {incr slice} {
   set x [expr {$channel + ($slice % 4) * ($slice_width + $channel)}]
   if {$slice < 4} {
-    set band [list $x [expr {$spine_top - 5}] [expr {$x + $slice_width}] $spine_top]
+    set box [list $x $band_north [expr {$x + $slice_width}] $spine_top]
   } else {
-    set band [list $x $spine_bottom [expr {$x + $slice_width}] [expr {$spine_bottom + 5}]]
+    set box [list $x $spine_bottom [expr {$x + $slice_width}] $band_south]
   }
-  spine_region clamp$slice $band [list [string map [list @ $slice] {g_slice\\\[@\\\].u_clamp/*}]]
+  spine_region clamp$slice $box [list [string map [list @ $slice] {g_slice\\\[@\\\].u_clamp/*}]]
 }
 
 # ----------------------------------------------------------------------------
