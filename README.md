@@ -63,8 +63,11 @@ Open:
   floorplan check failed: the placer ignored the spine regions that hold
   the DMA stages, the core logic and the clamps (record top-02). The fix
   (exclusive fences with groups, kept through the scan swap) failed to
-  legalize in top-03 with 3 um clamp fences; a run with 5 um fences has not
-  finished, so the top has no placement that passes its floorplan check.
+  legalize in top-03 with 3 um clamp fences, and in top-04, which met both
+  clocks at global placement (+50.2 ps and +107.9 ps), because the DMA and
+  core-logic fences overlapped the clamp bands. The fences now stay clear of
+  the bands; no run with that fix has finished, so the top has no placement
+  that also passes its floorplan check.
 - Scan stitching and the scan-shift simulation, clock trees, routing, GDS,
   the hand-off views, IR drop and the full `signoff run` at both levels.
   None of these has been run, so the design is not signed off.
