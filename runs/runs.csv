@@ -7,3 +7,7 @@ slice-05,ase_slice,7_abstract,50.5,,0.0,1.7,0.0989,not routed,3829.8,53.6,29491,
 top-01,ase_top,6_detail_place,-906.6,-865.7,-5027337.9,17.8,n/r,not routed,3182.1,73.7,20645,0.4,scan_en timed across clocks; constraints fixed
 top-01r,ase_top,6_detail_place,14.9,-115.7,-58693.9,17.8,n/r,not routed,3182.1,73.7,20645,0.4,top-01 database retimed with fixed constraints
 top-02,ase_top,6_detail_place,13.9,47.3,0.0,17.9,0.0988,not routed,3152.1,73.1,20303,0.1,check failed: placer ignored the spine regions
+top-03,ase_top,5_global_place,-123.3,-98.4,-53153.8,23.4,n/r,not routed,,,,,detailed placement failed: clamp fences too thin (DPL-0017)
+top-04,ase_top,5_global_place,50.2,107.9,0.0,23.3,n/r,not routed,,,,,detailed placement failed: fences overlapping at the clamp bands (DPL-0017)
+top-05,ase_top,5_global_place,,,,,0.83 (clamp fences),not routed,,,,,stopped: clamp fences did not converge; clamp fences removed
+top-06,ase_top,6_detail_place,13.0,38.5,0.0,16.7,n/r,not routed,3209.8,73.1,20600,0.0,DMA and core fences held; repair after legalization; check passed

@@ -60,14 +60,15 @@ Closed:
 Open:
 
 - The top's placement. Run top-02 met both clocks at placement, but its
-  floorplan check failed: the placer ignored the spine regions that hold
-  the DMA stages, the core logic and the clamps (record top-02). The fix
-  (exclusive fences with groups, kept through the scan swap) failed to
-  legalize in top-03 with 3 um clamp fences, and in top-04, which met both
-  clocks at global placement (+50.2 ps and +107.9 ps), because the DMA and
-  core-logic fences overlapped the clamp bands. The fences now stay clear of
-  the bands; no run with that fix has finished, so the top has no placement
-  that also passes its floorplan check.
+  floorplan check failed: the placer ignored the spine regions. Clamp
+  fences would not legalize (top-03 to top-05). Run top-06 placed the top
+  with fences for the DMA stages and the core logic and none for the clamps,
+  at +13.0 ps on `clk_core` and +38.5 ps on `clk_dma` (hold +16.7 ps), and
+  its floorplan check passed. top-06 used a second repair after
+  legalization in the detailed-placement stage that is not in this commit,
+  because it also changes the slice's stage and had not been through CI, so
+  `make` does not yet reproduce top-06. The clamps' distance to the slice
+  pins is not checked.
 - Scan stitching and the scan-shift simulation, clock trees, routing, GDS,
   the hand-off views, IR drop and the full `signoff run` at both levels.
   None of these has been run, so the design is not signed off.
