@@ -13,6 +13,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
+# Repair buffers join no fence, so one that the resizer put inside a fence
+# may have to travel across it to a legal site.
+detailed_placement -max_displacement {2000 400}
+
+# ----------------------------------------------------------------------------
+# Repair after legalization
+# ----------------------------------------------------------------------------
+# Cells moved out of the fences can leave long wires behind, so slew and
+# setup are repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

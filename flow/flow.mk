@@ -188,13 +188,13 @@ endef
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-comma := ,
-space := $(subst ,, )
+flow_comma := ,
+flow_space := $(subst ,, )
 
 # $(call layout_image,DEF,LEFS,PNG)
 define layout_image
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def=$(1) \
-	  -rd lefs=$(subst $(space),$(comma),$(strip $(2))) -rd png=$(3) -rd width=1100
+	  -rd lefs=$(subst $(flow_space),$(flow_comma),$(strip $(2))) -rd png=$(3) -rd width=1100
 endef
 
 # ----------------------------------------------------------------------------

@@ -76,11 +76,12 @@ tapcell -distance 25 -halo_width_x 1 -halo_width_y 1 \
 # ----------------------------------------------------------------------------
 # Each region is a fence for the cells under the named instances. The DMA
 # stages sit at the west end, in the middle of the spine's south half and at
-# the east end. The core logic takes the north half of the spine's middle,
-# and each slice's clamps a band of 5 um along its port edge, of which the
-# first micron is the slice's keep-out. The placer honours only fences with
-# a group, so every region is exclusive, and port and repair buffers, which
-# join no group, are placed around them.
+# the east end, and the core logic takes the north half of the spine's
+# middle. The placer honours only fences with a group, so every region is
+# exclusive, and port and repair buffers, which join no group, are placed
+# around them. The clamps have no fence. Their inputs all come from the pins
+# of their own slice, and fences of a few rows along the slice edges did not
+# converge in global placement.
 proc spine_region {name box prefixes} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
@@ -103,8 +104,8 @@ proc spine_region {name box prefixes} {
   puts "floorplan: region $name [lmap value $box {format %.2f $value}], $count cells"
 }
 
-# The clamp bands take the 5 um of the spine next to each slice row, so the
-# other fences start inside them and never overlap.
+# The fences keep 5 um clear of each slice row, which leaves the clamps and
+# the drivers of the slice inputs room along the port edges.
 set band       5.0
 set band_south [expr {$spine_bottom + $band}]
 set band_north [expr {$spine_top - $band}]
@@ -120,16 +121,6 @@ spine_region dma_east [list [expr {$die_width - $margin - 2 - $dma_width}] $band
 
 spine_region core_logic [list [expr {$die_middle - 120}] $spine_middle [expr {$die_middle + 120}] $band_north] \
   {u_ingress/* u_dispatch/* u_config/* u_local_queue/* u_merge/* u_power_seq/* g_error* *u_response_buffer/*}
-
-for {set slice 0} {$slice < 8} {incr slice} {
-  set x [expr {$channel + ($slice % 4) * ($slice_width + $channel)}]
-  if {$slice < 4} {
-    set box [list $x $band_north [expr {$x + $slice_width}] $spine_top]
-  } else {
-    set box [list $x $spine_bottom [expr {$x + $slice_width}] $band_south]
-  }
-  spine_region clamp$slice $box [list [string map [list @ $slice] {g_slice\\\[@\\\].u_clamp/*}]]
-}
 
 # ----------------------------------------------------------------------------
 # Pins by interface edge
