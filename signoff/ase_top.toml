@@ -83,3 +83,9 @@ sdc  = ["constraints/ase_top.sleep.sdc", "constraints/ase_top.scan.sdc", "constr
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ase_top.shift.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.shift_enable.sdc"]
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "ase_power_seq"
+text   = ["default: begin"]
+reason = "the state register holds only the six codes of power_state_t after reset, so the arm for codes 6 and 7 is never taken"
