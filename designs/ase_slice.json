@@ -6,7 +6,6 @@
     "rtl/common/ase_reset_sync.sv",
     "rtl/common/ase_sram_256x128.sv",
     "rtl/common/ase_sram_256x64.sv",
-    "rtl/common/ase_sync.sv",
     "rtl/slice/ase_directory_unit.sv",
     "rtl/slice/ase_find_first.sv",
     "rtl/slice/ase_hazard_tracker.sv",
@@ -37,6 +36,7 @@
   "bench": {
     "top": "ase_tb",
     "files": [
+      "rtl/common/ase_sync.sv",
       "rtl/top/ase_clamp.sv",
       "rtl/top/ase_config.sv",
       "rtl/top/ase_dispatch.sv",

@@ -36,9 +36,3 @@ sdc  = ["constraints/ase_slice.func.sdc", "constraints/ase_slice.scan.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ase_slice.shift.sdc", "constraints/ase_slice.scan.sdc", "constraints/ase_slice.shift_enable.sdc"]
-
-# Code that no input reaches
-[[coverage.exclude]]
-module = "ase_sync"
-text   = ["if (reset) begin"]
-reason = "the slice does not use ase_sync, and both instances in ase_top tie reset to 0 so that pm_ready_off follows pm_off_req through a core reset"
