@@ -26,9 +26,40 @@ $(FOURSTATE_ELABORATED)/ase_top.v: $(FOURSTATE_SOURCES)
 $(FOURSTATE_ELABORATED)/ase_slice.v: $(FOURSTATE_ELABORATED)/ase_top.v
 
 # ----------------------------------------------------------------------------
+# Netlists and cell models
+# ----------------------------------------------------------------------------
+# The netlist benches default to the finished levels. A netlist is written
+# afresh from its database on every run, and the flow is never started from
+# here. Other netlists go in on the command line, for example
+# FOURSTATE_TOP_NETLIST=build/flow/top/1_synth.v.
+FOURSTATE_FLOW          ?= $(FOURSTATE_ROOT)/build/flow
+FOURSTATE_NETLISTS      := $(FOURSTATE_BUILD)/netlist
+FOURSTATE_TOP_NETLIST   ?= $(FOURSTATE_NETLISTS)/ase_top.v
+FOURSTATE_SLICE_NETLIST ?= $(FOURSTATE_NETLISTS)/ase_slice.v
+FOURSTATE_CELL_MODELS   := $(FOURSTATE_BUILD)/cells/asap7_cells.v
+FOURSTATE_NETLIST_LIMIT ?= 3600
+FOURSTATE_THREADS       ?= $(or $(THREADS),2)
+
+.PHONY: fourstate-always
+fourstate-always:
+
+$(FOURSTATE_NETLISTS)/ase_%.v: fourstate-always
+	@test -f $(FOURSTATE_FLOW)/$*/11_finish.odb || \
+	  { echo "fourstate: $(FOURSTATE_FLOW)/$*/11_finish.odb is missing"; exit 1; }
+	@mkdir -p $(@D)
+	NETLIST_DATABASE=$(FOURSTATE_FLOW)/$*/11_finish.odb NETLIST_OUTPUT=$@ \
+	  timeout 600 openroad -no_init -no_splash -threads $(FOURSTATE_THREADS) -exit \
+	  $(FOURSTATE_DIR)/write_netlist.tcl > $(@D)/ase_$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/ase_$*.log; echo "fourstate: netlist of $* not written"; exit 1; }
+
+$(FOURSTATE_CELL_MODELS): $(FOURSTATE_DIR)/cell_models.sh
+	$(FOURSTATE_DIR)/cell_models.sh $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 .PHONY: fourstate-reset fourstate-power upf-check
+.PHONY: fourstate-netlist-reset fourstate-netlist-power
 
 fourstate-reset: $(FOURSTATE_DESIGN)
 	$(FOURSTATE_DIR)/run_reset.sh $(FOURSTATE_BUILD)/reset $(FOURSTATE_DESIGN)
@@ -38,3 +69,11 @@ fourstate-power: $(FOURSTATE_DESIGN)
 
 upf-check:
 	$(FOURSTATE_ROOT)/upf/check_upf.sh $(FOURSTATE_BUILD)/upf
+
+fourstate-netlist-reset: $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_CELL_MODELS)
+	FOURSTATE_CELLS=$(FOURSTATE_CELL_MODELS) FOURSTATE_TIME_LIMIT=$(FOURSTATE_NETLIST_LIMIT) \
+	  $(FOURSTATE_DIR)/run_reset.sh $(FOURSTATE_BUILD)/netlist_reset $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST)
+
+fourstate-netlist-power: $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_CELL_MODELS)
+	FOURSTATE_CELLS=$(FOURSTATE_CELL_MODELS) FOURSTATE_TIME_LIMIT=$(FOURSTATE_NETLIST_LIMIT) \
+	  $(FOURSTATE_DIR)/run_power.sh $(FOURSTATE_BUILD)/netlist_power $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST)

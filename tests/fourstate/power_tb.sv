@@ -150,13 +150,29 @@ module power_tb;
   always @(negedge clk_core) if (state_checked) check_registers();
   always @(negedge clk_dma)  if (state_checked) check_registers();
 
+  // Every slice register, memory read port and output with VDDS off
+  task automatic check_slice_off(input string phase);
+    int count;
+    check_slice_state(count);
+    if (count != SLICE_STATE_REGISTERS) begin
+      report_error($sformatf("%0d of %0d slice registers unknown %s", count, SLICE_STATE_REGISTERS, phase));
+    end
+    check_slice_outputs(count);
+    if (count != 0) begin
+      report_error($sformatf("%0d of %0d slice outputs known %s", count, SLICE_OUTPUTS, phase));
+    end
+  endtask
+
   // ==========================================================================
   // DMA stream
   // ==========================================================================
-  // A beat is offered in most cycles from the DMA reset on. A beat driven at
-  // a falling edge enters at the next rising edge, and it must be on the
+  // A beat is offered in most cycles from the DMA reset on, and in every
+  // cycle from the off request until the engine is on again. A beat driven
+  // at a falling edge enters at the next rising edge, and it must be on the
   // outputs at the falling edge DMA_LATENCY cycles after it was driven.
   bit           dma_running;
+  bit           dma_every_cycle;
+  int           dma_cycle_beats;
   logic [31:0]  dma_seed;
   int           dma_sample;
   int           dma_beats;
@@ -174,6 +190,7 @@ module power_tb;
       sent_data  = dma_in_data.pop_front();
       if (sent_valid) begin
         dma_beats++;
+        if (dma_every_cycle) dma_cycle_beats++;
         if (dma_o_valid !== 1'b1 || dma_o_data !== sent_data) begin
           report_error($sformatf("DMA beat %0d lost or changed", dma_beats));
         end
@@ -192,7 +209,7 @@ module power_tb;
     if (dma_running) begin
       dma_seed    = {dma_seed[30:0], dma_seed[31] ^ dma_seed[21] ^ dma_seed[1] ^ dma_seed[0]};
       dma_sample++;
-      dma_i_valid = (dma_seed[1:0] != 2'b00);
+      dma_i_valid = dma_every_cycle || (dma_seed[1:0] != 2'b00);
       dma_i_data  = {16{dma_seed ^ 32'(dma_sample)}};
       dma_in_valid.push_back(dma_i_valid);
       dma_in_data.push_back(dma_i_data);
@@ -391,7 +408,8 @@ module power_tb;
     // The off request arrives as the last beat of a burst is taken, with the
     // burst still in the engine. Every operation must be answered before OFF.
     fill_slices(8, 32'd2000);
-    pm_off_req = 1'b1;
+    pm_off_req      = 1'b1;
+    dma_every_cycle = 1'b1;
 
     cycles = 0;
     while (pm_ready_off !== 1'b1 && cycles < DRAIN_LIMIT) begin
@@ -414,11 +432,7 @@ module power_tb;
     slice_supply_off();
     pm_power_good = 1'b0;
     #0.1;
-    check_slice_state(count);
-    if (count != SLICE_STATE_REGISTERS) begin
-      report_error($sformatf("%0d of %0d slice registers unknown with VDDS off",
-                             count, SLICE_STATE_REGISTERS));
-    end
+    check_slice_off("after VDDS fell");
     fork
       send(lane(OP_PROBE, vertex_of(3, 0), 32'd1000, ST_ABSENT),
            lane(OP_INSERT, vertex_of(3, 0), 32'd1000, ST_ADDED));
@@ -428,12 +442,21 @@ module power_tb;
           if (op_ready !== 1'b0) report_error("op_ready is not 0 with VDDS off");
         end
 
-        // VDDS returns, and the regulator drops the request after power-good
-        pm_power_good = 1'b1;
+        // VDDS returns, and the regulator drops the request after power-good.
+        // The slice registers stay unknown until the slice reset clears them.
+        check_slice_off("before VDDS returned");
         slice_supply_on();
+        pm_power_good = 1'b1;
+        #0.1;
+        check_slice_state(count);
+        if (count != SLICE_STATE_REGISTERS) begin
+          report_error($sformatf("%0d of %0d slice registers unknown as VDDS returned",
+                                 count, SLICE_STATE_REGISTERS));
+        end
         repeat (20) @(negedge clk_core);
         pm_off_req = 1'b0;
         wait_ready("the off request fell");
+        dma_every_cycle = 1'b0;
       end
     join
 
@@ -452,8 +475,9 @@ module power_tb;
     check_slice_state(count);
     $display("fourstate: %0d of %0d slice registers still unknown after the wake",
              count, SLICE_STATE_REGISTERS);
-    $display("fourstate: %0d DMA beats checked", dma_beats);
-    if (dma_beats == 0) report_error("no DMA beat was checked");
+    $display("fourstate: %0d DMA beats checked, %0d of them offered in every cycle of the power cycle",
+             dma_beats, dma_cycle_beats);
+    if (dma_beats == 0 || dma_cycle_beats == 0) report_error("no DMA beat was checked");
 
     if (errors == 0) begin
       $display("fourstate: PASS");

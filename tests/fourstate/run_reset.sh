@@ -18,7 +18,14 @@ time_limit=${FOURSTATE_TIME_LIMIT:-900}
 for tool in iverilog vvp timeout; do
   command -v "$tool" >/dev/null || { echo "fourstate: $tool is not installed"; exit 1; }
 done
-models=("$project/sim/fakeram_256x128.v" "$project/sim/fakeram_256x64.v" "$project/sim/ICGx1_ASAP7_75t_L.sv")
+# A netlist run takes every cell, the clock gate included, from the cell
+# models in FOURSTATE_CELLS. The SRAMs always use the project's models.
+models=("$project/sim/fakeram_256x128.v" "$project/sim/fakeram_256x64.v")
+if [ -n "${FOURSTATE_CELLS:-}" ]; then
+  models+=("$FOURSTATE_CELLS")
+else
+  models+=("$project/sim/ICGx1_ASAP7_75t_L.sv")
+fi
 for file in "$@" "${models[@]}"; do
   [ -f "$file" ] || { echo "fourstate: $file is missing"; exit 1; }
 done
