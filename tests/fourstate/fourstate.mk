@@ -59,7 +59,7 @@ $(FOURSTATE_CELL_MODELS): $(FOURSTATE_DIR)/cell_models.sh
 # Checks
 # ----------------------------------------------------------------------------
 .PHONY: fourstate-reset fourstate-power upf-check
-.PHONY: fourstate-netlist-reset fourstate-netlist-power
+.PHONY: fourstate-netlist-reset fourstate-netlist-power fourstate-clock-gate
 
 fourstate-reset: $(FOURSTATE_DESIGN)
 	$(FOURSTATE_DIR)/run_reset.sh $(FOURSTATE_BUILD)/reset $(FOURSTATE_DESIGN)
@@ -77,3 +77,20 @@ fourstate-netlist-reset: $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST) $(F
 fourstate-netlist-power: $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_CELL_MODELS)
 	FOURSTATE_CELLS=$(FOURSTATE_CELL_MODELS) FOURSTATE_TIME_LIMIT=$(FOURSTATE_NETLIST_LIMIT) \
 	  $(FOURSTATE_DIR)/run_power.sh $(FOURSTATE_BUILD)/netlist_power $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST)
+
+# The project's clock-gate model is compared with the kit's RVT model, which
+# has the same function
+FOURSTATE_CLOCK_GATE ?= $(FOURSTATE_ROOT)/sim/ICGx1_ASAP7_75t_L.sv
+FOURSTATE_KIT_SEQ    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+fourstate-clock-gate:
+	@mkdir -p $(FOURSTATE_BUILD)/clock_gate
+	iverilog -g2012 -s clock_gate_tb -o $(FOURSTATE_BUILD)/clock_gate/clock_gate.vvp \
+	  $(FOURSTATE_DIR)/clock_gate_tb.sv $(FOURSTATE_KIT_SEQ) $(FOURSTATE_CLOCK_GATE) \
+	  > $(FOURSTATE_BUILD)/clock_gate/compile.log 2>&1 \
+	  || { tail -n 20 $(FOURSTATE_BUILD)/clock_gate/compile.log; echo "fourstate: clock gate compile failed"; exit 1; }
+	timeout 300 vvp -n $(FOURSTATE_BUILD)/clock_gate/clock_gate.vvp > $(FOURSTATE_BUILD)/clock_gate/clock_gate.log 2>&1 \
+	  || { grep "^fourstate:" $(FOURSTATE_BUILD)/clock_gate/clock_gate.log; echo "fourstate: clock gate check failed"; exit 1; }
+	@grep "^fourstate:" $(FOURSTATE_BUILD)/clock_gate/clock_gate.log
+	@grep -q "^fourstate: PASS" $(FOURSTATE_BUILD)/clock_gate/clock_gate.log \
+	  || { echo "fourstate: clock gate check failed"; exit 1; }

@@ -97,11 +97,22 @@ module power_tb;
   // ==========================================================================
   // Errors
   // ==========================================================================
-  int errors;
+  typedef enum int {
+    CHECK_REGISTERS,
+    CHECK_OUTPUTS,
+    CHECK_DMA,
+    CHECK_SLICE,
+    CHECK_TRAFFIC
+  } check_t;
 
-  task automatic report_error(input string message);
+  int errors;
+  int check_errors [5];
+
+  // Every check prints its first errors, so one flood does not hide another
+  task automatic report_error(input check_t check, input string message);
     errors++;
-    if (errors <= REPORT_LIMIT) begin
+    check_errors[check]++;
+    if (check_errors[check] <= REPORT_LIMIT) begin
       $display("fourstate: ERROR at %0t: %s", $realtime, message);
     end
   endtask
@@ -127,23 +138,24 @@ module power_tb;
 
   always @(op_ready or rsp_valid or pm_ready_off or scan_out or dma_o_valid or control_checked) begin
     if (control_checked && unknown({op_ready, rsp_valid, pm_ready_off, scan_out, dma_o_valid})) begin
-      report_error($sformatf("unknown control output: op_ready %b rsp_valid %b pm_ready_off %b dma_o_valid %b scan_out %b",
+      report_error(CHECK_OUTPUTS,
+                   $sformatf("unknown control output: op_ready %b rsp_valid %b pm_ready_off %b dma_o_valid %b scan_out %b",
                              op_ready, rsp_valid, pm_ready_off, dma_o_valid, scan_out));
     end
   end
 
   always @(rsp_data or dma_o_data or state_checked) begin
     if (state_checked && unknown({rsp_data, dma_o_data})) begin
-      report_error("unknown rsp_data or dma_o_data");
+      report_error(CHECK_OUTPUTS, "unknown rsp_data or dma_o_data");
     end
   end
 
   // Registers are checked after every edge of either clock
   task automatic check_registers;
     int count;
-    check_top_state(count, errors < REPORT_LIMIT);
+    check_top_state(count, check_errors[CHECK_REGISTERS] < 3);
     if (count != 0) begin
-      report_error($sformatf("%0d top registers hold unknown bits", count));
+      report_error(CHECK_REGISTERS, $sformatf("%0d top registers hold unknown bits", count));
     end
   endtask
 
@@ -155,11 +167,11 @@ module power_tb;
     int count;
     check_slice_state(count);
     if (count != SLICE_STATE_REGISTERS) begin
-      report_error($sformatf("%0d of %0d slice registers unknown %s", count, SLICE_STATE_REGISTERS, phase));
+      report_error(CHECK_SLICE, $sformatf("%0d of %0d slice registers unknown %s", count, SLICE_STATE_REGISTERS, phase));
     end
     check_slice_outputs(count);
     if (count != 0) begin
-      report_error($sformatf("%0d of %0d slice outputs known %s", count, SLICE_OUTPUTS, phase));
+      report_error(CHECK_SLICE, $sformatf("%0d of %0d slice outputs known %s", count, SLICE_OUTPUTS, phase));
     end
   endtask
 
@@ -192,16 +204,16 @@ module power_tb;
         dma_beats++;
         if (dma_every_cycle) dma_cycle_beats++;
         if (dma_o_valid !== 1'b1 || dma_o_data !== sent_data) begin
-          report_error($sformatf("DMA beat %0d lost or changed", dma_beats));
+          report_error(CHECK_DMA, $sformatf("DMA beat %0d lost or changed", dma_beats));
         end
         dma_last_data  = sent_data;
         dma_last_known = 1'b1;
       end else begin
         if (dma_o_valid !== 1'b0) begin
-          report_error("dma_o_valid without a beat");
+          report_error(CHECK_DMA, "dma_o_valid without a beat");
         end
         if (dma_last_known && dma_o_data !== dma_last_data) begin
-          report_error("dma_o_data changed without a beat");
+          report_error(CHECK_DMA, "dma_o_data changed without a beat");
         end
       end
     end
@@ -281,13 +293,13 @@ module power_tb;
         tag    = answer[31:16];
         if (answer[3:0] == 4'd0) continue;
         if (tag >= TAGS || !pending[tag]) begin
-          report_error($sformatf("unexpected answer %h", answer));
+          report_error(CHECK_TRAFFIC, $sformatf("unexpected answer %h", answer));
         end else begin
           if (answer[3:0] !== expected_status[tag]) begin
-            report_error($sformatf("answer %h, status %0d expected", answer, expected_status[tag]));
+            report_error(CHECK_TRAFFIC, $sformatf("answer %h, status %0d expected", answer, expected_status[tag]));
           end
           if (value_checked[tag] && answer[95:64] !== expected_value[tag]) begin
-            report_error($sformatf("answer %h, data %h expected", answer, expected_value[tag]));
+            report_error(CHECK_TRAFFIC, $sformatf("answer %h, data %h expected", answer, expected_value[tag]));
           end
           pending[tag] = 1'b0;
           outstanding--;
@@ -304,7 +316,7 @@ module power_tb;
       waited++;
     end
     if (outstanding != 0) begin
-      report_error($sformatf("%0d operations unanswered after %s", outstanding, phase));
+      report_error(CHECK_TRAFFIC, $sformatf("%0d operations unanswered after %s", outstanding, phase));
     end
   endtask
 
@@ -397,7 +409,7 @@ module power_tb;
 
     check_top_state(count, 1'b1);
     if (count != 0) begin
-      report_error($sformatf("%0d top registers are unknown before the power-down", count));
+      report_error(CHECK_REGISTERS, $sformatf("%0d top registers are unknown before the power-down", count));
     end
     state_checked = 1'b1;
     $display("fourstate: %0d top registers checked from here on", TOP_STATE_REGISTERS);
@@ -422,7 +434,7 @@ module power_tb;
     end
     $display("fourstate: pm_ready_off rose %0d cycles after the last beat", cycles);
     if (outstanding != 0) begin
-      report_error($sformatf("%0d operations unanswered in OFF", outstanding));
+      report_error(CHECK_TRAFFIC, $sformatf("%0d operations unanswered in OFF", outstanding));
     end
 
     // ------------------------------------------------------------------------
@@ -439,7 +451,7 @@ module power_tb;
       begin
         repeat (OFF_CYCLES) begin
           @(negedge clk_core);
-          if (op_ready !== 1'b0) report_error("op_ready is not 0 with VDDS off");
+          if (op_ready !== 1'b0) report_error(CHECK_OUTPUTS, "op_ready is not 0 with VDDS off");
         end
 
         // VDDS returns, and the regulator drops the request after power-good.
@@ -450,8 +462,8 @@ module power_tb;
         #0.1;
         check_slice_state(count);
         if (count != SLICE_STATE_REGISTERS) begin
-          report_error($sformatf("%0d of %0d slice registers unknown as VDDS returned",
-                                 count, SLICE_STATE_REGISTERS));
+          report_error(CHECK_SLICE, $sformatf("%0d of %0d slice registers unknown as VDDS returned",
+                                              count, SLICE_STATE_REGISTERS));
         end
         repeat (20) @(negedge clk_core);
         pm_off_req = 1'b0;
@@ -477,8 +489,11 @@ module power_tb;
              count, SLICE_STATE_REGISTERS);
     $display("fourstate: %0d DMA beats checked, %0d of them offered in every cycle of the power cycle",
              dma_beats, dma_cycle_beats);
-    if (dma_beats == 0 || dma_cycle_beats == 0) report_error("no DMA beat was checked");
+    if (dma_beats == 0 || dma_cycle_beats == 0) report_error(CHECK_DMA, "no DMA beat was checked");
 
+    $display("fourstate: errors by check: top registers %0d, top outputs %0d, DMA %0d, slice state %0d, traffic %0d",
+             check_errors[CHECK_REGISTERS], check_errors[CHECK_OUTPUTS], check_errors[CHECK_DMA],
+             check_errors[CHECK_SLICE], check_errors[CHECK_TRAFFIC]);
     if (errors == 0) begin
       $display("fourstate: PASS");
       $finish;

@@ -53,7 +53,8 @@ timeout "$time_limit" iverilog -g2012 -s power_tb -I "$build" -o "$build/power.v
 # the verdict is taken from the log as well.
 status=0
 timeout "$time_limit" vvp -n "$build/power.vvp" > "$log" 2>&1 || status=$?
-grep "^fourstate:" "$log" | head -n 40 || true
+# The first lines and the verdict, however long the log
+grep "^fourstate:" "$log" | awk 'NR <= 40 || /^fourstate: (errors by check|PASS|FAIL)/' || true
 echo "fourstate: power run took $(( $(date +%s) - start )) s"
 
 if [ "$status" -ne 0 ]; then
