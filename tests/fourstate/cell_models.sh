@@ -20,6 +20,7 @@ for file in "${sources[@]}"; do
   [ -f "$kit/$file" ] || { echo "fourstate: $kit/$file is missing"; exit 1; }
 done
 mkdir -p "$(dirname "$output")"
+temporary=$output.$$
 
 # ----------------------------------------------------------------------------
 # One renamed copy per flavour
@@ -37,11 +38,11 @@ mkdir -p "$(dirname "$output")"
       echo
     done
   done
-} > "$output.tmp"
+} > "$temporary"
 
 for flavour in R L SL; do
-  count=$(grep -c "^module [A-Za-z0-9]*_ASAP7_75t_${flavour} " "$output.tmp" || true)
-  [ "$count" -gt 100 ] || { echo "fourstate: only $count $flavour cells in $output"; exit 1; }
+  count=$(grep -c "^module [A-Za-z0-9]*_ASAP7_75t_${flavour} " "$temporary" || true)
+  [ "$count" -gt 100 ] || { echo "fourstate: only $count $flavour cells in $output"; rm -f "$temporary"; exit 1; }
 done
-mv "$output.tmp" "$output"
+mv "$temporary" "$output"
 echo "fourstate: cell models of the R, L and SL flavours in $output"
