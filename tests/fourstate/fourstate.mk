@@ -1,6 +1,6 @@
 # ============================================================================
 # fourstate.mk
-# Four-state reset and power simulations, UPF read check
+# Four-state simulations, clock-gate model and UPF checks
 # ============================================================================
 
 FOURSTATE_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -32,7 +32,7 @@ $(FOURSTATE_ELABORATED)/ase_slice.v: $(FOURSTATE_ELABORATED)/ase_top.v
 # afresh from its database on every run, and the flow is never started from
 # here. Other netlists go in on the command line, for example
 # FOURSTATE_TOP_NETLIST=build/flow/top/1_synth.v.
-FOURSTATE_FLOW          ?= $(FOURSTATE_ROOT)/build/flow
+FOURSTATE_FLOW          ?= $(or $(FLOW_BUILD),$(FOURSTATE_ROOT)/build/flow)
 FOURSTATE_NETLISTS      := $(FOURSTATE_BUILD)/netlist
 FOURSTATE_TOP_NETLIST   ?= $(FOURSTATE_NETLISTS)/ase_top.v
 FOURSTATE_SLICE_NETLIST ?= $(FOURSTATE_NETLISTS)/ase_slice.v

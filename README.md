@@ -40,7 +40,7 @@ SRAMs' typical-only Liberty are estimates.
 | Static IR drop | 0.4% slice, 2.0% top | not run | -- |
 | Setup and hold after routing, every mode and corner | 0 ps | not run | -- |
 | DRC, LVS, antennas | clean | not run | -- |
-| Four-state power cycle on the final netlist | no unknown in the top, no DMA beat lost | passes on RTL only | `make fourstate-power` |
+| Four-state power cycle on the final netlist | no unknown in the top, no DMA beat lost | passes on RTL and on the synthesized and placed netlists, final netlists not yet built (fourstate-01) | `make fourstate-netlist-power` |
 
 ## Status
 
@@ -53,7 +53,8 @@ Closed:
   synthesis (33,821 cells at 16, 30,636 at 8, against the estimate of 23,000).
 - The testbench passes all ten runs on the RTL at both levels, and the
   mutant check passes. The four-state reset and power-cycle benches pass on
-  the RTL as Yosys writes it out.
+  the RTL as Yosys writes it out, and on the synthesized netlists and the
+  placed slice and globally placed top (fourstate-01).
 - Both levels' constraints pass `signoff run --early`, and the slice passes
   the floorplan and scan check.
 
@@ -69,6 +70,9 @@ Open:
   because it also changes the slice's stage and had not been through CI, so
   `make` does not yet reproduce top-06. The clamps' distance to the slice
   pins is not checked.
+- The four-state benches on the final netlists, which need `11_finish.odb`
+  at both levels. A lost reset on a register that loads known values from
+  its inputs is found by the reset bench only.
 - Scan stitching and the scan-shift simulation, clock trees, routing, GDS,
   the hand-off views, IR drop and the full `signoff run` at both levels.
   None of these has been run, so the design is not signed off.
@@ -102,6 +106,8 @@ and the early constraint checks at both levels. Other targets:
 | `make slice-check`, `make top-check` | the floorplan and scan check of a placed level |
 | `make model` | the Murphi models of the protocols (outside CI) |
 | `make fourstate-reset`, `make fourstate-power` | four-state Icarus simulations of reset and of a slice power cycle |
+| `make fourstate-netlist-reset`, `make fourstate-netlist-power` | the same on the netlists of both levels, by default those written from `11_finish.odb` (other netlists through `FOURSTATE_TOP_NETLIST` and `FOURSTATE_SLICE_NETLIST`) |
+| `make fourstate-clock-gate` | the project's clock-gate model against the kit's |
 | `make upf-check` | reads the UPF into OpenROAD against a mapped top |
 
 Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF
