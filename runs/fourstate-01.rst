@@ -10,8 +10,8 @@ synthesized netlists of both levels, with ``make fourstate-netlist-reset``
 and ``make fourstate-netlist-power`` and the variables
 ``FOURSTATE_TOP_NETLIST`` and ``FOURSTATE_SLICE_NETLIST`` pointed at
 ``build/flow/top/1_synth.v`` and ``build/flow/slice/1_synth.v``. They were
-run once more on netlists that OpenROAD wrote from the detail-placed slice
-and the globally placed top, which carry the scan flops, the repair buffers
+run once more on netlists that OpenROAD wrote from the detail-placed
+databases of both levels, which carry the scan flops, the repair buffers
 and the tap cells. The finished databases did not exist, so the targets'
 defaults (netlists written from ``11_finish.odb``) were not run.
 
@@ -40,8 +40,8 @@ in the following table.
    RTL as Yosys writes it                 power     pass      62 s
    Synthesized netlists                   reset     pass      106 s
    Synthesized netlists                   power     pass      171 s
-   Placed slice, globally placed top      reset     pass      117 s
-   Placed slice, globally placed top      power     pass      221 s
+   Detail-placed netlists                 reset     pass      127 s
+   Detail-placed netlists                 power     pass      231 s
    ====================================== ========= ========= ==========
 
 The power run on the synthesized netlists printed::

@@ -53,8 +53,8 @@ Closed:
   synthesis (33,821 cells at 16, 30,636 at 8, against the estimate of 23,000).
 - The testbench passes all ten runs on the RTL at both levels, and the
   mutant check passes. The four-state reset and power-cycle benches pass on
-  the RTL as Yosys writes it out, and on the synthesized netlists and the
-  placed slice and globally placed top (fourstate-01).
+  the RTL as Yosys writes it out, and on the synthesized and the
+  detail-placed netlists of both levels (fourstate-01).
 - Both levels' constraints pass `signoff run --early`, and the slice passes
   the floorplan and scan check.
 
