@@ -23,7 +23,10 @@ VDDS is off, every slice output and every flop output is forced to X, each
 flop's UDP is taken to X by a change of its timing-check notifier, and each
 SRAM's read register and words are set to X. As VDDS returns, the notifiers
 change once more and the forces are released, so each slice flop stays
-unknown until the slice reset or its first load clears it.
+unknown until the slice reset or its first load clears it. While VDDS is
+off, the bench also checks at each rising edge that no slice clock runs and
+no slice reset is released, and during the wake it counts the slice clock
+edges that each slice takes with its reset asserted.
 
 2 Results
 =========
@@ -37,11 +40,11 @@ in the following table.
    Design files                           Bench     Result    Run time
    ====================================== ========= ========= ==========
    RTL as Yosys writes it                 reset     pass      54 s
-   RTL as Yosys writes it                 power     pass      62 s
+   RTL as Yosys writes it                 power     pass      36 s
    Synthesized netlists                   reset     pass      106 s
-   Synthesized netlists                   power     pass      171 s
+   Synthesized netlists                   power     pass      156 s
    Detail-placed netlists                 reset     pass      127 s
-   Detail-placed netlists                 power     pass      231 s
+   Detail-placed netlists                 power     pass      220 s
    ====================================== ========= ========= ==========
 
 The power run on the synthesized netlists printed::
@@ -51,6 +54,7 @@ The power run on the synthesized netlists printed::
    fourstate: 4775 top registers checked from here on
    fourstate: pm_ready_off rose 11 cycles after the last beat
    fourstate: op_ready rose 279 cycles after the off request fell
+   fourstate: every slice clocked at least 17 times in reset during the wake
    fourstate: 13200 of 29360 slice registers still unknown after the wake
    fourstate: 1182 DMA beats checked, 762 of them offered in every cycle of the power cycle
    fourstate: errors by check: top registers 0, top outputs 0, DMA 0, slice state 0, traffic 0
@@ -60,23 +64,28 @@ The 29,360 slice registers are the 3,664 flops and the 6 SRAM read
 registers of each slice. All of them were unknown as VDDS fell, just before
 it returned and just after the release. Every one of the 4,775 top flops was
 known from before the off request to the end of the run, at each falling
-edge of either clock. The wake was followed by eight probes and eight
-inserts and a STATUS read, each answered with its expected status.
+edge of either clock. Each slice took 17 clock edges in reset during the
+wake (16 in WAKE and one in RELEASE), against the 16 that the slice needs.
+The wake was followed by eight probes and eight inserts and a STATUS read,
+each answered with its expected status.
 
 3 Bad inputs
 ============
 
-Each check was run once on a copy of a netlist or a model with one fault,
-made in the build folder. The netlist faults were edits of the synthesized
-top. The two clamps were opened by tying the A2 pin of their
+Each check was run once on a copy of a netlist, a model or the bench with
+one fault, made in the build folder. The netlist faults were edits of the
+synthesized top. The two clamps were opened by tying the A2 pin of their
 OA21 gates (``_84_`` and ``_81_`` of ``g_slice[3].u_clamp``) to 1. The
 ``op_ready`` fault left the B pin of the AND2 ``_639_`` unconnected, and the
-merge fault tied its one ``reset`` pin to 0. One cell type was renamed to a
-name that has no model. The notifier fault removed the notifier lines from
-the generated tasks of the power bench. The clock-gate fault turned the
-latch of the project's model to open on a high clock, and was run with
-``make fourstate-clock-gate``. The outcomes are given in the following
-table.
+merge fault tied its one ``reset`` pin to 0. The clock fault tied the enable
+of slice 3's clock gate to 1, and the slice reset fault tied the ``rst_n``
+pin of slice 5 to 1. One cell type was renamed to a name that has no model.
+The notifier fault removed the notifier lines from the generated tasks of
+the power bench, and the reset length fault raised the bench's required
+count of reset edges from 16 to 18, because no single-pin fault shortens the
+wake without stopping it. The clock-gate fault turned the latch of the
+project's model to open on a high clock, and was run with ``make
+fourstate-clock-gate``. The outcomes are given in the following table.
 
 .. table:: Table 3.1. Outcomes on bad inputs
 
@@ -90,7 +99,10 @@ table.
    ``op_ready`` reset gate input open          reset control outputs, then no ``op_ready`` fail
    ``u_merge`` reset tied inactive             reset control outputs and answers, 6 errors fail
    ``u_merge`` reset tied inactive             power none                                  pass
+   Slice 3 clock gate always enabled           power slice state, 300 errors               fail
+   Slice 5 reset tied high                     power top outputs, then no ``op_ready``     fail
    No notifier changes in the supply tasks     power slice state, 1 error                  fail
+   Reset length of 18 edges required           power slice state, 1 error                  fail
    Clock-gate model latching while CLK is high clock 39,813 of 200,000 steps differ        fail
    Cell name without a model in the top        reset compile                               fail
    =========================================== ===== ===================================== ======
@@ -102,10 +114,16 @@ response buffer of slice 3::
    fourstate: ERROR at 523.300 ns: 7 top registers hold unknown bits
    fourstate: errors by check: top registers 1364, top outputs 0, DMA 0, slice state 0, traffic 0
 
-The DMA fault and the notifier fault were reported as::
+The DMA, clock, notifier and reset length faults were reported as::
 
    fourstate: ERROR at 15.300 ns: DMA beat 4 lost or changed
+   fourstate: ERROR at 523.225 ns: 1 slice clocks running and 0 slice resets released with VDDS off
    fourstate: ERROR at 897.600 ns: 13216 of 29360 slice registers unknown as VDDS returned
+   fourstate: ERROR at 1272.500 ns: a slice was clocked 17 times in reset, 18 needed
+
+With slice 3's clock running through the off period, no other check
+failed, because every slice flop was held unknown and the clamps kept the
+slice's outputs out of the top.
 
 The merge without a reset passed the power bench, because its registers
 load known values from known inputs before the first check. The reset

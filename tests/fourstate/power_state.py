@@ -104,6 +104,10 @@ def main():
     outputs = [name for direction, name in modules['ase_slice']['ports'] if direction == 'output']
     if not outputs:
         sys.exit('fourstate: ase_slice has no output ports')
+    inputs = [name for direction, name in modules['ase_slice']['ports'] if direction == 'input']
+    for port in ('clk_core', 'rst_n'):
+        if port not in inputs:
+            sys.exit(f'fourstate: ase_slice has no input {port}')
 
     slice_state = empty_state()
     collect(modules, 'ase_slice', 'SLICE', slice_state, set())
@@ -182,6 +186,34 @@ def main():
     lines.append('')
 
     # ------------------------------------------------------------------------
+    # Slice clock and reset
+    # ------------------------------------------------------------------------
+    lines.append('task automatic check_slice_controls(output int running, output int released);')
+    lines.append('  running  = 0;')
+    lines.append('  released = 0;')
+    for instance in slices:
+        base = 'dut.' + name_part(instance)
+        lines.append(f"  if ({base}.clk_core !== 1'b0) running++;")
+        lines.append(f"  if ({base}.rst_n !== 1'b0) released++;")
+    lines.append('endtask')
+    lines.append('')
+
+    # The reset is sampled at the falling edge of the core clock, so a gated
+    # rising edge always sees the value that the slice's flops take in
+    lines.append(f'int   slice_reset_edges   [{len(slices)}];')
+    lines.append(f'logic slice_reset_sampled [{len(slices)}];')
+    lines.append('')
+    lines.append('always @(negedge clk_core) begin')
+    for index, instance in enumerate(slices):
+        lines.append(f"  slice_reset_sampled[{index}] = dut.{name_part(instance)}.rst_n;")
+    lines.append('end')
+    lines.append('')
+    for index, instance in enumerate(slices):
+        base = 'dut.' + name_part(instance)
+        lines.append(f"always @(posedge {base}.clk_core) if (slice_reset_sampled[{index}] === 1'b0) slice_reset_edges[{index}]++;")
+    lines.append('')
+
+    # ------------------------------------------------------------------------
     # Top registers
     # ------------------------------------------------------------------------
     lines.append('task automatic check_top_state(output int unknown, input bit report);')
@@ -204,6 +236,7 @@ def main():
     lines.append('')
     lines.append(f'localparam int SLICE_STATE_REGISTERS = {len(slices) * len(slice_registers)};')
     lines.append(f'localparam int SLICE_OUTPUTS = {len(slices) * len(outputs)};')
+    lines.append(f'localparam int SLICES = {len(slices)};')
     lines.append(f'localparam int TOP_STATE_REGISTERS = {len(top_registers)};')
 
     with open(output, 'w') as handle:

@@ -15,6 +15,7 @@ module power_tb;
   localparam int      ANSWER_LIMIT = 500;
   localparam int      OFF_CYCLES   = 300;
   localparam int      DMA_LATENCY  = 3;
+  localparam int      WAKE_CYCLES  = 16;
   localparam int      REPORT_LIMIT = 20;
   localparam realtime TIME_LIMIT   = 20000.0;
 
@@ -350,6 +351,8 @@ module power_tb;
   initial begin
     int cycles;
     int count;
+    int released;
+    int fewest_edges;
 
     rst_core_n    = 1'b1;
     rst_dma_n     = 1'b1;
@@ -450,6 +453,15 @@ module power_tb;
            lane(OP_INSERT, vertex_of(3, 0), 32'd1000, ST_ADDED));
       begin
         repeat (OFF_CYCLES) begin
+          int clocks;
+          int resets;
+          @(posedge clk_core);
+          #0.1;
+          check_slice_controls(clocks, resets);
+          if (clocks != 0 || resets != 0) begin
+            report_error(CHECK_SLICE, $sformatf("%0d slice clocks running and %0d slice resets released with VDDS off",
+                                                clocks, resets));
+          end
           @(negedge clk_core);
           if (op_ready !== 1'b0) report_error(CHECK_OUTPUTS, "op_ready is not 0 with VDDS off");
         end
@@ -466,11 +478,26 @@ module power_tb;
                                               count, SLICE_STATE_REGISTERS));
         end
         repeat (20) @(negedge clk_core);
+        for (int slice = 0; slice < SLICES; slice++) slice_reset_edges[slice] = 0;
         pm_off_req = 1'b0;
         wait_ready("the off request fell");
         dma_every_cycle = 1'b0;
       end
     join
+
+    // Each slice must see its minimum reset with its clock running
+    check_slice_controls(count, released);
+    if (released != SLICES) begin
+      report_error(CHECK_SLICE, $sformatf("%0d of %0d slice resets released in ON", released, SLICES));
+    end
+    fewest_edges = slice_reset_edges[0];
+    for (int slice = 1; slice < SLICES; slice++) begin
+      if (slice_reset_edges[slice] < fewest_edges) fewest_edges = slice_reset_edges[slice];
+    end
+    $display("fourstate: every slice clocked at least %0d times in reset during the wake", fewest_edges);
+    if (fewest_edges < WAKE_CYCLES) begin
+      report_error(CHECK_SLICE, $sformatf("a slice was clocked %0d times in reset, %0d needed", fewest_edges, WAKE_CYCLES));
+    end
 
     // ------------------------------------------------------------------------
     // Engine after wake
