@@ -15,6 +15,7 @@ module power_tb;
   localparam int      ANSWER_LIMIT = 500;
   localparam int      OFF_CYCLES   = 300;
   localparam int      DMA_LATENCY  = 3;
+  localparam int      WAKE_CYCLES  = 16;
   localparam int      REPORT_LIMIT = 20;
   localparam realtime TIME_LIMIT   = 20000.0;
 
@@ -97,11 +98,22 @@ module power_tb;
   // ==========================================================================
   // Errors
   // ==========================================================================
-  int errors;
+  typedef enum int {
+    CHECK_REGISTERS,
+    CHECK_OUTPUTS,
+    CHECK_DMA,
+    CHECK_SLICE,
+    CHECK_TRAFFIC
+  } check_t;
 
-  task automatic report_error(input string message);
+  int errors;
+  int check_errors [5];
+
+  // Every check prints its first errors, so one flood does not hide another
+  task automatic report_error(input check_t check, input string message);
     errors++;
-    if (errors <= REPORT_LIMIT) begin
+    check_errors[check]++;
+    if (check_errors[check] <= REPORT_LIMIT) begin
       $display("fourstate: ERROR at %0t: %s", $realtime, message);
     end
   endtask
@@ -127,36 +139,53 @@ module power_tb;
 
   always @(op_ready or rsp_valid or pm_ready_off or scan_out or dma_o_valid or control_checked) begin
     if (control_checked && unknown({op_ready, rsp_valid, pm_ready_off, scan_out, dma_o_valid})) begin
-      report_error($sformatf("unknown control output: op_ready %b rsp_valid %b pm_ready_off %b dma_o_valid %b scan_out %b",
+      report_error(CHECK_OUTPUTS,
+                   $sformatf("unknown control output: op_ready %b rsp_valid %b pm_ready_off %b dma_o_valid %b scan_out %b",
                              op_ready, rsp_valid, pm_ready_off, dma_o_valid, scan_out));
     end
   end
 
   always @(rsp_data or dma_o_data or state_checked) begin
     if (state_checked && unknown({rsp_data, dma_o_data})) begin
-      report_error("unknown rsp_data or dma_o_data");
+      report_error(CHECK_OUTPUTS, "unknown rsp_data or dma_o_data");
     end
   end
 
   // Registers are checked after every edge of either clock
   task automatic check_registers;
     int count;
-    check_top_state(count, errors < REPORT_LIMIT);
+    check_top_state(count, check_errors[CHECK_REGISTERS] < 3);
     if (count != 0) begin
-      report_error($sformatf("%0d top registers hold unknown bits", count));
+      report_error(CHECK_REGISTERS, $sformatf("%0d top registers hold unknown bits", count));
     end
   endtask
 
   always @(negedge clk_core) if (state_checked) check_registers();
   always @(negedge clk_dma)  if (state_checked) check_registers();
 
+  // Every slice register, memory read port and output with VDDS off
+  task automatic check_slice_off(input string phase);
+    int count;
+    check_slice_state(count);
+    if (count != SLICE_STATE_REGISTERS) begin
+      report_error(CHECK_SLICE, $sformatf("%0d of %0d slice registers unknown %s", count, SLICE_STATE_REGISTERS, phase));
+    end
+    check_slice_outputs(count);
+    if (count != 0) begin
+      report_error(CHECK_SLICE, $sformatf("%0d of %0d slice outputs known %s", count, SLICE_OUTPUTS, phase));
+    end
+  endtask
+
   // ==========================================================================
   // DMA stream
   // ==========================================================================
-  // A beat is offered in most cycles from the DMA reset on. A beat driven at
-  // a falling edge enters at the next rising edge, and it must be on the
+  // A beat is offered in most cycles from the DMA reset on, and in every
+  // cycle from the off request until the engine is on again. A beat driven
+  // at a falling edge enters at the next rising edge, and it must be on the
   // outputs at the falling edge DMA_LATENCY cycles after it was driven.
   bit           dma_running;
+  bit           dma_every_cycle;
+  int           dma_cycle_beats;
   logic [31:0]  dma_seed;
   int           dma_sample;
   int           dma_beats;
@@ -174,17 +203,18 @@ module power_tb;
       sent_data  = dma_in_data.pop_front();
       if (sent_valid) begin
         dma_beats++;
+        if (dma_every_cycle) dma_cycle_beats++;
         if (dma_o_valid !== 1'b1 || dma_o_data !== sent_data) begin
-          report_error($sformatf("DMA beat %0d lost or changed", dma_beats));
+          report_error(CHECK_DMA, $sformatf("DMA beat %0d lost or changed", dma_beats));
         end
         dma_last_data  = sent_data;
         dma_last_known = 1'b1;
       end else begin
         if (dma_o_valid !== 1'b0) begin
-          report_error("dma_o_valid without a beat");
+          report_error(CHECK_DMA, "dma_o_valid without a beat");
         end
         if (dma_last_known && dma_o_data !== dma_last_data) begin
-          report_error("dma_o_data changed without a beat");
+          report_error(CHECK_DMA, "dma_o_data changed without a beat");
         end
       end
     end
@@ -192,7 +222,7 @@ module power_tb;
     if (dma_running) begin
       dma_seed    = {dma_seed[30:0], dma_seed[31] ^ dma_seed[21] ^ dma_seed[1] ^ dma_seed[0]};
       dma_sample++;
-      dma_i_valid = (dma_seed[1:0] != 2'b00);
+      dma_i_valid = dma_every_cycle || (dma_seed[1:0] != 2'b00);
       dma_i_data  = {16{dma_seed ^ 32'(dma_sample)}};
       dma_in_valid.push_back(dma_i_valid);
       dma_in_data.push_back(dma_i_data);
@@ -264,13 +294,13 @@ module power_tb;
         tag    = answer[31:16];
         if (answer[3:0] == 4'd0) continue;
         if (tag >= TAGS || !pending[tag]) begin
-          report_error($sformatf("unexpected answer %h", answer));
+          report_error(CHECK_TRAFFIC, $sformatf("unexpected answer %h", answer));
         end else begin
           if (answer[3:0] !== expected_status[tag]) begin
-            report_error($sformatf("answer %h, status %0d expected", answer, expected_status[tag]));
+            report_error(CHECK_TRAFFIC, $sformatf("answer %h, status %0d expected", answer, expected_status[tag]));
           end
           if (value_checked[tag] && answer[95:64] !== expected_value[tag]) begin
-            report_error($sformatf("answer %h, data %h expected", answer, expected_value[tag]));
+            report_error(CHECK_TRAFFIC, $sformatf("answer %h, data %h expected", answer, expected_value[tag]));
           end
           pending[tag] = 1'b0;
           outstanding--;
@@ -287,7 +317,7 @@ module power_tb;
       waited++;
     end
     if (outstanding != 0) begin
-      report_error($sformatf("%0d operations unanswered after %s", outstanding, phase));
+      report_error(CHECK_TRAFFIC, $sformatf("%0d operations unanswered after %s", outstanding, phase));
     end
   endtask
 
@@ -321,6 +351,8 @@ module power_tb;
   initial begin
     int cycles;
     int count;
+    int released;
+    int fewest_edges;
 
     rst_core_n    = 1'b1;
     rst_dma_n     = 1'b1;
@@ -380,7 +412,7 @@ module power_tb;
 
     check_top_state(count, 1'b1);
     if (count != 0) begin
-      report_error($sformatf("%0d top registers are unknown before the power-down", count));
+      report_error(CHECK_REGISTERS, $sformatf("%0d top registers are unknown before the power-down", count));
     end
     state_checked = 1'b1;
     $display("fourstate: %0d top registers checked from here on", TOP_STATE_REGISTERS);
@@ -391,7 +423,8 @@ module power_tb;
     // The off request arrives as the last beat of a burst is taken, with the
     // burst still in the engine. Every operation must be answered before OFF.
     fill_slices(8, 32'd2000);
-    pm_off_req = 1'b1;
+    pm_off_req      = 1'b1;
+    dma_every_cycle = 1'b1;
 
     cycles = 0;
     while (pm_ready_off !== 1'b1 && cycles < DRAIN_LIMIT) begin
@@ -404,7 +437,7 @@ module power_tb;
     end
     $display("fourstate: pm_ready_off rose %0d cycles after the last beat", cycles);
     if (outstanding != 0) begin
-      report_error($sformatf("%0d operations unanswered in OFF", outstanding));
+      report_error(CHECK_TRAFFIC, $sformatf("%0d operations unanswered in OFF", outstanding));
     end
 
     // ------------------------------------------------------------------------
@@ -414,28 +447,57 @@ module power_tb;
     slice_supply_off();
     pm_power_good = 1'b0;
     #0.1;
-    check_slice_state(count);
-    if (count != SLICE_STATE_REGISTERS) begin
-      report_error($sformatf("%0d of %0d slice registers unknown with VDDS off",
-                             count, SLICE_STATE_REGISTERS));
-    end
+    check_slice_off("after VDDS fell");
     fork
       send(lane(OP_PROBE, vertex_of(3, 0), 32'd1000, ST_ABSENT),
            lane(OP_INSERT, vertex_of(3, 0), 32'd1000, ST_ADDED));
       begin
         repeat (OFF_CYCLES) begin
+          int clocks;
+          int resets;
+          @(posedge clk_core);
+          #0.1;
+          check_slice_controls(clocks, resets);
+          if (clocks != 0 || resets != 0) begin
+            report_error(CHECK_SLICE, $sformatf("%0d slice clocks running and %0d slice resets released with VDDS off",
+                                                clocks, resets));
+          end
           @(negedge clk_core);
-          if (op_ready !== 1'b0) report_error("op_ready is not 0 with VDDS off");
+          if (op_ready !== 1'b0) report_error(CHECK_OUTPUTS, "op_ready is not 0 with VDDS off");
         end
 
-        // VDDS returns, and the regulator drops the request after power-good
-        pm_power_good = 1'b1;
+        // VDDS returns, and the regulator drops the request after power-good.
+        // The slice registers stay unknown until the slice reset clears them.
+        check_slice_off("before VDDS returned");
         slice_supply_on();
+        pm_power_good = 1'b1;
+        #0.1;
+        check_slice_state(count);
+        if (count != SLICE_STATE_REGISTERS) begin
+          report_error(CHECK_SLICE, $sformatf("%0d of %0d slice registers unknown as VDDS returned",
+                                              count, SLICE_STATE_REGISTERS));
+        end
         repeat (20) @(negedge clk_core);
+        for (int slice = 0; slice < SLICES; slice++) slice_reset_edges[slice] = 0;
         pm_off_req = 1'b0;
         wait_ready("the off request fell");
+        dma_every_cycle = 1'b0;
       end
     join
+
+    // Each slice must see its minimum reset with its clock running
+    check_slice_controls(count, released);
+    if (released != SLICES) begin
+      report_error(CHECK_SLICE, $sformatf("%0d of %0d slice resets released in ON", released, SLICES));
+    end
+    fewest_edges = slice_reset_edges[0];
+    for (int slice = 1; slice < SLICES; slice++) begin
+      if (slice_reset_edges[slice] < fewest_edges) fewest_edges = slice_reset_edges[slice];
+    end
+    $display("fourstate: every slice clocked at least %0d times in reset during the wake", fewest_edges);
+    if (fewest_edges < WAKE_CYCLES) begin
+      report_error(CHECK_SLICE, $sformatf("a slice was clocked %0d times in reset, %0d needed", fewest_edges, WAKE_CYCLES));
+    end
 
     // ------------------------------------------------------------------------
     // Engine after wake
@@ -452,9 +514,13 @@ module power_tb;
     check_slice_state(count);
     $display("fourstate: %0d of %0d slice registers still unknown after the wake",
              count, SLICE_STATE_REGISTERS);
-    $display("fourstate: %0d DMA beats checked", dma_beats);
-    if (dma_beats == 0) report_error("no DMA beat was checked");
+    $display("fourstate: %0d DMA beats checked, %0d of them offered in every cycle of the power cycle",
+             dma_beats, dma_cycle_beats);
+    if (dma_beats == 0 || dma_cycle_beats == 0) report_error(CHECK_DMA, "no DMA beat was checked");
 
+    $display("fourstate: errors by check: top registers %0d, top outputs %0d, DMA %0d, slice state %0d, traffic %0d",
+             check_errors[CHECK_REGISTERS], check_errors[CHECK_OUTPUTS], check_errors[CHECK_DMA],
+             check_errors[CHECK_SLICE], check_errors[CHECK_TRAFFIC]);
     if (errors == 0) begin
       $display("fourstate: PASS");
       $finish;

@@ -18,7 +18,14 @@ time_limit=${FOURSTATE_TIME_LIMIT:-900}
 for tool in iverilog vvp python3 timeout; do
   command -v "$tool" >/dev/null || { echo "fourstate: $tool is not installed"; exit 1; }
 done
-models=("$project/sim/fakeram_256x128.v" "$project/sim/fakeram_256x64.v" "$project/sim/ICGx1_ASAP7_75t_L.sv")
+# A netlist run takes every cell, the clock gate included, from the cell
+# models in FOURSTATE_CELLS. The SRAMs always use the project's models.
+models=("$project/sim/fakeram_256x128.v" "$project/sim/fakeram_256x64.v")
+if [ -n "${FOURSTATE_CELLS:-}" ]; then
+  models+=("$FOURSTATE_CELLS")
+else
+  models+=("$project/sim/ICGx1_ASAP7_75t_L.sv")
+fi
 for file in "$@" "${models[@]}"; do
   [ -f "$file" ] || { echo "fourstate: $file is missing"; exit 1; }
 done
@@ -46,7 +53,8 @@ timeout "$time_limit" iverilog -g2012 -s power_tb -I "$build" -o "$build/power.v
 # the verdict is taken from the log as well.
 status=0
 timeout "$time_limit" vvp -n "$build/power.vvp" > "$log" 2>&1 || status=$?
-grep "^fourstate:" "$log" | head -n 40 || true
+# The first lines and the verdict, however long the log
+grep "^fourstate:" "$log" | awk 'NR <= 40 || /^fourstate: (errors by check|PASS|FAIL)/' || true
 echo "fourstate: power run took $(( $(date +%s) - start )) s"
 
 if [ "$status" -ne 0 ]; then
