@@ -17,6 +17,7 @@ export THREADS
 -include flow/flow.mk
 -include model/model.mk
 -include tests/fourstate/fourstate.mk
+-include scripts/checks.mk
 
 .PHONY: help lint bench ci ci-function ci-flow ci-early
 
@@ -48,7 +49,7 @@ SIGNOFF_JOBS  ?= 8
 FUNCTION_TOP  ?= lock,design,bench,mutants
 FUNCTION_SLICE ?= lock,design,bench
 
-bench:
+bench: sram-views
 	$(SIGNOFF) run signoff/ase_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_slice
 	$(SIGNOFF) run signoff/ase_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_top
 
@@ -56,14 +57,16 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The bench's mutants run at the top, where every slice copy is exercised.
-ci-function:
+ci-function: sram-views
 	$(SIGNOFF) run signoff/ase_slice.toml --only $(FUNCTION_SLICE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 	$(SIGNOFF) run signoff/ase_top.toml --only $(FUNCTION_TOP) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
 
 ci-flow: slice-place slice-check top-synth
 
-ci-early: ci-flow
+# The top's early run reads the slice's placement abstract.
+ci-early: ci-flow sram-views
 	$(SIGNOFF) run signoff/ase_slice.toml --early $(BUILD)/flow/slice/6_detail_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
-	$(SIGNOFF) run signoff/ase_top.toml --early $(BUILD)/flow/top/1_synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
+	$(SIGNOFF) run signoff/ase_top.toml --early $(BUILD)/flow/top/1_synth.v -D views=$(BUILD)/flow/slice -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
 ci: ci-function ci-flow ci-early
+

@@ -2,24 +2,41 @@
 # ase_top.toml
 # Sign-off configuration of the top level
 # ============================================================================
-include = "signoff/ase_top.limits.toml"
+include = ["signoff/ase_top.limits.toml", "signoff/ase_top.bumps.toml"]
 design  = "designs/ase_top.json"
 
-# Memories, with the project's own models
+# A run on an earlier stage's database, to try the configuration before
+# routing, sets -D stage=6_detail_place, and -D views=build/flow/slice for
+# the placed slice's abstract.
+[vars]
+stage = "11_finish"
+views = "build/flow/slice/views"
+
+[files]
+synth = "build/flow/top/1_synth.v"
+odb   = "build/flow/top/$stage.odb"
+gds   = "build/flow/top/ase_top.gds"
+
+# Memories inside the slices, with the project's own models and the
+# Liberty copies without power groups (make sram-views)
 [[macro]]
 name  = "fakeram_256x128"
+lib   = { typical = "build/sram/fakeram_256x128.lib" }
 model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name  = "fakeram_256x64"
+lib   = { typical = "build/sram/fakeram_256x64.lib" }
 model = ["sim/fakeram_256x64.v"]
 
-# The hardened slice, by the abstract of its placed database. The views
-# are built by the flow (make slice-abstract) and are not committed.
+# The hardened slice, by the views of its routed database (make
+# slice-views), which are not committed. Its power is that of its own run.
 [[macro]]
-name = "ase_slice"
-lef  = "build/flow/slice/ase_slice.lef"
-lib  = { slow = "build/flow/slice/ase_slice_slow.lib", typical = "build/flow/slice/ase_slice_typical.lib", fast = "build/flow/slice/ase_slice_fast.lib" }
+name   = "ase_slice"
+lef    = "$views/ase_slice.lef"
+gds    = "$views/ase_slice.gds"
+lib    = { slow = "$views/ase_slice_slow.lib", typical = "$views/ase_slice_typical.lib", fast = "$views/ase_slice_fast.lib" }
+report = "build/signoff/ase_slice/report.json"
 
 # The stream and DMA ports keep the specification's budgets in shift mode
 [[timing.port]]
@@ -73,13 +90,37 @@ driver = "BUFx2_ASAP7_75t_R"
 
 # Modes: functional, slices off, and scan shift with scan_en held
 [[mode]]
-name = "func"
-sdc  = ["constraints/ase_top.func.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.scan_held.sdc"]
+name    = "func"
+sdc     = ["constraints/ase_top.func.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.scan_held.sdc"]
+corners = ["SS", "FF"]
 
 [[mode]]
-name = "sleep"
-sdc  = ["constraints/ase_top.sleep.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.scan_held.sdc"]
+name    = "sleep"
+sdc     = ["constraints/ase_top.sleep.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.scan_held.sdc"]
+corners = ["SS", "FF"]
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/ase_top.shift.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.shift_enable.sdc"]
+name    = "shift"
+sdc     = ["constraints/ase_top.shift.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.shift_enable.sdc"]
+corners = ["SS", "FF"]
+
+# Asynchronous inputs, each into its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_dma_n"]
+reason = "outside pins, each into an ase_reset_sync of its own clock that synchronizes assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pm_off_req", "pm_power_good"]
+reason = "outside pins from the power controller, each into an ase_sync on clk_core"
+
+# Scan added by the flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after synthesis, and the chain stitching connects scan_in and drives the six own chains' scan_out bits, which the RTL ties low"
+
+[power]
+workload = "test=workload"
