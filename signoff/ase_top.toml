@@ -115,6 +115,34 @@ scheme = "synchroniser"
 from   = ["pm_off_req", "pm_power_good"]
 reason = "outside pins from the power controller, each into an ase_sync on clk_core"
 
+# Unused operation lane fields
+[[allow]]
+what   = "unread_input"
+names  = [
+  "op_data[4]", "op_data[5]", "op_data[6]", "op_data[7]", "op_data[8]",
+  "op_data[9]", "op_data[10]", "op_data[11]", "op_data[12]", "op_data[13]",
+  "op_data[14]", "op_data[15]", "op_data[97]", "op_data[98]", "op_data[99]",
+  "op_data[100]", "op_data[101]", "op_data[102]", "op_data[103]",
+  "op_data[104]", "op_data[105]", "op_data[106]", "op_data[107]",
+  "op_data[108]", "op_data[109]", "op_data[110]", "op_data[111]",
+  "op_data[112]", "op_data[113]", "op_data[114]", "op_data[115]",
+  "op_data[116]", "op_data[117]", "op_data[118]", "op_data[119]",
+  "op_data[120]", "op_data[121]", "op_data[122]", "op_data[123]",
+  "op_data[124]", "op_data[125]", "op_data[126]", "op_data[127]",
+  "op_data[132]", "op_data[133]", "op_data[134]", "op_data[135]",
+  "op_data[136]", "op_data[137]", "op_data[138]", "op_data[139]",
+  "op_data[140]", "op_data[141]", "op_data[142]", "op_data[143]",
+  "op_data[225]", "op_data[226]", "op_data[227]", "op_data[228]",
+  "op_data[229]", "op_data[230]", "op_data[231]", "op_data[232]",
+  "op_data[233]", "op_data[234]", "op_data[235]", "op_data[236]",
+  "op_data[237]", "op_data[238]", "op_data[239]", "op_data[240]",
+  "op_data[241]", "op_data[242]", "op_data[243]", "op_data[244]",
+  "op_data[245]", "op_data[246]", "op_data[247]", "op_data[248]",
+  "op_data[249]", "op_data[250]", "op_data[251]", "op_data[252]",
+  "op_data[253]", "op_data[254]", "op_data[255]"
+]
+reason = "the ignored field (bits 15:4 of each lane) and data bits 31:1, which no configuration register holds"
+
 # Scan added by the flow
 [[inserted]]
 hold   = { scan_en = 0 }
