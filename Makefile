@@ -19,13 +19,14 @@ export THREADS
 -include tests/fourstate/fourstate.mk
 -include scripts/checks.mk
 
-.PHONY: help lint bench ci ci-function ci-flow ci-early
+.PHONY: help lint bench ci ci-function ci-flow ci-early signoff signoff-slice signoff-top
 
 help:
 	@echo "make lint       Verilator lint of both levels"
 	@echo "make bench      sign-off design and bench checks of both levels"
 	@echo "make ci         everything that CI runs"
 	@echo "make model      Murphi models (outside CI)"
+	@echo "make signoff    both levels to GDS, sign-off runs and project checks"
 
 # ----------------------------------------------------------------------------
 # RTL
@@ -70,3 +71,41 @@ ci-early: ci-flow sram-views
 
 ci: ci-function ci-flow ci-early
 
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, a whole sign-off run of each, then the project's own
+# checks. Every step runs even after a failure, and the summary names the
+# steps that failed. A sign-off run passes only with SIGNOFF PASS.
+SCAN_SHIFT_TARGETS ?= scan-shift-slice scan-shift-top
+FOURSTATE_TARGETS  ?= fourstate-reset fourstate-power
+SIGNOFF_STEPS := slice-gds slice-views top-gds signoff-slice bump-sources-check signoff-top \
+                 $(SCAN_SHIFT_TARGETS) $(FOURSTATE_TARGETS) \
+                 check-slvt check-outline flat-timing upf-check
+
+signoff-slice: sram-views
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/ase_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ase_slice \
+	  | tee $(BUILD)/signoff/ase_slice.log
+	@tail -n 1 $(BUILD)/signoff/ase_slice.log | grep -q "^SIGNOFF PASS" \
+	  || { echo "signoff: the ase_slice run did not end in SIGNOFF PASS"; exit 1; }
+
+signoff-top: sram-views
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/ase_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ase_top \
+	  | tee $(BUILD)/signoff/ase_top.log
+	@tail -n 1 $(BUILD)/signoff/ase_top.log | grep -q "^SIGNOFF PASS" \
+	  || { echo "signoff: the ase_top run did not end in SIGNOFF PASS"; exit 1; }
+
+signoff:
+	@mkdir -p $(BUILD)/signoff; \
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "signoff: failed:$$failed"; \
+	  exit 1; \
+	fi; \
+	echo "signoff: every step passed"

@@ -37,7 +37,7 @@ BUMP_SOURCES  := $(CHECKS_ROOT)/signoff/ase_top.bumps.toml
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: sram-views bump-sources bump-sources-check check-slvt check-outline
+.PHONY: sram-views bump-sources bump-sources-check check-slvt check-outline flat-timing
 
 sram-views: $(SRAM_VIEWS)
 
@@ -65,3 +65,15 @@ check-outline:
 	  FLOW_LEVEL=ase_slice CHECK_DATABASE=$(SLICE_FINAL) $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_outline.tcl || status=1; \
 	  FLOW_LEVEL=ase_top CHECK_DATABASE=$(TOP_FINAL) $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_outline.tcl || status=1; \
 	  exit $$status
+
+# Netlists and parasitics from the two sign-off runs. FLAT_PARASITICS=none
+# times given netlists without parasitics, which tries the constraints
+# before routing and is no sign-off result.
+FLAT_SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST   ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_SLICE_SPEFS    = $(if $(filter none,$(FLAT_PARASITICS)),none,$(SLICE_SIGNOFF)/parasitics)
+FLAT_TOP_SPEFS      = $(if $(filter none,$(FLAT_PARASITICS)),none,$(TOP_SIGNOFF)/parasitics)
+
+flat-timing:
+	THREADS=$(CHECKS_THREADS) $(CHECKS_DIR)/flat_timing.sh $(CHECKS_BUILD)/flat \
+	  $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_SPEFS) $(FLAT_TOP_SPEFS)

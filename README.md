@@ -71,7 +71,10 @@ Open:
   pins is not checked.
 - Scan stitching and the scan-shift simulation, clock trees, routing, GDS,
   the hand-off views, IR drop and the full `signoff run` at both levels.
-  None of these has been run, so the design is not signed off.
+  None of these has been run, so the design is not signed off. The sign-off
+  configurations name the final files, and the project's checks of SLVT,
+  utilization, channels and flat timing have so far run only on placed or
+  synthesized databases (run check-02).
 - Coverage has not been measured; it joins CI at RTL freeze.
 - Icarus 13 does not compile the RTL source itself (array-of-struct field
   access, whole-array copies and per-field writes of packed struct arrays),
@@ -103,6 +106,10 @@ and the early constraint checks at both levels. Other targets:
 | `make model` | the Murphi models of the protocols (outside CI) |
 | `make fourstate-reset`, `make fourstate-power` | four-state Icarus simulations of reset and of a slice power cycle |
 | `make upf-check` | reads the UPF into OpenROAD against a mapped top |
+| `make signoff` | both levels to GDS, a whole `signoff run` of each and the project's own checks; names every failed step (outside CI) |
+| `make check-slvt`, `make check-outline` | SLVT share, slice utilization and the top's channel widths of the final databases |
+| `make flat-timing` | flat timing of both levels in `sta` from the sign-off runs' netlists and parasitics |
+| `make bump-sources` | rewrites the bump feed points of `signoff/ase_top.bumps.toml` from the top's database |
 
 Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
