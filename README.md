@@ -34,7 +34,7 @@ SRAMs' typical-only Liberty are estimates.
 | Slice hold slack at placement | 0 at sign-off | +1.7 ps | slice placement |
 | Slice utilization | 54% | 53.6% (165.0 x 135.5 um die) | slice placement |
 | Slice cells | about 23,000 planned, 46,000 limit | 30,636 synthesized, 27,365 without buffers and ties (`IN_FLIGHT` 8) | slice synthesis |
-| SLVT share | at most 28% of cells | 0% in the slice at placement | slice placement |
+| SLVT share | at most 28% of cells | 0% at both levels at placement | `make check-slvt`, run check-02 |
 | Top setup slack at placement, `clk_core` / `clk_dma` | not below -62 / -50 ps here | +13.9 ps / +47.3 ps (hold +17.9 ps) | top placement top-02 |
 | Top own cells | about 14,000 planned, 28,000 limit | 15,989 synthesized, 20,303 placed with repair buffers | top synthesis |
 | Static IR drop | 0.4% slice, 2.0% top | not run | -- |
