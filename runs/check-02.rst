@@ -62,6 +62,8 @@ Each check was seen to fail on the bad inputs of the following table.
    ``bump-sources``   the slice's database, which has no VDDS net            1
    ``sram-views``     SRAM Liberty cut inside a power group                  1
    ``flat-timing``    synthesized netlists without parasitics                1
+   ``flat-timing``    a parasitics folder that holds no SPEF                 1
+   ``flat-timing``    a netlist that does not exist                          1
    ================== ====================================================== ======
 
 The lines that each check printed were these::
@@ -72,6 +74,8 @@ The lines that each check printed were these::
    outline: FAIL  channel 13.99 um at x 696.1 um
    bumps: FAIL no net VDDS
    sram_liberty: a power group is not closed at the end of the file
+   flat: FAIL shift FF no parasitics build/checks/faults/FF.spef
+   flat: FAIL no netlist build/checks/none.v
 
 The flat timing was run on the synthesized netlists of both levels with
 ideal clocks and without parasitics. It failed on hold, as it must before
