@@ -131,6 +131,11 @@ if {[catch {
   # Output
   # --------------------------------------------------------------------------
   set handle [open $output.partial w]
+  set rule "# [string repeat = 76]"
+  puts $handle $rule
+  puts $handle "# ase_top.bumps.toml"
+  puts $handle "# Bump feed points of the top for IR analysis"
+  puts $handle $rule
   puts $handle "# Written by scripts/bump_sources.tcl (make bump-sources) from"
   puts $handle [format "# the top's die outline of %.3f x %.3f um, %d x %d bumps. Not edited by hand." \
     [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $columns $rows]
