@@ -34,7 +34,7 @@ SRAMs' typical-only Liberty are estimates.
 | Slice hold slack at placement | 0 at sign-off | +1.7 ps | slice placement |
 | Slice utilization | 54% | 53.6% (165.0 x 135.5 um die) | slice placement |
 | Slice cells | about 23,000 planned, 46,000 limit | 30,636 synthesized, 27,365 without buffers and ties (`IN_FLIGHT` 8) | slice synthesis |
-| SLVT share | at most 28% of cells | 0% in the slice at placement | slice placement |
+| SLVT share | at most 28% of cells | 0% at both levels at placement | `make check-slvt`, run check-02 |
 | Top setup slack at placement, `clk_core` / `clk_dma` | not below -62 / -50 ps here | +13.9 ps / +47.3 ps (hold +17.9 ps) | top placement top-02 |
 | Top own cells | about 14,000 planned, 28,000 limit | 15,989 synthesized, 20,303 placed with repair buffers | top synthesis |
 | Static IR drop | 0.4% slice, 2.0% top | not run | -- |
@@ -75,7 +75,10 @@ Open:
   its inputs is found by the reset bench only.
 - Scan stitching and the scan-shift simulation, clock trees, routing, GDS,
   the hand-off views, IR drop and the full `signoff run` at both levels.
-  None of these has been run, so the design is not signed off.
+  None of these has been run, so the design is not signed off. The sign-off
+  configurations name the final files, and the project's checks of SLVT,
+  utilization, channels and flat timing have so far run only on placed or
+  synthesized databases (run check-02).
 - Coverage has not been measured; it joins CI at RTL freeze.
 - Icarus 13 does not compile the RTL source itself (array-of-struct field
   access, whole-array copies and per-field writes of packed struct arrays),
@@ -109,6 +112,10 @@ and the early constraint checks at both levels. Other targets:
 | `make fourstate-netlist-reset`, `make fourstate-netlist-power` | the same on the netlists of both levels, by default those written from `11_finish.odb` (other netlists through `FOURSTATE_TOP_NETLIST` and `FOURSTATE_SLICE_NETLIST`) |
 | `make fourstate-clock-gate` | the project's clock-gate model against the kit's |
 | `make upf-check` | reads the UPF into OpenROAD against a mapped top |
+| `make signoff` | both levels to GDS, a whole `signoff run` of each and the project's own checks; names every failed step (outside CI) |
+| `make check-slvt`, `make check-outline` | SLVT share, slice utilization and the top's channel widths of the final databases |
+| `make flat-timing` | flat timing of both levels in `sta` from the sign-off runs' netlists and parasitics |
+| `make bump-sources` | rewrites the bump feed points of `signoff/ase_top.bumps.toml` from the top's database |
 
 Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
