@@ -13,3 +13,14 @@
 # holds scan_en by case analysis in every mode and does not read this file.
 set_false_path -from [get_clocks clk_dma]  -through $scan_enable -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_dma]
+
+# ----------------------------------------------------------------------------
+# scan_en setup at the shift period
+# ----------------------------------------------------------------------------
+# scan_en changes only in shift mode, whose clocks run at 10 ns, and the
+# sign-off modes func and sleep hold it at 0 by case analysis, so no
+# sign-off check times its setup at the functional period. The flow gives
+# its setup paths the shift period, which keeps the resizer from buffering
+# the die-wide enable net for 1 ns. Hold paths keep the functional check and
+# get hold repair.
+set_max_delay 10000 -from $scan_enable

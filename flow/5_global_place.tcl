@@ -18,6 +18,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+
+# The top moves its clamps to the slice pins before repair
+if {$level eq "ase_top"} {
+  source [file join [file dirname [info script]] top 5_clamps.tcl]
+}
+
 estimate_parasitics -placement
 report_stage_timing 5_global_place_initial
 

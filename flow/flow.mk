@@ -160,7 +160,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.hash | $(TOP_BUILD)/3_pdn.odb
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/4_scan.tcl)
 
 $(TOP_BUILD)/5_global_place.hash: FORCE $(TOP_BUILD)/4_scan.hash
-	$(call content_hash,$(TOP_BUILD)/4_scan.hash $(FLOW_DIR)/5_global_place.tcl)
+	$(call content_hash,$(TOP_BUILD)/4_scan.hash $(FLOW_DIR)/5_global_place.tcl $(FLOW_DIR)/top/5_clamps.tcl)
 $(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/5_global_place.hash | $(TOP_BUILD)/4_scan.odb
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/5_global_place.tcl)
 

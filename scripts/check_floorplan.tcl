@@ -315,6 +315,69 @@ if {[catch {
     check_side {dma_o_*} east $spine_low $spine_high
     check_side {scan_*} south
 
+    # Clamps at their slice's port edge
+    # The clamps have no fence. Each clamp gate, a cell of the clamp that
+    # reads a slice output directly or through buffers, must sit in the half
+    # of the spine next to its own slice and within the slice's width plus
+    # one channel. Repair buffers on the clamp enable are not clamp gates.
+    proc reads_slice_output {net depth} {
+      foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} {
+          continue
+        }
+        set driver [$pin getInst]
+        if {[[$driver getMaster] isBlock]} {
+          return 1
+        }
+        set input [$driver findITerm A]
+        if {$depth < 4 && [string match BUF* [[$driver getMaster] getName]]
+            && $input ne "NULL" && [$input getNet] ne "NULL"} {
+          return [reads_slice_output [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+      return 0
+    }
+
+    set spine_middle [expr {($north_bottom + $south_top) / 2}]
+    for {set slice 0} {$slice < 8} {incr slice} {
+      # Hierarchical synthesis keeps the brackets escaped in the names
+      set macro [$block findInst "g_slice\\\[$slice\\\].u_slice"]
+      if {$macro eq "NULL"} {
+        check 0 "slice $slice found"
+        continue
+      }
+      set macro_box [$macro getBBox]
+      set low  [expr {[$macro_box xMin] - round(12.0 * $dbu)}]
+      set high [expr {[$macro_box xMax] + round(12.0 * $dbu)}]
+      set prefix "g_slice\\\[$slice\\\].u_clamp/"
+      set gates  0
+      set astray 0
+      foreach cell $cells {
+        if {![string equal -length [string length $prefix] $prefix [$cell getName]]} {
+          continue
+        }
+        set is_gate 0
+        foreach iterm [$cell getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+              && [reads_slice_output [$iterm getNet] 0]} {
+            set is_gate 1
+          }
+        }
+        if {!$is_gate} {
+          continue
+        }
+        incr gates
+        set box [$cell getBBox]
+        set in_half [expr {$slice < 4 ? [$box yMin] >= $spine_middle && [$box yMax] <= $north_bottom
+                                      : [$box yMax] <= $spine_middle && [$box yMin] >= $south_top}]
+        if {!$in_half || [$box xMin] < $low || [$box xMax] > $high} {
+          incr astray
+        }
+      }
+      check [expr {$gates > 0 && $astray == 0}] \
+        "clamp gates of slice $slice in the spine half at its port edge ($gates gates, $astray elsewhere)"
+    }
+
     # Cells of each region inside it
     foreach region [$block getRegions] {
       set outside 0
