@@ -105,6 +105,14 @@ $(SLICE_BUILD)/6_detail_place.odb: $(SLICE_BUILD)/6_detail_place.hash | $(SLICE_
 	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/6_detail_place.tcl)
 
 # ----------------------------------------------------------------------------
+# Slice scan chains
+# ----------------------------------------------------------------------------
+$(SLICE_BUILD)/7_scan_chains.hash: FORCE $(SLICE_BUILD)/6_detail_place.hash
+	$(call content_hash,$(SLICE_BUILD)/6_detail_place.hash $(FLOW_DIR)/7_scan_chains.tcl)
+$(SLICE_BUILD)/7_scan_chains.odb: $(SLICE_BUILD)/7_scan_chains.hash | $(SLICE_BUILD)/6_detail_place.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/7_scan_chains.tcl)
+
+# ----------------------------------------------------------------------------
 # Slice abstract for the top
 # ----------------------------------------------------------------------------
 # Timing views are written one corner a session and from the constraints
@@ -170,6 +178,14 @@ $(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/6_detail_place.hash | $(TOP_BUILD)
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/6_detail_place.tcl)
 
 # ----------------------------------------------------------------------------
+# Top scan chains
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/7_scan_chains.hash: FORCE $(TOP_BUILD)/6_detail_place.hash
+	$(call content_hash,$(TOP_BUILD)/6_detail_place.hash $(FLOW_DIR)/7_scan_chains.tcl)
+$(TOP_BUILD)/7_scan_chains.odb: $(TOP_BUILD)/7_scan_chains.hash | $(TOP_BUILD)/6_detail_place.odb
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/7_scan_chains.tcl)
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan checks
 # ----------------------------------------------------------------------------
 # The check fails on a failed item, a missing database, a crash or after
@@ -180,6 +196,20 @@ define floorplan_check
 	  timeout 600 $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit \
 	  $(PROJECT_DIR)/scripts/check_floorplan.tcl
 endef
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# Each chain of the stitched netlist is shifted in Verilator and its measured
+# length compared with reports/scan_chains.rpt. The top runs with the
+# slice's stitched netlist in every slice.
+SCAN_BUILD ?= $(FLOW_BUILD)/../scan
+
+scan-shift-slice: $(SLICE_BUILD)/7_scan_chains.odb
+	THREADS=$(FLOW_THREADS) $(PROJECT_DIR)/tests/scan/scan_shift.sh slice $(SCAN_BUILD)/slice $(SLICE_BUILD)
+
+scan-shift-top: $(TOP_BUILD)/7_scan_chains.odb $(SLICE_BUILD)/7_scan_chains.odb
+	THREADS=$(FLOW_THREADS) $(PROJECT_DIR)/tests/scan/scan_shift.sh top $(SCAN_BUILD)/top $(TOP_BUILD) $(SLICE_BUILD)
 
 # ----------------------------------------------------------------------------
 # Layout pictures
@@ -200,14 +230,16 @@ endef
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-abstract slice-check slice-image
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-image
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-scan-chains slice-abstract slice-check slice-image
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-scan-chains top-check top-image
+.PHONY: scan-shift-slice scan-shift-top
 
 slice-synth:     $(SLICE_BUILD)/1_synth.odb
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-pdn:       $(SLICE_BUILD)/3_pdn.odb
 slice-scan:      $(SLICE_BUILD)/4_scan.odb
 slice-place:     $(SLICE_BUILD)/6_detail_place.odb
+slice-scan-chains: $(SLICE_BUILD)/7_scan_chains.odb
 slice-abstract:  $(SLICE_BUILD)/ase_slice.lef
 slice-check:     $(SLICE_BUILD)/6_detail_place.odb
 	$(call floorplan_check,ase_slice,$(SLICE_BUILD))
@@ -220,6 +252,7 @@ top-floorplan:   $(TOP_BUILD)/2_floorplan.odb
 top-pdn:         $(TOP_BUILD)/3_pdn.odb
 top-scan:        $(TOP_BUILD)/4_scan.odb
 top-place:       $(TOP_BUILD)/6_detail_place.odb
+top-scan-chains: $(TOP_BUILD)/7_scan_chains.odb
 top-check:       $(TOP_BUILD)/6_detail_place.odb
 	$(call floorplan_check,ase_top,$(TOP_BUILD))
 top-image:       $(TOP_BUILD)/6_detail_place.odb
