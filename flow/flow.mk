@@ -189,10 +189,11 @@ $(TOP_BUILD)/7_scan_chains.odb: $(TOP_BUILD)/7_scan_chains.hash | $(TOP_BUILD)/6
 # Floorplan and scan checks
 # ----------------------------------------------------------------------------
 # The check fails on a failed item, a missing database, a crash or after
-# ten minutes.
-# $(call floorplan_check,LEVEL,BUILD)
+# ten minutes. On the stitched database it walks the level's chains too.
+# $(call floorplan_check,LEVEL,BUILD[,STAGE])
 define floorplan_check
-	@cd $(PROJECT_DIR) && FLOW_LEVEL=$(1) CHECK_DATABASE=$(2)/6_detail_place.odb \
+	@cd $(PROJECT_DIR) && FLOW_LEVEL=$(1) CHECK_DATABASE=$(2)/$(or $(3),6_detail_place).odb \
+	  CHECK_CHAINS=$(if $(3),1,0) \
 	  timeout 600 $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit \
 	  $(PROJECT_DIR)/scripts/check_floorplan.tcl
 endef
@@ -230,8 +231,8 @@ endef
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-scan-chains slice-abstract slice-check slice-image
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-scan-chains top-check top-image
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-scan-chains slice-abstract slice-check slice-chain-check slice-image
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-scan-chains top-check top-chain-check top-image
 .PHONY: scan-shift-slice scan-shift-top
 
 slice-synth:     $(SLICE_BUILD)/1_synth.odb
@@ -243,6 +244,8 @@ slice-scan-chains: $(SLICE_BUILD)/7_scan_chains.odb
 slice-abstract:  $(SLICE_BUILD)/ase_slice.lef
 slice-check:     $(SLICE_BUILD)/6_detail_place.odb
 	$(call floorplan_check,ase_slice,$(SLICE_BUILD))
+slice-chain-check: $(SLICE_BUILD)/7_scan_chains.odb
+	$(call floorplan_check,ase_slice,$(SLICE_BUILD),7_scan_chains)
 
 slice-image:     $(SLICE_BUILD)/6_detail_place.odb
 	$(call layout_image,$(SLICE_BUILD)/6_detail_place.def,$(KIT_LEFS) $(SRAM_LEFS),$(PROJECT_DIR)/runs/ase_slice_placed.png)
@@ -255,5 +258,7 @@ top-place:       $(TOP_BUILD)/6_detail_place.odb
 top-scan-chains: $(TOP_BUILD)/7_scan_chains.odb
 top-check:       $(TOP_BUILD)/6_detail_place.odb
 	$(call floorplan_check,ase_top,$(TOP_BUILD))
+top-chain-check: $(TOP_BUILD)/7_scan_chains.odb
+	$(call floorplan_check,ase_top,$(TOP_BUILD),7_scan_chains)
 top-image:       $(TOP_BUILD)/6_detail_place.odb
 	$(call layout_image,$(TOP_BUILD)/6_detail_place.def,$(KIT_LEFS) $(SLICE_BUILD)/ase_slice.lef,$(PROJECT_DIR)/runs/ase_top_placed.png)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 # Run as: FLOW_LEVEL=ase_slice CHECK_DATABASE=file.odb openroad -exit check_floorplan.tcl
+# CHECK_CHAINS=1 adds the chain items for a stitched database.
 # Any failed item, a missing file or a Tcl error ends with a non-zero exit.
 
 set failures 0
@@ -209,6 +210,159 @@ if {[catch {
   check [expr {$plain_flops == $synchronizer_flops}] \
     "plain flops only in synchronizers ($plain_flops plain, $scan_flops scan flops)"
   check [expr {$scan_flops > 0 && $loose_enable == 0}] "every scan enable reaches scan_en ($loose_enable do not)"
+
+  # --------------------------------------------------------------------------
+  # Scan chains
+  # --------------------------------------------------------------------------
+  # Stitched databases only (CHECK_CHAINS=1). Each of the level's own chains
+  # is walked from scan_in along SI, through buffers and the output gate, to
+  # scan_out. The slices' chains at the top are left to the shift simulation.
+  if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
+    proc output_net {inst} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+      return "NULL"
+    }
+
+    proc scan_load {net} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      return $loads
+    }
+
+    # The next net that holds a scan input or the chain's own port, behind
+    # at most eight buffers or gates
+    proc chain_step {net port} {
+      set pending [list $net]
+      for {set depth 0} {$depth < 8 && [llength $pending] > 0} {incr depth} {
+        set following {}
+        foreach candidate $pending {
+          if {[lsearch -exact [lmap bterm [$candidate getBTerms] {$bterm getName}] $port] >= 0} {
+            return [list port $candidate]
+          }
+          if {$candidate ne $net && [llength [scan_load $candidate]] > 0} {
+            return [list net $candidate]
+          }
+          foreach iterm [$candidate getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|AND2)} [$master getName]]
+                && [output_net [$iterm getInst]] ne "NULL"} {
+              lappend following [output_net [$iterm getInst]]
+            }
+          }
+        }
+        set pending $following
+      }
+      return {}
+    }
+
+    proc walk_chain {index} {
+      global block
+      set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+      set flops {}
+      while {[llength $flops] <= 100000} {
+        set loads [scan_load $net]
+        if {[llength $loads] > 1} {
+          error "net [$net getName] feeds [llength $loads] scan inputs"
+        }
+        if {[llength $loads] == 1} {
+          lappend flops [lindex $loads 0]
+          set net [[lindex $loads 0] findITerm QN]
+          set net [$net getNet]
+          continue
+        }
+        set step [chain_step $net "scan_out\[$index\]"]
+        if {[llength $step] == 0} {
+          return [list broken $flops]
+        }
+        if {[lindex $step 0] eq "port"} {
+          return [list complete $flops]
+        }
+        set net [lindex $step 1]
+      }
+      return [list endless $flops]
+    }
+
+    proc clock_port {inst} {
+      set net [[$inst findITerm CLK] getNet]
+      for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+          return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB|ICG)} [[$driver getMaster] getName]]} {
+          return ""
+        }
+        set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+      }
+      return ""
+    }
+
+    # The first cell ahead of a port that is not a buffer
+    proc port_source {net} {
+      for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+          return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      return ""
+    }
+
+    set chain_bits [dict get {ase_slice {0 1 2 3} ase_top {32 33 34 35 36 37}} $level]
+    set on_chains [dict create]
+    set lengths   [dict create]
+    foreach index $chain_bits {
+      set source [port_source [[$block findBTerm "scan_out\[$index\]"] getNet]]
+      set driver [expr {$source eq "" ? "none" : [[$source getMaster] getName]}]
+      lassign [walk_chain $index] state flops
+      if {$state ne "complete" && [llength $flops] == 0 && [string match TIE* $driver]} {
+        puts "info  scan_out\[$index\] tied low, no chain"
+        continue
+      }
+      set clocks [lsort -unique [lmap flop $flops {clock_port $flop}]]
+      check [expr {$state eq "complete" && [llength $flops] > 0 && [llength $flops] <= 1300}] \
+        "chain $index from scan_in to scan_out, [llength $flops] flops of at most 1300 ($state)"
+      check [expr {[llength $clocks] == 1 && [lindex $clocks 0] ne ""}] "chain $index on one clock ($clocks)"
+      dict lappend lengths [lindex $clocks 0] [llength $flops]
+      foreach flop $flops {
+        dict incr on_chains $flop
+      }
+      if {$level eq "ase_top"} {
+        set gated [expr {[string match AND2* $driver]
+                         && "scan_en" in [list [driver_port [[$source findITerm A] getNet]] \
+                                               [driver_port [[$source findITerm B] getNet]]]}]
+        check $gated "scan_out\[$index\] gated with scan_en ($driver)"
+      }
+    }
+    set twice [llength [lsearch -all -exact -not [dict values $on_chains] 1]]
+    check [expr {[dict size $on_chains] == $scan_flops && $twice == 0}] \
+      "every scan flop on one chain ([dict size $on_chains] of $scan_flops, $twice more than once)"
+    dict for {clock counts} $lengths {
+      set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+      check [expr {$spread <= 1}] "chains on $clock balanced ($counts)"
+    }
+  } else {
+    puts "info  scan chains not walked, the database is not stitched yet"
+  }
 
   # --------------------------------------------------------------------------
   # Slice
