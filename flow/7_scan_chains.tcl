@@ -85,19 +85,27 @@ proc clock_root {inst} {
   error "scan: clock of [$inst getName] reaches no clock port"
 }
 
-# The net that a scan input drives inside the block, behind its port buffer
-# if there is one
+# The net that a scan input drives inside the block, behind its port
+# buffer. The placement stage's buffer_ports skipped the scan inputs, which
+# had no load then, so their buffers are added here.
 proc scan_input_net {port} {
-  global block
+  global block db
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-    set net [pin_net [[lindex $loads 0] getInst] Y]
+    return [pin_net [[lindex $loads 0] getInst] Y]
   } elseif {[llength $loads] > 0} {
     error "scan: $port already drives [llength $loads] pins"
   }
-  return $net
+  set name   [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "${name}_buffer"]
+  set output [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[port_center $bterm]
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # The input pin that ties a scan output low: the buffer input nearest the
@@ -291,11 +299,10 @@ foreach chain $chains {
 }
 puts "scan: $removed_ties tie cells removed"
 
-if {$gate_output} {
-  global_connect
-  detailed_placement
-  check_placement -verbose
-}
+# New buffers and gates legalized
+global_connect
+detailed_placement
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Chain trace
