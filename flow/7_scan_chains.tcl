@@ -164,10 +164,11 @@ puts "scan: $plain_flops plain flops stay off the chains"
 # Chain order
 # ----------------------------------------------------------------------------
 # A clock's flops are cut by x into strips of equal count, one strip a
-# chain. Each strip is cut again into an even number of columns, walked up
-# and down in turn, so that both chain ends come back to the south edge
-# where the scan ports are. The column count roughly minimizes the wire for
-# the strip's flop density.
+# chain. A strip is walked as a serpentine over an even number of columns or
+# rows, so that both chain ends lie on one side of the strip. Of the four
+# sides and two directions, the walk with the least wire from scan_in to
+# scan_out is taken. The lane count roughly minimizes the wire for the
+# strip's flop density.
 proc split_even {items parts} {
   set count [llength $items]
   set groups {}
@@ -179,27 +180,49 @@ proc split_even {items parts} {
   return $groups
 }
 
-proc serpentine {points} {
-  set count [llength $points]
-  if {$count < 4} {
-    return [lmap point [lsort -integer -index 2 $points] {lindex $point 0}]
+proc serpentine {points across along first} {
+  set count  [llength $points]
+  set spans  {}
+  foreach index [list $across $along] {
+    set values [lmap point $points {lindex $point $index}]
+    lappend spans [expr {max(1, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
   }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set columns [expr {2 * max(1, round(sqrt($count * $width / (3.0 * $height)) / 2.0))}]
-  set columns [expr {min($columns, 2 * ($count / 2))}]
+  set lanes [expr {2 * max(1, round(sqrt($count * [lindex $spans 0] / (3.0 * [lindex $spans 1])) / 2.0))}]
+  set lanes [expr {max(1, min($lanes, 2 * ($count / 2)))}]
   set order {}
-  set column 0
-  foreach group [split_even [lsort -integer -index 1 $points] $columns] {
-    set direction [expr {$column % 2 == 0 ? "-increasing" : "-decreasing"}]
-    foreach point [lsort -integer $direction -index 2 $group] {
-      lappend order [lindex $point 0]
-    }
-    incr column
+  set direction $first
+  foreach group [split_even [lsort -integer -index $across $points] $lanes] {
+    lappend order {*}[lsort -integer $direction -index $along $group]
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
   }
   return $order
+}
+
+proc walk_length {start points end} {
+  set length 0
+  set previous $start
+  foreach point $points {
+    set length [expr {$length + [distance $previous [lrange $point 1 2]]}]
+    set previous [lrange $point 1 2]
+  }
+  return [expr {$length + [distance $previous $end]}]
+}
+
+proc chain_order {points start end} {
+  set best {}
+  foreach {across along} {1 2 2 1} {
+    foreach first {-increasing -decreasing} {
+      set walk [serpentine $points $across $along $first]
+      foreach candidate [list $walk [lreverse $walk]] {
+        set length [walk_length $start $candidate $end]
+        if {$best eq "" || $length < $best_length} {
+          set best $candidate
+          set best_length $length
+        }
+      }
+    }
+  }
+  return [lmap point $best {lindex $point 0}]
 }
 
 set chains {}
@@ -218,7 +241,10 @@ dict for {clock ports} $chain_ports {
   }]]
   set placed_ports [lrange $placed_ports 0 [expr {$used - 1}]]
   foreach strip $strips port $placed_ports {
-    lappend chains [list [lindex $port 0] $clock [serpentine $strip]]
+    set index [lindex $port 0]
+    set start [port_center [$block findBTerm "scan_in\[$index\]"]]
+    set end   [port_center [$block findBTerm "scan_out\[$index\]"]]
+    lappend chains [list $index $clock [chain_order $strip $start $end]]
   }
   foreach index [lrange $ports $used end] {
     puts "scan: scan_out\[$index\] unused, stays tied low"
@@ -231,19 +257,32 @@ set chains [lsort -integer -index 0 $chains]
 # ----------------------------------------------------------------------------
 # SDFH has QN only, so every flop inverts the shifted bit and a chain of
 # odd length inverts from scan_in to scan_out.
-set scan_enable_nets {}
+# The top's output gates take scan_en from the nearest net of its buffer
+# tree that has at least 100 ps of setup slack. The gates sit at the south
+# edge, far from the tree, and the wire to them must not slow a critical
+# scan enable path.
+set enable_sources {}
 if {$gate_output} {
-  # Every net of the scan_en buffer tree can feed an output gate
+  estimate_parasitics -placement
   set pending [list [[$block findBTerm scan_en] getNet]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    lappend scan_enable_nets $net
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+      if {![string is double -strict $slack] || $slack >= 100} {
+        lappend enable_sources [list $net [lmap iterm [$net getITerms] {center [$iterm getInst]}]]
+      }
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
         lappend pending [pin_net [$iterm getInst] Y]
       }
     }
+  }
+  if {[llength $enable_sources] == 0} {
+    error "scan: no scan_en net with 100 ps of slack for the output gates"
   }
   set and_master [$db findMaster AND2x2_ASAP7_75t_L]
 }
@@ -270,15 +309,17 @@ foreach chain $chains {
     # output carries, so an LVT AND2 is placed at the port's buffer.
     set location [center [$output_pin getInst]]
     set best ""
-    foreach candidate $scan_enable_nets {
-      set driver [net_driver $candidate]
-      set point [expr {$driver eq "NULL" ? [port_center [$block findBTerm scan_en]] : [center [$driver getInst]]}]
-      set gap [distance $point $location]
-      if {$best eq "" || $gap < $best_gap} {
-        set best $candidate
-        set best_gap $gap
+    foreach source $enable_sources {
+      lassign $source candidate points
+      foreach point $points {
+        set gap [distance $point $location]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $candidate
+          set best_gap $gap
+        }
       }
     }
+    puts "scan: scan_out\[$index\] gate enabled from [$best getName], [format %.0f [expr {$best_gap / double($dbu)}]] um away"
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
     set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm A] connect $net
@@ -299,7 +340,17 @@ foreach chain $chains {
 }
 puts "scan: $removed_ties tie cells removed"
 
-# New buffers and gates legalized
+# ----------------------------------------------------------------------------
+# Legalization and repair
+# ----------------------------------------------------------------------------
+# A chain end can lie far from its port, so the new scan nets are repaired
+# for slew and load once the new cells are legal. SLVT stays out of
+# repair_design, as in placement.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_design -slew_margin 10 -cap_margin 10
 global_connect
 detailed_placement
 check_placement -verbose
@@ -312,7 +363,7 @@ check_placement -verbose
 # Every scan flop must be met exactly once.
 proc next_scan_net {net index} {
   set pending [list $net]
-  for {set depth 0} {$depth < 8 && [llength $pending] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $pending] > 0} {incr depth} {
     set following {}
     foreach candidate $pending {
       foreach bterm [$candidate getBTerms] {

@@ -238,10 +238,10 @@ if {[catch {
     }
 
     # The next net that holds a scan input or the chain's own port, behind
-    # at most eight buffers or gates
+    # at most 64 buffers or gates
     proc chain_step {net port} {
       set pending [list $net]
-      for {set depth 0} {$depth < 8 && [llength $pending] > 0} {incr depth} {
+      for {set depth 0} {$depth < 64 && [llength $pending] > 0} {incr depth} {
         set following {}
         foreach candidate $pending {
           if {[lsearch -exact [lmap bterm [$candidate getBTerms] {$bterm getName}] $port] >= 0} {
@@ -312,7 +312,7 @@ if {[catch {
 
     # The first cell ahead of a port that is not a buffer
     proc port_source {net} {
-      for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
           if {[$iterm isOutputSignal]} {
