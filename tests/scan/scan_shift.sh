@@ -85,7 +85,11 @@ longest=$(awk '!/^#/ && NF == 7 { if ($5 > longest) longest = $5 } END { print l
 [ "$longest" -gt 0 ] || { echo "scan: FAIL no chain length in ${reports[*]}"; exit 1; }
 cycles=$((2 * longest + 64))
 
-timeout "$time_limit" verilator --binary -j "$threads" --threads 1 --timing \
+# Verilator's data-flow graph optimizer took 718 s of the top's 855 s
+# conversion, and C++ optimization most of the compile. Neither pays off for
+# a shift of a few thousand cycles, so both are switched off.
+timeout "$time_limit" verilator --binary -j "$threads" --threads 1 --timing -fno-dfg \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module scan_shift_tb "${defines[@]}" --Mdir "$work/obj" -o scan_shift \
   "$project/tests/scan/scan_shift_tb.sv" "${netlists[@]}" "${models[@]}" "$cells" \

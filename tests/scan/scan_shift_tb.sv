@@ -74,10 +74,10 @@ module scan_shift_tb;
   // Each falling edge samples scan_out, then drives the next pseudo-random
   // bit onto every scan_in. A bit driven at edge n reaches scan_out at edge
   // n + L on a chain of L flops.
-  int          cycles;
-  string       record;
-  int          record_file;
-  logic [63:0] state = 64'h9e37_79b9_7f4a_7c15;
+  int                cycles;
+  string             record;
+  int                record_file;
+  logic [63:0]       state = 64'h9e37_79b9_7f4a_7c15;
   logic [CHAINS-1:0] sampled;
 
   initial begin
