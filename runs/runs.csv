@@ -11,3 +11,6 @@ top-03,ase_top,5_global_place,-123.3,-98.4,-53153.8,23.4,n/r,not routed,,,,,deta
 top-04,ase_top,5_global_place,50.2,107.9,0.0,23.3,n/r,not routed,,,,,detailed placement failed: fences overlapping at the clamp bands (DPL-0017)
 top-05,ase_top,5_global_place,,,,,0.83 (clamp fences),not routed,,,,,stopped: clamp fences did not converge; clamp fences removed
 top-06,ase_top,6_detail_place,13.0,38.5,0.0,16.7,n/r,not routed,3209.8,73.1,20600,0.0,DMA and core fences held; repair after legalization; check passed
+top-07,ase_top,6_detail_place,10.9,42.2,0.0,16.7,n/r,not routed,3222.7,73.1,20643,0.0,clamp gates moved to a pin on any slice (scan_en); check failed on 5 slices
+top-08,ase_top,6_detail_place,-6.1,-15.9,-1081.2,16.7,n/r,not routed,3291.6,73.1,20903,0.2,clamp gates at their own slice outputs; scan_en net became worst path
+top-09,ase_top,6_detail_place,7.7,219.7,0.0,18.2,n/r,not routed,3298.8,73.1,20879,0.0,scan_en setup at the shift period in the flow; check passed
