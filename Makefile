@@ -60,7 +60,10 @@ ci-function:
 	$(SIGNOFF) run signoff/ase_slice.toml --only $(FUNCTION_SLICE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 	$(SIGNOFF) run signoff/ase_top.toml --only $(FUNCTION_TOP) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
 
-ci-flow: slice-place slice-check top-synth
+# CI stops at the top's synthesis, which then reads the slice's placement
+# abstract and needs no routed slice.
+ci-flow:
+	$(MAKE) --no-print-directory slice-place slice-check top-synth SLICE_PLACE_SOURCE=abstract
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/ase_slice.toml --early $(BUILD)/flow/slice/6_detail_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early

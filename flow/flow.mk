@@ -11,6 +11,20 @@ OPENROAD     ?= openroad
 
 SLICE_BUILD := $(FLOW_BUILD)/slice
 TOP_BUILD   := $(FLOW_BUILD)/top
+SLICE_VIEWS_DIR := $(SLICE_BUILD)/views
+
+# The top is synthesized and placed on the routed slice's views. CI stops at
+# the top's synthesis and reads the placement abstract instead
+# (SLICE_PLACE_SOURCE = abstract), which needs no routed slice. From the
+# clock tree on, the top always reads the routed views.
+SLICE_PLACE_SOURCE ?= views
+ifeq ($(SLICE_PLACE_SOURCE),abstract)
+SLICE_PLACE_VIEWS := $(SLICE_BUILD)
+SLICE_PLACE_HASH  := $(SLICE_BUILD)/7_abstract.hash
+else
+SLICE_PLACE_VIEWS := $(SLICE_VIEWS_DIR)
+SLICE_PLACE_HASH  := $(SLICE_BUILD)/12_views.hash
+endif
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -49,7 +63,7 @@ define openroad_stage
 	@mkdir -p $(2)/logs
 	@echo "flow: $(1) $(or $(5),$(basename $(notdir $@)))"
 	@cd $(PROJECT_DIR) && FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) \
-	  FLOW_SDC="$(3)" FLOW_SLICE_VIEWS=$(SLICE_BUILD) $(6) \
+	  FLOW_SDC="$(3)" FLOW_SLICE_VIEWS=$(SLICE_PLACE_VIEWS) $(6) \
 	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(4) \
 	  > $(2)/logs/$(or $(5),$(basename $(notdir $@))).log 2>&1 \
 	  || { tail -n 40 $(2)/logs/$(or $(5),$(basename $(notdir $@))).log; \
@@ -124,18 +138,18 @@ $(SLICE_BUILD)/ase_slice.lef: $(SLICE_BUILD)/7_abstract.hash | $(SLICE_BUILD)/6_
 # ----------------------------------------------------------------------------
 TOP_ORFS := $(TOP_BUILD)/orfs/results/asap7/ase_top/base
 
-$(TOP_BUILD)/1_synth.hash: FORCE $(SLICE_BUILD)/7_abstract.hash
-	$(call content_hash,$(COMMON_RTL) $(TOP_RTL) $(FLOW_DIR)/top/config.mk $(TOP_SDC) $(SLICE_BUILD)/7_abstract.hash,$(SYNTH_DONT_USE))
+$(TOP_BUILD)/1_synth.hash: FORCE $(SLICE_PLACE_HASH)
+	$(call content_hash,$(COMMON_RTL) $(TOP_RTL) $(FLOW_DIR)/top/config.mk $(TOP_SDC) $(SLICE_PLACE_HASH),$(SYNTH_DONT_USE))
 
 # The slice's ports as a black-box stub, from its netlist
 $(TOP_BUILD)/ase_slice_ports.v: $(SLICE_BUILD)/1_synth.odb
 	@mkdir -p $(@D)
 	yosys -q -p "read_verilog -lib $(SLICE_BUILD)/1_synth.v; select =ase_slice; write_verilog -blackboxes -selected $@"
 
-$(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.hash | $(SLICE_BUILD)/ase_slice.lef $(TOP_BUILD)/ase_slice_ports.v
+$(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.hash | $(SLICE_PLACE_VIEWS)/ase_slice.lef $(TOP_BUILD)/ase_slice_ports.v
 	rm -rf $(TOP_BUILD)/orfs
 	$(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
-	  SLICE_VIEWS=$(SLICE_BUILD) SLICE_PORTS=$(TOP_BUILD)/ase_slice_ports.v synth \
+	  SLICE_VIEWS=$(SLICE_PLACE_VIEWS) SLICE_PORTS=$(TOP_BUILD)/ase_slice_ports.v synth \
 	  > $(TOP_BUILD)/1_synth.log 2>&1 || { tail -n 40 $(TOP_BUILD)/1_synth.log; exit 1; }
 	cp $(TOP_ORFS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 	cp $(TOP_BUILD)/orfs/reports/asap7/ase_top/base/synth_stat.txt $(TOP_BUILD)/1_synth.stat
@@ -170,6 +184,121 @@ $(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/6_detail_place.hash | $(TOP_BUILD)
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/6_detail_place.tcl)
 
 # ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout reads a run-time copy of the platform's technology, whose LEF paths
+# count from the DEF's folder. With LEF paths from elsewhere the vias are
+# lost with only a warning. The SRAM models have no layout.
+KLAYOUT_DIR  := $(FLOW_HOME)/platforms/asap7/KLayout
+KIT_GDS      := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call stream_gds,DESIGN,BUILD,LEFS,GDS)
+define stream_gds
+	@mkdir -p $(2)/klayout $(2)/logs
+	@echo "flow: $(1) gds"
+	@cp $(KLAYOUT_DIR)/asap7.lyp $(2)/klayout/asap7.lyp
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_DIR)/asap7.lyt \
+	  --output $(2)/klayout/asap7.lyt --lef-files $(3) --reference-dir $(2)
+	@klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(1) -rd tech=$(2)/klayout/asap7.lyt \
+	  -rd def=$(2)/11_finish.def -rd gds="$(4)" -rd empty="fakeram_.*" -rd out=$@ \
+	  > $(2)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(2)/logs/gds.log; rm -f $@; echo "flow: $(1) gds failed"; exit 1; }
+	@grep -h "^flow:" $(2)/logs/gds.log || true
+endef
+
+# ----------------------------------------------------------------------------
+# Slice clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# The scan stitching stage writes 7_scan_chains.odb.
+$(SLICE_BUILD)/8_cts.hash: FORCE $(SLICE_BUILD)/7_scan_chains.hash
+	$(call content_hash,$(SLICE_BUILD)/7_scan_chains.hash $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/8_cts.tcl)
+$(SLICE_BUILD)/8_cts.odb: $(SLICE_BUILD)/8_cts.hash | $(SLICE_BUILD)/7_scan_chains.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/8_cts.tcl)
+
+$(SLICE_BUILD)/9_global_route.hash: FORCE $(SLICE_BUILD)/8_cts.hash
+	$(call content_hash,$(SLICE_BUILD)/8_cts.hash $(FLOW_DIR)/9_global_route.tcl)
+$(SLICE_BUILD)/9_global_route.odb: $(SLICE_BUILD)/9_global_route.hash | $(SLICE_BUILD)/8_cts.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/9_global_route.tcl)
+
+$(SLICE_BUILD)/10_detail_route.hash: FORCE $(SLICE_BUILD)/9_global_route.hash
+	$(call content_hash,$(SLICE_BUILD)/9_global_route.hash $(FLOW_DIR)/10_detail_route.tcl)
+$(SLICE_BUILD)/10_detail_route.odb: $(SLICE_BUILD)/10_detail_route.hash | $(SLICE_BUILD)/9_global_route.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/10_detail_route.tcl)
+
+$(SLICE_BUILD)/11_finish.hash: FORCE $(SLICE_BUILD)/10_detail_route.hash
+	$(call content_hash,$(SLICE_BUILD)/10_detail_route.hash $(FLOW_DIR)/11_finish.tcl)
+$(SLICE_BUILD)/11_finish.odb: $(SLICE_BUILD)/11_finish.hash | $(SLICE_BUILD)/10_detail_route.odb
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/11_finish.tcl)
+
+$(SLICE_BUILD)/gds.hash: FORCE $(SLICE_BUILD)/11_finish.hash
+	$(call content_hash,$(SLICE_BUILD)/11_finish.hash $(FLOW_DIR)/gds.py)
+$(SLICE_BUILD)/ase_slice.gds: $(SLICE_BUILD)/gds.hash | $(SLICE_BUILD)/11_finish.odb
+	$(call stream_gds,ase_slice,$(SLICE_BUILD),$(KIT_LEFS) $(SRAM_LEFS),$(KIT_GDS))
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+# One corner a session, from the constraints without a driving cell on the
+# clock. The slow session also writes the LEF.
+$(SLICE_BUILD)/12_views.hash: FORCE $(SLICE_BUILD)/gds.hash
+	$(call content_hash,$(SLICE_BUILD)/gds.hash $(FLOW_DIR)/12_views.tcl)
+$(SLICE_VIEWS_DIR)/ase_slice.lef: $(SLICE_BUILD)/12_views.hash | $(SLICE_BUILD)/ase_slice.gds
+	@mkdir -p $(SLICE_VIEWS_DIR)
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/12_views.tcl,12_views_slow,FLOW_VIEW=slow)
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/12_views.tcl,12_views_typical,FLOW_VIEW=typical)
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/12_views.tcl,12_views_fast,FLOW_VIEW=fast)
+	cp $(SLICE_BUILD)/11_finish.v    $(SLICE_VIEWS_DIR)/ase_slice.v
+	cp $(SLICE_BUILD)/11_finish.spef $(SLICE_VIEWS_DIR)/ase_slice.spef
+	cp $(SLICE_BUILD)/11_finish.sdc  $(SLICE_VIEWS_DIR)/ase_slice.sdc
+	cp $(SLICE_BUILD)/ase_slice.gds  $(SLICE_VIEWS_DIR)/ase_slice.gds
+
+# ----------------------------------------------------------------------------
+# Top clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# From the clock tree on the top reads the routed slice's views, whatever
+# it was placed with.
+TOP_ROUTED_VIEWS := FLOW_SLICE_VIEWS=$(SLICE_VIEWS_DIR)
+
+$(TOP_BUILD)/8_cts.hash: FORCE $(TOP_BUILD)/7_scan_chains.hash $(SLICE_BUILD)/12_views.hash
+	$(call content_hash,$(TOP_BUILD)/7_scan_chains.hash $(SLICE_BUILD)/12_views.hash $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/8_cts.tcl)
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/8_cts.hash | $(TOP_BUILD)/7_scan_chains.odb $(SLICE_VIEWS_DIR)/ase_slice.lef
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/8_cts.tcl,,$(TOP_ROUTED_VIEWS))
+
+$(TOP_BUILD)/9_global_route.hash: FORCE $(TOP_BUILD)/8_cts.hash
+	$(call content_hash,$(TOP_BUILD)/8_cts.hash $(FLOW_DIR)/9_global_route.tcl)
+$(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/9_global_route.hash | $(TOP_BUILD)/8_cts.odb
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/9_global_route.tcl,,$(TOP_ROUTED_VIEWS))
+
+$(TOP_BUILD)/10_detail_route.hash: FORCE $(TOP_BUILD)/9_global_route.hash
+	$(call content_hash,$(TOP_BUILD)/9_global_route.hash $(FLOW_DIR)/10_detail_route.tcl)
+$(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/10_detail_route.hash | $(TOP_BUILD)/9_global_route.odb
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/10_detail_route.tcl,,$(TOP_ROUTED_VIEWS))
+
+$(TOP_BUILD)/11_finish.hash: FORCE $(TOP_BUILD)/10_detail_route.hash
+	$(call content_hash,$(TOP_BUILD)/10_detail_route.hash $(FLOW_DIR)/11_finish.tcl)
+$(TOP_BUILD)/11_finish.odb: $(TOP_BUILD)/11_finish.hash | $(TOP_BUILD)/10_detail_route.odb
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/11_finish.tcl,,$(TOP_ROUTED_VIEWS))
+
+$(TOP_BUILD)/gds.hash: FORCE $(TOP_BUILD)/11_finish.hash
+	$(call content_hash,$(TOP_BUILD)/11_finish.hash $(SLICE_BUILD)/12_views.hash $(FLOW_DIR)/gds.py)
+$(TOP_BUILD)/ase_top.gds: $(TOP_BUILD)/gds.hash | $(TOP_BUILD)/11_finish.odb
+	$(call stream_gds,ase_top,$(TOP_BUILD),$(KIT_LEFS) $(SLICE_VIEWS_DIR)/ase_slice.lef,$(SLICE_VIEWS_DIR)/ase_slice.gds $(KIT_GDS))
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+HANDOFF_DIR ?= $(abspath $(FLOW_BUILD)/..)/handoff
+
+$(HANDOFF_DIR)/ase_top.gds: $(TOP_BUILD)/ase_top.gds $(SLICE_VIEWS_DIR)/ase_slice.lef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(SLICE_VIEWS_DIR)/ase_slice.* $(SLICE_VIEWS_DIR)/ase_slice_*.lib $(HANDOFF_DIR)/
+	cp $(TOP_BUILD)/11_finish.v    $(HANDOFF_DIR)/ase_top.v
+	cp $(TOP_BUILD)/11_finish.spef $(HANDOFF_DIR)/ase_top.spef
+	cp $(TOP_BUILD)/11_finish.sdc  $(HANDOFF_DIR)/ase_top.sdc
+	cp $(TOP_BUILD)/ase_top.gds    $(HANDOFF_DIR)/ase_top.gds
+	cd $(HANDOFF_DIR) && sha256sum ase_* > SHA256SUMS
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan checks
 # ----------------------------------------------------------------------------
 # The check fails on a failed item, a missing database, a crash or after
@@ -202,6 +331,7 @@ endef
 # ----------------------------------------------------------------------------
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-abstract slice-check slice-image
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-image
+.PHONY: slice-cts slice-route slice-gds slice-views top-cts top-route top-gds handoff
 
 slice-synth:     $(SLICE_BUILD)/1_synth.odb
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
@@ -224,3 +354,13 @@ top-check:       $(TOP_BUILD)/6_detail_place.odb
 	$(call floorplan_check,ase_top,$(TOP_BUILD))
 top-image:       $(TOP_BUILD)/6_detail_place.odb
 	$(call layout_image,$(TOP_BUILD)/6_detail_place.def,$(KIT_LEFS) $(SLICE_BUILD)/ase_slice.lef,$(PROJECT_DIR)/runs/ase_top_placed.png)
+
+slice-cts:       $(SLICE_BUILD)/8_cts.odb
+slice-route:     $(SLICE_BUILD)/10_detail_route.odb
+slice-gds:       $(SLICE_BUILD)/ase_slice.gds
+slice-views:     $(SLICE_VIEWS_DIR)/ase_slice.lef
+
+top-cts:         $(TOP_BUILD)/8_cts.odb
+top-route:       $(TOP_BUILD)/10_detail_route.odb
+top-gds:         $(TOP_BUILD)/ase_top.gds
+handoff:         $(HANDOFF_DIR)/ase_top.gds

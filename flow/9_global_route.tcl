@@ -1,0 +1,81 @@
+# ============================================================================
+# 9_global_route.tcl
+# Global routing, antennas and timing repair on routed parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] post_cts.tcl]
+
+load_clocked_database 8_cts.odb
+estimate_parasitics -placement
+read_clocked_constraints
+
+set top_layer [dict get {ase_slice M6 ase_top M7} $level]
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# The router is allowed to end with overflow, so that the figure is always
+# printed. Any overflow stops the stage, with the database kept aside.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+proc route_overflow {stage args} {
+  global report_dir
+  utl::teeStringBegin
+  global_route {*}$args -allow_congestion -verbose \
+    -congestion_report_file $report_dir/$stage.congestion.rpt
+  set log [utl::teeStringEnd]
+  set overflow ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    error "global route: no total overflow in the router's congestion table"
+  }
+  puts "flow: $stage overflow $overflow"
+  if {$overflow > 0} {
+    save_stage 9_global_route_failed.odb
+    error "global route: overflow $overflow"
+  }
+}
+
+route_overflow 9_global_route_initial -congestion_iterations 50
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The ASAP7 technology LEF has no antenna rules, so check_antennas finds
+# nothing and there is no diode cell. A violation would stop the stage at
+# repair_antennas.
+set antennas [check_antennas -report_file $report_dir/9_global_route.antenna.rpt]
+puts "flow: 9_global_route antenna violations $antennas"
+if {$antennas > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+}
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage_timing 9_global_route_initial
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+
+global_route -start_incremental
+detailed_placement
+route_overflow 9_global_route -end_incremental
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing at SS and FF
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage_timing 9_global_route
+report_stage_clocks 9_global_route
+report_stage_cells 9_global_route
+
+save_stage 9_global_route.odb
