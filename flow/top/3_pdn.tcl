@@ -55,11 +55,12 @@ add_pdn_stripe -grid core -layer M9 -width $wide_strap -spacing $wide_space -pit
   -offset [expr {$bump_first - $group_half}] -nets {VDD VDDS VSS}
 
 # The default via arrays between M6 and M9 break the cut spacing of the
-# deck, so their cut pitch is set.
+# deck, so their cut pitch is set. By default pdngen puts V6 cuts 34 nm
+# apart where the deck wants 45 nm, which only sign-off's deck reports.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -67,7 +68,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slice grid
 # ----------------------------------------------------------------------------
 define_pdn_grid -name slice -macro -cells ase_slice -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
