@@ -62,10 +62,11 @@ ci-function: sram-views
 	$(SIGNOFF) run signoff/ase_slice.toml --only $(FUNCTION_SLICE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 	$(SIGNOFF) run signoff/ase_top.toml --only $(FUNCTION_TOP) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
 
-# CI stops at the top's synthesis, which then reads the slice's placement
-# abstract and needs no routed slice.
+# CI stitches the slice's chains, checks and shifts them, and stops at the
+# top's synthesis, which then reads the slice's placement abstract and needs
+# no routed slice.
 ci-flow:
-	$(MAKE) --no-print-directory slice-place slice-check top-synth SLICE_PLACE_SOURCE=abstract
+	$(MAKE) --no-print-directory slice-place slice-check slice-chain-check scan-shift-slice top-synth SLICE_PLACE_SOURCE=abstract
 
 # The top's early run reads the slice's placement abstract.
 ci-early: ci-flow sram-views

@@ -738,17 +738,27 @@ on the first stage of one. Each slice has four chains on its gated
 ``clk_core``. The top has four chains of its core flops and two of the
 DMA flops, on the scan ports of the interface specification, Table 8.1. Each
 chain holds at most about 1,300 flops, 13 us of shift at 100 MHz. Table 6.5
-gives the expected lengths.
+gives the chain lengths after stitching.
 
 .. table:: Table 6.5. Scan chains
 
    ================== ========== ======= ================ ===============
    Part               Clock      Chains  Flops            Flops a chain
    ================== ========== ======= ================ ===============
-   Slice              clk_core   4       about 4,000      about 1,000
-   Top core logic     clk_core   4       about 3,000      about 750
-   DMA feed-through   clk_dma    2       1,539            770
+   Slice              clk_core   4       3,664            916
+   Top core logic     clk_core   4       3,228            807
+   DMA feed-through   clk_dma    2       1,539            769 and 770
    ================== ========== ======= ================ ===============
+
+The flow swaps every flop except the synchronizer stages for a scan flop
+before placement and stitches the chains by location after detailed
+placement. The ASAP7 scan flop has only an inverted output, so each flop's
+QN drives the next flop's SI and a chain inverts at every stage. The flow
+writes each chain's length and output polarity to its report, and the
+shift simulation compares the shifted pattern against both. The RTL ties
+the scan outputs low. Stitching replaces the tie cells, and at the top each
+of its own chain ends passes an AND gate with ``scan_en`` on the way to its
+port.
 
 OpenSTA passes no clock edge through an ICG whose SE is held at 1, so a
 shift-mode SDC that sets ``scan_en`` to 1 leaves the registers behind a
