@@ -12,6 +12,48 @@ read_clocked_constraints
 set top_layer [dict get {ase_slice M6 ase_top M7} $level]
 
 # ----------------------------------------------------------------------------
+# M4 tracks through the SRAM pins
+# ----------------------------------------------------------------------------
+# The SRAMs stand flush with the north core edge, which puts their M4 pins
+# 12 nm off the platform's M4 tracks. The router then reached them only by
+# vias, which at the inline SRAM all landed on one M5 track, and detailed
+# routing stopped with DRT-0255. The M4 tracks are moved onto the pin
+# centers, so that every SRAM pin is reached on M4 from the side.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set m4    [[[ord::get_db] getTech] findLayer M4]
+set grid  [$block findTrackGrid $m4]
+lassign [$grid getGridPatternY 0] old_offset count pitch
+lassign [$grid getGridPatternX 0] x_offset x_count x_pitch
+
+set offsets {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[lindex [$mpin getGeometry] 0] getTechLayer] ne $m4} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend offsets [expr {(([$box yMin] + [$box yMax]) / 2) % $pitch}]
+  }
+}
+set offsets [lsort -unique -integer $offsets]
+if {[llength $offsets] > 1} {
+  error "global route: SRAM M4 pins on [llength $offsets] track offsets: $offsets"
+}
+if {[llength $offsets] == 1 && [lindex $offsets 0] != $old_offset % $pitch} {
+  set offset [lindex $offsets 0]
+  odb::dbTrackGrid_destroy $grid
+  make_tracks M4 -x_offset [expr {$x_offset / double($dbu)}] -x_pitch [expr {$x_pitch / double($dbu)}] \
+    -y_offset [expr {$offset / double($dbu)}] -y_pitch [expr {$pitch / double($dbu)}]
+  puts [format "flow: 9_global_route M4 tracks moved from %.3f to %.3f um offset" \
+    [expr {$old_offset / double($dbu)}] [expr {$offset / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 # The router is allowed to end with overflow, so that the figure is always
