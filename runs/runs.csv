@@ -11,3 +11,6 @@ top-03,ase_top,5_global_place,-123.3,-98.4,-53153.8,23.4,n/r,not routed,,,,,deta
 top-04,ase_top,5_global_place,50.2,107.9,0.0,23.3,n/r,not routed,,,,,detailed placement failed: fences overlapping at the clamp bands (DPL-0017)
 top-05,ase_top,5_global_place,,,,,0.83 (clamp fences),not routed,,,,,stopped: clamp fences did not converge; clamp fences removed
 top-06,ase_top,6_detail_place,13.0,38.5,0.0,16.7,n/r,not routed,3209.8,73.1,20600,0.0,DMA and core fences held; repair after legalization; check passed
+slice-10,ase_slice,9_global_route,-3.1,,-3.4,-13.3,0,not routed,4210.5,55.3,33787,0.5,SRAM clocks on leaf nets: 2184 hold buffers and hold missed at global route; SRAM buffers moved to leaf depth
+slice-11,ase_slice,10_detail_route,-6.5,,-26.6,10.1,0,stopped (DRT-0255),4042.8,54.6,31468,0.5,detailed route found no path to inline SRAM pins; M4 tracks moved onto the SRAM pins
+slice-12,ase_slice,11_finish,13.5,,0.0,-2.3,0,0,4039.1,54.5,31468,0.5,routed clean to GDS and views; hold missed by 2.3 ps at bank 1 write data after extraction
