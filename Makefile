@@ -47,8 +47,8 @@ lint:
 # ----------------------------------------------------------------------------
 SIGNOFF       ?= signoff
 SIGNOFF_JOBS  ?= 8
-FUNCTION_TOP  ?= lock,design,bench,mutants
-FUNCTION_SLICE ?= lock,design,bench
+FUNCTION_TOP  ?= lock,design,bench,coverage,mutants
+FUNCTION_SLICE ?= lock,design,bench,coverage
 
 bench: sram-views
 	$(SIGNOFF) run signoff/ase_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_slice

@@ -900,3 +900,13 @@ four-state power-down and power-up simulation of the final netlist, flat
 timing of both levels, and each target that ``signoff`` does not measure.
 Runs that decided something are recorded in runs/, and the README gives what
 has been run and what has not.
+
+8.5 RTL freeze
+--------------
+
+The RTL is frozen at commit 7fc9488, the last commit that changed rtl/. At
+freeze both levels pass the testbench and the mutant check, coverage is
+100% of lines and branches at both levels, and the slice is routed at the
+real clock. Every later change to rtl/ names its reason in its commit
+message: a report, a review finding or a failing test. From freeze on, CI
+also runs the coverage check at both levels.

@@ -17,3 +17,4 @@ top-09,ase_top,6_detail_place,7.7,219.7,0.0,18.2,n/r,not routed,3298.8,73.1,2087
 slice-10,ase_slice,9_global_route,-3.1,,-3.4,-13.3,0,not routed,4210.5,55.3,33787,0.5,SRAM clocks on leaf nets: 2184 hold buffers and hold missed at global route; SRAM buffers moved to leaf depth
 slice-11,ase_slice,10_detail_route,-6.5,,-26.6,10.1,0,stopped (DRT-0255),4042.8,54.6,31468,0.5,detailed route found no path to inline SRAM pins; M4 tracks moved onto the SRAM pins
 slice-12,ase_slice,11_finish,13.5,,0.0,-2.3,0,0,4039.1,54.5,31468,0.5,routed clean to GDS and views; hold missed by 2.3 ps at bank 1 write data after extraction
+slice-13,ase_slice,12_views,30.5,,0.0,0.1,0,0,4045.6,54.6,31530,0.5,scan chains stitched; routed clean to GDS and views by make; hold +0.1 ps after extraction
