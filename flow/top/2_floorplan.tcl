@@ -22,14 +22,19 @@ set margin     1.080
 set channel    [expr {37 * $row_height}]
 set spine      [expr {237 * $row_height}]
 
+# The channels between columns are also whole M5 pitches (48 nm), as the
+# slice width is. The slices' M5 pins then lie on the top's M5 tracks in
+# every column, and the router reaches them from the side.
+set column_gap [expr {184 * $site_width}]
+
 set slice_master [[ord::get_db] findMaster ase_slice]
 set slice_width  [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
-set die_width  [expr {4 * $slice_width + 5 * $channel}]
+set die_width  [expr {4 * $slice_width + 5 * $column_gap}]
 set die_height [expr {2 * $slice_height + $spine + 2 * $channel}]
-puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um, channel %.2f um, spine %.2f um" \
-  $slice_width $slice_height $die_width $die_height $channel $spine]
+puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um, channels %.3f um and %.2f um, spine %.2f um" \
+  $slice_width $slice_height $die_width $die_height $column_gap $channel $spine]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -49,7 +54,7 @@ set die_middle   [expr {$die_width / 2.0}]
 # stand in the south row in MX. Both rows face their port edges to the spine.
 for {set slice 0} {$slice < 8} {incr slice} {
   set column [expr {$slice % 4}]
-  set x [expr {$channel + $column * ($slice_width + $channel)}]
+  set x [expr {$column_gap + $column * ($slice_width + $column_gap)}]
   if {$slice < 4} {
     set y $spine_top
     set orient R0
@@ -128,8 +133,8 @@ spine_region core_logic [list [expr {$die_middle - 120}] $spine_middle [expr {$d
 # Operations and responses enter over the two middle columns of the north
 # edge and run on M7 over the north slices. The DMA bus enters on the west
 # and leaves on the east along the spine, and scan sits on the south edge.
-set middle_west [expr {$channel + $slice_width + $channel}]
-set middle_east [expr {$middle_west + 2 * $slice_width + $channel}]
+set middle_west [expr {$column_gap + $slice_width + $column_gap}]
+set middle_east [expr {$middle_west + 2 * $slice_width + $column_gap}]
 set middle_span [expr {($middle_east - $middle_west) / 2.0}]
 
 set_io_pin_constraint -region [format "top:%.3f-%.3f" $middle_west [expr {$middle_west + $middle_span}]] \
