@@ -14,3 +14,4 @@ top-06,ase_top,6_detail_place,13.0,38.5,0.0,16.7,n/r,not routed,3209.8,73.1,2060
 slice-10,ase_slice,9_global_route,-3.1,,-3.4,-13.3,0,not routed,4210.5,55.3,33787,0.5,SRAM clocks on leaf nets: 2184 hold buffers and hold missed at global route; SRAM buffers moved to leaf depth
 slice-11,ase_slice,10_detail_route,-6.5,,-26.6,10.1,0,stopped (DRT-0255),4042.8,54.6,31468,0.5,detailed route found no path to inline SRAM pins; M4 tracks moved onto the SRAM pins
 slice-12,ase_slice,11_finish,13.5,,0.0,-2.3,0,0,4039.1,54.5,31468,0.5,routed clean to GDS and views; hold missed by 2.3 ps at bank 1 write data after extraction
+top-10,ase_top,9_global_route,4.4,3.9,0.0,8.6,424,not routed,3655.3,73.3,25208,0.8,placed and clock tree on the routed slice views; global route overflow at the west DMA entry; clock skew 443 ps

@@ -11,8 +11,11 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 
 ![Placed top level, run top-02](runs/ase_top_placed.png)
 
-**Not signed off.** The design is placed at both levels at the real clock.
-Clock trees, routing, GDS and the full sign-off run are the next work.
+**Not signed off.** The slice is routed to GDS with no router violations,
+but misses hold by 2.3 ps after extraction (run slice-12). The top is placed
+on the routed slice's views and has its clock trees, but global routing
+overflows where the DMA inputs enter on the west edge (run top-10). The
+full sign-off run is the next work.
 
 ## Targets and results
 
@@ -32,13 +35,15 @@ SRAMs' typical-only Liberty are estimates.
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
 | Slice setup slack at placement, `clk_core` | not below -62 ps here, 0 at sign-off | +50.5 ps | slice placement |
 | Slice hold slack at placement | 0 at sign-off | +1.7 ps | slice placement |
+| Slice setup / hold slack after routing, extracted, `func` | 0 ps | +13.5 ps at SS / -2.3 ps at FF | slice-12 |
+| Slice router violations | 0 | 0 | slice-12 |
 | Slice utilization | 54% | 53.6% (165.0 x 135.5 um die) | slice placement |
 | Slice cells | about 23,000 planned, 46,000 limit | 30,636 synthesized, 27,365 without buffers and ties (`IN_FLIGHT` 8) | slice synthesis |
-| SLVT share | at most 28% of cells | 0% in the slice at placement | slice placement |
+| SLVT share | at most 28% of cells | 0.5% in the routed slice | slice-12 |
 | Top setup slack at placement, `clk_core` / `clk_dma` | not below -62 / -50 ps here | +13.9 ps / +47.3 ps (hold +17.9 ps) | top placement top-02 |
 | Top own cells | about 14,000 planned, 28,000 limit | 15,989 synthesized, 20,303 placed with repair buffers | top synthesis |
 | Static IR drop | 0.4% slice, 2.0% top | not run | -- |
-| Setup and hold after routing, every mode and corner | 0 ps | not run | -- |
+| Setup and hold after routing, every mode and corner | 0 ps | slice `func` only, above; other modes and the top not run | -- |
 | DRC, LVS, antennas | clean | not run | -- |
 | Four-state power cycle on the final netlist | no unknown in the top, no DMA beat lost | passes on RTL only | `make fourstate-power` |
 
@@ -69,9 +74,18 @@ Open:
   because it also changes the slice's stage and had not been through CI, so
   `make` does not yet reproduce top-06. The clamps' distance to the slice
   pins is not checked.
-- Scan stitching and the scan-shift simulation, clock trees, routing, GDS,
-  the hand-off views, IR drop and the full `signoff run` at both levels.
-  None of these has been run, so the design is not signed off.
+- The slice's hold at FF after extraction: five write-data paths of bank
+  1 miss by 0.9 to 2.3 ps, because the SRAM clock buffers are fed over
+  wires of up to 54 um (slice-12). The routed slice was made without scan
+  stitching (7_scan_chains.odb was a copy of the placed database).
+- The top's routing and clock trees (top-10): 424 overflows at the west
+  DMA entry stop global routing, and the tree spreads the top's registers
+  over 443 ps on `clk_core` and 323 ps on `clk_dma`, with delay chains that
+  balance the slices' insertion delay. The slice clock gates (ICGx1) drive
+  the slice clock pins at 376 ps of slew.
+- Scan stitching and the scan-shift simulation, IR drop and the full
+  `signoff run` at both levels have not been run, so the design is not
+  signed off.
 - Coverage has not been measured; it joins CI at RTL freeze.
 - Icarus 13 does not compile the RTL source itself (array-of-struct field
   access, whole-array copies and per-field writes of packed struct arrays),
@@ -92,7 +106,9 @@ The test command, run by CI, is:
 
 It runs the sign-off command's lock, design, bench and mutant checks at both
 levels, the slice through synthesis and placement with the floorplan check,
-and the early constraint checks at both levels. Other targets:
+and the early constraint checks at both levels. CI's top synthesis reads the
+slice's placement abstract (`SLICE_PLACE_SOURCE=abstract`); every other run
+of the top reads the routed slice's views. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -100,6 +116,11 @@ and the early constraint checks at both levels. Other targets:
 | `make bench` | the testbench on the RTL of both levels, through `signoff` |
 | `make slice-place`, `make top-place` | synthesis, floorplan, power grid, scan flop swap and placement of each level |
 | `make slice-check`, `make top-check` | the floorplan and scan check of a placed level |
+| `make slice-cts`, `make top-cts` | clock tree, propagated clocks and timing repair |
+| `make slice-route`, `make top-route` | global and detailed routing |
+| `make slice-gds`, `make top-gds` | fill, extraction, final timing and the GDS |
+| `make slice-views` | the slice's LEF, Liberty per corner, netlist, GDS, SPEF and SDC for the top |
+| `make handoff` | the slice's views and the top's GDS, netlist, SPEF and SDC in `build/handoff` |
 | `make model` | the Murphi models of the protocols (outside CI) |
 | `make fourstate-reset`, `make fourstate-power` | four-state Icarus simulations of reset and of a slice power cycle |
 | `make upf-check` | reads the UPF into OpenROAD against a mapped top |
