@@ -60,8 +60,9 @@ slice 4. The congested cells carry the DMA inputs and their buffered nets::
 
 This is a placement fault. Spreading the DMA input pins over the whole
 west edge of the spine and leaving the port buffers room beside the fence
-are the next steps. A global route with a layer adjustment of 0.10 in place
-of 0.25 was started to see how far the overflow lies from the capacity.
+are the next steps. A global route alone with a layer adjustment of 0.10
+in place of 0.25 was tried on the same database. It was still removing
+overflow when its 25-minute limit stopped it, and it gave no figure.
 
 4 Clock tree
 ============
