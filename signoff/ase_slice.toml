@@ -42,11 +42,11 @@ name  = "fakeram_256x64"
 lib   = { typical = "build/sram/fakeram_256x64.lib" }
 model = ["sim/fakeram_256x64.v"]
 
-# Modes: functional, and scan shift with scan_en held
+# Modes: functional at all three corners, and scan shift with scan_en held
 [[mode]]
 name    = "func"
 sdc     = ["constraints/ase_slice.func.sdc", "constraints/ase_slice.scan.sdc"]
-corners = ["SS", "FF"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name    = "shift"

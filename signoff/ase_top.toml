@@ -88,11 +88,11 @@ driver = "BUFx2_ASAP7_75t_R"
 name   = "rst_*"
 driver = "BUFx2_ASAP7_75t_R"
 
-# Modes: functional, slices off, and scan shift with scan_en held
+# Modes: functional at all three corners, slices off, and scan shift with scan_en held
 [[mode]]
 name    = "func"
 sdc     = ["constraints/ase_top.func.sdc", "constraints/ase_top.scan.sdc", "constraints/ase_top.scan_held.sdc"]
-corners = ["SS", "FF"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name    = "sleep"

@@ -116,12 +116,18 @@ set band_south [expr {$spine_bottom + $band}]
 set band_north [expr {$spine_top - $band}]
 set dma_width  14.0
 
-spine_region dma_west [list [expr {$margin + 2}] $band_south [expr {$margin + 2 + $dma_width}] $band_north] \
+# The 513 DMA port buffers join no fence. Stages 1 and 3 stand 12 um in
+# from their edge, so that the buffers have a strip of their own between
+# the pins and the stage. With the fence at 2 um they crowded into the band
+# under it and global routing overflowed at the west entry (top-10).
+set dma_entry  12.0
+
+spine_region dma_west [list [expr {$margin + $dma_entry}] $band_south [expr {$margin + $dma_entry + $dma_width}] $band_north] \
   {u_dma_stage1/*}
 spine_region dma_middle [list [expr {$die_middle - 30}] $band_south [expr {$die_middle + 30}] $spine_middle] \
   {u_dma_stage2/*}
-spine_region dma_east [list [expr {$die_width - $margin - 2 - $dma_width}] $band_south \
-                            [expr {$die_width - $margin - 2}] $band_north] \
+spine_region dma_east [list [expr {$die_width - $margin - $dma_entry - $dma_width}] $band_south \
+                            [expr {$die_width - $margin - $dma_entry}] $band_north] \
   {u_dma_stage3/*}
 
 spine_region core_logic [list [expr {$die_middle - 120}] $spine_middle [expr {$die_middle + 120}] $band_north] \
