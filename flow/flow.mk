@@ -360,7 +360,7 @@ endef
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-scan-chains slice-abstract slice-check slice-chain-check slice-image
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-scan-chains slice-abstract slice-check slice-chain-check slice-image slice-routed-image
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-scan-chains top-check top-chain-check top-image
 .PHONY: scan-shift-slice scan-shift-top
 .PHONY: slice-cts slice-route slice-gds slice-views top-cts top-route top-gds handoff
@@ -379,6 +379,9 @@ slice-chain-check: $(SLICE_BUILD)/7_scan_chains.odb
 
 slice-image:     $(SLICE_BUILD)/6_detail_place.odb
 	$(call layout_image,$(SLICE_BUILD)/6_detail_place.def,$(KIT_LEFS) $(SRAM_LEFS),$(PROJECT_DIR)/runs/ase_slice_placed.png)
+
+slice-routed-image: $(SLICE_BUILD)/11_finish.odb
+	$(call layout_image,$(SLICE_BUILD)/11_finish.def,$(KIT_LEFS) $(SRAM_LEFS),$(PROJECT_DIR)/runs/ase_slice_routed.png)
 
 top-synth:       $(TOP_BUILD)/1_synth.odb
 top-floorplan:   $(TOP_BUILD)/2_floorplan.odb

@@ -51,3 +51,10 @@ that arrives 71 ps after the flop clock::
 The sign-off command's full run on this database is recorded separately.
 The hold margin of +0.1 ps leaves no room for the 4 to 6 ps by which hold
 inside a block can read worse in flat timing.
+
+4 Picture
+=========
+
+``runs/ase_slice_routed.png`` shows the finished slice of this run, drawn
+by ``make slice-routed-image`` from its DEF: the six SRAMs along the north
+edge with their pin wires, and the cells and fillers below.
