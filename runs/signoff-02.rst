@@ -71,3 +71,20 @@ a typical corner. The function mode now also runs at TT.
 
 Record. A first run has no row in runs/signoff.csv. The run is repeated
 with ``--record`` and the file committed.
+
+4 Rerun with the configuration fixed
+====================================
+
+The run was repeated on the same database with the function mode at SS,
+TT and FF, the slew miss in signoff/pending and ``--record``::
+
+   signoff run signoff/ase_slice.toml --record -j 4 --out build/signoff/ase_slice_rec
+
+It took 32 minutes and ended::
+
+   SIGNOFF OPEN ase_slice (not signed off): 26 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The corners (11 of 11) and clocks (8 of 8) checks now pass, and the slack
+check has 30 items, all passing (setup +88.2 ps and hold +10.9 ps at TT).
+The 17 figures of the run were written to runs/signoff.csv, against which
+later runs are compared. Only the slew items are open, as listed.
