@@ -120,8 +120,8 @@ The test command, run by CI, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the slice through synthesis, placement and scan stitching with the
 floorplan and chain checks and a shift through every chain, the top's
-synthesis, and the early constraint checks at both levels. It took 21.5
-minutes on a clean clone of commit 47dd76e. Other targets:
+synthesis, and the early constraint checks at both levels. It took 20.3
+minutes on a clean clone of commit 3b764eb. Other targets:
 
 | Target | What it does |
 |---|---|
