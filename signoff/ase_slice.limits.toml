@@ -38,3 +38,10 @@ top_supply_layer = "M6"
 corner = "SS"
 macro_mw.fakeram_256x128 = 1.8
 macro_mw.fakeram_256x64 = 1.1
+
+# Outline at RTL freeze: the rectangle that 54% utilization gives the
+# frozen slice (165.0 x 135.6 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 22200
+max = 22500

@@ -92,3 +92,9 @@ max = 11
 figure = "bench_dma_latency_cycles"
 min = 3
 max = 3
+
+# Outline at RTL freeze: four slices across and two high at their 54%
+# outline, channels within 12 um and the spine (about 710 x 360 um)
+[[goal]]
+figure = "die_area_um2"
+max = 255600
