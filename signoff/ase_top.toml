@@ -150,6 +150,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after synthesis, and the chain stitching connects scan_in and drives the six own chains' scan_out bits, which the RTL ties low"
 
+# The bench's one-cycle core reset with scan_en at 1 runs on the RTL only,
+# because scan_en shifts the chains of the netlists
+[[extra_bench]]
+top      = "ase_tb"
+files    = ["tb/ase_ref_model.sv", "tb/ase_scoreboard.sv", "tb/ase_stimulus.sv", "tb/ase_tb.sv"]
+plusargs = ["+test=scan_reset"]
+
 [power]
 workload = "test=workload"
 

@@ -101,6 +101,7 @@ module ase_tb;
   real           core_edge_time;
   int            core_low_edges;
   int            core_high_edges;
+  int            core_last_low_edges;
   int            off_req_high_edges;
   int            off_req_low_edges;
   int            power_good_low_edges;
@@ -170,6 +171,7 @@ module ase_tb;
     core_edge_time       = 0.0;
     core_low_edges       = 0;
     core_high_edges      = 0;
+    core_last_low_edges  = 0;
     off_req_high_edges   = 0;
     off_req_low_edges    = 100;
     power_good_low_edges = 0;
@@ -221,16 +223,17 @@ module ase_tb;
     rst_dma_n  = 1'b1;
 
     case (test_name)
-      "basic":    run_basic();
-      "growth":   run_growth();
-      "hazard":   run_hazard();
-      "config":   run_config();
-      "reset":    run_reset();
-      "power":    run_power();
-      "workload": run_workload();
-      "latency":  run_latency();
-      "random":   run_random();
-      default:    bench_fail($sformatf("unknown test %s", test_name));
+      "basic":      run_basic();
+      "growth":     run_growth();
+      "hazard":     run_hazard();
+      "config":     run_config();
+      "reset":      run_reset();
+      "power":      run_power();
+      "workload":   run_workload();
+      "latency":    run_latency();
+      "random":     run_random();
+      "scan_reset": run_scan_reset();
+      default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
     finish_run();
@@ -255,6 +258,7 @@ module ase_tb;
         core_low_edges++;
         core_high_edges = 0;
       end else begin
+        if (core_low_edges != 0) core_last_low_edges = core_low_edges;
         core_low_edges = 0;
         core_high_edges++;
       end
@@ -332,7 +336,9 @@ module ase_tb;
     if (responses_lost && rsp_valid) begin
       bench_fail($sformatf("cycle %0d: response after a core reset, before any operation was accepted again", core_cycle));
     end
-    if (op_ready && core_low_edges == 0 && core_high_edges <= WAKE_TO_ON_MIN) begin
+    // A reset pin low at a single edge reaches op_ready one edge after release
+    if (op_ready && core_low_edges == 0 && core_high_edges <= WAKE_TO_ON_MIN &&
+        core_high_edges + core_last_low_edges > 2) begin
       bench_fail($sformatf("cycle %0d: op_ready high %0d edges after the core reset, before WAKE and INIT could end",
                            core_cycle, core_high_edges));
     end
@@ -1297,6 +1303,59 @@ module ase_tb;
       core_reset(CORE_RESET_MIN, 0.5);
       ready_hold_until = core_cycle + WAKE_TO_ON_MIN;
       first_access_after("core reset across pm_power_good");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: scan_reset
+  // ==========================================================================
+  // rst_core_n is low at a single edge, below the specification's minimum,
+  // and scan_en at 1 keeps the clamps open. The top then leaves its one-cycle
+  // core reset while the sequencer is still in OFF, so only the slice reset
+  // of the response buffer drops a response that a slice sent at the first
+  // edge of the reset. The run is kept out of the gate-level runs, where
+  // scan_en at 1 shifts the chains.
+  task automatic scan_core_pulse();
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    scan_en = 1'b1;
+
+    @(posedge clk_core);
+    #(period_ns * 0.5);
+    rst_core_n  = 1'b0;
+    model.fault = 1'b0;
+    loss_event();
+    #(period_ns);
+    rst_core_n = 1'b1;
+
+    // The merge clears at the second edge from here, and rsp_valid must then
+    // stay low until op_ready is back
+    cycles(2);
+    #(period_ns * 0.3);
+    responses_lost   = 1'b1;
+    ready_hold_until = core_cycle + WAKE_TO_ON_MIN;
+
+    cycles(6);
+    #(period_ns * 0.3);
+    scan_en = 1'b0;
+  endtask
+
+  task automatic run_scan_reset();
+    stim.make_pool(32);
+    rsp_ready_percent = 100;
+    wait_ready("start", 1000);
+
+    // scan_en also opens the DMA stages' clock gates, so the DMA side sends
+    // a beat in every cycle and its data never has to hold
+    dma_mode = DMA_TOGGLE;
+    cycles(10);
+
+    for (int round = 0; round < 3; round++) begin
+      start_traffic(8);
+      cycles(40 + 13 * round);
+      scan_core_pulse();
+      stop_traffic();
+      first_access_after("one-cycle core reset with scan_en at 1");
     end
   endtask
 
