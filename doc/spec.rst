@@ -905,6 +905,22 @@ each selected by the plusarg ``+test=NAME``.
    * - random
      - Random traffic with a CLEAR, at a varying ``rsp_ready`` rate
      - --
+   * - scan_reset
+     - A core reset one cycle long in traffic with ``scan_en`` at 1, three
+       times, no response to an operation lost at it, empty sets after it
+     - RTL only
+
+The scan_reset run drives ``rst_core_n`` shorter than the minimum of
+Table 2.3 and holds ``scan_en`` at 1 in functional traffic, so it tests
+behaviour outside normal operation. The core reset then ends while the power
+sequencer is in OFF, and a response that a slice sent at the first edge of
+the reset passes the open clamps. The run checks that the slice reset of the
+response buffer drops it. It is the only run that would notice a slice reset
+decode in the power sequencer that ignored the core reset for one edge,
+because with a core reset of at least 4 cycles the top is still in reset at
+that edge. The run is an extra bench of the top's sign-off
+configuration and runs on the RTL alone, because ``scan_en`` at 1 shifts the
+scan chains of the netlists.
 
 The workload run is the peak workload for power and IR drop. The figures are
 printed as ``FIGURE`` lines and judged against the goals of the
