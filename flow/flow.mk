@@ -358,18 +358,23 @@ scan-shift-top: $(TOP_BUILD)/7_scan_chains.odb $(SLICE_BUILD)/7_scan_chains.odb
 # ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
-# The pictures in runs/ are generated here from the placed DEF.
+# The pictures in runs/ are generated here from the placed or final DEF. A
+# window in um draws part of the die at the same width.
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 flow_comma := ,
 flow_space := $(subst ,, )
 
-# $(call layout_image,DEF,LEFS,PNG)
+# $(call layout_image,DEF,LEFS,PNG[,WINDOW])
 define layout_image
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def=$(1) \
-	  -rd lefs=$(subst $(flow_space),$(flow_comma),$(strip $(2))) -rd png=$(3) -rd width=1100
+	  -rd lefs=$(subst $(flow_space),$(flow_comma),$(strip $(2))) -rd png=$(3) -rd width=1100 \
+	  $(if $(4),-rd window=$(4))
 endef
+
+# The middle of the top's spine, with the port edges of the four middle slices
+TOP_SPINE_WINDOW := 235$(flow_comma)138$(flow_comma)475$(flow_comma)218
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -412,6 +417,7 @@ top-image:       $(TOP_BUILD)/6_detail_place.odb
 
 top-routed-image: $(TOP_BUILD)/11_finish.odb
 	$(call layout_image,$(TOP_BUILD)/11_finish.def,$(KIT_LEFS) $(SLICE_VIEWS_DIR)/ase_slice.lef,$(PROJECT_DIR)/runs/ase_top_routed.png)
+	$(call layout_image,$(TOP_BUILD)/11_finish.def,$(KIT_LEFS) $(SLICE_VIEWS_DIR)/ase_slice.lef,$(PROJECT_DIR)/runs/ase_top_spine.png,$(TOP_SPINE_WINDOW))
 
 slice-cts:       $(SLICE_BUILD)/8_cts.odb
 slice-route:     $(SLICE_BUILD)/10_detail_route.odb

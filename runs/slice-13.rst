@@ -57,4 +57,6 @@ inside a block can read worse in flat timing.
 
 ``runs/ase_slice_routed.png`` shows the finished slice of this run, drawn
 by ``make slice-routed-image`` from its DEF: the six SRAMs along the north
-edge with their pin wires, and the cells and fillers below.
+edge with their pin wires, and the cells and fillers below. The picture
+was later redrawn from the slice of slice-14, with the cells colored by
+module and the clock tree drawn.

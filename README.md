@@ -21,7 +21,9 @@ not been extracted or signed off.
 Every miss stands in `signoff/pending`. The RTL is frozen at commit
 7fc9488.
 
-![Routed top level, run signoff-03](runs/ase_top_routed.png)
+![Routed top level, run top-12 after detailed routing](runs/ase_top_routed.png)
+
+![Middle of the top's spine, run top-12 after detailed routing](runs/ase_top_spine.png)
 
 ## Targets and results
 
