@@ -471,7 +471,8 @@ response queue until its response leaves, and no operation issues while all
 5.1 Slice
 ---------
 
-The slice is a rectangle of about 165 x 135 um of core, routed on M1 to M6.
+The slice is a die of 165.024 x 135.540 um around a core of 162.864 x
+133.380 um, routed on M1 to M6.
 Its six macros stand in one row along the edge away from the ports, in pairs
 that face a shared logic channel. A fakeram macro has all its pins on its
 left edge, and the west macro of each pair is mirrored to face them east.
@@ -498,57 +499,80 @@ the macro row and the port edge, and the port registers sit within 20 um of
 their pins. The slice exposes VDDS and VSS on M6.
 
 The outline follows from a utilization of 54%, counted as standard cells,
-taps and macros over the core. Table 5.2 gives the areas. The cell area
-assumes a register-heavy mix of about 4,000 scan flops at 0.36 um2 and 19,000
-other cells at about 0.14 um2, or 0.18 um2 a cell on average.
+taps and macros over the core. The plan assumed a register-heavy mix of
+about 4,000 scan flops at 0.36 um2 and 19,000 other cells at about 0.14
+um2, or 23,000 cells at 0.18 um2 on average. The RTL at ``IN_FLIGHT`` 8
+synthesized to 30,636 cells, and the routed slice holds 31,562 (slice-14),
+37% more than planned. They are 3,664 scan flops at 0.36 um2 and 27,898
+other cells at 0.097 um2 on average, mostly single-drive gates, so the cell
+area stayed 2% under the plan. Table 5.2 gives the planned and measured
+areas.
 
 .. table:: Table 5.2. Slice area
 
-   ============================================== ============
-   Item                                           Area (um2)
-   ============================================== ============
-   5 x fakeram_256x128, 16.72 x 84 um             7,022
-   1 x fakeram_256x64, 16.72 x 42 um              702
-   23,000 standard cells at 0.18 um2              4,140
-   Taps and end caps                              130
-   Total                                          11,995
-   Core at 54%, 11,995 / 0.54                     22,212
-   ============================================== ============
+   ================================== ========================== ===========================
+   Item                               Planned (um2)              Routed, slice-14 (um2)
+   ================================== ========================== ===========================
+   5 x fakeram_256x128, 16.72 x 84 um 7,022                      7,022
+   1 x fakeram_256x64, 16.72 x 42 um  702                        702
+   Standard cells                     4,140 (23,000 at 0.18)     4,049 (31,562 at 0.128)
+   Taps and end caps                  130                        84 (2,873 taps)
+   Total                              11,995                     11,857
+   Core                               22,212 at 54%              21,723 at 54.6%
+   ================================== ========================== ===========================
 
-The macro row sets the width. Six macros take 6 x 16.72 = 100.3 um, and with
-three channels of about 20 um and about 5 um of halos the core is 165 um
-wide. The height is then 22,212 / 165 = 134.6 um, rounded to 135 um, which
-gives an 84 um macro row and a 51 um logic band. At 165 x 135 um the
-utilization is 53.8%, and the cells fill 29% of the area beside the macros,
-which leaves room for the 128-bit bank buses. The final outline is fixed at
-first synthesis by the flow from the synthesized cell area, and is recorded
-in runs/.
+The macro row sets the width. Six macros take 6 x 16.72 = 100.32 um, and
+three logic channels of about 20.7 um make the core 162.864 um wide. The
+flow fixes the height at first synthesis from the synthesized area, 3,889
+um2 of cells, 7,725 um2 of macros and 105 um2 of taps, 11,719 um2 in all.
+At 54% that needs 21,701 um2, or 133.25 um at the core width, which is
+rounded up to 494 rows of 0.27 um, 133.380 um. The core then holds the 84
+um macro row and a 49.4 um logic band, and a margin of 1.08 um on each side
+gives the die of 165.024 x 135.540 um. After repair and routing the
+utilization is 54.6%, and the cells fill 29% of the area beside the macros
+as planned, which leaves room for the 128-bit bank buses. The
+specification's limit of 46,000 cells, twice the estimate, leaves the
+routed slice 14,438 cells (31%) of margin.
 
 5.2 Top
 -------
 
-The top is about 710 x 360 um, routed on M1 to M7, with M8 and M9 for power
-only. Four slices stand in a north row (R0) and four in a south row (MX), each
-with its port edge facing a horizontal spine 64 um high across the full
-width. Plain channels of 10 um run between the slice columns and along the
-north and south edges, within the limit of 12 um. Table 5.3 derives the
-outline, with each slice block taken as its core and a margin of about 2 um
-on each side (169 x 139 um).
+The top is a die of 709.776 x 355.050 um, routed on M1 to M7, with M8 and
+M9 for power only. Four slices stand in a north row (R0) and four in a
+south row (MX), each with its port edge facing a horizontal spine 63.99 um
+high across the full width. Plain channels run between the slice columns,
+along the west and east edges and along the north and south edges, within
+the limit of 12 um. Table 5.3 gives the planned outline, which took each
+slice block as its core with a margin of about 2 um on each side (169 x
+139 um), against the final one, in which each slice stands as its die.
 
 .. table:: Table 5.3. Top outline
 
-   ========================================== =========== ===========
-   Item                                       Width (um)  Height (um)
-   ========================================== =========== ===========
-   Slice blocks, four across and two high     676         278
-   Channels between the four columns          30          --
-   Channels along the north and south edges   --          20
-   Spine                                      --          64
-   Total                                      706         362
-   ========================================== =========== ===========
+   ========================================== ============ ============ ============= =============
+   Item                                       Planned W    Planned H    Final W       Final H
+   ========================================== ============ ============ ============= =============
+   Slice blocks, four across and two high     676          278          660.096       271.080
+   Channels between the four columns          30           --           29.808        --
+   Channels along the west and east edges     --           --           19.872        --
+   Channels along the north and south edges   --           20           --            19.980
+   Spine, 237 rows                            --           64           --            63.990
+   Total                                      706          362          709.776       355.050
+   ========================================== ============ ============ ============= =============
 
-The outline is set at about 710 x 360 um, and like the slice's it is fixed at
-first synthesis and recorded in runs/.
+All sizes are in um. The final channels are 9.936 um between and beside
+the columns and 9.990 um (37 rows) at the north and south edges. The final
+outline takes each slice as its die, whose own 1.08 um margins replace the
+planned 2 um, and adds channels along the west and east edges. The die's area of 252,006 um2 is 1.4% under the 255,600 um2 of the planned
+710 x 360 um. Like the slice's, the outline is fixed at first synthesis.
+
+The top's own logic was estimated at 14,000 cells, and the specification's
+limit is twice that, 28,000. Synthesis gave 15,862 cells. Placement, the
+clock distribution and repair added 10,505 more, among them 4,423 hold
+buffers and 714 clock buffers, for 26,367 at global route (top-12). That
+leaves 1,633 cells, 5.8% of the limit, for the routed ECO. The estimate
+made no allowance for hold repair, which the scan paths and the 512 DMA
+inputs need against a clock that arrives at about 610 ps. With the tree
+builder's clock tree of top-11 the count was 28,531, over the limit.
 
 The operation and response streams enter at the north edge over the two
 middle columns and run on M7 over the north slices, which route only up to
@@ -639,6 +663,35 @@ each SRAM view with its power groups removed.
 
 At most 28% of the cells are SLVT. Flops and clock buffers are LVT, and SLVT
 cells enter only in timing repair.
+
+5.5 Power at the peak workload
+------------------------------
+
+The peak workload is the testbench's workload run of section 8.2, 3,619 ns
+at two operations a cycle. Its power at SS is 172.2 mW, or 623.4 nJ over
+the run (signoff-03). Table 5.7 gives it by supply net. The slices' figure
+is that of the slice's own sign-off run, and the SRAMs in it are the
+estimates of section 5.4, so every figure here is an estimate.
+
+.. table:: Table 5.7. Power at the peak workload by net, SS, signoff-03
+
+   ======= ====================================== =========== ============ ==========
+   Net     Load                                   Power (mW)  Current (mA) Share
+   ======= ====================================== =========== ============ ==========
+   VDD     The top's own cells                    29.5        46.9         17%
+   VDDS    Eight slices at 17.84 mW               142.7       226.5        83%
+   VSS     Return of both                         172.2       273.4        100%
+   ======= ====================================== =========== ============ ==========
+
+Currents are at 0.63 V. The top's 29.5 mW splits into 11.1 mW internal,
+18.1 mW switching and 0.35 mW leakage, of which the clock network takes
+3.6 mW. Each slice's 17.84 mW splits into the 10.1 mW of its six SRAMs
+and 5.3 mW internal, 2.0 mW switching and 0.37 mW leakage of its cells, of
+which the clock network takes 3.0 mW. The SRAM estimates thus make up
+80.8 mW, 47% of the total, and any change in them moves the VDDS figure by
+the same amount. The
+slice figure was measured on the database of slice-13, which differs from
+slice-14 by 32 repair cells.
 
 6 Timing
 ========
