@@ -317,16 +317,51 @@ $(TOP_BUILD)/ase_top.gds: $(TOP_BUILD)/gds.hash | $(TOP_BUILD)/11_finish.odb
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-HANDOFF_DIR ?= $(abspath $(FLOW_BUILD)/..)/handoff
+# Each level's views from its final database, in a folder of its own. The
+# slice's are the views the top was built and signed off on. The top's own
+# LEF and Liberty are written one corner a session, as the slice's are, and
+# from the functional constraints without the case analysis on scan_en, so
+# that the scan_en arcs stay in the view. The SDC of each mode is that
+# mode's files from signoff/ase_*.toml, read at the mode's corners and
+# written back as plain SDC.
+HANDOFF_DIR   ?= $(abspath $(FLOW_BUILD)/..)/handoff
+SLICE_HANDOFF := $(HANDOFF_DIR)/ase_slice
+TOP_HANDOFF   := $(HANDOFF_DIR)/ase_top
+HANDOFF_STAGE := $(FLOW_DIR)/13_handoff.tcl
 
-$(HANDOFF_DIR)/ase_top.gds: $(TOP_BUILD)/ase_top.gds $(SLICE_VIEWS_DIR)/ase_slice.lef
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(SLICE_VIEWS_DIR)/ase_slice.* $(SLICE_VIEWS_DIR)/ase_slice_*.lib $(HANDOFF_DIR)/
-	cp $(TOP_BUILD)/11_finish.v    $(HANDOFF_DIR)/ase_top.v
-	cp $(TOP_BUILD)/11_finish.spef $(HANDOFF_DIR)/ase_top.spef
-	cp $(TOP_BUILD)/11_finish.sdc  $(HANDOFF_DIR)/ase_top.sdc
-	cp $(TOP_BUILD)/ase_top.gds    $(HANDOFF_DIR)/ase_top.gds
-	cd $(HANDOFF_DIR) && sha256sum ase_* > SHA256SUMS
+SLICE_SHIFT_SDC := $(PROJECT_DIR)/constraints/ase_slice.shift.sdc $(PROJECT_DIR)/constraints/ase_slice.scan.sdc \
+                   $(PROJECT_DIR)/constraints/ase_slice.shift_enable.sdc
+TOP_VIEW_SDC    := $(PROJECT_DIR)/constraints/ase_top.func.sdc $(PROJECT_DIR)/constraints/ase_top.scan.sdc
+TOP_FUNC_SDC    := $(TOP_VIEW_SDC) $(PROJECT_DIR)/constraints/ase_top.scan_held.sdc
+TOP_SLEEP_SDC   := $(PROJECT_DIR)/constraints/ase_top.sleep.sdc $(PROJECT_DIR)/constraints/ase_top.scan.sdc \
+                   $(PROJECT_DIR)/constraints/ase_top.scan_held.sdc
+TOP_SHIFT_SDC   := $(PROJECT_DIR)/constraints/ase_top.shift.sdc $(PROJECT_DIR)/constraints/ase_top.scan.sdc \
+                   $(PROJECT_DIR)/constraints/ase_top.shift_enable.sdc
+
+$(SLICE_BUILD)/13_handoff.hash: FORCE $(SLICE_BUILD)/12_views.hash
+	$(call content_hash,$(SLICE_BUILD)/12_views.hash $(HANDOFF_STAGE) $(SLICE_SDC) $(SLICE_SHIFT_SDC))
+$(SLICE_HANDOFF)/SHA256SUMS: $(SLICE_BUILD)/13_handoff.hash | $(SLICE_VIEWS_DIR)/ase_slice.lef
+	rm -rf $(SLICE_HANDOFF)
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(HANDOFF_STAGE),13_handoff_func,FLOW_HANDOFF=$(SLICE_HANDOFF) FLOW_MODE=func FLOW_CORNERS="SS TT FF")
+	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SHIFT_SDC),$(HANDOFF_STAGE),13_handoff_shift,FLOW_HANDOFF=$(SLICE_HANDOFF) FLOW_MODE=shift FLOW_CORNERS="SS FF")
+	cp $(SLICE_VIEWS_DIR)/ase_slice.lef $(SLICE_VIEWS_DIR)/ase_slice_*.lib $(SLICE_VIEWS_DIR)/ase_slice.gds $(SLICE_HANDOFF)/
+	cp $(SLICE_VIEWS_DIR)/ase_slice.v $(SLICE_VIEWS_DIR)/ase_slice.spef $(SLICE_HANDOFF)/
+	cd $(SLICE_HANDOFF) && sha256sum ase_slice* > SHA256SUMS
+
+$(TOP_BUILD)/13_handoff.hash: FORCE $(TOP_BUILD)/gds.hash
+	$(call content_hash,$(TOP_BUILD)/gds.hash $(HANDOFF_STAGE) $(TOP_FUNC_SDC) $(TOP_SLEEP_SDC) $(TOP_SHIFT_SDC))
+$(TOP_HANDOFF)/SHA256SUMS: $(TOP_BUILD)/13_handoff.hash | $(TOP_BUILD)/ase_top.gds
+	rm -rf $(TOP_HANDOFF)
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_VIEW_SDC),$(HANDOFF_STAGE),13_handoff_slow,$(TOP_ROUTED_VIEWS) FLOW_HANDOFF=$(TOP_HANDOFF) FLOW_VIEW=slow)
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_VIEW_SDC),$(HANDOFF_STAGE),13_handoff_typical,$(TOP_ROUTED_VIEWS) FLOW_HANDOFF=$(TOP_HANDOFF) FLOW_VIEW=typical)
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_VIEW_SDC),$(HANDOFF_STAGE),13_handoff_fast,$(TOP_ROUTED_VIEWS) FLOW_HANDOFF=$(TOP_HANDOFF) FLOW_VIEW=fast)
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_FUNC_SDC),$(HANDOFF_STAGE),13_handoff_func,$(TOP_ROUTED_VIEWS) FLOW_HANDOFF=$(TOP_HANDOFF) FLOW_MODE=func FLOW_CORNERS="SS TT FF")
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SLEEP_SDC),$(HANDOFF_STAGE),13_handoff_sleep,$(TOP_ROUTED_VIEWS) FLOW_HANDOFF=$(TOP_HANDOFF) FLOW_MODE=sleep FLOW_CORNERS="SS FF")
+	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SHIFT_SDC),$(HANDOFF_STAGE),13_handoff_shift,$(TOP_ROUTED_VIEWS) FLOW_HANDOFF=$(TOP_HANDOFF) FLOW_MODE=shift FLOW_CORNERS="SS FF")
+	cp $(TOP_BUILD)/11_finish.v    $(TOP_HANDOFF)/ase_top.v
+	cp $(TOP_BUILD)/11_finish.spef $(TOP_HANDOFF)/ase_top.spef
+	cp $(TOP_BUILD)/ase_top.gds    $(TOP_HANDOFF)/ase_top.gds
+	cd $(TOP_HANDOFF) && sha256sum ase_top* > SHA256SUMS
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan checks
@@ -429,4 +464,4 @@ top-cts:         $(TOP_BUILD)/8_cts.odb
 top-route:       $(TOP_BUILD)/10_detail_route.odb
 top-eco:         $(TOP_BUILD)/10_eco.odb
 top-gds:         $(TOP_BUILD)/ase_top.gds
-handoff:         $(HANDOFF_DIR)/ase_top.gds
+handoff:         $(SLICE_HANDOFF)/SHA256SUMS $(TOP_HANDOFF)/SHA256SUMS
