@@ -1,0 +1,433 @@
+==========================================
+Ullmannite-ASE Integration Notes
+==========================================
+
+1 Design
+========
+
+``ase_top`` is a hardened block of 709.776 x 355.050 um in ASAP7, on the
+always-on supply VDD. It holds eight copies of the hardened slice
+``ase_slice``, which run on the switched supply VDDS, and it is placed on
+the chip as one macro with bumps above it. The block runs two
+asynchronous clocks. ``clk_core`` at 800 MHz serves the operation and
+response streams and the slices, and ``clk_dma`` at 1 GHz serves a 512-bit
+feed-through. The ports and their protocols are given in the interface
+specification, and this document gives what is needed to place the block,
+connect it and bring it up.
+
+Every figure is marked with the run that measured it, by the run names of
+the project's run table. The block is not signed off, and section 10 lists
+what is still open.
+
+1.1 Hand-off views
+------------------
+
+``make handoff`` writes the views of each level from its final database
+into a folder of its own, ``build/handoff/ase_top`` and
+``build/handoff/ase_slice``, each with a ``SHA256SUMS`` file. The slice's
+views are those that the top was built and signed off on. Table 1.1 lists
+the files of one level.
+
+.. table:: Table 1.1. Hand-off views of a level
+
+   ============================ ===============================================================
+   File                         Contents
+   ============================ ===============================================================
+   ``<level>.gds``              Layout, with the standard cells and, at the top, the slices
+   ``<level>.lef``              Abstract with pins and obstructions
+   ``<level>_slow.lib``         Timing model at SS (0.63 V, 100 C), extracted parasitics
+   ``<level>_typical.lib``      Timing model at TT
+   ``<level>_fast.lib``         Timing model at FF
+   ``<level>.v``                Netlist without fill and taps
+   ``<level>.spef``             Extracted parasitics
+   ``<level>.<mode>.sdc``       Constraints of each sign-off mode, as plain SDC
+   ============================ ===============================================================
+
+The modes are ``func``, ``sleep`` and ``shift`` at the top and ``func`` and
+``shift`` at the slice (design specification, Table 2.2). Read back into
+OpenSTA, the netlist, parasitics and ``func`` constraints of each level give
+the sign-off slacks at SS within 0.3 ps (handoff-01). Each SDC holds the
+port budgets of section 4 against a named reference register, the register
+nearest the mean clock arrival, so it is only valid with the netlist it was
+written from. The SRAM macros have no layout in the kit, so the GDS leaves
+their cells empty, and their timing rests on the kit's typical-only Liberty.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle with its origin at the lower left. The slices
+stand in two rows of four, the north row as drawn (R0) and the south row
+mirrored about the x axis (MX), so that every slice faces its port edge to
+the horizontal spine in the middle. Table 2.1 gives the outlines.
+
+.. table:: Table 2.1. Outlines
+
+   ================================ ====================== ==========================
+   Item                             Size (um)              Run
+   ================================ ====================== ==========================
+   ``ase_top`` die                  709.776 x 355.050      top-12
+   ``ase_top`` core                 707.616 x 352.890      signoff-03
+   ``ase_slice`` die                165.024 x 135.540      slice-14
+   Spine                            709.776 x 63.990       top-12
+   Channels between slice columns   9.936 wide             top-12
+   Channels at the north and south  9.990 high             top-12
+   ================================ ====================== ==========================
+
+The slices are placed at x = 9.936, 184.896, 359.856 and 534.816 um, the
+north row at y = 209.520 um and the south row at y = 9.990 um. The block
+routes signals on M2 to M7 and uses M8 and M9 for power only. Over the
+slices only M7 is free for the top's signals, because the slices route up
+to M6.
+
+2.2 Signal pins
+---------------
+
+Every pin sits on the die edge. Table 2.2 gives the pins by interface, with
+the span along the edge measured from the die origin.
+
+.. table:: Table 2.2. Pins of ase_top
+
+   ====================================================== ======= ========= =======================
+   Pins                                                   Edge    Layer     Span (um)
+   ====================================================== ======= ========= =======================
+   ``clk_core``, ``rst_core_n``                           north   M7        x 325.6 to 339.3
+   ``op_valid``, ``op_data``, ``op_ready``                north   M7        x 321.7 to 354.9
+   ``rsp_valid``, ``rsp_data``, ``rsp_ready``             north   M7        x 355.0 to 388.3
+   ``pm_off_req``, ``pm_power_good``, ``pm_ready_off``    north   M7        x 371.0 to 371.2
+   ``clk_dma``, ``rst_dma_n``                             west    M6, M4    y 182.8 to 196.0
+   ``dma_i_valid``, ``dma_i_data``                        west    M4, M6    y 150.9 to 196.2
+   ``dma_o_valid``, ``dma_o_data``                        east    M4, M6    y 159.1 to 204.1
+   ``scan_en``, ``scan_in``, ``scan_out``                 south   M7        x 185.0 to 524.9
+   ====================================================== ======= ========= =======================
+
+The north pins lie over the two middle slice columns and the DMA pins over
+the spine. The pin positions are those of the placed database of top-12
+and of signoff-03, which share the floorplan.
+
+2.3 Bumps and supplies
+----------------------
+
+The block takes its supplies from bumps on a 50 um grid, the first at
+(25, 25) um from the die origin, 14 columns by 7 rows. The bump in column
+c and row r carries VDD when (c + r) mod 3 is 0, VDDS when it is 1 and VSS
+when it is 2. Each bump lands on its net's M9 and M8 straps, which run
+under every bump column and row. Table 2.3 gives the supply nets.
+
+.. table:: Table 2.3. Supply nets
+
+   ======= ======= ============================== ======================================
+   Net     Bumps   Straps under the bumps         Supplies
+   ======= ======= ============================== ======================================
+   VDD     33      M9 at x = 22.08 + 50 c um      The top's own cells, clamps, DMA stages
+   VDDS    33      M9 at x = 25.28 + 50 c um      The slices, switched by the card
+   VSS     32      M9 at x = 28.48 + 50 c um      Ground of both
+   ======= ======= ============================== ======================================
+
+The M8 straps lie at the same offsets in y. VDDS has no power switch on
+the chip. The card's regulator cuts and restores it, and the block only
+sequences the slices around it (section 6). Inside the block the slices
+keep the kit's pin name VDD on M6, which the top connects to VDDS.
+
+3 Clocks
+========
+
+3.1 Clocks and periods
+----------------------
+
+The two clocks are asynchronous to each other, and no signal crosses
+between them. Both run during reset, because each reset is synchronized on
+its clock for its assertion as well as its release. Table 3.1 gives the
+clocks.
+
+.. table:: Table 3.1. Clocks
+
+   ========== ============= ============ ================= ================= =================================
+   Clock      Functional    Scan shift   Setup uncertainty Hold uncertainty  Loads
+   ========== ============= ============ ================= ================= =================================
+   clk_core   1.25 ns       10 ns        38 ps             8 ps              Top core logic, the eight slices
+   clk_dma    1.00 ns       10 ns        30 ps             8 ps              DMA feed-through
+   ========== ============= ============ ================= ================= =================================
+
+3.2 Latency at the ports
+------------------------
+
+The port budgets of section 4 count from the mean arrival of the clock at
+the block's port registers, not from the clock pin. The card's register
+that meets a port must therefore be clocked as late as that mean arrival,
+or its own budget must be reduced by the difference. Table 3.2 gives the
+mean arrivals.
+
+.. table:: Table 3.2. Mean clock arrival at the port registers
+
+   ========== ======================== ============ ============ ============ ======================
+   Clock      Registers                SS           TT           FF           Run
+   ========== ======================== ============ ============ ============ ======================
+   clk_core   Top's own registers      610.5 ps     --           --           top-12, global route
+   clk_dma    DMA stage 1, west        651.0 ps     --           --           top-12, global route
+   clk_dma    DMA stage 3, east        662.1 ps     --           --           top-12, global route
+   clk_core   All port registers       733.5 ps     547.2 ps     443.1 ps     signoff-03, extracted
+   clk_dma    All port registers       567.0 ps     435.9 ps     363.3 ps     signoff-03, extracted
+   ========== ======================== ============ ============ ============ ======================
+
+The clock distribution of top-12 replaces the tree of signoff-03. It has
+only been measured at SS on global routes, where every group of registers
+lies within 609.3 to 630.6 ps on ``clk_core`` and 642.7 to 662.1 ps on
+``clk_dma``. The hand-off Liberty of the top states the insertion delay of
+each clock of the database that it was written from.
+
+Each slice is clocked through a clock gate in the top, and its own tree
+adds the insertion delay of Table 3.3, as stated in the slice's Liberty
+views. The top's clock distribution counts each slice at its clock pin's
+arrival plus the mean of the SS range, 207.5 ps (top-12).
+
+.. table:: Table 3.3. Slice insertion delay, slice-14
+
+   ======= ================= =================
+   Corner  Earliest (ps)     Latest (ps)
+   ======= ================= =================
+   SS      166.3             248.3
+   TT      127.7             198.5
+   FF      105.3             169.7
+   ======= ================= =================
+
+4 Port budgets
+==============
+
+A budget is the share of the clock period that the card's side of a path
+takes. An input budget of 500 ps leaves the block 750 ps of the 1.25 ns
+period, and the card must present the input 500 ps after the clock edge at
+the port registers (section 3.2) at the latest. The minimum budget of every
+port is 0, so an input may change at that edge, and an output holds until
+it. Inputs are timed
+with a BUFx2_ASAP7_75t_R as driver, and outputs with a load of 10 fF. Table
+4.1 gives the budgets by mode.
+
+.. table:: Table 4.1. Port budgets of ase_top
+
+   ============================================ ========== ========== ============ ============
+   Ports                                        Direction  Clock      func, sleep  shift
+   ============================================ ========== ========== ============ ============
+   ``op_valid``, ``op_data``, ``rsp_ready``     in         clk_core   500 ps       500 ps
+   ``op_ready``, ``rsp_valid``, ``rsp_data``    out        clk_core   560 ps       560 ps
+   ``pm_ready_off``                             out        clk_core   560 ps       560 ps
+   ``dma_i_valid``, ``dma_i_data``              in         clk_dma    450 ps       450 ps
+   ``dma_o_valid``, ``dma_o_data``              out        clk_dma    450 ps       450 ps
+   ``scan_en``, ``scan_in[35:0]``               in         clk_core   100 ps       100 ps
+   ``scan_en``, ``scan_in[37:36]``              in         clk_dma    100 ps       100 ps
+   ``scan_out[35:0]``                           out        clk_core   100 ps       100 ps
+   ``scan_out[37:36]``                          out        clk_dma    100 ps       100 ps
+   ============================================ ========== ========== ============ ============
+
+In the ``shift`` mode both clocks run at 10 ns. ``rst_core_n``,
+``rst_dma_n``, ``pm_off_req`` and ``pm_power_good`` are asynchronous. Each
+enters a two-flop synchronizer, may change at any time, and must reach the
+first flop within 1.0 ns of wire and buffering inside the block, which
+sign-off checks. The scan budget of 100 ps is the tester's side and leaves
+the spine time to reach the slices at the functional period.
+
+5 Resets
+========
+
+The two resets are active low and asynchronous at their pins. Each passes
+a synchronizer of two flops on its own clock for its assertion and its
+release, so its clock must run for it to take effect. They can be asserted
+alone or together, in any order, and each leaves the other clock's logic
+running. Table 5.1 gives their lengths. The testbench applies each alone in
+traffic and both together at their minimum length (bench, reset run).
+
+.. table:: Table 5.1. Resets
+
+   =========== ============ ====================== ==============================================
+   Reset       Clock        Minimum length         Effect
+   =========== ============ ====================== ==============================================
+   rst_core_n  clk_core     4 clk_core cycles      Streams, configuration and sequencer, and the
+                                                   slices through OFF
+   rst_dma_n   clk_dma      4 clk_dma cycles       DMA beats in flight dropped
+   =========== ============ ====================== ==============================================
+
+A core reset takes effect at the second ``clk_core`` edge after
+``rst_core_n`` falls. After its release the sequencer passes through WAKE
+(16 cycles), RELEASE (1 cycle) and INIT, in which every slice sweeps its
+256 directory rows, so ``op_ready`` rises no earlier than 2 + 16 + 1 + 256
+= 275 ``clk_core`` cycles after ``rst_core_n`` rises, and only while
+``pm_off_req`` is 0 and ``pm_power_good`` is 1. The exact edges are given in
+the interface specification, section 5.
+
+6 Power sequence
+================
+
+6.1 Regulator handshake
+-----------------------
+
+VDDS is cut and restored by the card's regulator, and the block tells the
+regulator when it may do so. ``clk_core`` must run throughout, because the
+sequencer and the synchronizers of ``pm_off_req`` and ``pm_power_good``
+work on it. The regulator must keep to the following order:
+
+1. Raise ``pm_off_req``. The block stops taking operations, drains every
+   operation it holds, and enters OFF, in which the slices are clamped,
+   held in reset and their clocks stopped.
+2. Wait for ``pm_ready_off``. VDDS may be cut only while ``pm_ready_off``
+   and ``pm_off_req`` are both 1. ``pm_power_good`` may then fall.
+3. Restore VDDS, and raise ``pm_power_good`` once VDDS is in range.
+4. Drop ``pm_off_req`` only after ``pm_power_good`` is 1, and keep it low
+   until ``pm_ready_off`` has fallen, at least 4 ``clk_core`` cycles later.
+   The block then wakes the slices and raises ``op_ready`` no earlier than
+   273 cycles after it leaves OFF.
+
+Both inputs are seen two ``clk_core`` edges late, and ``pm_ready_off``,
+which is driven from a register, follows ``pm_off_req`` three edges late.
+The draining time in step 1 depends on the traffic held and on
+``rsp_ready``, so it has no fixed bound.
+
+6.2 Power fault
+---------------
+
+``pm_power_good`` at 0 in any state other than OFF is a power fault. The
+block clamps and resets the slices at once, enters OFF and sets FAULT in
+its STATUS register. Every operation accepted and not yet answered is lost
+without a response. The host must discard every response transferred after
+``pm_power_good`` falls until ``op_ready`` rises again while
+``pm_power_good`` is 1. The block wakes again as in step 4.
+
+6.3 Power intent
+----------------
+
+The power intent is ``upf/ase_top.upf`` (UPF 2.1). Table 6.1 summarizes it.
+
+.. table:: Table 6.1. Power intent of ase_top
+
+   ==================== ==================================================================
+   Item                 Setting
+   ==================== ==================================================================
+   Supply ports         VDD, VDDS, VSS, all inputs
+   Domains              PD_TOP (the top, on VDD), PD_SLICE (the eight slices, on VDDS)
+   System states        RUN (VDDS on), SLEEP (VDDS off), VDD always on at 0.70 V
+   Isolation            The RTL clamps at each slice output, AND to 0, active when the
+                        clamp's ``pass`` net is 0, supplied from VDD
+   Level shifters       None, because VDD and VDDS have the same voltage
+   Power switch         None in the block
+   Retention            None, because every set is empty after the slices wake
+   ==================== ==================================================================
+
+The clamps are AND gates in the RTL and are not inserted by a tool. Their
+isolation enable is the sequencer's control ANDed with the inverse of
+``scan_en``. OpenROAD reads only the subset of the UPF that it supports,
+and the project's script checks the supply, state and state-table commands
+for names only.
+
+7 DMA bus
+=========
+
+A beat presented on ``dma_i_valid`` and ``dma_i_data`` at the west edge
+leaves on ``dma_o_valid`` and ``dma_o_data`` at the east edge exactly three
+``clk_dma`` cycles later, in every power state (bench, workload run). The
+bus has no back-pressure, and ``dma_o_data`` holds its last value while
+``dma_o_valid`` is 0. The three register stages stand at the west end, in
+the middle and at the east end of the spine, about 355 um of route apart.
+The feed-through is on VDD and keeps running with VDDS cut and through a
+core reset. A DMA reset drops the beats in the feed-through and those
+presented in the two edges after ``rst_dma_n`` rises.
+
+8 Scan
+======
+
+The block has 38 scan chains on ``scan_in`` and ``scan_out``, with one
+``scan_en`` for both clocks. Chains never mix clocks and hold no
+synchronizer flop. Table 8.1 gives the chains after stitching (scan-01).
+Slice ``s`` chain ``c`` is top chain ``4s + c``.
+
+.. table:: Table 8.1. Scan chains of ase_top
+
+   ============== ============ ======== ================ ================
+   Chains         Clock        Count    Flops a chain    Inverted
+   ============== ============ ======== ================ ================
+   0 to 31        clk_core     32       916              no
+   32 to 35       clk_core     4        807              yes
+   36             clk_dma      1        769              yes
+   37             clk_dma      1        770              no
+   ============== ============ ======== ================ ================
+
+Shift runs at 100 MHz on both clocks, so a full load takes 916 cycles, 9.2
+us. Each chain inverts at every stage, and the last column gives the
+polarity from ``scan_in`` to ``scan_out``. A capture cycle is a functional
+cycle with ``scan_en`` at 0, timed by the ``func`` mode.
+
+``scan_en`` must be held at 0 in functional use, and the ``func`` and
+``sleep`` modes are timed only with it at 0. At 1 it opens the slice clamps
+and the slice clock gates, whatever the sequencer's state. While
+``scan_en`` is 0 every ``scan_out`` is 0, and ``scan_in`` is not used, but
+it must be driven.
+
+9 Power and IR drop
+===================
+
+Power and IR drop are measured at the peak workload, the testbench's
+workload run, in which two operations enter every cycle on distinct
+vertices while every slice rehashes and the DMA bus toggles. The run spans
+3,619 ns. The figures are estimates. They rest on the SRAM power estimates
+of 1.8 mW for each fakeram_256x128 and 1.1 mW for each fakeram_256x64, and
+the SRAM timing on the kit's typical-only Liberty. Table 9.1 gives the
+power at SS by supply (signoff-03).
+
+.. table:: Table 9.1. Power at the peak workload, SS, signoff-03
+
+   ========== ================================== =========== ==================
+   Net        Load                               Power       Current at 0.63 V
+   ========== ================================== =========== ==================
+   VDD        The top's own cells                29.5 mW     46.9 mA
+   VDDS       Eight slices at 17.84 mW each,     142.7 mW    226.5 mA
+              of which 10.1 mW is the SRAMs
+   VSS        Return of both                     172.2 mW    273.4 mA
+   ========== ================================== =========== ==================
+
+The static drop must stay within 2.4% of the supply at this workload, of
+which the top keeps 2.0% from the bumps and each slice 0.4% from its pins.
+Table 9.2 gives the measured drops.
+
+.. table:: Table 9.2. Static IR drop at the peak workload
+
+   ============== ========= ========= ========== ===============================================
+   Net            Limit     Drop      At 0.63 V  Worst place
+   ============== ========= ========= ========== ===============================================
+   VDDS, top      2.0%      3.30%     20.8 mV    Slice 6
+   VDD, top       2.0%      2.47%     15.5 mV    Output buffers at the east edge
+   VSS, top       2.0%      3.53%     22.3 mV    Input buffers at the west edge
+   Slice          0.4%      0.32%     2.0 mV     From its M6 pins, slice-13 database
+   ============== ========= ========= ========== ===============================================
+
+The top's drops are over the limit (section 10).
+
+10 Open items
+=============
+
+The block is not signed off. The following items are open, each with its
+figure in the list of pending items:
+
+- Top timing after extraction, setup -40.6 ps and hold -24.7 ps at SS and
+  -21.5 ps at FF, on the clock tree of signoff-03. The clock distribution
+  of top-12 is routed with no violations and is at -28.4 ps on an
+  operation input at global route, but has not been extracted, finished
+  or signed off. The latencies of section 3.2 will change with it.
+- Top slew, 104 pins over 320 ps at SS (worst 463.2 ps), and clock-pin slew
+  of 77.8 ps at TT against 60 ps on 3 pins, both on the tree of signoff-03.
+- Top static IR drop over its 2.0% on every net (Table 9.2).
+- Top DRC and LVS have not run, because the top had no GDS in signoff-03.
+- Flat timing of both levels fails in the ``func`` mode, hold -114.1 ps at
+  SS and -65.7 ps at FF, setup -32.5 ps.
+- The four-state reset run on the final netlists gives two wrong answers
+  after reset, and the power cycle on the final netlists has not run.
+- The top has no row in the sign-off record yet, and ``make signoff`` has
+  not run from an empty build.
+- One mutant of the sequencer's slice reset term survives. It changes no
+  port in any run.
+- The top's power grid has 100 places where an M7 strap overlaps an M6
+  strap by 8 nm without a via.
+
+The hand-off views of handoff-01 were built from the finished databases of
+slice-14 and of signoff-03. No finished database of top-12 exists yet, so
+no hand-off view of the current top clock distribution has been written,
+and DRC and LVS have not run on any top GDS.

@@ -97,6 +97,12 @@ Closed:
 - The top's clock distribution is laid out from the floorplan with
   balanced groups, at 26,367 own cells (top-12).
 - `make signoff` runs as a whole (signoff-03).
+- `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
+  SPEF and every mode's SDC of both levels; on slice-14 and the top of
+  signoff-03 they reproduce the sign-off slacks (handoff-01).
+- The integration notes (`doc/integration.rst`) give the outline, pins,
+  bumps, clocks, port budgets, resets, power sequence, scan and IR figures
+  for placing the top.
 
 Open:
 
@@ -180,5 +186,5 @@ Rumur from the Debian package `rumur` for `make model`.
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `upf/` | power intent of the top |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `doc/` | specification, interface, review table, protocol models |
+| `doc/` | specification, interface, integration notes, review table, protocol models |
 | `runs/` | run table, run records and layout pictures |
