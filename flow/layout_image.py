@@ -8,7 +8,6 @@
 # The window is in um. Without it the whole die is drawn.
 
 import re
-import sys
 
 import pya
 
@@ -95,8 +94,8 @@ for statement in section("COMPONENTS").split("\n    - ")[1:]:
 
 # Clock nets are marked USE CLOCK. A clock cell on two of them drives one,
 # and only the nets that feed such cells are drawn, because the leaf nets to
-# the registers would cover the logic. Routed segments are kept as paths
-# between two points, and vias and patches are left out.
+# the registers would cover the logic. Each routed segment is drawn one
+# pixel wide, and vias and patches are left out.
 clock_nets = []
 clock_count = {}
 for statement in section("NETS").split("\n    - ")[1:]:
@@ -117,8 +116,8 @@ clock_wires = []
 for on_net, from_port, statement in clock_nets:
     if len(on_net & tree_cells) < 2 and not from_port:
         continue
-    for layer, x0, y0, x1, y1 in re.findall(
-            r"(?:ROUTED|NEW) (M\d)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\S+) (\S+)(?: -?\d+)? \)", statement):
+    for x0, y0, x1, y1 in re.findall(
+            r"(?:ROUTED|NEW) M\d(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\S+) (\S+)(?: -?\d+)? \)", statement):
         x1 = x0 if x1 == "*" else x1
         y1 = y0 if y1 == "*" else y1
         clock_wires.append((float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units))
@@ -192,8 +191,8 @@ picture = pya.DBox(window[0], window[1] - (rows + 1) * row, window[2], window[3]
 # ----------------------------------------------------------------------------
 # View
 # ----------------------------------------------------------------------------
-# Hardened blocks are drawn as outlines, so that the top's own cells in the
-# channels and the spine stay in view.
+# At the top the slices are drawn as outlines, so that the top's own cells
+# in the channels and the spine stay in view.
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
