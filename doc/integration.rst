@@ -46,7 +46,10 @@ the files of one level.
 The modes are ``func``, ``sleep`` and ``shift`` at the top and ``func`` and
 ``shift`` at the slice (design specification, Table 2.2). Read back into
 OpenSTA, the netlist, parasitics and ``func`` constraints of each level give
-the sign-off slacks at SS within 0.3 ps (handoff-01). Each SDC holds the
+the sign-off slacks at SS within 0.3 ps (handoff-01). The ``shift`` SDC
+holds ``scan_en`` at 1, and OpenSTA then passes no clock through the clock
+gates, so the registers behind them are left untimed in that mode, 7,050
+endpoints at the top. Each SDC holds the
 port budgets of section 4 against a named reference register, the register
 nearest the mean clock arrival, so it is only valid with the netlist it was
 written from. The SRAM macros have no layout in the kit, so the GDS leaves

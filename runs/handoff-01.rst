@@ -54,9 +54,9 @@ the source files do.
 3 Read-back
 ===========
 
-Each level's netlist, SPEF and func SDC were read back into OpenSTA with
+Each level's netlist, SPEF and mode SDC were read back into OpenSTA with
 the SS cell libraries, the top with the slice's hand-off Liberty, and
-timed at SS. The figures match the sign-off runs, as Table 3.1 gives.
+timed at SS. Table 3.1 compares the worst slacks with the sign-off runs.
 
 .. table:: Table 3.1. Hand-off views timed at SS against sign-off
 
@@ -64,13 +64,24 @@ timed at SS. The figures match the sign-off runs, as Table 3.1 gives.
    Item                           Read-back        Sign-off
    ============================== ================ ================
    Slice setup, func              +36.7 ps         +37.0 ps
+   Slice hold, shift              +25.0 ps         +25.0 ps
    Top setup, clk_core, func      -40.5 ps         -40.6 ps
    Top setup, clk_dma, func       +33.4 ps         +33.4 ps
    Top hold, func                 -24.6 ps         -24.7 ps
+   Top setup, sleep               -40.6 ps         -40.6 ps
+   Top hold, sleep                +18.5 ps         +18.5 ps
+   Top hold, shift                +26.3 ps         -24.1 ps
    ============================== ================ ================
 
-The slice's figure is that of slice-14, the top's that of signoff-03. The
-top's three Liberty views and both LEF views were read into OpenROAD
+The slice's figures are those of slice-14, the top's those of signoff-03.
+The top's shift mode differs because its SDC holds ``scan_en`` at 1, as
+the sign-off mode does, and OpenSTA passes no clock edge through a clock
+gate whose SE is held at 1. The read-back therefore left 7,050 endpoints
+behind clock gates unconstrained, among them the response buffer entries
+that hold the sign-off miss, while the sign-off command times them
+itself. A user of the shift SDC in OpenSTA gets the same gap.
+
+The top's three Liberty views and both LEF views were read into OpenROAD
 without an error. The LEF gives the top as 709.776 x 355.050 um with 1,629
 pins and the slice as 165.024 x 135.540 um with 190 pins.
 
@@ -87,6 +98,5 @@ and wrote nothing::
 =============
 
 No hand-off view of top-12 exists, because top-12 has no finished
-database. DRC and LVS were not run on the top's GDS. The sleep and shift
-SDC of the top and the shift SDC of the slice were not read back. The
-top's Liberty was not compared with a flat timing run.
+database. DRC and LVS were not run on the top's GDS. Hold at FF was not
+read back, and the top's Liberty was not compared with a flat timing run.
