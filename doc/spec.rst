@@ -504,7 +504,7 @@ about 4,000 scan flops at 0.36 um2 and 19,000 other cells at about 0.14
 um2, or 23,000 cells at 0.18 um2 on average. The RTL at ``IN_FLIGHT`` 8
 synthesized to 30,636 cells, and the routed slice holds 31,562 (slice-14),
 37% more than planned. They are 3,664 scan flops at 0.36 um2 and 27,898
-other cells at 0.097 um2 on average, mostly single-drive gates, so the cell
+other cells at 0.097 um2 on average, mostly small gates, so the cell
 area stayed 2% under the plan. Table 5.2 gives the planned and measured
 areas.
 
@@ -562,8 +562,9 @@ slice block as its core with a margin of about 2 um on each side (169 x
 All sizes are in um. The final channels are 9.936 um between and beside
 the columns and 9.990 um (37 rows) at the north and south edges. The final
 outline takes each slice as its die, whose own 1.08 um margins replace the
-planned 2 um, and adds channels along the west and east edges. The die's area of 252,006 um2 is 1.4% under the 255,600 um2 of the planned
-710 x 360 um. Like the slice's, the outline is fixed at first synthesis.
+planned 2 um, and adds channels along the west and east edges. The die's
+area of 252,006 um2 is 1.4% under the 255,600 um2 of the planned 710 x 360
+um. Like the slice's, the outline is fixed at first synthesis.
 
 The top's own logic was estimated at 14,000 cells, and the specification's
 limit is twice that, 28,000. Synthesis gave 15,862 cells. Placement, the
