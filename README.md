@@ -21,7 +21,9 @@ not been extracted or signed off.
 Every miss stands in `signoff/pending`. The RTL is frozen at commit
 7fc9488.
 
-![Routed top level, run signoff-03](runs/ase_top_routed.png)
+![Routed top level, run top-12 after detailed routing](runs/ase_top_routed.png)
+
+![Middle of the top's spine, run top-12 after detailed routing](runs/ase_top_spine.png)
 
 ## Targets and results
 
@@ -97,6 +99,12 @@ Closed:
 - The top's clock distribution is laid out from the floorplan with
   balanced groups, at 26,367 own cells (top-12).
 - `make signoff` runs as a whole (signoff-03).
+- `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
+  SPEF and every mode's SDC of both levels; on slice-14 and the top of
+  signoff-03 they reproduce the sign-off slacks (handoff-01).
+- The integration notes (`doc/integration.rst`) give the outline, pins,
+  bumps, clocks, port budgets, resets, power sequence, scan and IR figures
+  for placing the top.
 
 Open:
 
@@ -184,5 +192,5 @@ Rumur from the Debian package `rumur` for `make model`.
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `upf/` | power intent of the top |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `doc/` | specification, interface, review table, protocol models |
+| `doc/` | specification, interface, integration notes, review table, protocol models |
 | `runs/` | run table, run records and layout pictures |
