@@ -23,3 +23,4 @@ top-11,ase_top,9_global_route,-57.8,15.3,-267.7,0.6,0,not routed,3983.2,73.4,285
 slice-14,ase_slice,12_views,36.7,,0.0,6.2,0,0,4048.9,54.6,31562,0.5,ECO stage 10_eco on the routed database (driver clone and 32 cells); extracted slew at most 286.1 ps at SS and 264.2 ps at FF; hold +6.2 ps
 top-12,ase_top,10_detail_route,-28.4,55.8,-242.8,2.1,0,0,3812.9,73.4,26367,0.2,clock distribution laid out from the floorplan; groups balanced at SS; 4325 hold buffers at the tree; cells under the limit
 signoff-03,both,11_finish,-40.6,33.4,-460.4,-21.5,0,0,3983.2,73.4,28531,1.0,make signoff on both levels; slice OPEN (slew only); top FAIL: slack, slew, clock slew, IR, no GDS for DRC/LVS, record; flat timing and four-state netlist reset fail
+slice-15,ase_slice,9_global_route,-16.5,,-83.8,-20.2,0,not routed,4085.8,54.8,32059,0.5,port registers on a clock branch of their own; band no narrower than the tree builder's; hold missed at SRAM write data; branch taken out
