@@ -72,12 +72,16 @@ foreach inst [$block getInsts] {
 # Clock tree
 # ----------------------------------------------------------------------------
 # The top's distribution is laid out from the floorplan by its own script,
-# which uses the tree builder only below it. The slice's script builds the
-# register tree and a balanced branch for its port registers.
+# which uses the tree builder only below it. The slice is left to the tree
+# builder.
 if {$level eq "ase_top"} {
   source [file join [file dirname [info script]] top 8_clock_tree.tcl]
 } else {
-  source [file join [file dirname [info script]] slice 8_clock_tree.tcl]
+  clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -repair_clock_nets
 }
 
 # ----------------------------------------------------------------------------
@@ -128,10 +132,6 @@ foreach pin $sram_clocks {
     }
   }
   $pin connect $best
-
-  # The new connection leaves estimated wires stale, which insert_buffer
-  # refuses once the slice's branch balance has estimated them.
-  estimate_parasitics -placement
 
   set macro    [$pin getInst]
   set side     [expr {$x < [lindex [center [$macro getBBox]] 0] ? -1 : 1}]

@@ -227,7 +227,7 @@ endef
 # ----------------------------------------------------------------------------
 # The scan stitching stage writes 7_scan_chains.odb.
 $(SLICE_BUILD)/8_cts.hash: FORCE $(SLICE_BUILD)/7_scan_chains.hash
-	$(call content_hash,$(SLICE_BUILD)/7_scan_chains.hash $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/8_cts.tcl $(FLOW_DIR)/slice/8_clock_tree.tcl)
+	$(call content_hash,$(SLICE_BUILD)/7_scan_chains.hash $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/8_cts.tcl)
 $(SLICE_BUILD)/8_cts.odb: $(SLICE_BUILD)/8_cts.hash | $(SLICE_BUILD)/7_scan_chains.odb
 	$(call openroad_stage,ase_slice,$(SLICE_BUILD),$(SLICE_SDC),$(FLOW_DIR)/8_cts.tcl)
 
