@@ -608,11 +608,10 @@ one bump per 3 x 50 x 50 = 7,500 um2. The top holds about 14 x 7 bumps, about
 33 of each net. At least one row lies over the 64 um spine, with about 5 VDD
 bumps, and VDD reaches the spine's cells mostly from bumps over the slices.
 
-M8 and M9 carry power only, in wide straps under the bump columns and rows.
-M7 carries VDD, VDDS and VSS straps interleaved with its signal tracks, and
-drops VDDS and VSS onto each slice's M6 pins. For IR analysis each bump is
-modelled as its pad, a set of feed points on the M9 and M8 straps beneath it,
-because a single point per bump overstates the drop in the thin M9.
+For IR analysis each bump is modelled as its pad, a set of feed points on
+the M9 and M8 straps beneath it, because a single point per bump overstates
+the drop in M9. The analysis draws each slice's current from the points of
+its M6 pin stripes nearest the slice's centre line.
 
 The static drop on each supply net must stay within 3% of the supply at 1.25
 times the peak workload. Drop is linear in current, so at the measured peak
@@ -629,6 +628,93 @@ as Table 5.6 gives.
    Top, from the bumps to its cells and slice pins    2.0%    12.6 mV
    Total                                              2.4%    15.1 mV
    ================================================== ======= ===========
+
+M8 and M9 carry power only. Each holds a group of three 2 um straps, one
+for each net and 1.332 um apart, every 10 um, so five groups fall in a bump
+pitch and every 16 um pad covers at least one strap of its own net. The VDDS
+strap of every fifth group lies on a bump column or row, and 2 um is the
+widest strap that the kit allows on M8 and M9. Outside the slices M7 carries
+VDD, VDDS and VSS straps interleaved with its signal tracks. Over each slice
+M7 carries only a VDDS and VSS pair every 10.8 um, with one pair astride the
+slice's centre line where the analysis draws the slice's current, and drops
+VDDS and VSS onto the slice's M6 pins. Table 5.7 lists the grid, with the
+pitch between the straps of one net.
+
+.. table:: Table 5.7. Top power grid
+
+   ======================== ============ ================ =========== ===========
+   Layer                    Direction    Nets             Width (um)  Pitch (um)
+   ======================== ============ ================ =========== ===========
+   M1, M2                   horizontal   VDD, VSS         0.018       0.54
+   M5                       vertical     VDD, VSS         0.120       5.4
+   M6                       horizontal   VDD, VSS         0.288       5.4
+   M7 outside the slices    vertical     VDD, VDDS, VSS   0.544       10.8
+   M7 over the slices       vertical     VDDS, VSS        0.544       10.8
+   M8                       horizontal   VDD, VDDS, VSS   2.0         10
+   M9                       vertical     VDD, VDDS, VSS   2.0         10
+   ======================== ============ ================ =========== ===========
+
+Table 5.8 gives the current of each net at the measured peak workload. VSS
+returns the current of both supplies, and each slice draws 28.3 mA of VDDS.
+
+.. table:: Table 5.8. Supply currents at the measured peak workload
+
+   ====== ============ ============== ======== ================
+   Net    Power (mW)   Current (mA)   Bumps    Per bump (mA)
+   ====== ============ ============== ======== ================
+   VDD    29.5         46.9           33       1.42
+   VDDS   142.7        226.5          33       6.86
+   VSS    172.2        273.4          32       8.54
+   ====== ============ ============== ======== ================
+
+A strap of width w every p um spreads current like a sheet of R p / w, with
+the sheet resistance R of 0.401 ohm/sq on M7, M8 and M9. The M8 and M9 of
+each net therefore act as a 2.0 ohm/sq sheet, where one 1.6 um strap of each
+net every 50 um gave 12.5 ohm/sq and a top drop of up to 3.5%. Every M7
+strap meets an M8 strap of its own net every 10 um, so no M7 run is longer
+than 5 um. Table 5.9 gives the resistance of each part of the grid.
+
+.. table:: Table 5.9. Resistance of the grid parts
+
+   ============================================ ===================
+   Part                                         Resistance
+   ============================================ ===================
+   M8 or M9 strap, 2 um                         0.20 ohm/um
+   M7 strap, 0.544 um                           0.74 ohm/um
+   Slice M6 pin stripe, 0.288 um                1.32 ohm/um
+   M1 rail, 0.018 um                            70 ohm/um
+   M2 rail, 0.018 um                            46 ohm/um
+   V8 array at one M8 and M9 crossing           0.044 ohm
+   V7 array at one M7 and M8 crossing           0.078 ohm
+   V6 array at one M6 and M7 crossing           1.37 ohm
+   ============================================ ===================
+
+Table 5.10 splits the worst drop of each net at the measured peak workload
+by part. The drop at a layer is the mean over that layer's nodes near the
+worst point, within 5 um for VDD and VSS and above the worst pin for VDDS.
+The figures come from a static analysis of the routed top of the first full
+sign-off with this grid in place of its own and the same cell power. The
+sign-off's IR check of the final layout is the reference.
+
+.. table:: Table 5.10. Worst static drop of the top by part
+
+   ================================================ ========= ========= =========
+   Part                                             VDD (mV)  VDDS (mV) VSS (mV)
+   ================================================ ========= ========= =========
+   Bumps to the M8 and M9 under the point           2.65      5.03      6.35
+   V7 and M7                                        0.12      0.59      0.21
+   V6, M6 and V5, or V6 and pin stripe for VDDS     1.31      1.95      1.75
+   V4 to V1, M2 and M1 rails                        4.55      --        1.37
+   Total                                            8.63      7.57      9.68
+   Share of 0.63 V                                  1.37%     1.20%     1.54%
+   ================================================ ========= ========= =========
+
+The worst VDD point is a cell of the DMA stage at the middle of the spine
+(371.7, 176.9 um), the worst VDDS point is the pin of slice 2 (442.4,
+276.3 um), and the worst VSS point is a DMA input port buffer at the west
+edge (3.8, 172.3 um), 21 um west of the first bump column. Each stays below
+1.6%, which leaves 0.4% of the top's 2.0% for differences between this
+estimate and the sign-off's analysis.
 
 SRAM power for IR analysis is taken as 1.8 mW per 256x128 and 1.1 mW per
 256x64, which are estimates. That is 10.1 mW a slice and 80.8 mW for the 48
