@@ -142,6 +142,9 @@ set violating_nets [dict create]
 foreach scene {slow fast} {
   foreach row [read_check_lines $report_dir/10_eco_before.$scene.electrical.rpt] {
     lassign $row section pin
+    if {[get_pins -quiet $pin] eq ""} {
+      continue
+    }
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
     dict set violating_nets [$net getName] $net
   }
