@@ -79,37 +79,105 @@ ci: ci-function ci-flow ci-early
 # Full sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, a whole sign-off run of each, then the project's own
-# checks. Every step runs even after a failure, and the summary names the
-# steps that failed. A sign-off run passes only with SIGNOFF PASS.
+# checks. Each step is a make of its own, and the steps run side by side
+# where their inputs allow (make -j). A step that fails does not stop the
+# others that do not need it, and the summary names every failed step. A
+# sign-off run passes only with SIGNOFF PASS. The closing run records its
+# figures with SIGNOFF_FLAGS=--record.
 SCAN_SHIFT_TARGETS ?= scan-shift-slice scan-shift-top
 FOURSTATE_TARGETS  ?= fourstate-reset fourstate-power fourstate-netlist-reset fourstate-netlist-power
+SIGNOFF_FLAGS      ?=
 SIGNOFF_STEPS := slice-gds slice-views top-gds signoff-slice bump-sources-check signoff-top \
                  $(SCAN_SHIFT_TARGETS) $(FOURSTATE_TARGETS) \
                  check-slvt check-outline flat-timing upf-check
 
 signoff-slice: sram-views
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/ase_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ase_slice \
+	$(SIGNOFF) run signoff/ase_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ase_slice \
 	  | tee $(BUILD)/signoff/ase_slice.log
 	@tail -n 1 $(BUILD)/signoff/ase_slice.log | grep -q "^SIGNOFF PASS" \
 	  || { echo "signoff: the ase_slice run did not end in SIGNOFF PASS"; exit 1; }
 
 signoff-top: sram-views
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/ase_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ase_top \
+	$(SIGNOFF) run signoff/ase_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ase_top \
 	  | tee $(BUILD)/signoff/ase_top.log
 	@tail -n 1 $(BUILD)/signoff/ase_top.log | grep -q "^SIGNOFF PASS" \
 	  || { echo "signoff: the ase_top run did not end in SIGNOFF PASS"; exit 1; }
 
+# ----------------------------------------------------------------------------
+# Step schedule
+# ----------------------------------------------------------------------------
+# Threads of the machine's 15 cores are shared out by phase. The slice's
+# flow runs with the RTL benches beside it, the top's flow with the slice's
+# sign-off and scan shift, and the top's sign-off with the netlist benches
+# and the layout checks. Steps that would build the same file never run
+# together, so every step that reads a flow result waits for the step that
+# builds it.
+STEP_DIR        := $(abspath $(BUILD))/signoff/steps
+STEP_FLOW_JOBS  ?= 12
+STEP_SIDE_JOBS  ?= 3
+STEP_SIGNOFF_JOBS ?= 8
+
+step_flow     := FLOW_THREADS=$(STEP_FLOW_JOBS)
+step_side     := FLOW_THREADS=2 THREADS=2 CHECKS_THREADS=2 SIGNOFF_JOBS=$(STEP_SIDE_JOBS)
+step_signoff  := SIGNOFF_JOBS=$(STEP_SIGNOFF_JOBS)
+
+step_settings.sram-views              :=
+step_settings.fourstate-reset         := $(step_side)
+step_settings.fourstate-power         := $(step_side)
+step_settings.upf-check               := $(step_side)
+step_settings.slice-gds               := $(step_flow)
+step_settings.slice-views             := $(step_flow)
+step_settings.top-gds                 := $(step_flow)
+step_settings.signoff-slice           := $(step_side)
+step_settings.scan-shift-slice        := $(step_side)
+step_settings.signoff-top             := $(step_signoff)
+step_settings.bump-sources-check      := $(step_side)
+step_settings.scan-shift-top          := $(step_side)
+step_settings.check-slvt              := $(step_side)
+step_settings.check-outline           := $(step_side)
+step_settings.fourstate-netlist-reset := $(step_side)
+step_settings.fourstate-netlist-power := $(step_side)
+step_settings.flat-timing             := $(step_side)
+
+# A step's file holds its verdict and wall time. The step's own make runs
+# in the step's log, and a failure is written down, not passed on.
+$(STEP_DIR)/%.step:
+	@mkdir -p $(@D)
+	@echo "signoff: start $* at $$(date -u +%H:%M:%S)"
+	@start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $* $(step_settings.$*) > $(STEP_DIR)/$*.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  printf "%-24s %-5s %6d s\n" $* $$verdict $$(( $$(date +%s) - start )) > $@; \
+	  cat $@
+
+step = $(STEP_DIR)/$(1).step
+
+$(call step,slice-gds):               | $(call step,sram-views)
+$(call step,slice-views):             | $(call step,slice-gds)
+$(call step,fourstate-reset):         | $(call step,sram-views)
+$(call step,fourstate-power):         | $(call step,fourstate-reset)
+$(call step,upf-check):               | $(call step,sram-views)
+$(call step,top-gds):                 | $(call step,slice-views)
+$(call step,signoff-slice):           | $(call step,slice-views)
+$(call step,scan-shift-slice):        | $(call step,slice-views)
+$(call step,bump-sources-check):      | $(call step,top-gds)
+$(call step,scan-shift-top):          | $(call step,top-gds) $(call step,scan-shift-slice)
+$(call step,check-slvt):              | $(call step,top-gds)
+$(call step,check-outline):           | $(call step,top-gds)
+$(call step,fourstate-netlist-reset): | $(call step,top-gds) $(call step,fourstate-power)
+$(call step,fourstate-netlist-power): | $(call step,fourstate-netlist-reset)
+$(call step,signoff-top):             | $(call step,top-gds) $(call step,signoff-slice)
+$(call step,flat-timing):             | $(call step,signoff-top)
+
 signoff:
-	@mkdir -p $(BUILD)/signoff; \
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then \
-	  echo "signoff: failed:$$failed"; \
-	  exit 1; \
-	fi; \
-	echo "signoff: every step passed"
+	@rm -rf $(STEP_DIR)
+	@mkdir -p $(STEP_DIR)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j 16 $(foreach name,$(SIGNOFF_STEPS),$(call step,$(name))); \
+	  echo "signoff: steps, verdicts and wall times"; \
+	  cat $(foreach name,$(SIGNOFF_STEPS),$(call step,$(name))); \
+	  echo "signoff: whole build $$(( ($$(date +%s) - start) / 60 )) min"; \
+	  ! grep -q " FAIL " $(foreach name,$(SIGNOFF_STEPS),$(call step,$(name))) \
+	  || { echo "signoff: failed: $$(grep -l ' FAIL ' $(STEP_DIR)/*.step | xargs -n1 basename | sed 's/.step$$//' | tr '\n' ' ')"; exit 1; }
+	@echo "signoff: every step passed"

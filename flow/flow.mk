@@ -58,16 +58,23 @@ define content_hash
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
+# Each stage's wall time goes to stage_times.log in the level's folder, with
+# the thread count that it ran with.
+# $(call stage_time,LEVEL,STAGE,BUILD), in a recipe line that set start
+stage_time = echo "$(1) $(2) $$(( $$(date +%s) - start )) s $(FLOW_THREADS) threads" | tee -a $(3)/stage_times.log
+
 # $(call openroad_stage,LEVEL,BUILD,SDC,SCRIPT[,LOG][,SETTINGS])
 define openroad_stage
 	@mkdir -p $(2)/logs
 	@echo "flow: $(1) $(or $(5),$(basename $(notdir $@)))"
-	@cd $(PROJECT_DIR) && FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) \
+	@start=$$(date +%s); \
+	  cd $(PROJECT_DIR) && FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_SDC="$(3)" FLOW_SLICE_VIEWS=$(SLICE_PLACE_VIEWS) $(6) \
 	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(4) \
 	  > $(2)/logs/$(or $(5),$(basename $(notdir $@))).log 2>&1 \
 	  || { tail -n 40 $(2)/logs/$(or $(5),$(basename $(notdir $@))).log; \
-	       echo "flow: $(1) $(or $(5),$(basename $(notdir $@))) failed"; exit 1; }
+	       echo "flow: $(1) $(or $(5),$(basename $(notdir $@))) failed"; exit 1; }; \
+	  $(call stage_time,$(1),$(or $(5),$(basename $(notdir $@))),$(2))
 	@grep -h "^flow:\|^floorplan:\|^pdn:\|^scan:" $(2)/logs/$(or $(5),$(basename $(notdir $@))).log || true
 endef
 
@@ -84,8 +91,10 @@ $(SLICE_BUILD)/1_synth.hash: FORCE
 
 $(SLICE_BUILD)/1_synth.odb: $(SLICE_BUILD)/1_synth.hash
 	rm -rf $(SLICE_BUILD)/orfs
-	$(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/slice/config.mk WORK_HOME=$(SLICE_BUILD)/orfs synth \
-	  > $(SLICE_BUILD)/1_synth.log 2>&1 || { tail -n 40 $(SLICE_BUILD)/1_synth.log; exit 1; }
+	@start=$$(date +%s); \
+	  $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/slice/config.mk WORK_HOME=$(SLICE_BUILD)/orfs synth \
+	  > $(SLICE_BUILD)/1_synth.log 2>&1 || { tail -n 40 $(SLICE_BUILD)/1_synth.log; exit 1; }; \
+	  $(call stage_time,ase_slice,1_synth,$(SLICE_BUILD))
 	cp $(SLICE_ORFS)/1_2_yosys.v $(SLICE_BUILD)/1_synth.v
 	cp $(SLICE_BUILD)/orfs/reports/asap7/ase_slice/base/synth_stat.txt $(SLICE_BUILD)/1_synth.stat
 	cp $(SLICE_ORFS)/1_synth.odb $@
@@ -156,9 +165,11 @@ $(TOP_BUILD)/ase_slice_ports.v: $(SLICE_BUILD)/1_synth.odb
 
 $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.hash | $(SLICE_PLACE_VIEWS)/ase_slice.lef $(TOP_BUILD)/ase_slice_ports.v
 	rm -rf $(TOP_BUILD)/orfs
-	$(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
+	@start=$$(date +%s); \
+	  $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
 	  SLICE_VIEWS=$(SLICE_PLACE_VIEWS) SLICE_PORTS=$(TOP_BUILD)/ase_slice_ports.v synth \
-	  > $(TOP_BUILD)/1_synth.log 2>&1 || { tail -n 40 $(TOP_BUILD)/1_synth.log; exit 1; }
+	  > $(TOP_BUILD)/1_synth.log 2>&1 || { tail -n 40 $(TOP_BUILD)/1_synth.log; exit 1; }; \
+	  $(call stage_time,ase_top,1_synth,$(TOP_BUILD))
 	cp $(TOP_ORFS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 	cp $(TOP_BUILD)/orfs/reports/asap7/ase_top/base/synth_stat.txt $(TOP_BUILD)/1_synth.stat
 	cp $(TOP_ORFS)/1_synth.odb $@
@@ -215,10 +226,12 @@ define stream_gds
 	@cp $(KLAYOUT_DIR)/asap7.lyp $(2)/klayout/asap7.lyp
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_DIR)/asap7.lyt \
 	  --output $(2)/klayout/asap7.lyt --lef-files $(3) --reference-dir $(2)
-	@klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(1) -rd tech=$(2)/klayout/asap7.lyt \
+	@start=$$(date +%s); \
+	  klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(1) -rd tech=$(2)/klayout/asap7.lyt \
 	  -rd def=$(2)/11_finish.def -rd gds="$(4)" -rd empty="fakeram_.*" -rd out=$@ \
 	  > $(2)/logs/gds.log 2>&1 \
-	  || { tail -n 20 $(2)/logs/gds.log; rm -f $@; echo "flow: $(1) gds failed"; exit 1; }
+	  || { tail -n 20 $(2)/logs/gds.log; rm -f $@; echo "flow: $(1) gds failed"; exit 1; }; \
+	  $(call stage_time,$(1),gds,$(2))
 	@grep -h "^flow:" $(2)/logs/gds.log || true
 endef
 
@@ -284,12 +297,12 @@ $(SLICE_VIEWS_DIR)/ase_slice.lef: $(SLICE_BUILD)/12_views.hash | $(SLICE_BUILD)/
 TOP_ROUTED_VIEWS := FLOW_SLICE_VIEWS=$(SLICE_VIEWS_DIR)
 
 $(TOP_BUILD)/8_cts.hash: FORCE $(TOP_BUILD)/7_scan_chains.hash $(SLICE_BUILD)/12_views.hash
-	$(call content_hash,$(TOP_BUILD)/7_scan_chains.hash $(SLICE_BUILD)/12_views.hash $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/8_cts.tcl $(FLOW_DIR)/top/8_clock_tree.tcl)
+	$(call content_hash,$(TOP_BUILD)/7_scan_chains.hash $(SLICE_BUILD)/12_views.hash $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/8_cts.tcl $(FLOW_DIR)/top/8_clock_tree.tcl $(FLOW_DIR)/top/clock_balance.tcl)
 $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/8_cts.hash | $(TOP_BUILD)/7_scan_chains.odb $(SLICE_VIEWS_DIR)/ase_slice.lef
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/8_cts.tcl,,$(TOP_ROUTED_VIEWS))
 
 $(TOP_BUILD)/9_global_route.hash: FORCE $(TOP_BUILD)/8_cts.hash
-	$(call content_hash,$(TOP_BUILD)/8_cts.hash $(FLOW_DIR)/9_global_route.tcl)
+	$(call content_hash,$(TOP_BUILD)/8_cts.hash $(FLOW_DIR)/9_global_route.tcl $(FLOW_DIR)/top/clock_balance.tcl)
 $(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/9_global_route.hash | $(TOP_BUILD)/8_cts.odb
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/9_global_route.tcl,,$(TOP_ROUTED_VIEWS))
 
