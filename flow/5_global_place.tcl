@@ -24,6 +24,39 @@ if {$level eq "ase_top"} {
   source [file join [file dirname [info script]] top 5_clamps.tcl]
 }
 
+# ----------------------------------------------------------------------------
+# Top port buffers at their pins
+# ----------------------------------------------------------------------------
+# Timing-driven placement pulled the operation input buffers up to 150 um
+# into the spine, and the port's driving cell then took 177 ps over the
+# wire, with a 277 ps slew. Each port buffer of the top is put at the core
+# edge beside its pin before repair, and repair buffers the wire behind it.
+if {$level eq "ase_top"} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_dma}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match {input[0-9]*} [$inst getName]] && ![string match {output[0-9]*} [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "flow: 5_global_place $moved port buffers moved to their pins"
+}
+
 estimate_parasitics -placement
 report_stage_timing 5_global_place_initial
 
