@@ -31,6 +31,34 @@ write_timing_model -scene $view -library_name ase_slice_$view -cell_name ase_sli
   $view_dir/ase_slice_$view.lib
 
 # ----------------------------------------------------------------------------
+# Register latency
+# ----------------------------------------------------------------------------
+# The view's clock tree path runs from the earliest register to the latest
+# SRAM clock pin, so its midpoint stood 25 ps after the slice's registers at
+# SS. The slice's port budgets count from the mean arrival of its registers,
+# and the top balances its own port registers against that figure, which is
+# written beside the view in ps.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  set total [expr {$total + ($early + $late) / 2.0}]
+  incr count
+}
+if {$count == 0} {
+  error "views: no register clock pin in the slice"
+}
+set latency [expr {$total / $count}]
+set stream [open $view_dir/ase_slice_$view.latency w]
+puts $stream [format "%.1f" $latency]
+close $stream
+puts [format "flow: 12_views %s mean register clock latency %.1f ps over %d registers" $view $latency $count]
+
+# ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------
 if {$view eq "slow"} {
