@@ -772,10 +772,14 @@ mode holds ``scan_en`` at 1, and sign-off times the gated registers itself.
 The top's clocks are distributed by a structure laid out from the floorplan,
 and the tree builder buffers only the nets of registers below it. Every
 group of sinks is then brought to one mean arrival at SS by delay buffers
-in front of its driver. A slice counts as its clock pin's arrival plus the
-mean of its own insertion delay, 166 to 248 ps at SS in its Liberty view,
-so that the slice's registers and the top's registers at its ports are
-clocked together.
+in front of its driver, once on placement parasitics in the clock tree
+stage and once more on routed parasitics in global routing. A slice counts
+as its clock pin's arrival plus the mean clock latency of its own
+registers (182.5 ps at SS for slice-13), which the slice's views stage
+writes beside its Liberty view. The midpoint of the Liberty view's clock
+tree path, 207.5 ps, stands 25 ps later because its latest point is an SRAM
+clock pin, and balancing against it had clocked the response buffer entries
+25 ps after the slice registers that feed them.
 
 The ``clk_core`` trunk runs from the port down the channel between the two
 middle slice columns to the middle of the spine. There it feeds one line
@@ -787,7 +791,15 @@ of each response buffer share one driver, and the tree builder buffers
 each entry's gated net. The entry drivers on each side of the trunk share
 a line that starts beside the root of the register tree, so that an entry
 register sits as many buffers down as any other register and keeps its
-balance at FF. The four synchronizer flops of the power control inputs
+balance at FF. The registers at the operation and response ports (those
+that capture ``op_valid``, ``op_data`` and ``rsp_ready``, and those that
+drive ``op_ready``, ``rsp_valid`` and ``rsp_data``, 666 in all) hang on a
+tree of their own below one driver beside that root, and form one group of
+the balance. The port budgets count from the mean arrival of the top's
+registers, so a port register clocked before that mean loses the
+difference. Inside the register tree the dispatch grant registers had been
+clocked 72 ps early, and the operation input path missed setup by that much.
+The four synchronizer flops of the power control inputs
 stand in the channel north of the spine beside their ports, and have a line
 of their own from the trunk.
 

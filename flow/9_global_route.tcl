@@ -103,6 +103,27 @@ if {$antennas > 0} {
 estimate_parasitics -global_routing
 report_stage_timing 9_global_route_initial
 
+# ----------------------------------------------------------------------------
+# Clock balance on routed parasitics
+# ----------------------------------------------------------------------------
+# The clock tree stage balances the top's clock groups on placement
+# parasitics. On the routed clock nets the response buffer entries came out
+# about 80 ps after the stream port registers at SS, and the port budgets,
+# which count from the mean arrival, lost that much. Every group is brought
+# to the latest group's mean again here.
+if {$level eq "ase_top"} {
+  source [file join [file dirname [info script]] top clock_balance.tcl]
+  set slice_delay [slice_register_latency $::env(FLOW_SLICE_VIEWS)]
+  set clock_groups [load_clock_groups]
+
+  # The resizer legalizes each new buffer through the detailed placer,
+  # which must have been started in this session.
+  detailed_placement
+  dict for {clock groups} $clock_groups {
+    balance_groups 9_global_route $clock $groups 6.0 global_routing
+  }
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
@@ -117,6 +138,14 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 report_stage_timing 9_global_route
+if {$level eq "ase_top"} {
+  dict for {clock groups} $clock_groups {
+    foreach {name input} $groups {
+      puts [format "flow: 9_global_route %s %-40s mean %.1f ps" \
+        $clock $name [mean_arrival [clock_pins_below $input]]]
+    }
+  }
+}
 report_stage_clocks 9_global_route
 report_stage_cells 9_global_route
 

@@ -3,26 +3,18 @@
 # Top clock distribution laid out from the floorplan
 # ============================================================================
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set line_buffer  BUFx12_ASAP7_75t_L
-set delay_buffer BUFx4_ASAP7_75t_L
-set buffer_delay 28.0
-set line_step    140.0
+set line_step 140.0
+
 
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
-proc center_um {box} {
-  global dbu
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
 
-# The database keeps the escapes of the netlist's names, the timer does not.
-proc pin_name {iterm} {
-  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
 
 proc centroid {iterms} {
   set x 0.0
@@ -36,32 +28,6 @@ proc centroid {iterms} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# A buffer driving the given load pins, placed at (x, y). Returns the
-# buffer's input pin. The buffer takes the name given, with the hierarchy
-# of the net's driver and a number added. The resizer takes no slice pin as
-# a load to buffer, so a net whose loads are all given is buffered at its
-# driver instead.
-proc drive_loads {name iterms x y {cell ""}} {
-  global line_buffer
-  if {$cell eq ""} {
-    set cell $line_buffer
-  }
-  set net [[lindex $iterms 0] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == [llength $iterms] && [llength [$net getBTerms]] == 0} {
-    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net]
-  } else {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap iterm $iterms {pin_name $iterm}]] \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net]
-  }
-  return [sta::sta_to_db_pin [get_pins -of_objects $buffer -filter "direction==input"]]
-}
 
 # Repeaters along a path of points from the source to the loads, at most
 # line_step apart, with the first at the source. The buffer at the last
@@ -169,6 +135,53 @@ foreach iterm [$core_net getITerms] {
 }
 puts "flow: 8_cts [llength $channel_regs] registers in the channel north of the spine"
 
+# ----------------------------------------------------------------------------
+# Stream port registers
+# ----------------------------------------------------------------------------
+# The budgets of the operation and response ports count from the mean clock
+# arrival of the top's registers. Inside the register tree the dispatch grant
+# registers were clocked 72 ps before that mean, which the operation input
+# path could not afford. The registers at these ports therefore get trees of
+# their own, one for the registers that capture the inputs and one for those
+# that drive the outputs, each below one driver, and both are balanced like
+# every other group. A register on both sides goes with the outputs.
+proc port_registers {pins} {
+  global core_net channel_regs
+  set found {}
+  foreach pin $pins {
+    if {[catch {$pin instance} sta_inst] || $sta_inst eq "NULL" || $sta_inst eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq $core_net && $clock_pin ni $channel_regs && $clock_pin ni $found} {
+      lappend found $clock_pin
+    }
+  }
+  return $found
+}
+set port_outputs [port_registers [get_fanin -to [get_ports {op_ready rsp_valid rsp_data[*]}] -startpoints_only -flat]]
+set port_inputs {}
+foreach iterm [port_registers [get_fanout -from [get_ports {op_valid op_data[*] rsp_ready}] -endpoints_only -flat]] {
+  if {$iterm ni $port_outputs} {
+    lappend port_inputs $iterm
+  }
+}
+
+# The tree builder skips a net that a buffer of its own list drives, so
+# these drivers are BUFx10.
+set port_drivers {}
+foreach side {inputs outputs} {
+  set iterms [set port_$side]
+  lassign [centroid $iterms] x y
+  set input [drive_loads clkbuf_port_$side $iterms $x $y BUFx10_ASAP7_75t_L]
+  dict set port_drivers $side $input
+  puts [format "flow: 8_cts %d stream port registers on the %s, driver at (%.1f, %.1f)" [llength $iterms] $side $x $y]
+}
+
 # DMA stage 1 takes the reset synchronizer beside it
 set dma_net    [$block findNet clk_dma]
 set dma_groups [dict create]
@@ -194,13 +207,16 @@ foreach iterm [$dma_net getITerms] {
 # so that the clock net repair leaves that net to the distribution.
 set gate_pins [concat [dict values $slice_gates] {*}[dict values $entry_gates]]
 set dma_pins  [concat {*}[dict values $dma_groups]]
-foreach iterm [concat $gate_pins $dma_pins $channel_regs] {
+foreach iterm [concat $gate_pins $dma_pins $channel_regs [dict values $port_drivers]] {
   $iterm disconnect
 }
 
 # The tree builder finds no net by a name with brackets, so the gated nets
 # of the response buffer entries are renamed first.
 set tree_nets [list clk_core]
+foreach input [dict values $port_drivers] {
+  lappend tree_nets [[[[$input getInst] findITerm Y] getNet] getName]
+}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [regexp {u_response_buffer|u_dma_stage} [$inst getName]]} {
     set net [[$inst findITerm GCLK] getNet]
@@ -227,7 +243,7 @@ foreach iterm [$core_net getITerms] {
     lappend regs_inputs $iterm
   }
 }
-foreach iterm [concat $gate_pins $channel_regs] {
+foreach iterm [concat $gate_pins $channel_regs [dict values $port_drivers]] {
   $iterm connect $core_net
 }
 foreach iterm $dma_pins {
@@ -282,7 +298,7 @@ dict for {index gate_pins} $entry_gates {
   dict set entry_inputs $index $input
   dict lappend entry_sides [expr {$x < $channel_x ? "west" : "east"}] $input
 }
-set root_loads $regs_inputs
+set root_loads [concat $regs_inputs [dict values $port_drivers]]
 dict for {side inputs} $entry_sides {
   lassign [centroid $inputs] x y
   lappend root_loads [buffer_line clkbuf_entry_$side $inputs [list [list $channel_x $spine_y] [list $x $y]]]
@@ -324,114 +340,17 @@ buffer_line clkbuf_dma_trunk $dma_inputs [list [list $dma_port_x $dma_port_y] [l
 # ----------------------------------------------------------------------------
 # Every group of registers is brought to the latest group's mean arrival at
 # SS by delay buffers in front of its driver. A slice counts its pin's
-# arrival plus the mean of its own insertion delay, taken from its Liberty
-# view, so that its registers and the top's registers at its ports are
-# clocked together.
-proc liberty_insertion_delay {file} {
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set start [string first "timing_type : $kind;" $text]
-    if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $text -> value]} {
-      error "cts: no $kind in $file"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-set slice_delay [liberty_insertion_delay $::env(FLOW_SLICE_VIEWS)/ase_slice_slow.lib]
-puts [format "flow: 8_cts slice insertion delay %.1f ps (mean of the Liberty view at SS)" $slice_delay]
-
-proc clock_pins_below {iterm} {
-  set pins {}
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {$master eq "ase_slice" || [regexp {^(SDF|DFF)} $master]} {
-    return [list $iterm]
-  }
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isInputSignal] || [[$load getMTerm] getName] in {CLK clk_core}} {
-        if {$load ne $output} {
-          lappend pins {*}[clock_pins_below $load]
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {iterms} {
-  global slice_delay
-  set total 0.0
-  foreach iterm $iterms {
-    set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-    if {[[[$iterm getInst] getMaster] getName] eq "ase_slice"} {
-      set arrival [expr {$arrival + $slice_delay}]
-    }
-    set total [expr {$total + $arrival}]
-  }
-  return [expr {$total / [llength $iterms]}]
-}
-
-# Groups as name and driver input pin. Each pass puts in front of every
-# group as many delay buffers as its shortfall holds, at the delay of one
-# buffer, and measures again. A timing update of the whole top after every
-# single buffer would take far longer. The first pass fills only 70% of each
-# shortfall, because legalization spreads long chains and adds wire, and a
-# group that overshoots cannot be brought back.
-proc balance_groups {clock groups tolerance} {
-  global delay_buffer buffer_delay
-  set sinks [dict create]
-  foreach {name input} $groups {
-    dict set sinks $name [clock_pins_below $input]
-  }
-
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    estimate_parasitics -placement
-    set means [dict create]
-    foreach {name input} $groups {
-      dict set means $name [mean_arrival [dict get $sinks $name]]
-    }
-    if {$pass == 1} {
-      set target [expr {[tcl::mathfunc::max {*}[dict values $means]] + $tolerance}]
-    }
-    puts [format "flow: 8_cts %s pass %d target %.1f ps, earliest group %.1f ps" \
-      $clock $pass $target [tcl::mathfunc::min {*}[dict values $means]]]
-    if {$pass == 4} {
-      break
-    }
-
-    set added 0
-    set share [expr {$pass == 1 ? 0.7 : 1.0}]
-    foreach {name input} $groups {
-      set shortfall [expr {$target - [dict get $means $name]}]
-      set count [expr {$shortfall > $tolerance ? int(round($shortfall / $buffer_delay * $share)) : 0}]
-      lassign [center_um [$input getBBox]] x y
-      for {set index 0} {$index < $count} {incr index} {
-        drive_loads delaybuf_${name} [list $input] $x $y $delay_buffer
-      }
-      incr added $count
-    }
-    if {$added == 0} {
-      break
-    }
-    detailed_placement
-  }
-  foreach {name input} $groups {
-    puts [format "flow: 8_cts %-40s %4d sinks, mean %.1f ps" \
-      $name [llength [dict get $sinks $name]] [dict get $means $name]]
-  }
-}
+# arrival plus the mean clock latency of its own registers, so that its
+# registers and the top's registers at its ports are clocked together.
+set slice_delay [slice_register_latency $::env(FLOW_SLICE_VIEWS)]
+puts [format "flow: 8_cts slice register latency %.1f ps at SS" $slice_delay]
 
 set_propagated_clock [all_clocks]
 
 set core_groups [list regs $regs_input]
+dict for {side input} $port_drivers {
+  lappend core_groups port_$side $input
+}
 dict for {index input} $entry_inputs {
   lappend core_groups entry_$index $input
 }
@@ -439,11 +358,12 @@ dict for {index gate_pin} $slice_gates {
   lappend core_groups slice_$index $gate_pin
 }
 lappend core_groups channel $channel_input
-balance_groups clk_core $core_groups 6.0
+balance_groups 8_cts clk_core $core_groups 6.0 placement
 
 set dma_groups_balanced {}
 foreach iterm [concat {*}[dict values $dma_groups]] {
   lappend dma_groups_balanced "dma[string map {/ _ $ {} \\ {} [ {} ] {}} [[$iterm getInst] getName]]" $iterm
 }
-balance_groups clk_dma $dma_groups_balanced 6.0
+balance_groups 8_cts clk_dma $dma_groups_balanced 6.0 placement
+save_clock_groups [dict create clk_core $core_groups clk_dma $dma_groups_balanced]
 
