@@ -183,8 +183,12 @@ each clock of the database that it was written from.
 
 Each slice is clocked through a clock gate in the top, and its own tree
 adds the insertion delay of Table 3.3, as stated in the slice's Liberty
-views. The top's clock distribution counts each slice at its clock pin's
-arrival plus the mean of the SS range, 207.5 ps (top-12).
+views. The latest point of that range is an SRAM clock pin. The slice's
+registers have a mean clock latency of 182.5 ps at SS and 116.4 ps at FF
+(slice-13), which the views stage writes beside each Liberty view, and the
+top's clock distribution counts each slice at its clock pin's arrival plus
+that mean (top-14). Runs up to top-12 used the midpoint of the SS range,
+207.5 ps.
 
 .. table:: Table 3.3. Slice insertion delay, slice-14
 
