@@ -25,3 +25,5 @@ top-12,ase_top,10_detail_route,-28.4,55.8,-242.8,2.1,0,0,3812.9,73.4,26367,0.2,c
 signoff-03,both,11_finish,-40.6,33.4,-460.4,-21.5,0,0,3983.2,73.4,28531,1.0,make signoff on both levels; slice OPEN (slew only); top FAIL: slack, slew, clock slew, IR, no GDS for DRC/LVS, record; flat timing and four-state netlist reset fail
 handoff-01,both,13_handoff,-40.5,33.4,,,n/r,n/r,,,,,make handoff on copies of slice-14 and the signoff-03 top; views of both levels and SDC of every mode; read back in sta at SS they match sign-off
 slice-15,ase_slice,9_global_route,-16.5,,-83.8,-20.2,0,not routed,4085.8,54.8,32059,0.5,port registers on a clock branch of their own; band no narrower than the tree builder's; hold missed at SRAM write data; branch taken out
+top-13,ase_top,9_global_route,-20.4,9.0,-201.3,4.0,0,not routed,3940.5,73.4,27265,0.2,port buffers at their pins; stream port registers on trees of their own; slices at their register latency (182.5 ps); second balance on routed parasitics
+top-14,ase_top,9_global_route,-25.3,2.1,-107.1,7.4,0,not routed,3944.2,73.4,27335,0.2,as top-13 with input-capturing port registers 20 ps after the mean; no stream port path fails; worst is inside the merge
