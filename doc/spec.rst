@@ -931,14 +931,18 @@ of each response buffer share one driver, and the tree builder buffers
 each entry's gated net. The entry drivers on each side of the trunk share
 a line that starts beside the root of the register tree, so that an entry
 register sits as many buffers down as any other register and keeps its
-balance at FF. The registers at the operation and response ports (those
-that capture ``op_valid``, ``op_data`` and ``rsp_ready``, and those that
-drive ``op_ready``, ``rsp_valid`` and ``rsp_data``, 666 in all) hang on a
-tree of their own below one driver beside that root, and form one group of
-the balance. The port budgets count from the mean arrival of the top's
-registers, so a port register clocked before that mean loses the
-difference. Inside the register tree the dispatch grant registers had been
-clocked 72 ps early, and the operation input path missed setup by that much.
+balance at FF. The registers at the operation and response ports hang on
+two trees of their own beside that root, one for the 407 registers that
+capture ``op_valid``, ``op_data`` and ``rsp_ready`` and one for the 259 that
+drive ``op_ready``, ``rsp_valid`` and ``rsp_data``. The port budgets count
+from the mean arrival of the top's registers, so a port register clocked
+before that mean loses the difference. Inside the register tree the
+dispatch grant registers had been clocked 72 ps early, and the operation
+input path missed setup by that much. The input-capturing group is
+balanced to 20 ps after the mean. An input budget takes the full 5% OCV on
+both clock paths, about 60 ps at 600 ps of latency, because the reference
+register shares no clock path with the capturing one. With an input delay
+of 0 for hold, the inputs keep about 13 ps of hold margin.
 The four synchronizer flops of the power control inputs
 stand in the channel north of the spine beside their ports, and have a line
 of their own from the trunk.
