@@ -112,6 +112,23 @@ threads and ended clean in 2 hours 23 minutes::
    flow: 10_detail_route antenna violations 0
    flow: 10_detail_route every net routed: yes
 
-The ECO stage, fill, extraction and GDS were not run on it. The port
-registers' skew against the sign-off bound, the clock-pin slew at TT and
-every other sign-off item of the new tree were not run.
+The ECO stage then ran on the routed database by the stage script at 6
+threads, before the port-row fix of the ECO's slew report (commit
+2effd56, applied to a copy of the script for this run). It repaired 72 of
+the 74 slew pins at SS, rerouted 241 nets and ended with no router
+violation, but stopped on the two pins left, as it is written to::
+
+   flow: 10_eco before slow slew violators 74, capacitance violators 0, worst slew 504.1 ps (input687/A, limit 320.0)
+   flow: 10_eco after slow slew violators 2, capacitance violators 0, worst slew 328.5 ps (u_ingress/g_lane[0].u_decode/_72_/D, limit 320.0)
+   flow: 10_eco clk_core setup -48.0 ps
+   flow: 10_eco register to register setup -44.8 ps
+   flow: 10_eco tns -722.2 ps
+   flow: 10_eco hold 4.7 ps
+   Error: 10_eco.tcl, 333 eco: 4 slew or capacitance violators left after extraction
+
+On extracted parasitics setup is -48.0 ps, worse than the -28.4 ps of
+global routing. Its detailed routing took 2 hours 10 minutes for 241 nets,
+because the router reworks every tile in each pass. The two slew pins sit
+behind the op_data input buffers that placement had pulled into the spine,
+which top-13 moves to their pins. Fill, the GDS and the sign-off run of
+the routed database follow in top-12's layout run below.
