@@ -41,6 +41,38 @@ summary=$build/summary.txt
 : > "$summary"
 
 # ----------------------------------------------------------------------------
+# Register views
+# ----------------------------------------------------------------------------
+# Shift mode holds scan_en, and with it SE of every clock gate, at 1. With
+# the kit's SEQ views OpenSTA then finds no path into a register behind an
+# ICG, so the response buffer entries and every slice register would go
+# untimed in shift mode without any message. The views are read from
+# run-time copies in which the first CLK to GCLK fall arc of each ICG has
+# lost its when condition. The other arcs are left as they are.
+library_dir=${FLOW_HOME:-}/platforms/asap7/lib/NLDM
+liberty=$build/liberty
+mkdir -p "$liberty"
+for corner in SS FF; do
+  for vt in LVT RVT SLVT; do
+    name=asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    [ -f "$library_dir/$name" ] || { echo "flat: FAIL no Liberty $library_dir/$name"; exit 1; }
+    awk '{
+      if (previous ~ /timing_type : combinational_fall;/ && $0 ~ /when : "\(ENA\) \+ \(!ENA \* SE\)";/) {
+        sub(/when.*$/, "")
+      }
+      print
+      previous = $0
+    }' "$library_dir/$name" > "$liberty/$name"
+    gates=$(grep -c "^ *cell (ICG" "$library_dir/$name" || true)
+    removed=$(diff "$library_dir/$name" "$liberty/$name" | grep -c "^<" || true)
+    if [ "$gates" -eq 0 ] || [ "$removed" -ne "$gates" ]; then
+      echo "flat: FAIL $removed fall conditions removed for $gates clock gates in $name"
+      exit 1
+    fi
+  done
+done
+
+# ----------------------------------------------------------------------------
 # Modes and corners of the top's sign-off configuration
 # ----------------------------------------------------------------------------
 modes=$(python3 - "$project/signoff/ase_top.toml" <<'EOF'
@@ -61,7 +93,7 @@ EOF
 # Any warning or error that is not listed here fails the run, so that a
 # missing cell, an unread SPEF line or a constraint that matches nothing
 # cannot pass unseen. The kit's own Liberty warnings are known.
-known='^Warning (1212|1111): .*/platforms/asap7/lib/NLDM/'
+known="^Warning (1212|1111): (.*/platforms/asap7/lib/NLDM/|\$liberty/)"
 
 failed=0
 while read -r mode sdc_files; do
@@ -85,7 +117,7 @@ while read -r mode sdc_files; do
     (cd "$project" && \
       FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$run FLAT_SDC="$sdc_paths" \
       FLAT_SLICE_NETLIST=$slice_netlist FLAT_TOP_NETLIST=$top_netlist \
-      FLAT_SLICE_SPEF=$slice_spef FLAT_TOP_SPEF=$top_spef FLAT_PARASITICS=$parasitics \
+      FLAT_SLICE_SPEF=$slice_spef FLAT_TOP_SPEF=$top_spef FLAT_PARASITICS=$parasitics FLAT_LIBERTY=$liberty \
       timeout "$time_limit" sta -no_init -no_splash -threads "$threads" -exit \
         "$project/scripts/flat_timing.tcl" < /dev/null) > "$log" 2>&1 || status=$?
 

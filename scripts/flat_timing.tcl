@@ -23,7 +23,7 @@ if {[catch {
     foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
     }
-    read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $::env(FLAT_LIBERTY)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   read_liberty $library_dir/fakeram_256x128.lib
   read_liberty $library_dir/fakeram_256x64.lib
@@ -122,6 +122,7 @@ if {[catch {
     return $leaves
   }
   rename set_disable_timing sta_set_disable_timing
+  set ::sdc_disabled {}
   proc set_disable_timing {args} {
     set objects {}
     foreach object [lindex $args end] {
@@ -131,8 +132,30 @@ if {[catch {
         lappend objects $object
       }
     }
+    lappend ::sdc_disabled {*}[lmap object $objects { get_full_name $object }]
     sta_set_disable_timing {*}[lrange $args 0 end-1] $objects
   }
+
+  # The top's sign-off times each slice as a macro, so at_mean_arrival
+  # averages the clock arrival over the top's own registers and picks its
+  # reference registers among them. Here the slices' registers would join
+  # that mean and move every port budget of the top. The cells on each
+  # slice's clock input are therefore disabled while the SDC is read, and
+  # enabled again afterwards unless the SDC disabled them itself.
+  set slice_clock_cells {}
+  foreach slice $slices {
+    set entry {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $slice]/clk_core]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend entry [$pin instance]
+      }
+    }
+    if {[llength $entry] == 0} {
+      error "no cell found on the clock input of [get_full_name $slice]"
+    }
+    lappend slice_clock_cells {*}$entry
+  }
+  sta_set_disable_timing $slice_clock_cells
 
   # The top's sign-off SDC of the mode, with the tree taken as built. A run
   # without parasitics times netlists from before the tree, with ideal
@@ -141,6 +164,14 @@ if {[catch {
   set ::clock_tree_built $parasitics
   foreach file $::env(FLAT_SDC) {
     read_sdc $file
+  }
+  foreach cell $slice_clock_cells {
+    if {[get_full_name $cell] ni $::sdc_disabled} {
+      unset_disable_timing $cell
+    }
+  }
+  foreach choice [lsort [array names ::clock_arrival::chosen]] {
+    puts "flat: $mode $corner reference [string map {, { }} $choice]"
   }
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
