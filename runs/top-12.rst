@@ -132,3 +132,23 @@ because the router reworks every tile in each pass. The two slew pins sit
 behind the op_data input buffers that placement had pulled into the spine,
 which top-13 moves to their pins. Fill, the GDS and the sign-off run of
 the routed database follow in top-12's layout run below.
+
+6 Layout checks
+===============
+
+Because the ECO stage stopped, fill and the GDS were run on the detailed
+route of top-12 itself, in a working copy, by the finish stage script at 4
+threads and the flow's GDS script. Timing at the finish stage, on the
+flow's extraction, was -78.0 ps setup on ``clk_core`` and +6.3 ps hold,
+with the op_data input buffers still inside the spine. The GDS streamed
+with 0 errors. The sign-off command then ran its DRC and LVS checks alone
+on that GDS::
+
+   signoff run signoff/ase_top.toml --only drc,lvs -j 4 --out build/signoff/top12_layout
+   FAIL  lvs          7 of 8 items passed, 1112 s
+           fail pending/*: nothing fails under the pending row ase_top:lvs: remove the row
+
+Every LVS item passed, and the one failure is the pending row that no
+longer has a miss under it. The row is removed. The DRC result follows
+below when the check has finished.
+

@@ -11,14 +11,14 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 
 **Not signed off.** `make signoff` has run once on both levels (run
 signoff-03, commit 85ad941, reusing the cached stages of slice-13 and
-top-11). The slice ends SIGNOFF OPEN with only its slew items open, and
-the routed ECO stage added since clears them (slice-14). The top was routed
-with no router violations but ends SIGNOFF FAIL on timing, slew, IR drop
-and, because its GDS was not written, DRC and LVS. The top's clock
-distribution has since been laid out from the floorplan (top-12), which
-brings it under its cell limit; top-12 routes with no violations but has
-not been extracted or signed off.
-Every miss stands in `signoff/pending`. The RTL is frozen at commit
+top-11): the slice ended SIGNOFF OPEN with only slew open, which the routed
+ECO stage has cleared since (slice-14), and the top ended SIGNOFF FAIL on
+timing, slew, IR drop, DRC and LVS. Since then the top has a clock
+distribution laid out from the floorplan (top-12), port buffers at their
+pins and stream port clock groups balanced on routed parasitics (top-13,
+top-14), and a power grid sized from the IR maps. None of these has been
+through a sign-off run, and `make signoff` has not yet run from an empty
+build. Every miss stands in `signoff/pending`. The RTL is frozen at commit
 7fc9488.
 
 ![Routed top level, run top-12 after detailed routing](runs/ase_top_routed.png)
@@ -31,11 +31,13 @@ The table gives each target of the specification against the latest measured
 figure and the run it comes from (`runs/runs.csv` lists every run and
 `runs/*.rst` records each one that decided something). Bench and coverage
 figures are from `signoff` on commit 5cb8e3b, and mutant figures from
-mutant-01. Slice figures are from slice-14 (commit 02c8bdd, the routed ECO),
-top sign-off figures from signoff-03 (commit 85ad941), and the top's clock
-tree and global route figures from top-12 (commit 73b44a6, on the views of
-slice-13). Figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+mutant-01 (commit ecfc57f). Slice figures are from slice-14 (commit
+02c8bdd). Top sign-off figures are from signoff-03 (commit 85ad941) on the
+old clock tree, top-12 figures from its routed ECO (commit 73b44a6 with the
+ECO fix of 2effd56), and top-14 figures from global routing on the scripts
+of commit 1e8e4a5. Four-state and flat timing figures are from
+fourstate-02 (commit 6c8576a) on the signoff-03 netlists. Figures that rest
+on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,30 +51,31 @@ estimates.
 | Slice slew | at most the Liberty limit (320 ps) | worst 286.1 ps at SS; every slew item passes | slice-14 |
 | Slice router violations, LVS | 0 | 0; LVS passes (metal traced to cell pins, the kit has no device deck) | slice-14, signoff-03 |
 | Slice static IR drop | 0.4% | passes | signoff-03 |
-| Slice utilization | 54% | 54.6% without fillers (165.0 x 135.5 um die) | slice-14 |
+| Slice utilization and outline | 54%; 22,200 to 22,500 um2 die | 54.6% without fillers; 165.024 x 135.540 um, 22,367 um2 | slice-14 |
 | Slice cells | about 23,000 planned, 46,000 limit | 31,562 routed; 30,636 synthesized (`IN_FLIGHT` 8) | slice-14 |
-| SLVT share | at most 28% of cells | 0.5% slice, 1.0% top | `make check-slvt`, signoff-03 |
-| Top setup slack, extracted, `clk_core` / `clk_dma` | 0 ps | -40.6 ps / +33.4 ps | signoff-03 |
-| Top hold slack, extracted | 0 ps | -24.7 ps at SS, -21.5 ps at FF | signoff-03 |
-| Top setup slack at global route, `clk_core` / `clk_dma` | 0 ps at sign-off | -28.4 ps / +55.8 ps (hold +2.1 ps) | top-12 |
-| Top slew | at most 320 ps | 104 pins over at SS, worst 463.2 ps | signoff-03 |
+| SLVT share | at most 28% of cells | 0.5% slice, 0.2% top | `make check-slvt` (signoff-03), top-14 |
+| Top setup slack, extracted, `clk_core` / `clk_dma` | 0 ps | -40.6 ps / +33.4 ps (signoff-03); -48.0 ps / +136.9 ps after the ECO (top-12) | signoff-03, top-12 |
+| Top setup slack at global route, `clk_core` / `clk_dma` | 0 ps at sign-off | -25.3 ps / +2.1 ps, no stream port path among the misses | top-14 |
+| Top hold slack, extracted | 0 ps | -24.7 ps at SS, -21.5 ps at FF (signoff-03); +4.7 ps after the ECO (top-12) | signoff-03, top-12 |
+| Top slew | at most 320 ps | 104 pins over at SS, worst 463.2 ps (signoff-03); 2 pins, worst 328.5 ps after the ECO (top-12) | signoff-03, top-12 |
 | Top clock-pin slew at TT | at most 60 ps | 77.8 ps on 3 pins | signoff-03 |
-| Top router violations | 0 | 0 | signoff-03 |
-| Top own cells | about 14,000 planned, 28,000 limit | 26,367 at global route (top-12); 28,531 with the old tree (signoff-03) | top-12 |
-| Top static IR drop | 2.0% | VDDS 3.30%, VDD 2.47%, VSS 3.53% | signoff-03 |
-| Top DRC, LVS | no error class beyond a stock block's | not run: no top GDS in signoff-03 | signoff-03 |
-| Flat timing across the hierarchy | 0 ps | func hold -114.1 ps at SS, -65.7 ps at FF; setup -32.5 ps | signoff-03 |
+| Top own cells | about 14,000 planned, 28,000 limit | 27,335 at global route (top-14); 26,506 after the ECO (top-12) | top-14, top-12 |
+| Top static IR drop | 2.0% | VDDS 3.30%, VDD 2.47%, VSS 3.53% (signoff-03); with the new grid 1.20%, 1.37%, 1.54% in the project's own analysis of the same routed top, not a sign-off figure | signoff-03, spec section 5.4 |
+| Top DRC, LVS | no error class beyond a stock block's | LVS passes (metal traced to cell and slice pins); DRC on the same GDS had not finished when this was written | top-12 |
+| Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 |
+| Flat timing across the hierarchy | 0 ps | setup -40.6 ps at SS (as the top's own); hold -84.9 ps at SS, -65.7 ps at FF (func) | fourstate-02 |
 | Top channels | at most 12 um | 9.99 um widest | `make check-outline`, signoff-03 |
 | Scan chains | every flop but synchronizers, at most about 1,300 a chain | slice 4 x 916; top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`; every chain shifts | scan-01, `make scan-shift-slice scan-shift-top` |
-| Four-state power cycle on the final netlist | no unknown in the top, no DMA beat lost | passes on the synthesized and placed netlists; on the final netlists the reset run gives 2 wrong answers and the power run did not run | fourstate-01, signoff-03 |
+| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | both pass on the signoff-03 netlists, and with slice-14 | fourstate-02 |
 
 ## Status
 
 Closed:
 
 - The specification (`doc/spec.rst`), the interface specification
-  (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
-  protocol models (`doc/model.rst`, `make model`: both pass).
+  (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
+  review table (`doc/design_review.rst`) and the protocol models
+  (`doc/model.rst`, `make model`: both pass).
 - RTL of both levels at full size, frozen at commit 7fc9488 (specification,
   section 8.5). `IN_FLIGHT` is 8 after the first synthesis (33,821 cells at
   16, 30,636 at 8, against the estimate of 23,000).
@@ -82,47 +85,48 @@ Closed:
   and branches at both levels. CI runs coverage from the freeze on.
 - Both levels are placed at the real clock within 5% of the period, with
   every clamp gate at its slice's port edge, and pass the floorplan and scan
-  check (top-09).
-- Scan chains are stitched at both levels, held by the floorplan check's
-  chain items, and shift through every chain in simulation (scan-01).
-- The slice goes to GDS and its views by `make slice-views` with no router
-  violations (slice-13). Its full sign-off run ends SIGNOFF OPEN with 26
-  checks passing, every timing slack, equivalence, crossings, DRC, LVS,
-  grid, routing, power, IR, coverage, mutant and gate-level simulation item
-  among them, and only the slew items open (signoff-02). Its figures are
-  recorded in `runs/signoff.csv`.
+  check (top-09). Scan chains are stitched at both levels and shift through
+  every chain in simulation (scan-01).
+- The slice goes to GDS and its views with no router violations, and the
+  routed ECO stage (`10_eco`) clears its extracted slew (slice-14). Its
+  full sign-off run ended SIGNOFF OPEN with only the slew items open
+  (signoff-03), which slice-14 clears.
 - The four-state reset and power-cycle benches pass on the RTL and on the
-  synthesized and placed netlists of both levels (fourstate-01).
-- The slice's extracted slew: the routed ECO stage (`10_eco`) repairs
-  slew and hold on extracted parasitics and reroutes the changed nets; every
-  slew item then passes (slice-14).
-- The top's clock distribution is laid out from the floorplan with
-  balanced groups, at 26,367 own cells (top-12).
-- `make signoff` runs as a whole (signoff-03).
+  final netlists of both levels (fourstate-02). The earlier netlist miss was
+  a race of the zero-delay simulation through the clock tree; the flop
+  models now have a 10 ps clock-to-output delay.
+- Flat timing reads exactly the constraints of each level's sign-off and
+  agrees with the top's own setup figure (fourstate-02).
 - `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
-  SPEF and every mode's SDC of both levels; on slice-14 and the top of
-  signoff-03 they reproduce the sign-off slacks (handoff-01).
-- The integration notes (`doc/integration.rst`) give the outline, pins,
-  bumps, clocks, port budgets, resets, power sequence, scan and IR figures
-  for placing the top.
+  SPEF and every mode's SDC of both levels (handoff-01).
+- `make signoff` runs its steps side by side by their inputs and records
+  each step's verdict and wall time; every flow stage logs its own.
 
 Open:
 
-- Top timing after extraction (setup -40.6 ps, hold -24.7 ps), slew (104
-  pins), clock-pin slew at TT and flat timing: measured on the old clock
-  tree in signoff-03. The new distribution of top-12 is still -28.4 ps on
-  an operation input at global route, routes with no violations, and has
-  not been extracted or signed off. Its hold buffers are mostly on scan inputs (1,428) and the 512
-  DMA inputs.
-- Top IR drop: VDDS 3.30%, VDD 2.47%, VSS 3.53% against 2.0%.
-- Top DRC and LVS: not run, because the top's GDS was not written in
-  signoff-03; the GDS stage is fixed.
-- The four-state reset run on the final netlists gives two wrong answers
-  after reset; the cause is not known, and the power cycle on the final
-  netlists has not run.
+- A `make signoff` from an empty build, with `--record`, has not run. The
+  top's routed ECO took 2 hours 10 minutes at 6 threads for 241 nets
+  (top-12), because the router reworks every tile in each pass, so the
+  whole build is not yet shown to fit in a working day.
+- Top timing: -25.3 ps at global route inside the merge (top-14), -48.0 ps
+  extracted on top-12. Hold at the slice boundary was balanced against a
+  slice latency 25 ps too late up to top-12; top-13 corrects it, and no
+  routed run has measured the result.
+- Top hold buffers: about 4,900 at the clock tree stage, mostly on scan
+  inputs and on the DMA inputs, whose budgets take the full 5% OCV on about
+  600 ps of clock latency.
+- Top slew: 2 pins left after the ECO on top-12, behind the op_data input
+  buffers, which top-13 moves to their pins.
+- Top clock-pin slew at TT: 77.8 ps on 3 pins of the DMA reset synchronizer
+  (signoff-03), not measured on the new distribution.
+- Top IR drop: the new grid has only the project's own analysis behind it.
+  Its M7 pairs over the slices, like the core's M7 straps, are off the
+  32 nm grid that the kit's KLayout deck checks on M7, and its M8 and M9
+  straps sit at the 2 um maximum width.
+- Flat timing: hold misses from slice output registers (-84.9 ps at SS).
+  The flat run leaves out the slice side of the 807 nets that cross into a
+  slice, so these misses are pessimistic by up to about 60 ps.
 - `runs/signoff.csv` has no row for the top yet.
-- signoff-03 reused cached stages; a `make signoff` from an empty build
-  has not been run.
 - Icarus 13 does not compile the RTL source itself, so the RTL four-state
   benches run on the Verilog that Yosys writes from it.
 - The UPF is read by OpenROAD only for the subset it supports; the supply,
@@ -135,8 +139,6 @@ Open:
   the top is still in reset at the edge it changes. The run is an extra
   bench on the RTL alone, so at a release the mutant is not killed
   (mutant-01).
-- The top's power grid has 100 places where an M7 strap's edge overlaps an
-  M6 strap by 8 nm and no via is made (PDN-0110); the grid check passes.
 
 ## Building and testing
 
@@ -147,8 +149,8 @@ The test command, run by CI, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the slice through synthesis, placement and scan stitching with the
 floorplan and chain checks and a shift through every chain, the top's
-synthesis, and the early constraint checks at both levels. It took 20.4
-minutes on a clean clone of commit 5d0d7a9. Other targets:
+synthesis, and the early constraint checks at both levels. It took 22
+minutes on a clean clone of commit 6e9b09d. Other targets:
 
 | Target | What it does |
 |---|---|
