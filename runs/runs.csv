@@ -27,3 +27,4 @@ handoff-01,both,13_handoff,-40.5,33.4,,,n/r,n/r,,,,,make handoff on copies of sl
 slice-15,ase_slice,9_global_route,-16.5,,-83.8,-20.2,0,not routed,4085.8,54.8,32059,0.5,port registers on a clock branch of their own; band no narrower than the tree builder's; hold missed at SRAM write data; branch taken out
 top-13,ase_top,9_global_route,-20.4,9.0,-201.3,4.0,0,not routed,3940.5,73.4,27265,0.2,port buffers at their pins; stream port registers on trees of their own; slices at their register latency (182.5 ps); second balance on routed parasitics
 top-14,ase_top,9_global_route,-25.3,2.1,-107.1,7.4,0,not routed,3944.2,73.4,27335,0.2,as top-13 with input-capturing port registers 20 ps after the mean; no stream port path fails; worst is inside the merge
+top-12-layout,ase_top,11_finish,-78.0,125.6,-953.6,6.3,0,no verdict,3812.9,98.0,26367,0.2,fill and GDS on top-12's detailed route (no ECO); signoff lvs passes; signoff drc stopped unfinished after 2 h

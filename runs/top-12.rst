@@ -149,6 +149,15 @@ on that GDS::
            fail pending/*: nothing fails under the pending row ase_top:lvs: remove the row
 
 Every LVS item passed, and the one failure is the pending row that no
-longer has a miss under it. The row is removed. The DRC result follows
-below when the check has finished.
+longer has a miss under it. The row is removed.
+
+The DRC check had not finished after 2 hours at 4 jobs, with 442 windows
+of the die run, and was stopped with the session, so it gave no verdict.
+The markers in the windows it had finished were read from its result files
+only to see where work lies. The most frequent rules were via enclosure
+rules (V4.M5.AUX.2, V7.M8.AUX.2, V2.M3.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2) and
+LIG.S.4-5. V7.M8.AUX.2 and V6.M7.AUX.2 belong to the top's own M7 and M8
+grid, which has been redrawn since. Which rules the check counts as those
+of a stock block was not seen. The run needs to be repeated on the new grid
+with time for the whole die.
 

@@ -61,7 +61,7 @@ on the SRAMs' typical-only Liberty are estimates.
 | Top clock-pin slew at TT | at most 60 ps | 77.8 ps on 3 pins | signoff-03 |
 | Top own cells | about 14,000 planned, 28,000 limit | 27,335 at global route (top-14); 26,506 after the ECO (top-12) | top-14, top-12 |
 | Top static IR drop | 2.0% | VDDS 3.30%, VDD 2.47%, VSS 3.53% (signoff-03); with the new grid 1.20%, 1.37%, 1.54% in the project's own analysis of the same routed top, not a sign-off figure | signoff-03, spec section 5.4 |
-| Top DRC, LVS | no error class beyond a stock block's | LVS passes (metal traced to cell and slice pins); DRC on the same GDS had not finished when this was written | top-12 |
+| Top DRC, LVS | no error class beyond a stock block's | LVS passes (metal traced to cell and slice pins); DRC gave no verdict: stopped unfinished after 2 hours (442 windows) | top-12 |
 | Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 |
 | Flat timing across the hierarchy | 0 ps | setup -40.6 ps at SS (as the top's own); hold -84.9 ps at SS, -65.7 ps at FF (func) | fourstate-02 |
 | Top channels | at most 12 um | 9.99 um widest | `make check-outline`, signoff-03 |
