@@ -28,3 +28,4 @@ slice-15,ase_slice,9_global_route,-16.5,,-83.8,-20.2,0,not routed,4085.8,54.8,32
 top-13,ase_top,9_global_route,-20.4,9.0,-201.3,4.0,0,not routed,3940.5,73.4,27265,0.2,port buffers at their pins; stream port registers on trees of their own; slices at their register latency (182.5 ps); second balance on routed parasitics
 top-14,ase_top,9_global_route,-25.3,2.1,-107.1,7.4,0,not routed,3944.2,73.4,27335,0.2,as top-13 with input-capturing port registers 20 ps after the mean; no stream port path fails; worst is inside the merge
 top-12-layout,ase_top,11_finish,-78.0,125.6,-953.6,6.3,0,no verdict,3812.9,98.0,26367,0.2,fill and GDS on top-12's detailed route (no ECO); signoff lvs passes; signoff drc stopped unfinished after 2 h
+ir-01,ase_top,3_pdn,,,,,n/r,not run,,,,,top grid redrawn from the IR maps; working analysis on the signoff-03 routed top: VDD 1.37%, VDDS 1.20%, VSS 1.54% (old grid 2.47%, 3.30%, 3.53%)

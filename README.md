@@ -34,9 +34,12 @@ figures are from `signoff` on commit 5cb8e3b, and mutant figures from
 mutant-01 (commit ecfc57f). Slice figures are from slice-14 (commit
 02c8bdd). Top sign-off figures are from signoff-03 (commit 85ad941) on the
 old clock tree, top-12 figures from its routed ECO (commit 73b44a6 with the
-ECO fix of 2effd56), and top-14 figures from global routing on the scripts
-of commit 1e8e4a5. Four-state and flat timing figures are from
-fourstate-02 (commit 6c8576a) on the signoff-03 netlists. Figures that rest
+ECO fix of 2effd56), the top's layout checks from top-12-layout (the
+top-12 database finished and checked on commit ac00223), and top-14
+figures from global routing on the scripts of commit 1e8e4a5. The new
+grid's IR figures are from ir-01 (commit 6e72092). Four-state and flat
+timing figures are from fourstate-02 (commit 6c8576a) on the signoff-03
+netlists. Figures that rest
 on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
@@ -60,9 +63,9 @@ on the SRAMs' typical-only Liberty are estimates.
 | Top slew | at most 320 ps | 104 pins over at SS, worst 463.2 ps (signoff-03); 2 pins, worst 328.5 ps after the ECO (top-12) | signoff-03, top-12 |
 | Top clock-pin slew at TT | at most 60 ps | 77.8 ps on 3 pins | signoff-03 |
 | Top own cells | about 14,000 planned, 28,000 limit | 27,335 at global route (top-14); 26,506 after the ECO (top-12) | top-14, top-12 |
-| Top static IR drop | 2.0% | VDDS 3.30%, VDD 2.47%, VSS 3.53% (signoff-03); with the new grid 1.20%, 1.37%, 1.54% in the project's own analysis of the same routed top, not a sign-off figure | signoff-03, spec section 5.4 |
-| Top DRC, LVS | no error class beyond a stock block's | LVS passes (metal traced to cell and slice pins); DRC gave no verdict: stopped unfinished after 2 hours (442 windows) | top-12 |
-| Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 |
+| Top static IR drop | 2.0% | VDDS 3.30%, VDD 2.47%, VSS 3.53% (signoff-03); with the new grid 1.20%, 1.37%, 1.54% in the project's own analysis of the same routed top, not a sign-off figure | signoff-03, ir-01 |
+| Top DRC, LVS | no error class beyond a stock block's | LVS passes (metal traced to cell and slice pins); DRC gave no verdict: stopped unfinished after 2 hours (442 windows) | top-12-layout |
+| Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 (commit 73b44a6) |
 | Flat timing across the hierarchy | 0 ps | setup -40.6 ps at SS (as the top's own); hold -84.9 ps at SS, -65.7 ps at FF (func) | fourstate-02 |
 | Top channels | at most 12 um | 9.99 um widest | `make check-outline`, signoff-03 |
 | Scan chains | every flop but synchronizers, at most about 1,300 a chain | slice 4 x 916; top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`; every chain shifts | scan-01, `make scan-shift-slice scan-shift-top` |
