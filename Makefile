@@ -114,10 +114,10 @@ signoff-top: sram-views
 # and the layout checks. Steps that would build the same file never run
 # together, so every step that reads a flow result waits for the step that
 # builds it.
-STEP_DIR        := $(abspath $(BUILD))/signoff/steps
-STEP_FLOW_JOBS  ?= 12
-STEP_SIDE_JOBS  ?= 3
-STEP_SIGNOFF_JOBS ?= 8
+STEP_DIR          := $(abspath $(BUILD))/signoff/steps
+STEP_FLOW_JOBS    ?= 12
+STEP_SIDE_JOBS    ?= 3
+STEP_SIGNOFF_JOBS ?= 10
 
 step_flow     := FLOW_THREADS=$(STEP_FLOW_JOBS)
 step_side     := FLOW_THREADS=2 THREADS=2 CHECKS_THREADS=2 SIGNOFF_JOBS=$(STEP_SIDE_JOBS)
