@@ -87,7 +87,7 @@ ci: ci-function ci-flow ci-early
 SCAN_SHIFT_TARGETS ?= scan-shift-slice scan-shift-top
 FOURSTATE_TARGETS  ?= fourstate-reset fourstate-power fourstate-netlist-reset fourstate-netlist-power
 SIGNOFF_FLAGS      ?=
-SIGNOFF_STEPS := slice-gds slice-views top-gds signoff-slice bump-sources-check signoff-top \
+SIGNOFF_STEPS := slice-abstract slice-gds top-scan-chains slice-views top-gds signoff-slice bump-sources-check signoff-top \
                  $(SCAN_SHIFT_TARGETS) $(FOURSTATE_TARGETS) \
                  check-slvt check-outline flat-timing upf-check
 
@@ -109,8 +109,10 @@ signoff-top: sram-views
 # Step schedule
 # ----------------------------------------------------------------------------
 # Threads of the machine's 15 cores are shared out by phase. The slice's
-# flow runs with the RTL benches beside it, the top's flow with the slice's
-# sign-off and scan shift, and the top's sign-off with the netlist benches
+# flow runs with the RTL benches beside it, and the top's synthesis and
+# placement on the slice's abstract beside the slice's clock tree and
+# routing. The rest of the top's flow runs with the slice's sign-off and
+# scan shift, and the top's sign-off with the netlist benches
 # and the layout checks. Steps that would build the same file never run
 # together, so every step that reads a flow result waits for the step that
 # builds it.
@@ -127,7 +129,9 @@ step_settings.sram-views              :=
 step_settings.fourstate-reset         := $(step_side)
 step_settings.fourstate-power         := $(step_side)
 step_settings.upf-check               := $(step_side)
+step_settings.slice-abstract          := $(step_flow)
 step_settings.slice-gds               := $(step_flow)
+step_settings.top-scan-chains         := FLOW_THREADS=$(STEP_SIDE_JOBS)
 step_settings.slice-views             := $(step_flow)
 step_settings.top-gds                 := $(step_flow)
 step_settings.signoff-slice           := $(step_side)
@@ -153,12 +157,14 @@ $(STEP_DIR)/%.step:
 
 step = $(STEP_DIR)/$(1).step
 
-$(call step,slice-gds):               | $(call step,sram-views)
+$(call step,slice-abstract):          | $(call step,sram-views)
+$(call step,slice-gds):               | $(call step,slice-abstract)
+$(call step,top-scan-chains):         | $(call step,slice-abstract)
 $(call step,slice-views):             | $(call step,slice-gds)
 $(call step,fourstate-reset):         | $(call step,sram-views)
 $(call step,fourstate-power):         | $(call step,fourstate-reset)
 $(call step,upf-check):               | $(call step,sram-views)
-$(call step,top-gds):                 | $(call step,slice-views)
+$(call step,top-gds):                 | $(call step,slice-views) $(call step,top-scan-chains)
 $(call step,signoff-slice):           | $(call step,slice-views)
 $(call step,scan-shift-slice):        | $(call step,slice-views)
 $(call step,bump-sources-check):      | $(call step,top-gds)

@@ -13,11 +13,11 @@ SLICE_BUILD := $(FLOW_BUILD)/slice
 TOP_BUILD   := $(FLOW_BUILD)/top
 SLICE_VIEWS_DIR := $(SLICE_BUILD)/views
 
-# The top is synthesized and placed on the routed slice's views. CI stops at
-# the top's synthesis and reads the placement abstract instead
-# (SLICE_PLACE_SOURCE = abstract), which needs no routed slice. From the
-# clock tree on, the top always reads the routed views.
-SLICE_PLACE_SOURCE ?= views
+# The top is synthesized and placed on the slice's placement abstract, so
+# that it can run beside the slice's clock tree and routing. From the clock
+# tree on, the top reads the routed views (SLICE_PLACE_SOURCE = views places
+# it on them instead).
+SLICE_PLACE_SOURCE ?= abstract
 ifeq ($(SLICE_PLACE_SOURCE),abstract)
 SLICE_PLACE_VIEWS := $(SLICE_BUILD)
 SLICE_PLACE_HASH  := $(SLICE_BUILD)/7_abstract.hash
