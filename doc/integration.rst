@@ -16,17 +16,19 @@ specification, and this document gives what is needed to place the block,
 connect it and bring it up.
 
 Every figure is marked with the run that measured it, by the run names of
-the project's run table. The block is not signed off, and section 10 lists
-what is still open.
+the project's run table and run records. The block is not signed off, and
+section 10 lists what is still open.
 
 1.1 Hand-off views
 ------------------
 
 ``make handoff`` writes the views of each level from its final database
 into a folder of its own, ``build/handoff/ase_top`` and
-``build/handoff/ase_slice``, each with a ``SHA256SUMS`` file. The slice's
-views are those that the top was built and signed off on. Table 1.1 lists
-the files of one level.
+``build/handoff/ase_slice``, each with a ``SHA256SUMS`` file. The views of
+handoff-01 pair the slice of slice-14 with the top of signoff-03, which was
+built and timed on the views of slice-13. The two slice LEF views are
+identical, and the slice's timing views are those of slice-14, after its
+routed ECO. Table 1.1 lists the files of one level.
 
 .. table:: Table 1.1. Hand-off views of a level
 
@@ -45,10 +47,11 @@ the files of one level.
 
 The modes are ``func``, ``sleep`` and ``shift`` at the top and ``func`` and
 ``shift`` at the slice (design specification, Table 2.2). Read back into
-OpenSTA, the netlist, parasitics and ``func`` constraints of each level give
-the sign-off slacks at SS within 0.3 ps (handoff-01). The ``shift`` SDC
-holds ``scan_en`` at 1, and OpenSTA then passes no clock through the clock
-gates, so the registers behind them are left untimed in that mode, 7,050
+OpenSTA at SS, the netlist, parasitics and ``func`` and ``sleep``
+constraints of each level give the sign-off slacks within 0.3 ps
+(handoff-01). Hold at FF was not read back. The ``shift`` SDC holds
+``scan_en`` at 1, and OpenSTA then passes no clock through the clock gates,
+so the registers behind them are left untimed in that mode, 7,050
 endpoints at the top. Each SDC holds the
 port budgets of section 4 against a named reference register, the register
 nearest the mean clock arrival, so it is only valid with the netlist it was
@@ -107,8 +110,9 @@ the span along the edge measured from the die origin.
    ====================================================== ======= ========= =======================
 
 The north pins lie over the two middle slice columns and the DMA pins over
-the spine. The pin positions are those of the placed database of top-12
-and of signoff-03, which share the floorplan.
+the spine. The pin positions are those of the top's LEF view of
+handoff-01, written from the database of signoff-03, whose floorplan
+top-12, top-13 and top-14 share.
 
 2.3 Bumps and supplies
 ----------------------
@@ -116,19 +120,28 @@ and of signoff-03, which share the floorplan.
 The block takes its supplies from bumps on a 50 um grid, the first at
 (25, 25) um from the die origin, 14 columns by 7 rows. The bump in column
 c and row r carries VDD when (c + r) mod 3 is 0, VDDS when it is 1 and VSS
-when it is 2. Each bump lands on its net's M9 and M8 straps, which run
-under every bump column and row. Table 2.3 gives the supply nets.
+when it is 2. Each bump's pad covers M9 and M8 straps of its own net.
+
+Two grids exist. The hand-off views of handoff-01 and the GDS of top-12
+carry the first grid, with one 1.6 um strap of each net every 50 um beside
+each bump column and row. The flow now draws the grid of ir-01, with a
+2 um strap of each net every 10 um, of which the VDDS strap of every fifth
+group lies on a bump column or row. No finished database or hand-off view
+has the new grid yet. Table 2.3 gives the supply nets with the M9 straps of
+both grids.
 
 .. table:: Table 2.3. Supply nets
 
-   ======= ======= ============================== ======================================
-   Net     Bumps   Straps under the bumps         Supplies
-   ======= ======= ============================== ======================================
-   VDD     33      M9 at x = 22.08 + 50 c um      The top's own cells, clamps, DMA stages
-   VDDS    33      M9 at x = 25.28 + 50 c um      The slices, switched by the card
-   VSS     32      M9 at x = 28.48 + 50 c um      Ground of both
-   ======= ======= ============================== ======================================
+   ======= ======= ========================= ============================ ======================================
+   Net     Bumps   M9, first grid            M9, grid of ir-01            Supplies
+   ======= ======= ========================= ============================ ======================================
+   VDD     33      x = 22.08 + 50 c um       x = 21.668 + 10 k um         The top's own cells, clamps, DMA stages
+   VDDS    33      x = 25.28 + 50 c um       x = 25.000 + 10 k um         The slices, switched by the card
+   VSS     32      x = 28.48 + 50 c um       x = 28.332 + 10 k um         Ground of both
+   ======= ======= ========================= ============================ ======================================
 
+The bump counts are those of ``make bump-sources`` (check-02), and the
+offsets those of the bump feed points in ``signoff/ase_top.bumps.toml``.
 The M8 straps lie at the same offsets in y. VDDS has no power switch on
 the chip. The card's regulator cuts and restores it, and the block only
 sequences the slices around it (section 6). Inside the block the slices
@@ -163,32 +176,46 @@ that meets a port must therefore be clocked as late as that mean arrival,
 or its own budget must be reduced by the difference. Table 3.2 gives the
 mean arrivals.
 
-.. table:: Table 3.2. Mean clock arrival at the port registers
+.. table:: Table 3.2. Mean clock arrival at the port registers, SS
 
-   ========== ======================== ============ ============ ============ ======================
-   Clock      Registers                SS           TT           FF           Run
-   ========== ======================== ============ ============ ============ ======================
-   clk_core   Top's own registers      610.5 ps     --           --           top-12, global route
-   clk_dma    DMA stage 1, west        651.0 ps     --           --           top-12, global route
-   clk_dma    DMA stage 3, east        662.1 ps     --           --           top-12, global route
-   clk_core   All port registers       733.5 ps     547.2 ps     443.1 ps     signoff-03, extracted
-   clk_dma    All port registers       567.0 ps     435.9 ps     363.3 ps     signoff-03, extracted
-   ========== ======================== ============ ============ ============ ======================
+   ========== ================================ ============ ======================
+   Clock      Registers                        Arrival      Run
+   ========== ================================ ============ ======================
+   clk_core   Balance target of every group    631.2 ps     top-14, global route
+   clk_core   Stream input registers           641.4 ps     top-14, global route
+   clk_core   Stream output registers          627.5 ps     top-14, global route
+   clk_core   Top's own registers              610.5 ps     top-12, global route
+   clk_dma    DMA stage 1, west                651.0 ps     top-12, global route
+   clk_dma    DMA stage 3, east                662.1 ps     top-12, global route
+   clk_core   Reference register of signoff-03 779.3 ps     signoff-03, extracted
+   ========== ================================ ============ ======================
 
-The clock distribution of top-12 replaces the tree of signoff-03. It has
-only been measured at SS on global routes, where every group of registers
-lies within 609.3 to 630.6 ps on ``clk_core`` and 642.7 to 662.1 ps on
-``clk_dma``. The hand-off Liberty of the top states the insertion delay of
-each clock of the database that it was written from.
+The reference register of signoff-03 is the response buffer entry
+``g_slice[7].u_response_buffer/g_entry[0].value[4]``, the register nearest
+the mean arrival on the tree builder's tree of top-11 (fourstate-02). The
+clock distribution of top-12 replaces that tree. It has only been measured
+at SS on global routes, where every group of registers lies within 609.3 to
+630.6 ps on ``clk_core`` and 642.7 to 662.1 ps on ``clk_dma`` (top-12),
+and within 617.9 to 641.4 ps on ``clk_core`` after the second balance on
+routed parasitics (top-14). Arrivals at TT and FF, and that of the
+``clk_dma`` reference of signoff-03 (``u_dma_stage1/out_data[388]``), are
+not given in any run record. The hand-off
+Liberty of the top states the insertion delay of each clock of the
+database that it was written from.
 
 Each slice is clocked through a clock gate in the top, and its own tree
 adds the insertion delay of Table 3.3, as stated in the slice's Liberty
 views. The latest point of that range is an SRAM clock pin. The slice's
-registers have a mean clock latency of 182.5 ps at SS and 116.4 ps at FF
-(slice-13), which the views stage writes beside each Liberty view, and the
-top's clock distribution counts each slice at its clock pin's arrival plus
-that mean (top-14). Runs up to top-12 used the midpoint of the SS range,
-207.5 ps.
+registers have a mean clock latency of 182.5 ps at SS on the views of
+slice-13 (top-13), and 182.4 ps at SS and 116.4 ps at FF on those of
+slice-14 (slice-15). The views stage writes this mean beside each Liberty
+view, and the top's clock distribution counts each slice at its clock
+pin's arrival plus that mean (top-13, top-14). Runs up to top-12 used the
+midpoint of the SS range, 207.5 ps on the views of slice-13.
+
+The SS and FF figures of Table 3.3 are those of slice-15, Table 4.1. The
+TT figures are read from the typical Liberty view that handoff-01 wrote,
+and no run record prints them.
 
 .. table:: Table 3.3. Slice insertion delay, slice-14
 
@@ -232,7 +259,7 @@ In the ``shift`` mode both clocks run at 10 ns. ``rst_core_n``,
 ``rst_dma_n``, ``pm_off_req`` and ``pm_power_good`` are asynchronous. Each
 enters a two-flop synchronizer, may change at any time, and must reach the
 first flop within 1.0 ns of wire and buffering inside the block, which
-sign-off checks. The scan budget of 100 ps is the tester's side and leaves
+the constraints set as a maximum delay for the sign-off timing. The scan budget of 100 ps is the tester's side and leaves
 the spine time to reach the slices at the functional period.
 
 5 Resets
@@ -365,9 +392,14 @@ cycle with ``scan_en`` at 0, timed by the ``func`` mode.
 
 ``scan_en`` must be held at 0 in functional use, and the ``func`` and
 ``sleep`` modes are timed only with it at 0. At 1 it opens the slice clamps
-and the slice clock gates, whatever the sequencer's state. While
+and every clock gate of the block (the slice gates, the response buffer
+entry gates and the DMA stage gates), whatever the sequencer's state. While
 ``scan_en`` is 0 every ``scan_out`` is 0, and ``scan_in`` is not used, but
 it must be driven.
+
+``scan_en`` may change only while both clocks run at the 10 ns shift
+period. No sign-off mode times a change of ``scan_en``, because every mode
+holds it constant, and the flow times its setup at the shift period only.
 
 9 Power and IR drop
 ===================
@@ -393,20 +425,24 @@ power at SS by supply (signoff-03).
 
 The static drop must stay within 2.4% of the supply at this workload, of
 which the top keeps 2.0% from the bumps and each slice 0.4% from its pins.
-Table 9.2 gives the measured drops.
+Table 9.2 gives the measured drops. The sign-off figures of the top are
+those of the first grid. The grid of ir-01 was analysed by the project's
+own static analysis of the same routed top, with the same cell power, and
+has not been through a sign-off run.
 
 .. table:: Table 9.2. Static IR drop at the peak workload
 
-   ============== ========= ========= ========== ===============================================
-   Net            Limit     Drop      At 0.63 V  Worst place
-   ============== ========= ========= ========== ===============================================
-   VDDS, top      2.0%      3.30%     20.8 mV    Slice 6
-   VDD, top       2.0%      2.47%     15.5 mV    Output buffers at the east edge
-   VSS, top       2.0%      3.53%     22.3 mV    Input buffers at the west edge
-   Slice          0.4%      0.32%     2.0 mV     From its M6 pins, slice-13 database
-   ============== ========= ========= ========== ===============================================
+   ========== ======= ========== ========= ========== =================================== ==================
+   Net        Limit   First grid At 0.63 V New grid   Worst place, new grid               Runs
+   ========== ======= ========== ========= ========== =================================== ==================
+   VDDS, top  2.0%    3.30%      20.8 mV   1.20%      Slice 2, ``g_slice[2].u_slice``     signoff-03, ir-01
+   VDD, top   2.0%    2.47%      15.6 mV   1.37%      DMA stage 2, middle of the spine    signoff-03, ir-01
+   VSS, top   2.0%    3.53%      22.2 mV   1.54%      DMA input buffer at the west edge   signoff-03, ir-01
+   Slice      0.4%    0.32%      2.0 mV    --         From its M6 pins, slice-13          signoff-02
+   ========== ======= ========== ========= ========== =================================== ==================
 
-The top's drops are over the limit (section 10).
+With the first grid the top's drops are over the limit, the worst VDD and
+VSS points at the port buffers of the die edges (signoff-03).
 
 10 Open items
 =============
@@ -415,26 +451,38 @@ The block is not signed off. The following items are open, each with its
 figure in the list of pending items:
 
 - Top timing after extraction, setup -40.6 ps and hold -24.7 ps at SS and
-  -21.5 ps at FF, on the clock tree of signoff-03. The clock distribution
-  of top-12 is routed with no violations and is at -28.4 ps on an
-  operation input at global route, but has not been extracted, finished
-  or signed off. The latencies of section 3.2 will change with it.
-- Top slew, 104 pins over 320 ps at SS (worst 463.2 ps), and clock-pin slew
-  of 77.8 ps at TT against 60 ps on 3 pins, both on the tree of signoff-03.
-- Top static IR drop over its 2.0% on every net (Table 9.2).
-- Top DRC and LVS have not run, because the top had no GDS in signoff-03.
-- Flat timing of both levels fails in the ``func`` mode, hold -114.1 ps at
-  SS and -65.7 ps at FF, setup -32.5 ps.
-- The four-state reset run on the final netlists gives two wrong answers
-  after reset, and the power cycle on the final netlists has not run.
+  -21.5 ps at FF, on the tree builder's clock tree (signoff-03). The clock
+  distribution of top-12 is routed with no violations, and after its
+  routed ECO the flow's extraction gives -48.0 ps of setup and +4.7 ps of
+  hold (top-12). top-14, with the port buffers at their pins and the stream
+  port clock groups, is at -25.3 ps at global route inside the merge and
+  has not been routed in detail. The latencies of section 3.2 will change
+  with it.
+- Top slew, 104 pins over 320 ps at SS (worst 463.2 ps) in signoff-03, and
+  2 pins (worst 328.5 ps) after the routed ECO of top-12. Clock-pin slew of
+  77.8 ps at TT against 60 ps on 3 pins (signoff-03), not yet measured on
+  the clock distribution of top-12.
+- Top static IR drop over its 2.0% on every net with the first grid
+  (signoff-03). The grid of ir-01 has only the project's own analysis
+  behind it (Table 9.2).
+- Top DRC gave no verdict. On the GDS of top-12 it was stopped unfinished
+  after 2 hours, and LVS passed on the same GDS (top-12-layout). Neither
+  has run on a GDS with the grid of ir-01.
+- Flat timing of both levels misses hold in the ``func`` mode, -84.9 ps at
+  SS and -65.7 ps at FF, from slice output registers into the top, and
+  gives the top's own setup of -40.6 ps (fourstate-02). The flat run leaves
+  out the slice side of the nets that cross into a slice, so these hold
+  figures are pessimistic by up to about 60 ps.
 - The top has no row in the sign-off record yet, and ``make signoff`` has
   not run from an empty build.
-- One mutant of the sequencer's slice reset term survives. It changes no
-  port in any run.
-- The top's power grid has 100 places where an M7 strap overlaps an M6
-  strap by 8 nm without a via.
+
+The mutant of the sequencer's slice reset term is killed only by the
+testbench's scan_reset run, which applies a core reset of one cycle with
+``scan_en`` at 1 and runs on the RTL alone. The design's own bench runs do
+not kill it, because no core reset of the minimum length shows it
+(mutant-01).
 
 The hand-off views of handoff-01 were built from the finished databases of
-slice-14 and of signoff-03. No finished database of top-12 exists yet, so
-no hand-off view of the current top clock distribution has been written,
-and DRC and LVS have not run on any top GDS.
+slice-14 and of signoff-03. No finished database of top-12 or a later top
+exists, so no hand-off view of the current top clock distribution or grid
+has been written. DRC and LVS have not run on the top GDS of handoff-01.
