@@ -568,12 +568,14 @@ um. Like the slice's, the outline is fixed at first synthesis.
 
 The top's own logic was estimated at 14,000 cells, and the specification's
 limit is twice that, 28,000. Synthesis gave 15,862 cells. Placement, the
-clock distribution and repair added 10,505 more, among them 4,423 hold
-buffers and 714 clock buffers, for 26,367 at global route (top-12). That
-leaves 1,633 cells, 5.8% of the limit, for the routed ECO. The estimate
-made no allowance for hold repair, which the scan paths and the 512 DMA
-inputs need against a clock that arrives at about 610 ps. With the tree
-builder's clock tree of top-11 the count was 28,531, over the limit.
+clock distribution and repair added 10,505 more, among them 4,325 hold
+buffers at the clock tree stage and 714 clock buffers, for 26,367 at
+global route (top-12). With the stream port clock groups of top-14 the
+count at global route is 27,335, which leaves 665 cells, 2.4% of the
+limit, for the routed ECO. The estimate made no allowance for hold
+repair, which the scan paths and the 512 DMA inputs need against a clock
+that arrives at about 610 ps. With the tree builder's clock tree of
+top-11 the count was 28,531, over the limit.
 
 The operation and response streams enter at the north edge over the two
 middle columns and run on M7 over the north slices, which route only up to
@@ -717,9 +719,10 @@ than 5 um. Table 5.9 gives the resistance of each part of the grid.
 Table 5.10 splits the worst drop of each net at the measured peak workload
 by part. The drop at a layer is the mean over that layer's nodes near the
 worst point, within 5 um for VDD and VSS and above the worst pin for VDDS.
-The figures come from a static analysis of the routed top of the first full
-sign-off with this grid in place of its own and the same cell power. The
-sign-off's IR check of the final layout is the reference.
+The figures come from the project's own static analysis of the routed top
+of signoff-03 with this grid in place of its own and the same cell power
+(ir-01), and are not sign-off figures. The sign-off's IR check of the
+final layout is the reference.
 
 .. table:: Table 5.10. Worst static drop of the top by part
 
@@ -756,11 +759,11 @@ cells enter only in timing repair.
 
 The peak workload is the testbench's workload run of section 8.2, 3,619 ns
 at two operations a cycle. Its power at SS is 172.2 mW, or 623.4 nJ over
-the run (signoff-03). Table 5.7 gives it by supply net. The slices' figure
+the run (signoff-03). Table 5.11 gives it by supply net. The slices' figure
 is that of the slice's own sign-off run, and the SRAMs in it are the
 estimates of section 5.4, so every figure here is an estimate.
 
-.. table:: Table 5.7. Power at the peak workload by net, SS, signoff-03
+.. table:: Table 5.11. Power at the peak workload by net, SS, signoff-03
 
    ======= ====================================== =========== ============ ==========
    Net     Load                                   Power (mW)  Current (mA) Share
@@ -799,7 +802,11 @@ and late. The SRAM macros carry 10%, because their Liberty is typical only
    Setup   SS, 0.63 V, 100 C          maximum  5%, SRAM 10%
    Hold    SS, 0.63 V, 100 C          maximum  5%, SRAM 10%
    Hold    FF                         minimum  5%, SRAM 10%
+   Both    TT, ``func`` mode only     --       5%, SRAM 10%
    ======= ========================== ======== =============
+
+The ``func`` mode is also timed at TT, where the clock-pin slew limit of
+60 ps applies.
 
 6.2 Port budgets
 ----------------
@@ -878,7 +885,7 @@ on the first stage of one. Each slice has four chains on its gated
 ``clk_core``. The top has four chains of its core flops and two of the
 DMA flops, on the scan ports of the interface specification, Table 8.1. Each
 chain holds at most about 1,300 flops, 13 us of shift at 100 MHz. Table 6.5
-gives the chain lengths after stitching.
+gives the chain lengths after stitching (scan-01).
 
 .. table:: Table 6.5. Scan chains
 
@@ -915,11 +922,12 @@ group of sinks is then brought to one mean arrival at SS by delay buffers
 in front of its driver, once on placement parasitics in the clock tree
 stage and once more on routed parasitics in global routing. A slice counts
 as its clock pin's arrival plus the mean clock latency of its own
-registers (182.5 ps at SS for slice-13), which the slice's views stage
-writes beside its Liberty view. The midpoint of the Liberty view's clock
-tree path, 207.5 ps, stands 25 ps later because its latest point is an SRAM
-clock pin, and balancing against it had clocked the response buffer entries
-25 ps after the slice registers that feed them.
+registers (182.5 ps at SS on the views of slice-13, top-13), which the
+slice's views stage writes beside its Liberty view. The midpoint of the
+Liberty view's clock tree path, 207.5 ps, stands 25 ps later because its
+latest point is an SRAM clock pin, and balancing against it had clocked
+the response buffer entries 25 ps after the slice registers that feed them
+(slice-15).
 
 The ``clk_core`` trunk runs from the port down the channel between the two
 middle slice columns to the middle of the spine. There it feeds one line
@@ -937,8 +945,9 @@ capture ``op_valid``, ``op_data`` and ``rsp_ready`` and one for the 259 that
 drive ``op_ready``, ``rsp_valid`` and ``rsp_data``. The port budgets count
 from the mean arrival of the top's registers, so a port register clocked
 before that mean loses the difference. Inside the register tree the
-dispatch grant registers had been clocked 72 ps early, and the operation
-input path missed setup by that much. The input-capturing group is
+dispatch grant registers had been clocked 72 ps before the reference
+register, and the operation input path missed setup by 28.4 ps at global
+route (top-12). The input-capturing group is
 balanced to 20 ps after the mean. An input budget takes the full 5% OCV on
 both clock paths, about 60 ps at 600 ps of latency, because the reference
 register shares no clock path with the capturing one. With an input delay
@@ -1100,7 +1109,8 @@ The installed ``signoff`` command is the project's sign-off. Each level has
 a sign-off configuration that includes the specification's limits. The
 command checks the
 testbench on the RTL and the netlists, coverage and mutants, equivalence,
-clock-domain crossings, timing in all modes at the slow and fast corners,
+clock-domain crossings, timing in all modes at the slow and fast corners
+and in the ``func`` mode at the typical corner,
 placement, routing, the power grid, static IR drop, DRC and LVS. Scripts of
 the project cover the rest: a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, a
@@ -1113,8 +1123,8 @@ has been run and what has not.
 --------------
 
 The RTL is frozen at commit 7fc9488, the last commit that changed rtl/. At
-freeze both levels pass the testbench and the mutant check, coverage is
-100% of lines and branches at both levels, and the slice is routed at the
-real clock. Every later change to rtl/ names its reason in its commit
+freeze both levels passed the testbench and the mutant check, and coverage
+was 100% of lines and branches at both levels (coverage-01). The slice was
+routed at the real clock (slice-13). Every later change to rtl/ names its reason in its commit
 message: a report, a review finding or a failing test. From freeze on, CI
 also runs the coverage check at both levels.
