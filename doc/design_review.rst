@@ -5,15 +5,15 @@ Ullmannite-ASE Design Review
 1 Method
 ========
 
-The architecture of Ullmannite-ASE was reviewed twice by working concrete
+The architecture of Ullmannite-ASE was checked twice by working concrete
 cases through it step by step: area and pin counts against the floorplan,
 timing budgets across the boundaries and corners, the clock and power plans,
 and the design's hazards. A fault was recorded only with a case that fails.
-The first review gave R1 to R12, and the second, of the revised
+The first pass gave R1 to R12, and the second, of the revised
 architecture, gave S1 to S4. Every fault was then fixed in the architecture
 or kept for a stated reason.
 
-The first review also recomputed these figures and found them to hold: the
+The first pass also recomputed these figures and found them to hold: the
 one-to-one vertex hash, the rehash split with wrapped entries, the directory
 field widths (40 of 64 bits), the slice and top outlines, the pin and M7
 track counts at the north edge, the IR budget of 3% / 1.25 = 2.4%, the
@@ -25,8 +25,8 @@ period.
 
 Table 2.1 gives each fault with the case that fails, its severity, the fix or
 the reason for none, and the test or run that covers it. Testbench runs are
-named by their ``+test`` value (design specification, section 8.2). Runs
-marked planned have not been made yet.
+named by their ``+test`` value (design specification, section 8.2), and
+flow and sign-off runs by their run records.
 
 .. list-table:: Table 2.1. Review findings
    :header-rows: 1
@@ -47,7 +47,10 @@ marked planned have not been made yet.
        M8 straps. The 2.4% budget is shared as 0.4% in the slice and 2.0% in
        the top. Sign-off reads a run-time copy of the SRAM views without
        power groups (design specification, section 5.4).
-     - ``signoff`` ir at both levels on the workload run (planned)
+     - ``signoff`` ir at both levels on the workload run: the slice
+       passes at 0.32% (signoff-02), and the top fails at up to 3.53%
+       with its first grid (signoff-03). The redrawn grid has the
+       project's own analysis only, 1.54% at worst (ir-01)
    * - R2
      - With a dispatch register per slice and wide response lanes, the
        middle of the spine needed about 1,900 horizontal tracks of about
@@ -57,7 +60,8 @@ marked planned have not been made yet.
        response that carries the index and no neighbor. The middle now
        carries 906 signals on about 1,595 tracks (design specification,
        section 5.3).
-     - Global-route congestion report of the top (planned)
+     - Global-route congestion report of the top: overflow 0 from top-11
+       on, after 424 at the west DMA entry in top-10
    * - R3
      - The hit latency used all 11 cycles, and lane 1 of two hits on one
        slice took 12.
@@ -121,8 +125,9 @@ marked planned have not been made yet.
      - Top registers fed by a slice load only with a valid bit that has a
        reset, ``scan_out`` is ANDed with ``scan_en``, the project uses its
        own SRAM model, and INIT sweeps the inline store with the directory.
-     - Four-state power-down and power-up simulation of the final netlist,
-       and four-state reset simulation (both planned)
+     - Four-state power-down and power-up simulation and four-state reset
+       simulation, both passing on the RTL and the final netlists
+       (fourstate-01, fourstate-02)
    * - R10
      - A beat accepted as DRAIN began stayed in the skid register, and a
        CLEAR resumed traffic before the 256-cycle sweep had ended.
@@ -145,8 +150,9 @@ marked planned have not been made yet.
      - The flow's shift-mode SDC leaves ``scan_en`` free, and only the
        sign-off shift mode holds it at 1 (design specification, section
        6.4).
-     - ``signoff`` timing, shift-mode hold behind the slice clock gates
-       (planned)
+     - ``signoff`` timing, shift-mode hold behind the clock gates, timed
+       at the top in signoff-03 at -24.1 ps at SS (fourstate-02, Table
+       3.1), which is still open
    * - S1
      - A barrier that dispatched operations younger than its packet let a
        CLEAR erase acknowledged inserts, with CLEAR in lane 0 and an INSERT

@@ -22,9 +22,9 @@ requests collide. Table 1.1 lists them.
    Slice pipeline     model/ase_pipeline.m   1,007,012    32 to 39 s   pass
    ================== ====================== ============ ============ ========
 
-The times are those reported by the verifiers in two runs on 4 threads on
-the shared build machine. Both models stay well inside the limit of five
-minutes.
+The times are those reported by the verifiers in two runs of ``make
+model`` on 4 threads on the build machine, which have no run record. Both
+models stay well inside the limit of five minutes.
 
 2 Message model
 ===============
