@@ -13,13 +13,15 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 signoff-03, commit 85ad941, reusing the cached stages of slice-13 and
 top-11): the slice ended SIGNOFF OPEN with only slew open, which the routed
 ECO stage has cleared since (slice-14), and the top ended SIGNOFF FAIL on
-timing, slew, IR drop, DRC and LVS. Since then the top has a clock
+timing, slew, clock-pin slew, IR drop, the missing record row, and DRC
+and LVS, which could not run without a GDS. Since then the top has a clock
 distribution laid out from the floorplan (top-12), port buffers at their
 pins and stream port clock groups balanced on routed parasitics (top-13,
-top-14), and a power grid sized from the IR maps. None of these has been
-through a sign-off run, and `make signoff` has not yet run from an empty
-build. Every miss stands in `signoff/pending`. The RTL is frozen at commit
-7fc9488.
+top-14), and a power grid sized from the IR maps (ir-01). LVS has passed
+on the GDS of top-12 and DRC gave no verdict there (top-12-layout). No
+full sign-off run has been made since signoff-03, and `make signoff` has
+not yet run from an empty build. Every miss stands in `signoff/pending`.
+The RTL is frozen at commit 7fc9488.
 
 ![Routed top level, run top-12 after detailed routing](runs/ase_top_routed.png)
 
@@ -28,10 +30,14 @@ build. Every miss stands in `signoff/pending`. The RTL is frozen at commit
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run it comes from (`runs/runs.csv` lists every run and
-`runs/*.rst` records each one that decided something). Bench and coverage
-figures are from `signoff` on commit 5cb8e3b, and mutant figures from
-mutant-01 (commit ecfc57f). Slice figures are from slice-14 (commit
+figure and the run it comes from. `runs/runs.csv` lists the flow runs with
+their figures, and `runs/*.rst` records each run that decided something,
+among them runs that have no row in the table: coverage-01, mutant-01,
+scan-01, fourstate-01, fourstate-02, signoff-01 and signoff-02. Bench figures are those
+of `runs/signoff.csv`, written by the slice's sign-off rerun of
+signoff-02, and coverage-01 and mutant-01 gave the same figures again.
+Coverage figures are from coverage-01, and mutant figures from mutant-01
+(commit ecfc57f). Slice figures are from slice-14 (commit
 02c8bdd). Top sign-off figures are from signoff-03 (commit 85ad941) on the
 old clock tree, top-12 figures from its routed ECO (commit 73b44a6 with the
 ECO fix of 2effd56), the top's layout checks from top-12-layout (the
@@ -152,8 +158,9 @@ The test command, run by CI, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the slice through synthesis, placement and scan stitching with the
 floorplan and chain checks and a shift through every chain, the top's
-synthesis, and the early constraint checks at both levels. It took 22
-minutes on a clean clone of commit 6e9b09d. Other targets:
+synthesis, and the early constraint checks at both levels. A run on a
+clean clone of commit 6e9b09d took 22 minutes, and that run has no record
+in `runs/`. Other targets:
 
 | Target | What it does |
 |---|---|
