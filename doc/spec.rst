@@ -813,7 +813,9 @@ The ``func`` mode is also timed at TT, where the clock-pin slew limit of
 
 Table 6.2 gives the port budgets. They count from the mean clock arrival at
 the port registers. Top inputs are driven by a BUFx2_ASAP7_75t_R, and top
-outputs drive 10 fF.
+outputs drive 10 fF. The scan ports keep 100 ps for the tester, so that
+the top has 700 ps to reach the slices' 800 ps budget for ``scan_en`` and
+``scan_in``. ``scan_en`` carries its budget on both clocks.
 
 .. table:: Table 6.2. Port budgets
 
@@ -825,6 +827,8 @@ outputs drive 10 fF.
    ``pm_ready_off``                             north      clk_core   --       560 ps
    ``dma_i_valid``, ``dma_i_data``              west       clk_dma    450 ps   --
    ``dma_o_valid``, ``dma_o_data``              east       clk_dma    --       450 ps
+   ``scan_en``, ``scan_in``, ``scan_out`` 0-35  south      clk_core   100 ps   100 ps
+   ``scan_en``, ``scan_in``, ``scan_out`` 36-37 south      clk_dma    100 ps   100 ps
    Slice ports on ``clk_core``                  port edge  clk_core   800 ps   800 ps
    ============================================ ========== ========== ======== ========
 

@@ -32,8 +32,9 @@ The RTL is frozen at commit 7fc9488.
 The table gives each target of the specification against the latest measured
 figure and the run it comes from. `runs/runs.csv` lists the flow runs with
 their figures, and `runs/*.rst` records each run that decided something,
-among them runs that have no row in the table: coverage-01, mutant-01,
-scan-01, fourstate-01, fourstate-02, signoff-01 and signoff-02. Bench figures are those
+among them runs that have no row in the table: check-01, check-02,
+coverage-01, fourstate-01, fourstate-02, mutant-01, scan-01, sdc-01,
+signoff-01 and signoff-02. Bench figures are those
 of `runs/signoff.csv`, written by the slice's sign-off rerun of
 signoff-02, and coverage-01 and mutant-01 gave the same figures again.
 Coverage figures are from coverage-01, and mutant figures from mutant-01
