@@ -1,6 +1,6 @@
-===========================================
+============================================
 signoff-02: First Full Sign-Off of the Slice
-===========================================
+============================================
 
 1 Run
 =====

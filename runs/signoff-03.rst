@@ -1,6 +1,6 @@
-===========================================
+=============================================
 signoff-03: First make signoff of Both Levels
-===========================================
+=============================================
 
 1 Run
 =====

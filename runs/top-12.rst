@@ -1,6 +1,6 @@
-==============================================
+=================================================
 top-12: Top Clock Distribution from the Floorplan
-==============================================
+=================================================
 
 1 Run
 =====
@@ -119,15 +119,21 @@ the 74 slew pins at SS, rerouted 241 nets and ended with no router
 violation, but stopped on the two pins left, as it is written to::
 
    flow: 10_eco before slow slew violators 74, capacitance violators 0, worst slew 504.1 ps (input687/A, limit 320.0)
+   flow: 10_eco before fast slew violators 14, capacitance violators 0, worst slew 416.0 ps (output1531/A, limit 320.0)
    flow: 10_eco after slow slew violators 2, capacitance violators 0, worst slew 328.5 ps (u_ingress/g_lane[0].u_decode/_72_/D, limit 320.0)
+   flow: 10_eco after fast slew violators 2, capacitance violators 0, worst slew 320.8 ps (u_ingress/g_lane[0].u_decode/_72_/D, limit 320.0)
    flow: 10_eco clk_core setup -48.0 ps
+   flow: 10_eco clk_dma setup 136.9 ps
    flow: 10_eco register to register setup -44.8 ps
    flow: 10_eco tns -722.2 ps
    flow: 10_eco hold 4.7 ps
+   flow: 10_eco cells 26506, clock buffers 714, cell area 3840.2 um2, SLVT 55 (0.2%), utilization 73.4%
    Error: 10_eco.tcl, 333 eco: 4 slew or capacitance violators left after extraction
 
-On extracted parasitics setup is -48.0 ps, worse than the -28.4 ps of
-global routing. Its detailed routing took 2 hours 10 minutes for 241 nets,
+The four violators left are two pins at SS and two at FF, the worst at the
+same decode input at both corners. On
+extracted parasitics setup is -48.0 ps, worse than the -28.4 ps of global
+routing. Its detailed routing took 2 hours 10 minutes for 241 nets,
 because the router reworks every tile in each pass. The two slew pins sit
 behind the op_data input buffers that placement had pulled into the spine,
 which top-13 moves to their pins. Fill, the GDS and the sign-off run of
