@@ -76,6 +76,10 @@ set_output_delay {*}$core_outside -min 0   $power_outputs
 # synchronizers. Their input delay only names the domain. The maximum delay
 # replaces the clock's setup check and bounds the wire to the first stage,
 # and hold is not checked because the synchronizer resolves any arrival.
+# Sign-off's crossing check finds each pin entering its own synchronizer,
+# and the bench check "core output changed ... away from the clk_core edge"
+# in tb/ase_tb.sv holds while the reset and power runs move these pins
+# between clock edges.
 set_input_delay {*}$core_outside 0 [concat $power_inputs $core_reset]
 set_max_delay 1000 -ignore_clock_latency -from [concat $power_inputs $core_reset]
 set_false_path -hold -from [concat $power_inputs $core_reset]
@@ -91,7 +95,9 @@ set_output_delay {*}$dma_outside -max 450 $dma_outputs
 set_output_delay {*}$dma_outside -min 0   $dma_outputs
 
 # The DMA reset is asynchronous and enters its own two-flop synchronizer,
-# named, bounded and without hold like the core reset.
+# named, bounded and without hold like the core reset. The bench check "DMA
+# output changed ... away from the clk_dma edge" in tb/ase_tb.sv covers it
+# in the same way, with the reset run dropping rst_dma_n between edges.
 set_input_delay {*}$dma_outside 0 $dma_reset
 set_max_delay 1000 -ignore_clock_latency -from $dma_reset
 set_false_path -hold -from $dma_reset

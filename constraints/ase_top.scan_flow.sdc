@@ -22,5 +22,8 @@ set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks
 # sign-off check times its setup at the functional period. The flow gives
 # its setup paths the shift period, which keeps the resizer from buffering
 # the die-wide enable net for 1 ns. Hold paths keep the functional check and
-# get hold repair.
+# get hold repair. No sign-off figure rests on this relaxed check, because
+# every sign-off mode holds scan_en by case analysis (ase_top.scan_held.sdc,
+# ase_top.shift_enable.sdc). No bench assertion covers it, so scan_en must
+# change only while both clocks run at the shift period.
 set_max_delay 10000 -from $scan_enable
