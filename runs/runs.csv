@@ -21,11 +21,21 @@ slice-13,ase_slice,12_views,30.5,,0.0,0.1,0,0,4045.6,54.6,31530,0.5,scan chains 
 top-10,ase_top,9_global_route,4.4,3.9,0.0,8.6,424,not routed,3655.3,73.3,25208,0.8,placed and clock tree on the routed slice views; global route overflow at the west DMA entry; clock skew 443 ps
 top-11,ase_top,9_global_route,-57.8,15.3,-267.7,0.6,0,not routed,3983.2,73.4,28531,1.0,DMA end stages 12 um in from the edges; overflow 0; clock skew 508 ps; op_data paths against the late mean arrival
 slice-14,ase_slice,12_views,36.7,,0.0,6.2,0,0,4048.9,54.6,31562,0.5,ECO stage 10_eco on the routed database (driver clone and 32 cells); extracted slew at most 286.1 ps at SS and 264.2 ps at FF; hold +6.2 ps
-top-12,ase_top,10_detail_route,-28.4,55.8,-242.8,2.1,0,0,3812.9,73.4,26367,0.2,clock distribution laid out from the floorplan; groups balanced at SS; 4325 hold buffers at the tree; cells under the limit
-signoff-03,both,11_finish,-40.6,33.4,-460.4,-21.5,0,0,3983.2,73.4,28531,1.0,make signoff on both levels; slice OPEN (slew only); top FAIL: slack, slew, clock slew, IR, no GDS for DRC/LVS, record; flat timing and four-state netlist reset fail
+top-12,ase_top,10_detail_route,-28.4,55.8,-242.8,2.1,0,0,3812.9,73.4,26367,0.2,clock distribution laid out from the floorplan; groups balanced at SS; 4325 hold buffers at the tree; cells under the limit; timing figures at global route (after the routed ECO: setup -48.0 ps extracted)
+signoff-03,both,11_finish,-40.6,33.4,-460.4,-21.5,0,0,3983.2,73.4,28531,1.0,"make signoff on both levels; slice OPEN (slew only); top FAIL: slack, slew, clock slew, IR, no GDS for DRC/LVS, record; flat timing and four-state netlist reset fail"
 handoff-01,both,13_handoff,-40.5,33.4,,,n/r,n/r,,,,,make handoff on copies of slice-14 and the signoff-03 top; views of both levels and SDC of every mode; read back in sta at SS they match sign-off
 slice-15,ase_slice,9_global_route,-16.5,,-83.8,-20.2,0,not routed,4085.8,54.8,32059,0.5,port registers on a clock branch of their own; band no narrower than the tree builder's; hold missed at SRAM write data; branch taken out
 top-13,ase_top,9_global_route,-20.4,9.0,-201.3,4.0,0,not routed,3940.5,73.4,27265,0.2,port buffers at their pins; stream port registers on trees of their own; slices at their register latency (182.5 ps); second balance on routed parasitics
 top-14,ase_top,9_global_route,-25.3,2.1,-107.1,7.4,0,not routed,3944.2,73.4,27335,0.2,as top-13 with input-capturing port registers 20 ps after the mean; no stream port path fails; worst is inside the merge
 top-12-layout,ase_top,11_finish,-78.0,125.6,-953.6,6.3,0,no verdict,3812.9,98.0,26367,0.2,fill and GDS on top-12's detailed route (no ECO); signoff lvs passes; signoff drc stopped unfinished after 2 h
-ir-01,ase_top,3_pdn,,,,,n/r,not run,,,,,top grid redrawn from the IR maps; working analysis on the signoff-03 routed top: VDD 1.37%, VDDS 1.20%, VSS 1.54% (old grid 2.47%, 3.30%, 3.53%)
+ir-01,ase_top,3_pdn,,,,,n/r,not run,,,,,"top grid redrawn from the IR maps; working analysis on the signoff-03 routed top: VDD 1.37%, VDDS 1.20%, VSS 1.54% (old grid 2.47%, 3.30%, 3.53%)"
+check-01,ase_slice,6_detail_place,,,,,n/r,n/r,,,,,floorplan check on a copy with bank 1 turned to MY: 4 items failed and exit 1; the placed slice as built passes; a missing file fails
+check-02,both,6_detail_place,,,,,n/r,n/r,,,,,project checks on the placed databases of slice-05 and top-06 pass; each was seen to fail on one bad input
+coverage-01,both,bench,,,,,n/r,n/r,,,,,line and branch coverage 100% at both levels after two exclusions of code that no input reaches
+fourstate-01,both,6_detail_place,,,,,n/r,n/r,,,,,four-state reset and power cycle pass on the synthesized and detail-placed netlists of both levels; final netlists not yet built
+fourstate-02,both,11_finish,-40.6,,,-84.9,n/r,n/r,,,,,final netlists: race through the clock tree fixed by 10 ps clock-to-output in the flop models; reset and power cycle pass; flat timing with each level's sign-off constraints
+mutant-01,ase_top,bench,,,,,n/r,n/r,,,,,power sequencer mutant 26 killed by a scan_reset run with a 1-cycle core reset and scan_en at 1
+scan-01,both,7_scan_chains,,,,,n/r,n/r,,,,,chains stitched on slice-05 and top-06 (4 slice chains of 916 flops; top chains 32 to 37); chain checks and shift simulation pass
+sdc-01,ase_slice,6_detail_place,,,,,n/r,n/r,,,,,early sign-off of the slice constraints: port budgets and the clock's driving cell missing; both added
+signoff-01,both,6_detail_place,,,,,n/r,n/r,,,,,sign-off configurations tried on the placed databases; structure and grid items found and fixed
+signoff-02,ase_slice,11_finish,30.8,,0.0,0.1,0,0,,,,,"first full sign-off of the slice (slice-13): FAIL on corners, clocks, electrical and record"
