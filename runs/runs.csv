@@ -39,3 +39,4 @@ scan-01,both,7_scan_chains,,,,,n/r,n/r,,,,,chains stitched on slice-05 and top-0
 sdc-01,ase_slice,6_detail_place,,,,,n/r,n/r,,,,,early sign-off of the slice constraints: port budgets and the clock's driving cell missing; both added
 signoff-01,both,6_detail_place,,,,,n/r,n/r,,,,,sign-off configurations tried on the placed databases; structure and grid items found and fixed
 signoff-02,ase_slice,11_finish,30.8,,0.0,0.1,0,0,,,,,"first full sign-off of the slice (slice-13): FAIL on corners, clocks, electrical and record"
+eco-route-01,ase_slice,10_eco,,,,,n/r,n/r,,,,,"router source read: on a routed database its first passes still cover every tile; a region cut routes in minutes but left 2 spacing markers; no change to the stage"
