@@ -1027,17 +1027,72 @@ module ase_tb;
   // ==========================================================================
   // Run: hazard
   // ==========================================================================
-  task automatic run_hazard();
-    logic [10:0] vertices [8];
-    logic [10:0] vertex_hot;
-    logic [10:0] vertex_r;
-    logic [10:0] others [$];
+  // Rehash of 252 buckets under steady traffic on other vertices of the
+  // slice. Runs 128 and 64 are taken first, so the table stops at 256
+  // buckets. An update also takes the issue cycle four slots after its own,
+  // so under updates a rehash step finds four free issue cycles only after
+  // it has held the operations off.
+  task automatic rehash_under_traffic(input logic [2:0] slice, input bit updates, input string what);
+    logic [10:0]  vertex;
     logic [127:0] trigger;
     op_lane_t     trigger_fields;
     longint       start_cycle;
     longint       rehash_cycles;
     longint       rehash_bound;
     int           count;
+
+    vertex = vertex_of(slice, 8'd50);
+    stim.fill_same_hash(vertex, 10'h0A5, 0, 16);
+    drain({"rehash under ", what, ", fill"});
+    for (int j = 0; j < 5; j++) stim.insert(vertex_of(slice, 8'd51), 32'h0000_7000 + 5 * j);
+    drain({"rehash under ", what, ", second table"});
+    for (int j = 0; j < 5; j++) stim.insert(vertex_of(slice, 8'd52), 32'h0000_7100 + 5 * j);
+    drain({"rehash under ", what, ", third table"});
+
+    trigger = stim.lane_op(OP_INSERT, vertex, neighbor_with_hash(10'h0A5, 16));
+    trigger_fields = trigger;
+    stim.send1(trigger);
+    wait_sent({"rehash under ", what, ", trigger"});
+
+    // The chain doubles 4 to 256 buckets and then answers SPILL. The design
+    // specification bounds each rehash of N old buckets by 4N + 8 cycles under
+    // any traffic, and the response by 9 cycles after the last one.
+    rehash_bound = 9;
+    for (int old_size = 4; old_size <= 128; old_size *= 2) rehash_bound += 4 * old_size + 8;
+    start_cycle = core_cycle;
+    count = 0;
+    while (board.pending.exists(trigger_fields.tag)) begin
+      while (stim.queue.size() < 4) begin
+        if (updates) begin
+          logic [127:0] lanes [2];
+          // One neighbor inserted into 64 inline vertices, then deleted
+          for (int lane = 0; lane < 2; lane++) begin
+            logic [3:0] opcode;
+            opcode      = ((count + lane) / 64) % 2 == 0 ? OP_INSERT : OP_DELETE;
+            lanes[lane] = stim.lane_op(opcode, vertex_of(slice, 8'(60 + (count + lane) % 64)), 32'h0000_0005);
+          end
+          stim.send(lanes[0], lanes[1]);
+          count += 2;
+        end else begin
+          stim.send1(stim.lane_op(OP_PROBE, vertex_of(slice, 8'(60 + count % 150)), 32'(count)));
+          count++;
+        end
+      end
+      @(posedge clk_core);
+      if (core_cycle - start_cycle > rehash_bound) begin
+        bench_fail($sformatf("rehash under steady %s not answered within its bound of %0d cycles", what, rehash_bound));
+      end
+    end
+    rehash_cycles = core_cycle - start_cycle;
+    drain({"rehash under ", what});
+    expect_true(model.table_buckets(vertex) == 256, "rehashed table stops at 256 buckets");
+    $display("FIGURE rehash_cycles_under_%s %0d", what, rehash_cycles);
+  endtask
+
+  task automatic run_hazard();
+    logic [10:0] vertices [8];
+    logic [10:0] vertex_hot;
+    logic [10:0] others [$];
 
     rsp_ready_percent = 80;
     wait_ready("start", 1000);
@@ -1119,40 +1174,10 @@ module ase_tb;
     if (stall_cycles == 0) bench_fail("hot vertex under rehash: the stream never stalled");
     $display("FIGURE hot_vertex_stall_cycles %0d", stall_cycles);
 
-    // Steady probes on one slice while a rehash of 252 buckets runs. Runs
-    // 128 and 64 are taken first, so the table stops at 256 buckets.
-    vertex_r = vertex_of(3'd5, 8'd50);
-    stim.fill_same_hash(vertex_r, 10'h0A5, 0, 16);
-    drain("rehash under probes, fill");
-    for (int j = 0; j < 5; j++) stim.insert(vertex_of(3'd5, 8'd51), 32'h0000_7000 + 5 * j);
-    drain("rehash under probes, second table");
-    for (int j = 0; j < 5; j++) stim.insert(vertex_of(3'd5, 8'd52), 32'h0000_7100 + 5 * j);
-    drain("rehash under probes, third table");
-    trigger = stim.lane_op(OP_INSERT, vertex_r, neighbor_with_hash(10'h0A5, 16));
-    trigger_fields = trigger;
-    stim.send1(trigger);
-    wait_sent("rehash under probes, trigger");
-    start_cycle = core_cycle;
-    count = 0;
-    while (board.pending.exists(trigger_fields.tag)) begin
-      while (stim.queue.size() < 4) begin
-        stim.send1(stim.lane_op(OP_PROBE, vertex_of(3'd5, 8'(60 + count % 150)), 32'(count)));
-        count++;
-      end
-      @(posedge clk_core);
-      if (core_cycle - start_cycle > WAIT_LIMIT) bench_fail("rehash under steady probes never finished");
-    end
-    rehash_cycles = core_cycle - start_cycle;
-    // The chain doubles 4 to 256 buckets and then answers SPILL. The design
-    // specification bounds each rehash of N old buckets by 4N + 8 cycles under
-    // any traffic, and the response by 9 cycles after the last one.
-    rehash_bound = 9;
-    for (int old_size = 4; old_size <= 128; old_size *= 2) rehash_bound += 4 * old_size + 8;
-    if (rehash_cycles > rehash_bound)
-      bench_fail($sformatf("rehash under steady probes took %0d cycles, bound %0d", rehash_cycles, rehash_bound));
-    drain("rehash under probes");
-    expect_true(model.table_buckets(vertex_r) == 256, "rehashed table stops at 256 buckets");
-    $display("FIGURE rehash_cycles_under_probes %0d", rehash_cycles);
+    // Steady traffic on one slice while a rehash of 252 buckets runs, probes
+    // in one slice and updates in another
+    rehash_under_traffic(3'd5, 1'b0, "probes");
+    rehash_under_traffic(3'd6, 1'b1, "updates");
   endtask
 
   // ==========================================================================
