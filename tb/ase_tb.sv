@@ -1625,6 +1625,33 @@ module ase_tb;
       measure(stim.lane_op(OP_PROBE, inline_vertex[s], 1007), stim.lane_op(OP_PROBE, table_vertex[(s + 1) % 8], 2044), worst);
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // A probe held behind an insert of its vertex waits in the in-flight
+    // table, so the probe of another vertex in lane 1 behind it issues in
+    // the next cycle, exactly as late as lane 1 of any same-slice pair. The
+    // insert finds its neighbor present and changes no set.
+    for (int s = 0; s < 8; s++) begin
+      logic [15:0] insert_tag;
+      logic [15:0] behind_tag;
+      op_lane_t    fields;
+      stim.insert(inline_vertex[s], 1014);
+      insert_tag = stim.last_tag();
+      fields     = stim.lane_op(OP_PROBE, table_vertex[s], 2011);
+      behind_tag = fields.tag;
+      board.track[behind_tag] = 1'b1;
+      stim.send(stim.lane_op(OP_PROBE, inline_vertex[s], 1000), fields);
+      wait_sent("probe behind a held probe");
+      expect_true(board.pending.exists(insert_tag) && board.pending.exists(behind_tag) &&
+                  board.pending[behind_tag].cycle == board.pending[insert_tag].cycle + 1,
+                  "insert and the held pair transferred in consecutive cycles");
+      drain("probe behind a held probe");
+      if (!board.latency.exists(behind_tag)) bench_fail("probe behind a held probe not measured");
+      if (board.latency[behind_tag] != HIT_LATENCY + 1) begin
+        bench_fail($sformatf("probe of vertex %0d behind a held probe took %0d cycles, expected %0d", table_vertex[s],
+                             board.latency[behind_tag], HIT_LATENCY + 1));
+      end
+      cycles(6);
+    end
   endtask
 
   // ==========================================================================
