@@ -1022,6 +1022,62 @@ module ase_tb;
     end
     batch_end();
     drain("run fill");
+
+    // Run 56 free while run 184, next to it in bit-reversed order, is taken.
+    // Index 13 (run 176) grows to 64 buckets over runs 176 to 191 until run
+    // 160 of index 5 stops it. Index 28 must then get run 56 and not run 120,
+    // which index 14 (run 112) needs to grow to 64 buckets before run 96 of
+    // index 6 stops it.
+    clear_sets("CLEAR before run 56");
+    convert_range(0, 27, "conversions of indexes 0 to 27");
+    for (int s = 0; s < SLICES; s++) grower[s] = vertex_of(3'(s), 8'd13);
+    grow_until_spill(grower, 10'(FILL_HASH), 5, "growth over run 184");
+    convert_range(28, 28, "conversion after run 184 was taken");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_first_bucket(grower[s]) == 4 * 176 && model.table_buckets(grower[s]) == 64 &&
+                  model.table_first_bucket(vertex_of(3'(s), 8'd28)) == 4 * 56, "index 28 gets run 56");
+      second[s] = vertex_of(3'(s), 8'd14);
+    end
+    grow_until_spill(second, 10'(FILL_HASH), 5, "growth over run 120");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_first_bucket(second[s]) == 4 * 112 && model.table_buckets(second[s]) == 64,
+                  "index 14 grows over run 120");
+      tag[s] = watched(stim.lane_op(OP_INSERT, second[s], neighbor_with_hash(10'(FILL_HASH) ^ 10'h020, 40)));
+    end
+    batch_end();
+    wait_sent("insert that needs 64 buckets");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(given(tag[s]) == ST_ADDED, "insert that needs 64 buckets");
+      for (int j = 0; j < 17; j++) begin
+        batch(stim.lane_op(OP_PROBE, grower[s], neighbor_with_hash(FILL_HASH, j)));
+        batch(stim.lane_op(OP_PROBE, second[s], neighbor_with_hash(FILL_HASH, j)));
+      end
+    end
+    batch_end();
+    drain("run 56");
+
+    // A buddy whose only taken run is 252. Indexes 0 to 63 take the runs up
+    // to 252, and index 31 (run 248) then grows to 16 buckets and stops
+    // there, because run 252 lies in the buddy of 16 buckets.
+    clear_sets("CLEAR before run 252");
+    convert_range(0, 63, "conversions up to run 252");
+    for (int s = 0; s < SLICES; s++) grower[s] = vertex_of(3'(s), 8'd31);
+    grow_until_spill(grower, 10'(FILL_HASH), 5, "growth stopped by run 252");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_first_bucket(vertex_of(3'(s), 8'd63)) == 4 * 252 &&
+                  model.table_first_bucket(grower[s]) == 4 * 248 && model.table_buckets(grower[s]) == 16,
+                  "index 31 stops at run 252");
+      tag[s] = watched(stim.lane_op(OP_INSERT, grower[s], neighbor_with_hash(10'(FILL_HASH) ^ 10'h010, 40)));
+    end
+    batch_end();
+    wait_sent("insert that needs 32 buckets");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(given(tag[s]) == ST_SPILL, "insert that needs 32 buckets");
+      for (int j = 0; j < 17; j++) batch(stim.lane_op(OP_PROBE, grower[s], neighbor_with_hash(FILL_HASH, j)));
+      for (int j = 0; j < 5; j++) batch(stim.lane_op(OP_PROBE, vertex_of(3'(s), 8'd63), neighbor_with_hash(FILL_HASH, j)));
+    end
+    batch_end();
+    drain("run 252");
   endtask
 
   // ==========================================================================
