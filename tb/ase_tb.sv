@@ -1022,22 +1022,133 @@ module ase_tb;
     end
     batch_end();
     drain("run fill");
+
+    // Run 56 free while run 184, next to it in bit-reversed order, is taken.
+    // Index 13 (run 176) grows to 64 buckets over runs 176 to 191 until run
+    // 160 of index 5 stops it. Index 28 must then get run 56 and not run 120,
+    // which index 14 (run 112) needs to grow to 64 buckets before run 96 of
+    // index 6 stops it.
+    clear_sets("CLEAR before run 56");
+    convert_range(0, 27, "conversions of indexes 0 to 27");
+    for (int s = 0; s < SLICES; s++) grower[s] = vertex_of(3'(s), 8'd13);
+    grow_until_spill(grower, 10'(FILL_HASH), 5, "growth over run 184");
+    convert_range(28, 28, "conversion after run 184 was taken");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_first_bucket(grower[s]) == 4 * 176 && model.table_buckets(grower[s]) == 64 &&
+                  model.table_first_bucket(vertex_of(3'(s), 8'd28)) == 4 * 56, "index 28 gets run 56");
+      second[s] = vertex_of(3'(s), 8'd14);
+    end
+    grow_until_spill(second, 10'(FILL_HASH), 5, "growth over run 120");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_first_bucket(second[s]) == 4 * 112 && model.table_buckets(second[s]) == 64,
+                  "index 14 grows over run 120");
+      tag[s] = watched(stim.lane_op(OP_INSERT, second[s], neighbor_with_hash(10'(FILL_HASH) ^ 10'h020, 40)));
+    end
+    batch_end();
+    wait_sent("insert that needs 64 buckets");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(given(tag[s]) == ST_ADDED, "insert that needs 64 buckets");
+      for (int j = 0; j < 17; j++) begin
+        batch(stim.lane_op(OP_PROBE, grower[s], neighbor_with_hash(FILL_HASH, j)));
+        batch(stim.lane_op(OP_PROBE, second[s], neighbor_with_hash(FILL_HASH, j)));
+      end
+    end
+    batch_end();
+    drain("run 56");
+
+    // A buddy whose only taken run is 252. Indexes 0 to 63 take the runs up
+    // to 252, and index 31 (run 248) then grows to 16 buckets and stops
+    // there, because run 252 lies in the buddy of 16 buckets.
+    clear_sets("CLEAR before run 252");
+    convert_range(0, 63, "conversions up to run 252");
+    for (int s = 0; s < SLICES; s++) grower[s] = vertex_of(3'(s), 8'd31);
+    grow_until_spill(grower, 10'(FILL_HASH), 5, "growth stopped by run 252");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(model.table_first_bucket(vertex_of(3'(s), 8'd63)) == 4 * 252 &&
+                  model.table_first_bucket(grower[s]) == 4 * 248 && model.table_buckets(grower[s]) == 16,
+                  "index 31 stops at run 252");
+      tag[s] = watched(stim.lane_op(OP_INSERT, grower[s], neighbor_with_hash(10'(FILL_HASH) ^ 10'h010, 40)));
+    end
+    batch_end();
+    wait_sent("insert that needs 32 buckets");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(given(tag[s]) == ST_SPILL, "insert that needs 32 buckets");
+      for (int j = 0; j < 17; j++) batch(stim.lane_op(OP_PROBE, grower[s], neighbor_with_hash(FILL_HASH, j)));
+      for (int j = 0; j < 5; j++) batch(stim.lane_op(OP_PROBE, vertex_of(3'(s), 8'd63), neighbor_with_hash(FILL_HASH, j)));
+    end
+    batch_end();
+    drain("run 252");
   endtask
 
   // ==========================================================================
   // Run: hazard
   // ==========================================================================
-  task automatic run_hazard();
-    logic [10:0] vertices [8];
-    logic [10:0] vertex_hot;
-    logic [10:0] vertex_r;
-    logic [10:0] others [$];
+  // Rehash of 252 buckets under steady traffic on other vertices of the
+  // slice. Runs 128 and 64 are taken first, so the table stops at 256
+  // buckets. An update also takes the issue cycle four slots after its own,
+  // so under updates a rehash step finds four free issue cycles only after
+  // it has held the operations off.
+  task automatic rehash_under_traffic(input logic [2:0] slice, input bit updates, input string what);
+    logic [10:0]  vertex;
     logic [127:0] trigger;
     op_lane_t     trigger_fields;
     longint       start_cycle;
     longint       rehash_cycles;
     longint       rehash_bound;
     int           count;
+
+    vertex = vertex_of(slice, 8'd50);
+    stim.fill_same_hash(vertex, 10'h0A5, 0, 16);
+    drain({"rehash under ", what, ", fill"});
+    for (int j = 0; j < 5; j++) stim.insert(vertex_of(slice, 8'd51), 32'h0000_7000 + 5 * j);
+    drain({"rehash under ", what, ", second table"});
+    for (int j = 0; j < 5; j++) stim.insert(vertex_of(slice, 8'd52), 32'h0000_7100 + 5 * j);
+    drain({"rehash under ", what, ", third table"});
+
+    trigger = stim.lane_op(OP_INSERT, vertex, neighbor_with_hash(10'h0A5, 16));
+    trigger_fields = trigger;
+    stim.send1(trigger);
+    wait_sent({"rehash under ", what, ", trigger"});
+
+    // The chain doubles 4 to 256 buckets and then answers SPILL. The design
+    // specification bounds each rehash of N old buckets by 4N + 8 cycles under
+    // any traffic, and the response by 9 cycles after the last one.
+    rehash_bound = 9;
+    for (int old_size = 4; old_size <= 128; old_size *= 2) rehash_bound += 4 * old_size + 8;
+    start_cycle = core_cycle;
+    count = 0;
+    while (board.pending.exists(trigger_fields.tag)) begin
+      while (stim.queue.size() < 4) begin
+        if (updates) begin
+          logic [127:0] lanes [2];
+          // One neighbor inserted into 64 inline vertices, then deleted
+          for (int lane = 0; lane < 2; lane++) begin
+            logic [3:0] opcode;
+            opcode      = ((count + lane) / 64) % 2 == 0 ? OP_INSERT : OP_DELETE;
+            lanes[lane] = stim.lane_op(opcode, vertex_of(slice, 8'(60 + (count + lane) % 64)), 32'h0000_0005);
+          end
+          stim.send(lanes[0], lanes[1]);
+          count += 2;
+        end else begin
+          stim.send1(stim.lane_op(OP_PROBE, vertex_of(slice, 8'(60 + count % 150)), 32'(count)));
+          count++;
+        end
+      end
+      @(posedge clk_core);
+      if (core_cycle - start_cycle > rehash_bound) begin
+        bench_fail($sformatf("rehash under steady %s not answered within its bound of %0d cycles", what, rehash_bound));
+      end
+    end
+    rehash_cycles = core_cycle - start_cycle;
+    drain({"rehash under ", what});
+    expect_true(model.table_buckets(vertex) == 256, "rehashed table stops at 256 buckets");
+    $display("FIGURE rehash_cycles_under_%s %0d", what, rehash_cycles);
+  endtask
+
+  task automatic run_hazard();
+    logic [10:0] vertices [8];
+    logic [10:0] vertex_hot;
+    logic [10:0] others [$];
 
     rsp_ready_percent = 80;
     wait_ready("start", 1000);
@@ -1119,40 +1230,10 @@ module ase_tb;
     if (stall_cycles == 0) bench_fail("hot vertex under rehash: the stream never stalled");
     $display("FIGURE hot_vertex_stall_cycles %0d", stall_cycles);
 
-    // Steady probes on one slice while a rehash of 252 buckets runs. Runs
-    // 128 and 64 are taken first, so the table stops at 256 buckets.
-    vertex_r = vertex_of(3'd5, 8'd50);
-    stim.fill_same_hash(vertex_r, 10'h0A5, 0, 16);
-    drain("rehash under probes, fill");
-    for (int j = 0; j < 5; j++) stim.insert(vertex_of(3'd5, 8'd51), 32'h0000_7000 + 5 * j);
-    drain("rehash under probes, second table");
-    for (int j = 0; j < 5; j++) stim.insert(vertex_of(3'd5, 8'd52), 32'h0000_7100 + 5 * j);
-    drain("rehash under probes, third table");
-    trigger = stim.lane_op(OP_INSERT, vertex_r, neighbor_with_hash(10'h0A5, 16));
-    trigger_fields = trigger;
-    stim.send1(trigger);
-    wait_sent("rehash under probes, trigger");
-    start_cycle = core_cycle;
-    count = 0;
-    while (board.pending.exists(trigger_fields.tag)) begin
-      while (stim.queue.size() < 4) begin
-        stim.send1(stim.lane_op(OP_PROBE, vertex_of(3'd5, 8'(60 + count % 150)), 32'(count)));
-        count++;
-      end
-      @(posedge clk_core);
-      if (core_cycle - start_cycle > WAIT_LIMIT) bench_fail("rehash under steady probes never finished");
-    end
-    rehash_cycles = core_cycle - start_cycle;
-    // The chain doubles 4 to 256 buckets and then answers SPILL. The design
-    // specification bounds each rehash of N old buckets by 4N + 8 cycles under
-    // any traffic, and the response by 9 cycles after the last one.
-    rehash_bound = 9;
-    for (int old_size = 4; old_size <= 128; old_size *= 2) rehash_bound += 4 * old_size + 8;
-    if (rehash_cycles > rehash_bound)
-      bench_fail($sformatf("rehash under steady probes took %0d cycles, bound %0d", rehash_cycles, rehash_bound));
-    drain("rehash under probes");
-    expect_true(model.table_buckets(vertex_r) == 256, "rehashed table stops at 256 buckets");
-    $display("FIGURE rehash_cycles_under_probes %0d", rehash_cycles);
+    // Steady traffic on one slice while a rehash of 252 buckets runs, probes
+    // in one slice and updates in another
+    rehash_under_traffic(3'd5, 1'b0, "probes");
+    rehash_under_traffic(3'd6, 1'b1, "updates");
   endtask
 
   // ==========================================================================
@@ -1600,6 +1681,33 @@ module ase_tb;
       measure(stim.lane_op(OP_PROBE, inline_vertex[s], 1007), stim.lane_op(OP_PROBE, table_vertex[(s + 1) % 8], 2044), worst);
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // A probe held behind an insert of its vertex waits in the in-flight
+    // table, so the probe of another vertex in lane 1 behind it issues in
+    // the next cycle, exactly as late as lane 1 of any same-slice pair. The
+    // insert finds its neighbor present and changes no set.
+    for (int s = 0; s < 8; s++) begin
+      logic [15:0] insert_tag;
+      logic [15:0] behind_tag;
+      op_lane_t    fields;
+      stim.insert(inline_vertex[s], 1014);
+      insert_tag = stim.last_tag();
+      fields     = stim.lane_op(OP_PROBE, table_vertex[s], 2011);
+      behind_tag = fields.tag;
+      board.track[behind_tag] = 1'b1;
+      stim.send(stim.lane_op(OP_PROBE, inline_vertex[s], 1000), fields);
+      wait_sent("probe behind a held probe");
+      expect_true(board.pending.exists(insert_tag) && board.pending.exists(behind_tag) &&
+                  board.pending[behind_tag].cycle == board.pending[insert_tag].cycle + 1,
+                  "insert and the held pair transferred in consecutive cycles");
+      drain("probe behind a held probe");
+      if (!board.latency.exists(behind_tag)) bench_fail("probe behind a held probe not measured");
+      if (board.latency[behind_tag] != HIT_LATENCY + 1) begin
+        bench_fail($sformatf("probe of vertex %0d behind a held probe took %0d cycles, expected %0d", table_vertex[s],
+                             board.latency[behind_tag], HIT_LATENCY + 1));
+      end
+      cycles(6);
+    end
   endtask
 
   // ==========================================================================
