@@ -1043,13 +1043,20 @@ each selected by the plusarg ``+test=NAME``.
    * - growth
      - In every slice: one vertex grown to 1,024 buckets, SPILL with a
        taken buddy and with a second rehash, absent probes and deletes on
-       full inline vertices, and 253 conversions that fill the runs in
-       bit-reversed order
+       full inline vertices, 253 conversions that fill the runs in
+       bit-reversed order, a first free run (56) at the front of that order
+       behind a taken run, and a growth whose buddy holds only run 252
      - --
    * - hazard
      - Both lanes of a beat on one vertex, back-to-back updates and probes,
-       a hot vertex under rehash, steady probes during a rehash
-     - --
+       a hot vertex under rehash, steady probes and steady updates during a
+       rehash, each rehash within 4N + 8 cycles a doubling plus 9
+     - ``rehash_cycles_under_updates``
+   * - latency
+     - Probe hits on an idle engine, single lanes and same-slice pairs,
+       each exactly 9 cycles, or 10 for lane 1 of a same-slice pair, also
+       for a probe behind a probe that an insert holds
+     - ``hit_latency_cycles`` at most 11
    * - config
      - CLEAR in either lane amid traffic, STATUS and CONTROL, barriers in
        random traffic
@@ -1067,10 +1074,6 @@ each selected by the plusarg ``+test=NAME``.
      - Two operations every cycle on distinct vertices while all slices
        rehash and the DMA bus toggles
      - ``ops_per_cycle`` at least 2.0, ``dma_latency_cycles`` 3
-   * - latency
-     - Probe hits on an idle engine, single lanes and same-slice pairs,
-       each exactly 9 cycles, or 10 for lane 1 of a same-slice pair
-     - ``hit_latency_cycles`` at most 11
    * - random
      - Random traffic with a CLEAR, at a varying ``rsp_ready`` rate
      - --

@@ -41,3 +41,4 @@ signoff-01,both,6_detail_place,,,,,n/r,n/r,,,,,sign-off configurations tried on 
 signoff-02,ase_slice,11_finish,30.8,,0.0,0.1,0,0,,,,,"first full sign-off of the slice (slice-13): FAIL on corners, clocks, electrical and record"
 eco-route-01,ase_slice,10_eco,,,,,n/r,n/r,,,,,"router source read: on a routed database its first passes still cover every tile; a region cut routes in minutes but left 2 spacing markers; no change to the stage"
 top-15,ase_top,9_global_route,-7.4,3.8,-60.3,-1.7,0,not routed,3935.5,73.4,27236,0.1,"signoff-04 top re-run from its scan chains at 3 threads: clock tree identical, global route differs from the first route on (signoff-04 at 12 threads: -29.9 ps, TNS -657.6 ps)"
+mutant-02,ase_slice,bench,,,,,n/r,n/r,,,,,"slice survivors 22, 90, 104 and 105 killed by new growth, hazard and latency stimulus; 30 of 30 and 20 of 20 in control"
