@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 top-15: Clock Tree and Global Route at Another Thread Count
-=========================================================
+===========================================================
 
 1 Run
 =====

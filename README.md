@@ -9,19 +9,20 @@ slice hash and dispatch, the response merge, the power sequencer with its
 clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
-**Not signed off.** `make signoff` has run once on both levels (run
-signoff-03, commit 85ad941, reusing the cached stages of slice-13 and
-top-11): the slice ended SIGNOFF OPEN with only slew open, which the routed
-ECO stage has cleared since (slice-14), and the top ended SIGNOFF FAIL on
-timing, slew, clock-pin slew, IR drop, the missing record row, and DRC
-and LVS, which could not run without a GDS. Since then the top has a clock
-distribution laid out from the floorplan (top-12), port buffers at their
-pins and stream port clock groups balanced on routed parasitics (top-13,
-top-14), and a power grid sized from the IR maps (ir-01). LVS has passed
-on the GDS of top-12 and DRC gave no verdict there (top-12-layout). No
-full sign-off run has been made since signoff-03, and `make signoff` has
-not yet run from an empty build. Every miss stands in `signoff/pending`.
-The RTL is frozen at commit 7fc9488.
+**Not signed off.** The closing `make signoff` from an empty build ran on
+commit 2b167ce (run signoff-04) and was stopped unfinished at the end of a
+working session, in the top's detailed routing: the slice signed off (SIGNOFF
+PASS, its first), and the top's sign-off run, its project checks and flat
+timing did not run. The last full sign-off of the top is signoff-03 (commit
+85ad941, reusing cached stages), which ended SIGNOFF FAIL on timing, slew,
+clock-pin slew, IR drop, the missing record row, and DRC and LVS, which
+could not run without a GDS. Since then the top has a clock distribution
+laid out from the floorplan (top-12), port buffers at their pins and stream
+port clock groups balanced on routed parasitics (top-13, top-14), and a
+power grid sized from the IR maps (ir-01), first routed in signoff-04. LVS
+has passed on the GDS of top-12 and DRC gave no verdict there
+(top-12-layout). Every miss stands in `signoff/pending`. The RTL is frozen
+at commit 7fc9488.
 
 ![Routed top level, run top-12 after detailed routing](runs/ase_top_routed.png)
 
@@ -30,52 +31,49 @@ The RTL is frozen at commit 7fc9488.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run it comes from. `runs/runs.csv` lists the flow runs with
-their figures, and `runs/*.rst` records each run that decided something,
-among them runs that have no row in the table: check-01, check-02,
-coverage-01, fourstate-01, fourstate-02, mutant-01, scan-01, sdc-01,
-signoff-01 and signoff-02. Bench figures are those
-of `runs/signoff.csv`, written by the slice's sign-off rerun of
-signoff-02, and coverage-01 and mutant-01 gave the same figures again.
-Coverage figures are from coverage-01, and mutant figures from mutant-01
-(commit ecfc57f). Slice figures are from slice-14 (commit
-02c8bdd). Top sign-off figures are from signoff-03 (commit 85ad941) on the
-old clock tree, top-12 figures from its routed ECO (commit 73b44a6 with the
-ECO fix of 2effd56), the top's layout checks from top-12-layout (the
-top-12 database finished and checked on commit ac00223), and top-14
-figures from global routing on the scripts of commit 1e8e4a5. The new
-grid's IR figures are from ir-01 (commit 6e72092). Four-state and flat
-timing figures are from fourstate-02 (commit 6c8576a) on the signoff-03
-netlists. Figures that rest
-on the SRAMs' typical-only Liberty are estimates.
+figure and the run it comes from. `runs/runs.csv` lists every run with its
+figures, and `runs/*.rst` records each run that decided something. Bench
+and slice figures are those of `runs/signoff.csv`, written by the slice's
+sign-off in signoff-04 (commit 2b167ce, empty build). Coverage figures are
+from coverage-01, and mutant figures from mutant-01 (top, commit ecfc57f)
+and mutant-02 (slice, commit 1246cd0). Top sign-off figures are from
+signoff-03 (commit 85ad941) on the old clock tree, top-12 figures from its
+routed ECO (commit 73b44a6 with the ECO fix of 2effd56), the top's layout
+checks from top-12-layout (the top-12 database finished and checked on
+commit ac00223), and the top's global-route figures from signoff-04 (commit
+2b167ce, 12 threads). The new grid's IR figures are from ir-01 (commit
+6e72092). Four-state and flat timing figures are from fourstate-02 (commit
+6c8576a) on the signoff-03 netlists. Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.0 operations per cycle | 2.0 | bench, workload |
-| Hit latency, port to port | at most 11 cycles | 10 (9 for a single lane) | bench, latency |
-| DMA latency | exactly 3 `clk_dma` cycles | 3 | bench, workload |
+| Sustained throughput | at least 2.0 operations per cycle | 2.0 | signoff-04 (bench) |
+| Hit latency, port to port | at most 11 cycles | 10 (9 for a single lane) | signoff-04 (bench) |
+| DMA latency | exactly 3 `clk_dma` cycles | 3 | signoff-04 (bench) |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage-01 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (29 without the RTL-only run), 20 of 20 | mutant-01 |
-| Slice setup slack, SS, extracted | 0 ps | +36.7 ps (flow); every slack item passes in `signoff` | slice-14 |
-| Slice hold slack, FF, extracted | 0 ps | +6.2 ps (flow); every slack item passes in `signoff` | slice-14 |
-| Slice slew | at most the Liberty limit (320 ps) | worst 286.1 ps at SS; every slew item passes | slice-14 |
-| Slice router violations, LVS | 0 | 0; LVS passes (metal traced to cell pins, the kit has no device deck) | slice-14, signoff-03 |
-| Slice static IR drop | 0.4% | passes | signoff-03 |
-| Slice utilization and outline | 54%; 22,200 to 22,500 um2 die | 54.6% without fillers; 165.024 x 135.540 um, 22,367 um2 | slice-14 |
-| Slice cells | about 23,000 planned, 46,000 limit | 31,562 routed; 30,636 synthesized (`IN_FLIGHT` 8) | slice-14 |
-| SLVT share | at most 28% of cells | 0.5% slice, 0.2% top | `make check-slvt` (signoff-03), top-14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 (29 without the RTL-only run), 20 of 20; slice 30 of 30, 20 of 20 | mutant-01, mutant-02 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-04 |
+| Slice setup slack, SS, extracted | 0 ps | +37.0 ps in `signoff` (+36.7 ps on the flow's extraction) | signoff-04 |
+| Slice hold slack, FF, extracted | 0 ps | +6.2 ps in `signoff` | signoff-04 |
+| Slice slew | at most the Liberty limit (320 ps) | worst 286.1 ps at SS (flow); every slew item passes | signoff-04 |
+| Slice router violations, DRC, LVS | 0; no class beyond a stock block's | 0; DRC and LVS pass (LVS traces metal to cell pins, the kit has no device deck) | signoff-04 |
+| Slice static IR drop | 0.4% | passes | signoff-04 |
+| Slice utilization and outline | 54%; 22,200 to 22,500 um2 die | 54.6% without fillers; 165.024 x 135.540 um, 22,367 um2 | signoff-04 |
+| Slice cells | about 23,000 planned, 46,000 limit | 31,562 routed; 30,630 synthesized without the SRAMs (`IN_FLIGHT` 8) | signoff-04 |
+| SLVT share | at most 28% of cells | 0.5% slice (routed), 0.1% top (global route) | signoff-04 |
 | Top setup slack, extracted, `clk_core` / `clk_dma` | 0 ps | -40.6 ps / +33.4 ps (signoff-03); -48.0 ps / +136.9 ps after the ECO (top-12) | signoff-03, top-12 |
-| Top setup slack at global route, `clk_core` / `clk_dma` | 0 ps at sign-off | -25.3 ps / +2.1 ps, no stream port path among the misses | top-14 |
+| Top setup slack at global route, `clk_core` / `clk_dma` | 0 ps at sign-off | -29.9 ps / +26.3 ps, TNS -657.6 ps, worst through the merge (12 threads); -7.4 ps / +3.8 ps from the same database at 3 threads | signoff-04, top-15 |
 | Top hold slack, extracted | 0 ps | -24.7 ps at SS, -21.5 ps at FF (signoff-03); +4.7 ps after the ECO (top-12) | signoff-03, top-12 |
 | Top slew | at most 320 ps | 104 pins over at SS, worst 463.2 ps (signoff-03); 2 pins, worst 328.5 ps after the ECO (top-12) | signoff-03, top-12 |
 | Top clock-pin slew at TT | at most 60 ps | 77.8 ps on 3 pins | signoff-03 |
-| Top own cells | about 14,000 planned, 28,000 limit | 27,335 at global route (top-14); 26,506 after the ECO (top-12) | top-14, top-12 |
+| Top own cells | about 14,000 planned, 28,000 limit | 27,223 at global route (signoff-04); 26,506 after the ECO (top-12) | signoff-04, top-12 |
 | Top static IR drop | 2.0% | VDDS 3.30%, VDD 2.47%, VSS 3.53% (signoff-03); with the new grid 1.20%, 1.37%, 1.54% in the project's own analysis of the same routed top, not a sign-off figure | signoff-03, ir-01 |
 | Top DRC, LVS | no error class beyond a stock block's | LVS passes (metal traced to cell and slice pins); DRC gave no verdict: stopped unfinished after 2 hours (442 windows) | top-12-layout |
 | Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 (commit 73b44a6) |
 | Flat timing across the hierarchy | 0 ps | setup -40.6 ps at SS (as the top's own); hold -84.9 ps at SS, -65.7 ps at FF (func) | fourstate-02 |
-| Top channels | at most 12 um | 9.99 um widest | `make check-outline`, signoff-03 |
-| Scan chains | every flop but synchronizers, at most about 1,300 a chain | slice 4 x 916; top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`; every chain shifts | scan-01, `make scan-shift-slice scan-shift-top` |
+| Top channels | at most 12 um | 9.99 um widest | signoff-03 |
+| Scan chains | every flop but synchronizers, at most about 1,300 a chain | slice 4 x 916; top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`; every chain shifts | scan-01; slice shift again in signoff-04 |
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | both pass on the signoff-03 netlists, and with slice-14 | fourstate-02 |
 
 ## Status
@@ -91,16 +89,16 @@ Closed:
   16, 30,636 at 8, against the estimate of 23,000).
 - The testbench passes all ten runs at both levels and the RTL-only
   scan_reset run at the top. The mutant check kills every drawn mutant
-  that is not proved equivalent (mutant-01), and coverage is 100% of lines
-  and branches at both levels. CI runs coverage from the freeze on.
+  that is not proved equivalent at both levels (mutant-01, mutant-02), and
+  coverage is 100% of lines and branches at both levels. CI runs coverage
+  from the freeze on.
 - Both levels are placed at the real clock within 5% of the period, with
   every clamp gate at its slice's port edge, and pass the floorplan and scan
   check (top-09). Scan chains are stitched at both levels and shift through
   every chain in simulation (scan-01).
-- The slice goes to GDS and its views with no router violations, and the
-  routed ECO stage (`10_eco`) clears its extracted slew (slice-14). Its
-  full sign-off run ended SIGNOFF OPEN with only the slew items open
-  (signoff-03), which slice-14 clears.
+- The slice is signed off: SIGNOFF PASS from an empty build, with its
+  figures recorded in `runs/signoff.csv` (signoff-04, commit 2b167ce). The
+  flow reproduced slice-14 exactly.
 - The four-state reset and power-cycle benches pass on the RTL and on the
   final netlists of both levels (fourstate-02). The earlier netlist miss was
   a race of the zero-delay simulation through the clock tree; the flop
@@ -110,18 +108,30 @@ Closed:
 - `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
   SPEF and every mode's SDC of both levels (handoff-01).
 - `make signoff` runs its steps side by side by their inputs and records
-  each step's verdict and wall time; every flow stage logs its own.
+  each step's verdict and wall time; every flow stage logs its own
+  (signoff-04). The top is now synthesized and placed on the slice's
+  placement abstract beside the slice's routing (commit d668917, not yet
+  run in a whole build).
 
 Open:
 
-- A `make signoff` from an empty build, with `--record`, has not run. The
-  top's routed ECO took 2 hours 10 minutes at 6 threads for 241 nets
-  (top-12), because the router reworks every tile in each pass, so the
-  whole build is not yet shown to fit in a working day.
-- Top timing: -25.3 ps at global route inside the merge (top-14), -48.0 ps
-  extracted on top-12. Hold at the slice boundary was balanced against a
-  slice latency 25 ps too late up to top-12; top-13 corrects it, and no
-  routed run has measured the result.
+- The closing `make signoff` from an empty build (signoff-04) did not
+  finish in a working session. The slice took 90 minutes, the top's flow
+  to global route 47 minutes more, and the top's detailed route had run 2 hours 44 minutes at 12 threads, still
+  with 71 violations in its eighth pass, when the run was stopped. The routed ECO reroutes the whole
+  die for a few nets (2 hours 10 minutes for 241 nets on top-12), and no
+  stock router setting avoids it (eco-route-01). The top's sign-off run
+  took 1 hour 50 minutes in signoff-03 without a DRC verdict. The build
+  does not fit in six hours yet.
+- Top DRC: no verdict on any top GDS. The last attempt (top-12-layout, old
+  grid) stopped unfinished after 2 hours; most of its frequent markers were
+  via enclosure rules in the signal routing, not at the grid.
+- Top timing: -29.9 ps at global route from an x1 read pointer of a
+  response buffer through the merge (signoff-04), -48.0 ps extracted on
+  top-12. The same stage at 3 threads gave -7.4 ps (top-15), so global-route
+  figures depend on the thread count. Hold at the slice boundary was
+  balanced against a slice latency 25 ps too late up to top-12; top-13
+  corrects it, and no extracted run has measured the result.
 - Top hold buffers: about 4,900 at the clock tree stage, mostly on scan
   inputs and on the DMA inputs, whose budgets take the full 5% OCV on about
   600 ps of clock latency.
@@ -142,6 +152,10 @@ Open:
 - The UPF is read by OpenROAD only for the subset it supports; the supply,
   power-state and state-table commands are checked by the project's script
   for names only.
+- Two slice mutant checks rest on test construction: mutant 104 needs an
+  insert and a held pair in consecutive cycles, which the latency run
+  asserts, and mutant 90 needs the update stream to fill every issue slot
+  (mutant-02). The new checks have not yet run on netlists.
 - The mutant of the power sequencer's slice reset term is killed only by
   the scan_reset run, which holds `scan_en` at 1 across a core reset of a
   single cycle, below the specification's 4-cycle minimum. With a core
@@ -160,8 +174,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the slice through synthesis, placement and scan stitching with the
 floorplan and chain checks and a shift through every chain, the top's
 synthesis, and the early constraint checks at both levels. A run on a
-clean clone of commit 6e9b09d took 22 minutes, and that run has no record
-in `runs/`. Other targets:
+clean clone of commit 1246cd0 passed in 22 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
