@@ -10,7 +10,8 @@ signoff-04: make signoff from an Empty Build
 commit ran the slice's flow at 12 threads with the RTL four-state benches
 and the UPF check beside it, then the top's whole flow at 12 threads with
 the slice's sign-off (3 jobs) and scan shift beside it. The run was stopped
-unfinished at the end of the working session, in the top's detailed routing.
+at 02:00 UTC, unfinished, in the top's detailed routing, so that its
+results could land within the working session.
 The top's sign-off run, the project's checks of the top and flat timing
 did not run, so this run gives no verdict for the top.
 
@@ -92,8 +93,8 @@ for the first time. The stage figures are given in the following table.
    8_cts              428 s     setup +8.8 ps, hold +8.4 ps, 4,850 hold buffers
    9_global_route     704 s     setup -29.9 ps, TNS -657.6 ps, hold +8.4 ps,
                                 overflow 0, 27,223 cells
-   10_detail_route    stopped   2 h 44 min in, in its 8th pass with 71
-                                violations left (see below)
+   10_detail_route    stopped   2 h 56 min in, in its 8th pass, with 71
+                                violations after the 7th (see below)
    ================== ========= ================================================
 
 At global routing the worst path runs from a response buffer's read
@@ -106,7 +107,7 @@ stages at 3 threads and ended at -7.4 ps, so these figures also depend on
 the thread count.
 
 Detailed routing started at 23:04 UTC and had not ended when the run was
-stopped at 01:48 UTC. Its passes, at 12 threads, are given by the router's
+stopped at 02:00 UTC. Its passes, at 12 threads, are given by the router's
 own lines. The first pass found 11,800 violations, against 9,711 on top-12
 with the old grid::
 

@@ -10,19 +10,19 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
 **Not signed off.** The closing `make signoff` from an empty build ran on
-commit 2b167ce (run signoff-04) and was stopped unfinished at the end of a
-working session, in the top's detailed routing: the slice signed off (SIGNOFF
-PASS, its first), and the top's sign-off run, its project checks and flat
-timing did not run. The last full sign-off of the top is signoff-03 (commit
-85ad941, reusing cached stages), which ended SIGNOFF FAIL on timing, slew,
-clock-pin slew, IR drop, the missing record row, and DRC and LVS, which
-could not run without a GDS. Since then the top has a clock distribution
-laid out from the floorplan (top-12), port buffers at their pins and stream
-port clock groups balanced on routed parasitics (top-13, top-14), and a
-power grid sized from the IR maps (ir-01), first routed in signoff-04. LVS
-has passed on the GDS of top-12 and DRC gave no verdict there
-(top-12-layout). Every miss stands in `signoff/pending`. The RTL is frozen
-at commit 7fc9488.
+commit 2b167ce (run signoff-04) and was stopped unfinished, so that its
+results could land within a working session, in the top's detailed routing:
+the slice signed off (SIGNOFF PASS, its first), and the top's sign-off run,
+its project checks and flat timing did not run. The last full sign-off of
+the top is signoff-03 (commit 85ad941, reusing cached stages), which ended
+SIGNOFF FAIL on timing, slew, clock-pin slew, IR drop, the missing record
+row, and DRC and LVS, which could not run without a GDS. Since then the top
+has a clock distribution laid out from the floorplan (top-12), port buffers
+at their pins and stream port clock groups balanced on routed parasitics
+(top-13, top-14), and a power grid sized from the IR maps (ir-01), first
+routed in signoff-04. LVS has passed on the GDS of top-12 and DRC gave no
+verdict there (top-12-layout). Every miss stands in `signoff/pending`. The
+RTL is frozen at commit 7fc9488.
 
 ![Routed top level, run top-12 after detailed routing](runs/ase_top_routed.png)
 
@@ -115,14 +115,15 @@ Closed:
 
 Open:
 
-- The closing `make signoff` from an empty build (signoff-04) did not
-  finish in a working session. The slice took 90 minutes, the top's flow
-  to global route 47 minutes more, and the top's detailed route had run 2 hours 44 minutes at 12 threads, still
-  with 71 violations in its eighth pass, when the run was stopped. The routed ECO reroutes the whole
-  die for a few nets (2 hours 10 minutes for 241 nets on top-12), and no
-  stock router setting avoids it (eco-route-01). The top's sign-off run
-  took 1 hour 50 minutes in signoff-03 without a DRC verdict. The build
-  does not fit in six hours yet.
+- The closing `make signoff` from an empty build (signoff-04) did not finish
+  in a working session. The slice took 90 minutes, the top's flow to
+  global route 47 minutes more, and the top's detailed route had run 2
+  hours 56 minutes at 12 threads, still in its eighth pass with 71
+  violations after the seventh, when the run was stopped. The routed ECO
+  reroutes the whole die for a few nets (2 hours 10 minutes for 241 nets
+  on top-12), and no stock router setting avoids it (eco-route-01). The
+  top's sign-off run took 1 hour 50 minutes in signoff-03 without a DRC
+  verdict. The build does not fit in six hours yet.
 - Top DRC: no verdict on any top GDS. The last attempt (top-12-layout, old
   grid) stopped unfinished after 2 hours; most of its frequent markers were
   via enclosure rules in the signal routing, not at the grid.
