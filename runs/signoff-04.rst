@@ -44,6 +44,24 @@ The slice's sign-off ended::
 
    SIGNOFF PASS ase_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The check groups of that run ended as follows (excerpt of its log)::
+
+   PASS  lock 2 of 2     PASS  size 2 of 2        PASS  structure 6 of 6
+   PASS  design 14 of 14 PASS  lvs 7 of 7         PASS  placement 4 of 4
+   PASS  crossings 2/2   PASS  equiv 6 of 6       PASS  grid 7 of 7
+   PASS  parasitics 3/3  PASS  electrical 11/11   PASS  slack 30 of 30
+   PASS  corners 11/11   PASS  routing 6 of 6     PASS  power 3 of 3
+   PASS  exceptions 3/3  PASS  constrained 19/19  PASS  clocks 8 of 8
+   PASS  sdc 20 of 20    PASS  coverage 3 of 3    PASS  bench 13 of 13
+   PASS  ir 2 of 2       PASS  macros 11 of 11    PASS  gatesim 20 of 20
+   PASS  rtl 6 of 6      PASS  drc 3 of 3         PASS  mutants 2 of 2
+   PASS  goals 2 of 2
+
+The DRC deck ran on 48 of the die's 238 windows, as the check draws them,
+and 13,320 markers in 14 rules that stock blocks break too were not judged. Timing
+and power through the SRAMs rest on their typical-only Liberty and the
+specification's SRAM power figures, so they are estimates.
+
 This is the first SIGNOFF PASS of the slice, and its figures are the rows
 of ``runs/signoff.csv``: setup +37.0 ps, hold +6.2 ps, 17.84 mW at the peak
 workload, 30,630 synthesized cells, a die of 22,367 um2. The flow reproduced
@@ -96,6 +114,11 @@ for the first time. The stage figures are given in the following table.
    10_detail_route    stopped   2 h 56 min in, in its 8th pass, with 71
                                 violations after the 7th (see below)
    ================== ========= ================================================
+
+The placed top of this run, with the new grid and the port buffers at
+their pins, is drawn in ``runs/ase_top_placed.png`` (written from its
+6_detail_place.def by ``flow/layout_image.py``). No routed picture exists,
+because detailed routing did not end.
 
 At global routing the worst path runs from a response buffer's read
 pointer, an x1 scan flop with 11 loads and an output slew of 176.9 ps,

@@ -41,7 +41,7 @@ signoff-03 (commit 85ad941) on the old clock tree, top-12 figures from its
 routed ECO (commit 73b44a6 with the ECO fix of 2effd56), the top's layout
 checks from top-12-layout (the top-12 database finished and checked on
 commit ac00223), and the top's global-route figures from signoff-04 (commit
-2b167ce, 12 threads). The new grid's IR figures are from ir-01 (commit
+2b167ce, 12 threads) and top-15 (the same scripts at 3 threads). The new grid's IR figures are from ir-01 (commit
 6e72092). Four-state and flat timing figures are from fourstate-02 (commit
 6c8576a) on the signoff-03 netlists. Figures that rest on the SRAMs'
 typical-only Liberty are estimates.
