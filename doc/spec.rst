@@ -971,6 +971,39 @@ Repeaters on the trunks and lines stand at most 140 um apart. At SS and
 0.63 V a BUFx12 with 140 um of M5 takes about 50 ps, and a lightly loaded
 BUFx4 used as a delay buffer about 28 ps.
 
+6.6 Hold repair
+---------------
+
+Hold is repaired with 10 ps of margin in the clock tree and global route
+stages, and with 6 ps in the routed ECO. The inputs need most of it,
+because their hold budget is an input delay of 0 and takes the full 5% OCV
+on both clock paths (section 6.5). Each of the 513 DMA inputs needed about
+four BUFx2 cells, and the 2,305 hold buffers of the DMA inputs filled the
+strip between the west edge and the slices beside the pins. A detailed
+route of the nets inside that strip alone still had 52 markers after its
+sixth pass, and cleared them only in a seventh of 13 minutes on one
+thread (top-16).
+
+At the top, hold repair therefore runs twice. The first pass may use the
+kit's LVT delay cells (HB1xp67 to HB4xp67), which the platform's list of
+unused cells bars with every other xp cell, and the resizer then takes
+HB4xp67 for its hold cell. The second pass uses the usual buffer for the
+paths whose setup slack leaves no room for a delay cell. The slice keeps
+the usual buffer alone. Table 6.6 gives the result on the same placed top.
+
+.. table:: Table 6.6. Hold cells of the top at global route (top-16)
+
+   ==================================== ============ ============
+   Figure                               BUFx2 only   HB4xp67 first
+   ==================================== ============ ============
+   Hold cells                           4,958        3,003
+   Hold cells beside the west pins      2,305        769
+   Top cells                            27,223       25,263
+   West strip route, first pass         1,633        547
+   West strip route, fourth pass        72           0
+   West strip route, wall time          34 min       9 min
+   ==================================== ============ ============
+
 7 Memory timing
 ===============
 

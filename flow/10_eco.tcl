@@ -213,7 +213,7 @@ if {[llength $split_nets] > 0} {
 }
 
 repair_design -slew_margin 12 -cap_margin 10
-repair_timing -hold -hold_margin 6 -setup_margin 15 -max_buffer_percent 2
+repair_hold -hold_margin 6 -setup_margin 15 -max_buffer_percent 2
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells

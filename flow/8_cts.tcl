@@ -162,7 +162,7 @@ report_stage_clocks 8_cts_tree
 # Hold keeps 10 ps in hand at every corner, because a slice reads 4 to 6 ps
 # worse inside the top than alone.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_hold -hold_margin 10 -max_buffer_percent 30
 
 detailed_placement
 optimize_mirroring

@@ -126,7 +126,7 @@ if {$level eq "ase_top"} {
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_hold -hold_margin 10 -max_buffer_percent 30
 
 global_route -start_incremental
 detailed_placement

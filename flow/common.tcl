@@ -75,6 +75,27 @@ proc set_flow_dont_use {} {
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4_*}]
 }
 
+# The top's hold repair first uses the kit's LVT delay cells, which the
+# platform bars with every other xp cell. The resizer picks one hold buffer
+# itself, and takes HB4xp67 only while the RVT buffers are out of its
+# choice. With BUFx2 alone the DMA inputs took about 2,300 hold buffers,
+# packed beside the west pins so tightly that detailed routing could not
+# clear its markers there. A second pass with the usual buffer takes the
+# paths whose setup slack leaves no room for a delay cell.
+proc repair_hold {args} {
+  global level
+  if {$level eq "ase_top"} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    set rvt_buffers [get_lib_cells */BUFx*_ASAP7_75t_R]
+    unset_dont_use $delay_cells
+    set_dont_use $rvt_buffers
+    repair_timing -hold {*}$args
+    set_dont_use $delay_cells
+    unset_dont_use $rvt_buffers
+  }
+  repair_timing -hold {*}$args
+}
+
 proc save_stage {database} {
   global build_dir
   write_db $build_dir/$database
