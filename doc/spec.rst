@@ -575,7 +575,10 @@ count at global route is 27,335, which leaves 665 cells, 2.4% of the
 limit, for the routed ECO. The estimate made no allowance for hold
 repair, which the scan paths and the 512 DMA inputs need against a clock
 that arrives at about 610 ps. With the tree builder's clock tree of
-top-11 the count was 28,531, over the limit.
+top-11 the count was 28,531, over the limit. With the delay cells of
+section 6.6 the top has 3,003 hold cells instead of 4,958 and 25,263
+cells at global route (top-16), which leaves 2,737 cells, 9.8% of the
+limit.
 
 The operation and response streams enter at the north edge over the two
 middle columns and run on M7 over the north slices, which route only up to

@@ -9,20 +9,24 @@ slice hash and dispatch, the response merge, the power sequencer with its
 clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
-**Not signed off.** The closing `make signoff` from an empty build ran on
-commit 2b167ce (run signoff-04) and was stopped unfinished, so that its
-results could land within a working session, in the top's detailed routing:
-the slice signed off (SIGNOFF PASS, its first), and the top's sign-off run,
-its project checks and flat timing did not run. The last full sign-off of
-the top is signoff-03 (commit 85ad941, reusing cached stages), which ended
-SIGNOFF FAIL on timing, slew, clock-pin slew, IR drop, the missing record
-row, and DRC and LVS, which could not run without a GDS. Since then the top
-has a clock distribution laid out from the floorplan (top-12), port buffers
-at their pins and stream port clock groups balanced on routed parasitics
-(top-13, top-14), and a power grid sized from the IR maps (ir-01), first
-routed in signoff-04. LVS has passed on the GDS of top-12 and DRC gave no
-verdict there (top-12-layout). Every miss stands in `signoff/pending`. The
-RTL is frozen at commit 7fc9488.
+**Not signed off.** The latest closing `make signoff` from an empty build
+ran on commit e6ad461 (run signoff-05). It signed the slice off again, with
+the figures of signoff-04, and had the slice's views ready for the top after
+87 minutes, with the top synthesized and placed beside it. It was stopped
+after the top's clock tree, because a route of parts of the signoff-04 top
+had shown that the hold buffers of the DMA inputs, packed beside the west
+pins, held the top's detailed route back. Since commit a3b3a23 the top's
+hold repair takes the kit's delay cells first (top-16). On the signoff-04
+top this gives 3,003 hold cells instead of 4,958, and the whole top routed
+clean in 2 hours 38 minutes at 12 threads, where signoff-04 still had 71
+markers after 2 hours 56 minutes. No `make signoff` has yet run with this
+change, so the top has no sign-off verdict from a whole build. The last
+full sign-off of the top is signoff-03 (commit 85ad941, reusing cached
+stages), which ended SIGNOFF FAIL on timing, slew, clock-pin slew, IR drop,
+the missing record row, and DRC and LVS, which could not run without a GDS.
+LVS has passed on the GDS of top-12 and DRC gave no verdict there
+(top-12-layout). Every miss stands in `signoff/pending`. The RTL is frozen
+at commit 7fc9488.
 
 ![Routed top level, run top-12 after detailed routing](runs/ase_top_routed.png)
 
@@ -34,14 +38,17 @@ The table gives each target of the specification against the latest measured
 figure and the run it comes from. `runs/runs.csv` lists every run with its
 figures, and `runs/*.rst` records each run that decided something. Bench
 and slice figures are those of `runs/signoff.csv`, written by the slice's
-sign-off in signoff-04 (commit 2b167ce, empty build). Coverage figures are
+sign-off in signoff-04 (commit 2b167ce, empty build) and reproduced by
+signoff-05 (commit e6ad461, empty build). Coverage figures are
 from coverage-01, and mutant figures from mutant-01 (top, commit ecfc57f)
 and mutant-02 (slice, commit 1246cd0). Top sign-off figures are from
 signoff-03 (commit 85ad941) on the old clock tree, top-12 figures from its
 routed ECO (commit 73b44a6 with the ECO fix of 2effd56), the top's layout
 checks from top-12-layout (the top-12 database finished and checked on
 commit ac00223), and the top's global-route figures from signoff-04 (commit
-2b167ce, 12 threads) and top-15 (the same scripts at 3 threads). The new grid's IR figures are from ir-01 (commit
+2b167ce, 12 threads), top-15 (the same scripts at 3 threads) and top-16
+(the signoff-04 top with the hold repair of commit a3b3a23, at 4 threads).
+The new grid's IR figures are from ir-01 (commit
 6e72092). Four-state and flat timing figures are from fourstate-02 (commit
 6c8576a) on the signoff-03 netlists. Figures that rest on the SRAMs'
 typical-only Liberty are estimates.
@@ -53,7 +60,7 @@ typical-only Liberty are estimates.
 | DMA latency | exactly 3 `clk_dma` cycles | 3 | signoff-04 (bench) |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage-01 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 (29 without the RTL-only run), 20 of 20; slice 30 of 30, 20 of 20 | mutant-01, mutant-02 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-04 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-04, signoff-05 |
 | Slice setup slack, SS, extracted | 0 ps | +37.0 ps in `signoff` (+36.7 ps on the flow's extraction) | signoff-04 |
 | Slice hold slack, FF, extracted | 0 ps | +6.2 ps in `signoff` | signoff-04 |
 | Slice slew | at most the Liberty limit (320 ps) | worst 286.1 ps at SS (flow); every slew item passes | signoff-04 |
@@ -63,11 +70,12 @@ typical-only Liberty are estimates.
 | Slice cells | about 23,000 planned, 46,000 limit | 31,562 routed; 30,630 synthesized without the SRAMs (`IN_FLIGHT` 8) | signoff-04 |
 | SLVT share | at most 28% of cells | 0.5% slice (routed), 0.1% top (global route) | signoff-04 |
 | Top setup slack, extracted, `clk_core` / `clk_dma` | 0 ps | -40.6 ps / +33.4 ps (signoff-03); -48.0 ps / +136.9 ps after the ECO (top-12) | signoff-03, top-12 |
-| Top setup slack at global route, `clk_core` / `clk_dma` | 0 ps at sign-off | -29.9 ps / +26.3 ps, TNS -657.6 ps, worst through the merge (12 threads); -7.4 ps / +3.8 ps from the same database at 3 threads | signoff-04, top-15 |
+| Top setup slack at global route, `clk_core` / `clk_dma` | 0 ps at sign-off | -29.9 ps / +26.3 ps, TNS -657.6 ps, worst through the merge (12 threads); -7.4 ps / +3.8 ps from the same database at 3 threads; -12.4 ps / +2.5 ps, hold -3.3 ps, with delay cells for hold at 4 threads | signoff-04, top-15, top-16 |
 | Top hold slack, extracted | 0 ps | -24.7 ps at SS, -21.5 ps at FF (signoff-03); +4.7 ps after the ECO (top-12) | signoff-03, top-12 |
 | Top slew | at most 320 ps | 104 pins over at SS, worst 463.2 ps (signoff-03); 2 pins, worst 328.5 ps after the ECO (top-12) | signoff-03, top-12 |
 | Top clock-pin slew at TT | at most 60 ps | 77.8 ps on 3 pins | signoff-03 |
-| Top own cells | about 14,000 planned, 28,000 limit | 27,223 at global route (signoff-04); 26,506 after the ECO (top-12) | signoff-04, top-12 |
+| Top own cells | about 14,000 planned, 28,000 limit | 25,263 at global route with delay cells for hold (top-16); 27,223 without them (signoff-04) | top-16, signoff-04 |
+| Top router markers | 0 | 0 after 2 h 38 min at 12 threads (top-16); 71 after 2 h 56 min, stopped, without the delay cells (signoff-04) | top-16, signoff-04 |
 | Top static IR drop | 2.0% | VDDS 3.30%, VDD 2.47%, VSS 3.53% (signoff-03); with the new grid 1.20%, 1.37%, 1.54% in the project's own analysis of the same routed top, not a sign-off figure | signoff-03, ir-01 |
 | Top DRC, LVS | no error class beyond a stock block's | LVS passes (metal traced to cell and slice pins); DRC gave no verdict: stopped unfinished after 2 hours (442 windows) | top-12-layout |
 | Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 (commit 73b44a6) |
@@ -98,7 +106,8 @@ Closed:
   every chain in simulation (scan-01).
 - The slice is signed off: SIGNOFF PASS from an empty build, with its
   figures recorded in `runs/signoff.csv` (signoff-04, commit 2b167ce). The
-  flow reproduced slice-14 exactly.
+  flow reproduced slice-14 exactly, and signoff-05 (commit e6ad461)
+  reproduced signoff-04.
 - The four-state reset and power-cycle benches pass on the RTL and on the
   final netlists of both levels (fourstate-02). The earlier netlist miss was
   a race of the zero-delay simulation through the clock tree; the flop
@@ -109,21 +118,26 @@ Closed:
   SPEF and every mode's SDC of both levels (handoff-01).
 - `make signoff` runs its steps side by side by their inputs and records
   each step's verdict and wall time; every flow stage logs its own
-  (signoff-04). The top is now synthesized and placed on the slice's
-  placement abstract beside the slice's routing (commit d668917, not yet
-  run in a whole build).
+  (signoff-04). The top is synthesized and placed on the slice's
+  placement abstract beside the slice's routing (commit d668917, first run
+  whole in signoff-05). After the slice's views only the top's clock tree
+  (8 minutes in signoff-05) and global route (12 minutes in signoff-04)
+  precede its detailed route, against 47 minutes in signoff-04.
+- The top routes clean: with delay cells for hold (commit a3b3a23) the
+  signoff-04 top took 2 hours 38 minutes at 12 threads to 0 markers
+  (top-16).
 
 Open:
 
-- The closing `make signoff` from an empty build (signoff-04) did not finish
-  in a working session. The slice took 90 minutes, the top's flow to
-  global route 47 minutes more, and the top's detailed route had run 2
-  hours 56 minutes at 12 threads, still in its eighth pass with 71
-  violations after the seventh, when the run was stopped. The routed ECO
-  reroutes the whole die for a few nets (2 hours 10 minutes for 241 nets
-  on top-12), and no stock router setting avoids it (eco-route-01). The
-  top's sign-off run took 1 hour 50 minutes in signoff-03 without a DRC
-  verdict. The build does not fit in six hours yet.
+- No closing `make signoff` from an empty build has finished in a working
+  session (signoff-04 stopped in the top's detailed route, signoff-05 after
+  the top's clock tree). By stage the build needs the slice's 87 minutes,
+  the top's clock tree and global route (about 20 minutes), its detailed
+  route (2 hours 38 minutes in top-16), the routed ECO, which reroutes the
+  whole die for a few nets (2 hours 10 minutes for 241 nets on top-12, and
+  no stock router setting avoids it, eco-route-01), the finish, and the
+  top's sign-off (1 hour 50 minutes in signoff-03 without a DRC verdict).
+  That is over six hours.
 - Top DRC: no verdict on any top GDS. The last attempt (top-12-layout, old
   grid) stopped unfinished after 2 hours; most of its frequent markers were
   via enclosure rules in the signal routing, not at the grid.
@@ -133,9 +147,12 @@ Open:
   figures depend on the thread count. Hold at the slice boundary was
   balanced against a slice latency 25 ps too late up to top-12; top-13
   corrects it, and no extracted run has measured the result.
-- Top hold buffers: about 4,900 at the clock tree stage, mostly on scan
-  inputs and on the DMA inputs, whose budgets take the full 5% OCV on about
-  600 ps of clock latency.
+- Top hold cells: 3,003 at global route with the delay cells (top-16),
+  mostly on the DMA inputs and the scan inputs, whose budgets take the full
+  5% OCV on about 600 ps of clock latency. Balancing does not remove them,
+  because these inputs share no clock path with the reference register.
+  Hold at global route misses by 3.3 ps on an operation input (top-16, 4
+  threads), which the routed ECO must repair.
 - Top slew: 2 pins left after the ECO on top-12, behind the op_data input
   buffers, which top-13 moves to their pins.
 - Top clock-pin slew at TT: 77.8 ps on 3 pins of the DMA reset synchronizer
