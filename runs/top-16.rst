@@ -127,3 +127,30 @@ first three passes over the whole die. Hold at global route missed by
 there to repair. The top's database of this run was finished without the
 ECO, streamed, and checked by the sign-off command in three runs by kind
 (section 5).
+
+5 Finish and Sign-off
+=====================
+
+The routed database was taken to the finish stage as it was, without the
+routed ECO, so that the sign-off command could read a routed top within
+the session. The finish placed 2,109,657 fillers and reported on the
+flow's own extraction::
+
+   flow: 11_finish clk_core setup -42.4 ps
+   flow: 11_finish clk_dma setup 67.6 ps
+   flow: 11_finish register to register setup -20.9 ps
+   flow: 11_finish tns -438.2 ps
+   flow: 11_finish hold 5.0 ps
+
+The worst setup path runs from ``op_data[53]`` through an HB4xp67 hold
+cell of the clock tree stage (83.3 ps at SS), the wire from the north edge
+to the spine and the lane decode into ``u_dispatch/go_dispatch0_q``. The
+delay cell went onto this operation input because the clock tree stage
+saw enough setup slack there, and routing took that slack away. A trial
+that let the first pass take only paths with 150 ps of setup slack left
+the clock tree stage unchanged (the same cell on the same path, 24,946
+cells against 24,947), so the stage's setup figures for these inputs
+cannot keep delay cells off them. This is a weakness of the change, and
+the operation inputs need a hold repair of their own. The worst
+register-to-register path is the response buffer read pointer into
+``rsp_data`` (-20.9 ps), as in signoff-04.

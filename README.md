@@ -28,9 +28,9 @@ LVS has passed on the GDS of top-12 and DRC gave no verdict there
 (top-12-layout). Every miss stands in `signoff/pending`. The RTL is frozen
 at commit 7fc9488.
 
-![Routed top level, run top-12 after detailed routing](runs/ase_top_routed.png)
+![Routed top level, run top-16 after detailed routing and fill, without the routed ECO](runs/ase_top_routed.png)
 
-![Middle of the top's spine, run top-12 after detailed routing](runs/ase_top_spine.png)
+![Middle of the top's spine, run top-16 after detailed routing and fill](runs/ase_top_spine.png)
 
 ## Targets and results
 
