@@ -154,3 +154,39 @@ cannot keep delay cells off them. This is a weakness of the change, and
 the operation inputs need a hold repair of their own. The worst
 register-to-register path is the response buffer read pointer into
 ``rsp_data`` (-20.9 ps), as in signoff-04.
+
+The sign-off command then ran on the finished top of this run in three
+runs by kind, each with its own output folder (``--only timing`` at 4
+jobs, ``--only layout`` at 3, ``--only decks`` at 5), not as a whole run
+and without ``--record``. Its lines at the time of this record::
+
+   PASS  lvs          7 of 7 items passed, 1221 s
+   PASS  placement    4 of 4 items passed, 1201 s
+   PASS  power        4 of 4 items passed, 1202 s
+   PASS  macros       7 of 7 items passed, 1770 s
+   PASS  grid         9 of 9 items passed, 2113 s
+   PASS  parasitics   3 of 3 items passed, 2048 s
+   PASS  corners      14 of 14 items passed, 2049 s
+   OPEN  slack        33 of 35 items passed, 2049 s
+         fail setup/func/SS: -0.043898 ns (at least 0), op_data[53] to u_dispatch/go_dispatch0_q$_SDFF_PP0_/D; 34 of 10585 endpoints miss, by 0.459 ns in all
+         fail setup/sleep/SS: -0.043898 ns (at least 0), ...
+   OPEN  electrical   8 of 15 items passed, 2046 s
+         fail slew/func/SS: 128 pins over; worst wire12057/A 0.4677 ns (at most 0.32), output1394/A 0.4501 ns (at most 0.32)
+         fail slew/func/TT: 62 pins over; worst u_ingress/_1603_/A1 0.4209 ns (at most 0.32), ...
+         fail slew/func/FF: 48 pins over; ...
+
+Hold passes in every mode at every corner. The worst hold path is
+``u_dispatch/ready_q[7]`` into ``u_dispatch/grant1_q[7]`` at +5.0 ps at FF
+and +5.4 ps at SS, in func, sleep and shift alike. The slice boundary's
+hold misses of signoff-03 (-24.7 ps at SS, -21.5 ps at FF) and its shift
+hold miss (-24.1 ps) are gone. The slew misses are the ones that the
+routed ECO, which this run left out, repairs: the worst sits on the
+operation input wires from the north edge to the spine (``wire12057``,
+``u_ingress``) and on output port buffers.
+
+Not run or not finished at the time of this record: the clocks, sdc,
+constrained and exceptions checks of the timing run, routing and IR of the
+layout run, and DRC. The function, logic and project checks were not run
+on this database. These results belong to a database without the routed
+ECO, on the placement of signoff-04 and the scripts of commit a3b3a23, so
+they are not a sign-off of the top.

@@ -20,7 +20,11 @@ hold repair takes the kit's delay cells first (top-16). On the signoff-04
 top this gives 3,003 hold cells instead of 4,958, and the whole top routed
 clean in 2 hours 38 minutes at 12 threads, where signoff-04 still had 71
 markers after 2 hours 56 minutes. No `make signoff` has yet run with this
-change, so the top has no sign-off verdict from a whole build. The last
+change, so the top has no sign-off verdict from a whole build. The routed
+top of top-16, finished without the routed ECO, was read by the sign-off
+command by kind: hold passes in every mode at SS and FF (+5.0 ps), LVS,
+grid, placement and power pass, setup misses by 43.9 ps on an operation
+input, and 128 pins are over the slew limit at SS. The last
 full sign-off of the top is signoff-03 (commit 85ad941, reusing cached
 stages), which ended SIGNOFF FAIL on timing, slew, clock-pin slew, IR drop,
 the missing record row, and DRC and LVS, which could not run without a GDS.
@@ -69,15 +73,15 @@ typical-only Liberty are estimates.
 | Slice utilization and outline | 54%; 22,200 to 22,500 um2 die | 54.6% without fillers; 165.024 x 135.540 um, 22,367 um2 | signoff-04 |
 | Slice cells | about 23,000 planned, 46,000 limit | 31,562 routed; 30,630 synthesized without the SRAMs (`IN_FLIGHT` 8) | signoff-04 |
 | SLVT share | at most 28% of cells | 0.5% slice (routed), 0.1% top (global route) | signoff-04 |
-| Top setup slack, extracted, `clk_core` / `clk_dma` | 0 ps | -40.6 ps / +33.4 ps (signoff-03); -48.0 ps / +136.9 ps after the ECO (top-12) | signoff-03, top-12 |
+| Top setup slack, extracted, `clk_core` / `clk_dma` | 0 ps | -43.9 ps in `signoff` (op_data through a delay cell for hold), -42.4 ps / +67.6 ps on the flow's extraction (top-16, no routed ECO); -40.6 ps / +33.4 ps (signoff-03); -48.0 ps / +136.9 ps after the ECO (top-12) | top-16, signoff-03, top-12 |
 | Top setup slack at global route, `clk_core` / `clk_dma` | 0 ps at sign-off | -29.9 ps / +26.3 ps, TNS -657.6 ps, worst through the merge (12 threads); -7.4 ps / +3.8 ps from the same database at 3 threads; -12.4 ps / +2.5 ps, hold -3.3 ps, with delay cells for hold at 4 threads | signoff-04, top-15, top-16 |
-| Top hold slack, extracted | 0 ps | -24.7 ps at SS, -21.5 ps at FF (signoff-03); +4.7 ps after the ECO (top-12) | signoff-03, top-12 |
-| Top slew | at most 320 ps | 104 pins over at SS, worst 463.2 ps (signoff-03); 2 pins, worst 328.5 ps after the ECO (top-12) | signoff-03, top-12 |
+| Top hold slack, extracted | 0 ps | +5.0 ps at FF, +5.4 ps at SS, every mode, in `signoff` without the routed ECO (top-16); -24.7 ps at SS, -21.5 ps at FF (signoff-03) | top-16, signoff-03 |
+| Top slew | at most 320 ps | 128 pins over at SS, worst 467.7 ps, without the routed ECO (top-16); 104 pins over at SS (signoff-03); 2 pins, worst 328.5 ps after the ECO (top-12) | top-16, signoff-03, top-12 |
 | Top clock-pin slew at TT | at most 60 ps | 77.8 ps on 3 pins | signoff-03 |
 | Top own cells | about 14,000 planned, 28,000 limit | 25,263 at global route with delay cells for hold (top-16); 27,223 without them (signoff-04) | top-16, signoff-04 |
 | Top router markers | 0 | 0 after 2 h 38 min at 12 threads (top-16); 71 after 2 h 56 min, stopped, without the delay cells (signoff-04) | top-16, signoff-04 |
 | Top static IR drop | 2.0% | VDDS 3.30%, VDD 2.47%, VSS 3.53% (signoff-03); with the new grid 1.20%, 1.37%, 1.54% in the project's own analysis of the same routed top, not a sign-off figure | signoff-03, ir-01 |
-| Top DRC, LVS | no error class beyond a stock block's | LVS passes (metal traced to cell and slice pins); DRC gave no verdict: stopped unfinished after 2 hours (442 windows) | top-12-layout |
+| Top DRC, LVS | no error class beyond a stock block's | LVS passes on the new grid (top-16) and on top-12 (metal traced to cell and slice pins); DRC gave no verdict on any top GDS (top-12-layout stopped after 2 hours) | top-16, top-12-layout |
 | Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 (commit 73b44a6) |
 | Flat timing across the hierarchy | 0 ps | setup -40.6 ps at SS (as the top's own); hold -84.9 ps at SS, -65.7 ps at FF (func) | fourstate-02 |
 | Top channels | at most 12 um | 9.99 um widest | signoff-03 |
@@ -141,20 +145,25 @@ Open:
 - Top DRC: no verdict on any top GDS. The last attempt (top-12-layout, old
   grid) stopped unfinished after 2 hours; most of its frequent markers were
   via enclosure rules in the signal routing, not at the grid.
-- Top timing: -29.9 ps at global route from an x1 read pointer of a
+- Top setup: -43.9 ps in `signoff` on top-16 (no routed ECO), from
+  `op_data[53]` through an HB4xp67 hold cell that the clock tree stage put
+  on the operation input, where its setup estimate showed room that
+  routing took away. A first hold pass limited to paths with 150 ps of
+  setup slack left the clock tree stage unchanged, so the operation inputs
+  need a hold repair of their own (top-16).
+- Top timing at global route: -29.9 ps from an x1 read pointer of a
   response buffer through the merge (signoff-04), -48.0 ps extracted on
   top-12. The same stage at 3 threads gave -7.4 ps (top-15), so global-route
-  figures depend on the thread count. Hold at the slice boundary was
-  balanced against a slice latency 25 ps too late up to top-12; top-13
-  corrects it, and no extracted run has measured the result.
+  figures depend on the thread count. Hold at the slice boundary passes
+  on the extracted top of top-16 (+5.0 ps worst, inside the dispatch).
 - Top hold cells: 3,003 at global route with the delay cells (top-16),
   mostly on the DMA inputs and the scan inputs, whose budgets take the full
   5% OCV on about 600 ps of clock latency. Balancing does not remove them,
   because these inputs share no clock path with the reference register.
   Hold at global route misses by 3.3 ps on an operation input (top-16, 4
   threads), which the routed ECO must repair.
-- Top slew: 2 pins left after the ECO on top-12, behind the op_data input
-  buffers, which top-13 moves to their pins.
+- Top slew: 128 pins over at SS on top-16, which left out the routed ECO
+  that repairs slew; 2 pins were left after the ECO on top-12.
 - Top clock-pin slew at TT: 77.8 ps on 3 pins of the DMA reset synchronizer
   (signoff-03), not measured on the new distribution.
 - Top IR drop: the new grid has only the project's own analysis behind it.
