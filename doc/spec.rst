@@ -993,6 +993,10 @@ unused cells bars with every other xp cell, and the resizer then takes
 HB4xp67 for its hold cell. The second pass uses the usual buffer for the
 paths whose setup slack leaves no room for a delay cell. The slice keeps
 the usual buffer alone. Table 6.6 gives the result on the same placed top.
+The clock tree stage also put a delay cell on an operation input, where
+its setup estimate showed room. After routing that input missed setup by
+43.9 ps (top-16), so the operation inputs still need a hold repair that
+keeps delay cells off them.
 
 .. table:: Table 6.6. Hold cells of the top at global route (top-16)
 
