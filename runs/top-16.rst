@@ -190,3 +190,18 @@ layout run, and DRC. The function, logic and project checks were not run
 on this database. These results belong to a database without the routed
 ECO, on the placement of signoff-04 and the scripts of commit a3b3a23, so
 they are not a sign-off of the top.
+
+Later lines of the same runs::
+
+   FAIL  ir           3 of 4 items passed, 3630 s
+         fail pending/drop/*: nothing fails under the pending row ase_top:ir:drop/*: remove the row
+   FAIL  clocks       18 of 19 items passed, 3457 s
+         fail pending/slew/*: nothing fails under the pending row ase_top:clocks:slew/*: remove the row
+   PASS  sdc          33 of 33 items passed, 3460 s
+   PASS  constrained  26 of 26 items passed, 3457 s
+   PASS  exceptions   3 of 3 items passed, 3457 s
+
+The drop read by the command's analysis is VDD 1.61%, VDDS 1.20% and VSS
+1.70% against the top's 2.0%, and clock-pin slew passes, so both pending
+rows were removed. Routing and DRC had not finished when this record was
+written.

@@ -24,7 +24,9 @@ change, so the top has no sign-off verdict from a whole build. The routed
 top of top-16, finished without the routed ECO, was read by the sign-off
 command by kind: hold passes in every mode at SS and FF (+5.0 ps), LVS,
 grid, placement and power pass, setup misses by 43.9 ps on an operation
-input, and 128 pins are over the slew limit at SS. The last
+input, and 128 pins are over the slew limit at SS. Static IR drop passes
+on the new grid (VDD 1.61%, VDDS 1.20%, VSS 1.70% against 2.0%), and so
+does clock-pin slew, so their pending rows were removed. The last
 full sign-off of the top is signoff-03 (commit 85ad941, reusing cached
 stages), which ended SIGNOFF FAIL on timing, slew, clock-pin slew, IR drop,
 the missing record row, and DRC and LVS, which could not run without a GDS.
@@ -52,7 +54,7 @@ checks from top-12-layout (the top-12 database finished and checked on
 commit ac00223), and the top's global-route figures from signoff-04 (commit
 2b167ce, 12 threads), top-15 (the same scripts at 3 threads) and top-16
 (the signoff-04 top with the hold repair of commit a3b3a23, at 4 threads).
-The new grid's IR figures are from ir-01 (commit
+The new grid's IR figures are from top-16 in `signoff` and ir-01 (commit
 6e72092). Four-state and flat timing figures are from fourstate-02 (commit
 6c8576a) on the signoff-03 netlists. Figures that rest on the SRAMs'
 typical-only Liberty are estimates.
@@ -77,10 +79,10 @@ typical-only Liberty are estimates.
 | Top setup slack at global route, `clk_core` / `clk_dma` | 0 ps at sign-off | -29.9 ps / +26.3 ps, TNS -657.6 ps, worst through the merge (12 threads); -7.4 ps / +3.8 ps from the same database at 3 threads; -12.4 ps / +2.5 ps, hold -3.3 ps, with delay cells for hold at 4 threads | signoff-04, top-15, top-16 |
 | Top hold slack, extracted | 0 ps | +5.0 ps at FF, +5.4 ps at SS, every mode, in `signoff` without the routed ECO (top-16); -24.7 ps at SS, -21.5 ps at FF (signoff-03) | top-16, signoff-03 |
 | Top slew | at most 320 ps | 128 pins over at SS, worst 467.7 ps, without the routed ECO (top-16); 104 pins over at SS (signoff-03); 2 pins, worst 328.5 ps after the ECO (top-12) | top-16, signoff-03, top-12 |
-| Top clock-pin slew at TT | at most 60 ps | 77.8 ps on 3 pins | signoff-03 |
+| Top clock-pin slew at TT | at most 60 ps | passes in `signoff` (top-16); 77.8 ps on 3 pins (signoff-03) | top-16, signoff-03 |
 | Top own cells | about 14,000 planned, 28,000 limit | 25,263 at global route with delay cells for hold (top-16); 27,223 without them (signoff-04) | top-16, signoff-04 |
 | Top router markers | 0 | 0 after 2 h 38 min at 12 threads (top-16); 71 after 2 h 56 min, stopped, without the delay cells (signoff-04) | top-16, signoff-04 |
-| Top static IR drop | 2.0% | VDDS 3.30%, VDD 2.47%, VSS 3.53% (signoff-03); with the new grid 1.20%, 1.37%, 1.54% in the project's own analysis of the same routed top, not a sign-off figure | signoff-03, ir-01 |
+| Top static IR drop | 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70% in `signoff` on the new grid (top-16); VDDS 3.30%, VDD 2.47%, VSS 3.53% on the old grid (signoff-03) | top-16, signoff-03 |
 | Top DRC, LVS | no error class beyond a stock block's | LVS passes on the new grid (top-16) and on top-12 (metal traced to cell and slice pins); DRC gave no verdict on any top GDS (top-12-layout stopped after 2 hours) | top-16, top-12-layout |
 | Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 (commit 73b44a6) |
 | Flat timing across the hierarchy | 0 ps | setup -40.6 ps at SS (as the top's own); hold -84.9 ps at SS, -65.7 ps at FF (func) | fourstate-02 |
@@ -164,12 +166,6 @@ Open:
   threads), which the routed ECO must repair.
 - Top slew: 128 pins over at SS on top-16, which left out the routed ECO
   that repairs slew; 2 pins were left after the ECO on top-12.
-- Top clock-pin slew at TT: 77.8 ps on 3 pins of the DMA reset synchronizer
-  (signoff-03), not measured on the new distribution.
-- Top IR drop: the new grid has only the project's own analysis behind it.
-  Its M7 pairs over the slices, like the core's M7 straps, are off the
-  32 nm grid that the kit's KLayout deck checks on M7, and its M8 and M9
-  straps sit at the 2 um maximum width.
 - Flat timing: hold misses from slice output registers (-84.9 ps at SS).
   The flat run leaves out the slice side of the 807 nets that cross into a
   slice, so these misses are pessimistic by up to about 60 ps.
