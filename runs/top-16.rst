@@ -203,5 +203,12 @@ Later lines of the same runs::
 
 The drop read by the command's analysis is VDD 1.61%, VDDS 1.20% and VSS
 1.70% against the top's 2.0%, and clock-pin slew passes, so both pending
-rows were removed. Routing and DRC had not finished when this record was
-written.
+rows were removed. The layout run ended with::
+
+   PASS  routing      6 of 6 items passed, 4141 s
+   figures: die_area_um2=2.5201e+05 core_area_um2=2.4971e+05 cell_area_um2=3878.7 wire_length_um=8.0703e+05 power_mw=170.93
+   SIGNOFF FAIL ase_top (not signed off): 5 passed; failed: ir; ...
+
+Its one failure is the stale pending row of the IR check, which is gone
+now. The routed top has no router marker, open or short in the command's
+own check. DRC had not finished when this record was written.

@@ -23,7 +23,7 @@ markers after 2 hours 56 minutes. No `make signoff` has yet run with this
 change, so the top has no sign-off verdict from a whole build. The routed
 top of top-16, finished without the routed ECO, was read by the sign-off
 command by kind: hold passes in every mode at SS and FF (+5.0 ps), LVS,
-grid, placement and power pass, setup misses by 43.9 ps on an operation
+routing, grid, placement and power pass, setup misses by 43.9 ps on an operation
 input, and 128 pins are over the slew limit at SS. Static IR drop passes
 on the new grid (VDD 1.61%, VDDS 1.20%, VSS 1.70% against 2.0%), and so
 does clock-pin slew, so their pending rows were removed. The last
