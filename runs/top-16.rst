@@ -211,4 +211,15 @@ rows were removed. The layout run ended with::
 
 Its one failure is the stale pending row of the IR check, which is gone
 now. The routed top has no router marker, open or short in the command's
-own check. DRC had not finished when this record was written.
+own check. The decks run ended with::
+
+   PASS  lvs          7 of 7 items passed, 1221 s
+   FAIL  drc          3 of 4 items passed, 5986 s
+         fail pending/*: nothing fails under the pending row ase_top:drc: remove the row
+         note: the deck ran on 512 of the die's 2556 windows; --seed draws others
+         note: 342040 markers lie in 17 rules that stock blocks break too, and are not judged
+
+This is the first DRC verdict on a top GDS. No rule beyond those that
+stock blocks break was found in the 512 windows that the command drew,
+and the pending DRC row was removed. The other 2,044 windows were not
+checked. The run took 1 hour 40 minutes at 5 jobs.

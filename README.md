@@ -26,7 +26,9 @@ command by kind: hold passes in every mode at SS and FF (+5.0 ps), LVS,
 routing, grid, placement and power pass, setup misses by 43.9 ps on an operation
 input, and 128 pins are over the slew limit at SS. Static IR drop passes
 on the new grid (VDD 1.61%, VDDS 1.20%, VSS 1.70% against 2.0%), and so
-does clock-pin slew, so their pending rows were removed. The last
+does clock-pin slew, and DRC finds no rule beyond those that stock blocks
+break in the 512 of 2,556 windows that the command checks, so their
+pending rows were removed. The last
 full sign-off of the top is signoff-03 (commit 85ad941, reusing cached
 stages), which ended SIGNOFF FAIL on timing, slew, clock-pin slew, IR drop,
 the missing record row, and DRC and LVS, which could not run without a GDS.
@@ -83,7 +85,7 @@ typical-only Liberty are estimates.
 | Top own cells | about 14,000 planned, 28,000 limit | 25,263 at global route with delay cells for hold (top-16); 27,223 without them (signoff-04) | top-16, signoff-04 |
 | Top router markers | 0 | 0 after 2 h 38 min at 12 threads (top-16); 71 after 2 h 56 min, stopped, without the delay cells (signoff-04) | top-16, signoff-04 |
 | Top static IR drop | 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70% in `signoff` on the new grid (top-16); VDDS 3.30%, VDD 2.47%, VSS 3.53% on the old grid (signoff-03) | top-16, signoff-03 |
-| Top DRC, LVS | no error class beyond a stock block's | LVS passes on the new grid (top-16) and on top-12 (metal traced to cell and slice pins); DRC gave no verdict on any top GDS (top-12-layout stopped after 2 hours) | top-16, top-12-layout |
+| Top DRC, LVS | no error class beyond a stock block's | DRC passes (512 of 2,556 windows, the command's sample; 342,040 markers in 17 stock rules) and LVS passes on the new grid (top-16, no routed ECO) | top-16 |
 | Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 (commit 73b44a6) |
 | Flat timing across the hierarchy | 0 ps | setup -40.6 ps at SS (as the top's own); hold -84.9 ps at SS, -65.7 ps at FF (func) | fourstate-02 |
 | Top channels | at most 12 um | 9.99 um widest | signoff-03 |
@@ -142,11 +144,8 @@ Open:
   route (2 hours 38 minutes in top-16), the routed ECO, which reroutes the
   whole die for a few nets (2 hours 10 minutes for 241 nets on top-12, and
   no stock router setting avoids it, eco-route-01), the finish, and the
-  top's sign-off (1 hour 50 minutes in signoff-03 without a DRC verdict).
+  top's sign-off (1 hour 50 minutes in signoff-03 without DRC; DRC alone took 1 hour 40 minutes at 5 jobs in top-16).
   That is over six hours.
-- Top DRC: no verdict on any top GDS. The last attempt (top-12-layout, old
-  grid) stopped unfinished after 2 hours; most of its frequent markers were
-  via enclosure rules in the signal routing, not at the grid.
 - Top setup: -43.9 ps in `signoff` on top-16 (no routed ECO), from
   `op_data[53]` through an HB4xp67 hold cell that the clock tree stage put
   on the operation input, where its setup estimate showed room that
