@@ -55,6 +55,24 @@ if {$level eq "ase_top"} {
     }
   }
   puts "flow: 5_global_place $moved port buffers moved to their pins"
+
+  # Setup repair removed the buffers of some operation inputs, and the pin
+  # then drove 150 um of channel wire alone (468 ps of slew after
+  # extraction). Hold repair later put its delay cells on such pin nets,
+  # in front of the lane decode. The pin nets are therefore kept as they
+  # are, with the buffer at the pin. Scan ports are left free, because
+  # the chains are stitched to them later.
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_dma}
+        || [string match scan_* [$bterm getName]] || $net eq "NULL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr kept
+  }
+  puts "flow: 5_global_place $kept port nets kept as placed"
 }
 
 estimate_parasitics -placement

@@ -124,7 +124,12 @@ if {$level eq "ase_top"} {
   }
 }
 
-repair_design -slew_margin 10 -cap_margin 10
+# The stream wires in the channel between the middle slice columns read
+# 35 to 75% more capacitance once extracted than the router's estimate,
+# from the neighbours on both sides, and 128 pins of top-16 ended over the
+# slew limit. The top repairs slew to 30% under the limit here.
+set slew_margin [dict get {ase_slice 10 ase_top 30} $level]
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_hold -hold_margin 10 -max_buffer_percent 30
 
