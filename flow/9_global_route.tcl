@@ -104,6 +104,28 @@ estimate_parasitics -global_routing
 report_stage_timing 9_global_route_initial
 
 # ----------------------------------------------------------------------------
+# Clock cells held in place
+# ----------------------------------------------------------------------------
+# In top-17 the legalization after repair moved a line buffer of a slice
+# column by two rows, and the incremental router took its net onto M2 and
+# M3, below the clock layers. Slices 0 and 4 were then clocked 70 ps after
+# the rest. The top's clock cells are locked until routing is done, so that
+# only new cells move and no clock net is routed again.
+set clock_cells {}
+if {$level eq "ase_top"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[regexp {(^|/)(clkbuf|clkload|delaybuf)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+    }
+  }
+  puts "flow: 9_global_route [llength $clock_cells] clock cells locked"
+}
+
+# ----------------------------------------------------------------------------
 # Clock balance on routed parasitics
 # ----------------------------------------------------------------------------
 # The clock tree stage balances the top's clock groups on placement
@@ -136,6 +158,9 @@ repair_hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 route_overflow 9_global_route -end_incremental
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
