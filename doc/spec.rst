@@ -994,9 +994,13 @@ HB4xp67 for its hold cell. The second pass uses the usual buffer for the
 paths whose setup slack leaves no room for a delay cell. The slice keeps
 the usual buffer alone. Table 6.6 gives the result on the same placed top.
 The clock tree stage also put a delay cell on an operation input, where
-its setup estimate showed room. After routing that input missed setup by
-43.9 ps (top-16), so the operation inputs still need a hold repair that
-keeps delay cells off them.
+its setup estimate showed room, and after routing that input missed setup
+by 43.9 ps (top-16). The delay cell stood on the pin's own net, because
+setup repair at placement had removed the pin buffer of that input. Since
+top-17 the top's port nets are held as placed once their buffers stand at
+the pins, so hold repair can only put its cells behind the pin buffer, on
+the branch that needs them. In the top-17 trial no stream input had a
+delay cell in its buffer tree after the clock tree stage.
 
 .. table:: Table 6.6. Hold cells of the top at global route (top-16)
 
@@ -1010,6 +1014,42 @@ keeps delay cells off them.
    West strip route, fourth pass        72           0
    West strip route, wall time          34 min       9 min
    ==================================== ============ ============
+
+6.7 Slew repair
+---------------
+
+The limit is the Liberty's 320 ps at SS. The slice repairs slew to 10%
+under it at every stage, and its routed ECO repairs what extraction finds
+over it. At the top, the operation and response wires cross the 150 um
+from the north pins to the spine in the 10 um channel between the middle
+slice columns, packed with neighbours on both sides. Once extracted they
+carry far more capacitance than the global-route estimate, which uses the
+platform's capacitance per layer, and top-16 ended with 128 pins over the
+limit at SS (worst 467.7 ps). Table 6.7 compares a few of these nets with
+a random sample of the top's nets.
+
+.. table:: Table 6.7. Wire capacitance at SS, extracted against the global-route estimate (top-16, read in top-17)
+
+   ==================================== ============ ============ ==========
+   Net                                  Estimated    Extracted    Wire ratio
+                                        wire         net
+   ==================================== ============ ============ ==========
+   net714 (operation input)             24.5 fF      42.9 fF      1.74
+   net15194 (response output)           31.5 fF      52.2 fF      1.64
+   net15207 (response output)           32.7 fF      48.7 fF      1.48
+   145 of the 150 largest nets, median                            0.90
+   61 of 150 random nets, median                                  0.73
+   ==================================== ============ ============ ==========
+
+The wire ratio is the extracted net capacitance less its pin capacitance,
+over the estimated wire capacitance. The two samples count only nets with
+more than 1 fF of estimated wire.
+
+Slew on a resistive wire grows about with its capacitance, so a net that
+reads 1.65 times its estimate must be repaired to about 320 / 1.65 = 194 ps,
+40% under the limit. The top's global-route repair uses a 30% margin, and
+the routed ECO takes what remains. A wider margin would add repeaters to
+every other net of the top, whose estimates are already pessimistic.
 
 7 Memory timing
 ===============
