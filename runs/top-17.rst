@@ -72,15 +72,20 @@ after the clock tree stage (top-16: ``op_data[53]``).
    ===================================== ============ ============ ============
    Figure                                top-16       top-17 A     top-17 C
    ===================================== ============ ============ ============
+   Global route threads                  4            7            2
    Hold cells in stream input trees      1            0            0
-   Clock tree setup, ``clk_core``        +8.0 ps      +3.5 ps      (same)
-   Clock tree hold                       +8.5 ps      +8.5 ps      (same)
-   Slew repairs at global route                       434 buffers  TBD
-   Global route setup, ``clk_core``      -12.4 ps     -17.3 ps     TBD
-   Global route hold                     -3.3 ps      -1.0 ps      TBD
-   Slices 0 and 4 after global route     640.8 ps     716.8 ps     TBD
-   Top cells after global route          25,263       25,565       TBD
+   Clock tree setup, ``clk_core``        +8.0 ps      +3.5 ps      +3.5 ps
+   Clock tree hold                       +8.5 ps      +8.5 ps      +8.5 ps
+   Slew repairs at global route                       434 buffers  434 buffers
+   Global route setup, ``clk_core``      -12.4 ps     -17.3 ps     -29.6 ps
+   Global route setup, ``clk_dma``       +2.5 ps      +19.8 ps     -6.0 ps
+   Global route hold                     -3.3 ps      -1.0 ps      +9.8 ps
+   Slices 0 and 4 after global route     640.8 ps     716.8 ps     645.8 ps
+   Top cells after global route          25,263       25,565       25,562
    ===================================== ============ ============ ============
+
+Variants A and C share the clock tree stage, so their clock tree figures
+are one run.
 
 The worst paths at the global route of variant A are register paths from
 ``u_ingress/lane_pending[0]`` into the local queue entries and from the
@@ -108,7 +113,12 @@ incremental route took its net onto M2 and M3, below the clock layers::
    top-17 A clkbuf_column_0_2_net  guides M2 75 um, M3 22 um, M4 25 um, M5 6 um, M6 33 um
 
 Variant C ran the global route again on variant A's clock tree with the
-clock cells locked (941 cells).
+clock cells locked (941 cells). Every slice then stood between 626.0 and
+647.2 ps after the repairs, within 13 ps of the target. Its worst path is
+the known one from slice 0's response buffer read select into the merge
+(-29.6 ps, also the worst of signoff-04 at global route), and its global
+route ran at 2 threads, so its setup figures are not comparable with A's
+(global route depends on the thread count, top-15).
 
 6 Not run
 =========
