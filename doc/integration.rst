@@ -12,23 +12,19 @@ the chip as one macro with bumps above it. The block runs two
 asynchronous clocks. ``clk_core`` at 800 MHz serves the operation and
 response streams and the slices, and ``clk_dma`` at 1 GHz serves a 512-bit
 feed-through. The ports and their protocols are given in the interface
-specification, and this document gives what is needed to place the block,
-connect it and bring it up.
+specification.
 
-Every figure is marked with the run that measured it, by the run names of
-the project's run table and run records. The block is not signed off, and
-section 10 lists what is still open.
+The block is not signed off, and its open items are given in section 10.
+Each figure names the run that measured it, by the run names of the
+project's run table and run records.
 
 1.1 Hand-off views
 ------------------
 
 ``make handoff`` writes the views of each level from its final database
 into a folder of its own, ``build/handoff/ase_top`` and
-``build/handoff/ase_slice``, each with a ``SHA256SUMS`` file. The views of
-handoff-01 pair the slice of slice-14 with the top of signoff-03, which was
-built and timed on the views of slice-13. The two slice LEF views are
-identical, and the slice's timing views are those of slice-14, after its
-routed ECO. Table 1.1 lists the files of one level.
+``build/handoff/ase_slice``, each with a ``SHA256SUMS`` file. Table 1.1
+lists the files of one level.
 
 .. table:: Table 1.1. Hand-off views of a level
 
@@ -40,10 +36,29 @@ routed ECO. Table 1.1 lists the files of one level.
    ``<level>_slow.lib``         Timing model at SS (0.63 V, 100 C), extracted parasitics
    ``<level>_typical.lib``      Timing model at TT
    ``<level>_fast.lib``         Timing model at FF
-   ``<level>.v``                Netlist without fill and taps
-   ``<level>.spef``             Extracted parasitics
+   ``<level>.v``                Netlist without fill, taps and decaps
+   ``<level>.spef``             Parasitics of the flow's own extraction
    ``<level>.<mode>.sdc``       Constraints of each sign-off mode, as plain SDC
    ============================ ===============================================================
+
+The top's Liberty views are written from the ``func`` constraints without
+the case analysis on ``scan_en``, so the ``scan_en`` arcs stay in the views
+and ``scan_en`` is unconstrained in them. The SPEF comes from the
+platform's one set of extraction rules and is the same for every corner.
+Sign-off figures come from the sign-off command's own extraction, which
+gives -43.9 ps of setup at SS on the top of top-16 where the flow's
+extraction gives -42.4 ps. The slice's mean register clock latency, which
+the views stage writes beside each Liberty view
+(``ase_slice_<view>.latency``), is not part of the hand-off. Its figures
+are given in section 3.2.
+
+The views of handoff-01 pair the slice of slice-14 with the top of
+signoff-03, which was built and timed on the views of slice-13. The two
+slice LEF views are identical, and the slice's timing views are those of
+slice-14, after its routed ECO. The top of signoff-03 carries the first
+grid and the tree builder's clock tree of top-11. The finished top of
+top-16 exists without the routed ECO, and ``make handoff`` has not been
+run on it.
 
 The modes are ``func``, ``sleep`` and ``shift`` at the top and ``func`` and
 ``shift`` at the slice (design specification, Table 2.2). Read back into
@@ -74,16 +89,20 @@ the horizontal spine in the middle. Table 2.1 gives the outlines.
    ================================ ====================== ==========================
    Item                             Size (um)              Run
    ================================ ====================== ==========================
-   ``ase_top`` die                  709.776 x 355.050      top-12
-   ``ase_top`` core                 707.616 x 352.890      signoff-03
-   ``ase_slice`` die                165.024 x 135.540      slice-14
-   Spine                            709.776 x 63.990       top-12
-   Channels between slice columns   9.936 wide             top-12
-   Channels at the north and south  9.990 high             top-12
+   ``ase_top`` die                  709.776 x 355.050      top-16, handoff-01
+   ``ase_top`` core                 707.616 x 352.890      top-16
+   ``ase_slice`` die                165.024 x 135.540      slice-14, handoff-01
+   Spine                            709.776 x 63.990       top-04
+   Channels between slice columns   9.936 wide             top-10, top-11
+   Channels at the north and south  9.990 high             Derived from top-04
    ================================ ====================== ==========================
 
-The slices are placed at x = 9.936, 184.896, 359.856 and 534.816 um, the
-north row at y = 209.520 um and the south row at y = 9.990 um. The block
+The sign-off figures of top-16 give a die area of 2.5201e+05 um2 and a
+core area of 2.4971e+05 um2, which these sizes match. The spine runs from y = 145.53 to 209.52 um (top-04),
+and the channels at the north and south edges are derived from it and the
+slice height, 145.530 - 135.540 = 9.990 um. The slices are placed at
+x = 9.936, 184.896, 359.856 and 534.816 um, the north row at
+y = 209.520 um and the south row at y = 9.990 um. The block
 routes signals on M2 to M7 and uses M8 and M9 for power only. Over the
 slices only M7 is free for the top's signals, because the slices route up
 to M6.
@@ -126,9 +145,9 @@ Two grids exist. The hand-off views of handoff-01 and the GDS of top-12
 carry the first grid, with one 1.6 um strap of each net every 50 um beside
 each bump column and row. The flow now draws the grid of ir-01, with a
 2 um strap of each net every 10 um, of which the VDDS strap of every fifth
-group lies on a bump column or row. No finished database or hand-off view
-has the new grid yet. Table 2.3 gives the supply nets with the M9 straps of
-both grids.
+group lies on a bump column or row. The finished top of top-16 carries the
+new grid, and no hand-off view has been written from it. Table 2.3 gives
+the supply nets with the M9 straps of both grids.
 
 .. table:: Table 2.3. Supply nets
 
@@ -184,24 +203,26 @@ mean arrivals.
    clk_core   Balance target of every group    631.2 ps     top-14, global route
    clk_core   Stream input registers           641.4 ps     top-14, global route
    clk_core   Stream output registers          627.5 ps     top-14, global route
-   clk_core   Top's own registers              610.5 ps     top-12, global route
-   clk_dma    DMA stage 1, west                651.0 ps     top-12, global route
-   clk_dma    DMA stage 3, east                662.1 ps     top-12, global route
+   clk_core   Top's own registers              610.5 ps     top-12, clock tree
+   clk_dma    DMA stage 1, west                651.0 ps     top-12, clock tree
+   clk_dma    DMA stage 3, east                662.1 ps     top-12, clock tree
    clk_core   Reference register of signoff-03 779.3 ps     signoff-03, extracted
    ========== ================================ ============ ======================
 
 The reference register of signoff-03 is the response buffer entry
 ``g_slice[7].u_response_buffer/g_entry[0].value[4]``, the register nearest
 the mean arrival on the tree builder's tree of top-11 (fourstate-02). The
-clock distribution of top-12 replaces that tree. It has only been measured
-at SS on global routes, where every group of registers lies within 609.3 to
-630.6 ps on ``clk_core`` and 642.7 to 662.1 ps on ``clk_dma`` (top-12),
-and within 617.9 to 641.4 ps on ``clk_core`` after the second balance on
-routed parasitics (top-14). Arrivals at TT and FF, and that of the
+clock distribution of top-12 replaces that tree. It has been measured at
+SS after the clock tree stage of top-12, where every group of registers
+lies within 609.3 to 630.6 ps on ``clk_core`` and 642.7 to 662.1 ps on
+``clk_dma``, and after the second balance on routed parasitics at global
+route of top-14, where every ``clk_core`` group lies within 617.9 to
+641.4 ps. No arrival is recorded for the top of top-16. The trial top-17,
+on the flow of commits 4127920 and 810d32b, balanced ``clk_core`` to
+639.1 ps at global route. Arrivals at TT and FF, and that of the
 ``clk_dma`` reference of signoff-03 (``u_dma_stage1/out_data[388]``), are
-not given in any run record. The hand-off
-Liberty of the top states the insertion delay of each clock of the
-database that it was written from.
+not given in any run record. The hand-off Liberty of the top states the
+insertion delay of each clock of the database that it was written from.
 
 Each slice is clocked through a clock gate in the top, and its own tree
 adds the insertion delay of Table 3.3, as stated in the slice's Liberty
@@ -209,9 +230,9 @@ views. The latest point of that range is an SRAM clock pin. The slice's
 registers have a mean clock latency of 182.5 ps at SS on the views of
 slice-13 (top-13), and 182.4 ps at SS and 116.4 ps at FF on those of
 slice-14 (slice-15). The views stage writes this mean beside each Liberty
-view, and the top's clock distribution counts each slice at its clock
-pin's arrival plus that mean (top-13, top-14). Runs up to top-12 used the
-midpoint of the SS range, 207.5 ps on the views of slice-13.
+view (section 1.1), and the top's clock distribution counts each slice at
+its clock pin's arrival plus that mean (top-13, top-14). Runs up to top-12
+used the midpoint of the SS range, 207.5 ps on the views of slice-13.
 
 The SS and FF figures of Table 3.3 are those of slice-15, Table 4.1. The
 TT figures are read from the typical Liberty view that handoff-01 wrote,
@@ -259,8 +280,9 @@ In the ``shift`` mode both clocks run at 10 ns. ``rst_core_n``,
 ``rst_dma_n``, ``pm_off_req`` and ``pm_power_good`` are asynchronous. Each
 enters a two-flop synchronizer, may change at any time, and must reach the
 first flop within 1.0 ns of wire and buffering inside the block, which
-the constraints set as a maximum delay for the sign-off timing. The scan budget of 100 ps is the tester's side and leaves
-the spine time to reach the slices at the functional period.
+the constraints set as a maximum delay for the sign-off timing. The scan
+budget of 100 ps is the tester's side and leaves the spine time to reach
+the slices at the functional period.
 
 5 Resets
 ========
@@ -410,7 +432,11 @@ vertices while every slice rehashes and the DMA bus toggles. The run spans
 3,619 ns. The figures are estimates. They rest on the SRAM power estimates
 of 1.8 mW for each fakeram_256x128 and 1.1 mW for each fakeram_256x64, and
 the SRAM timing on the kit's typical-only Liberty. Table 9.1 gives the
-power at SS by supply (signoff-03).
+power at SS by supply on the top of signoff-03. Its total is that run's
+sign-off power, and the VDDS figure is eight times the slice's 17.84 mW of
+the same run. The VDD figure is derived as their difference, because no
+run record gives the split. The sign-off power of the top of top-16 is
+170.93 mW, and its split by supply is not recorded.
 
 .. table:: Table 9.1. Power at the peak workload, SS, signoff-03
 
@@ -425,56 +451,68 @@ power at SS by supply (signoff-03).
 
 The static drop must stay within 2.4% of the supply at this workload, of
 which the top keeps 2.0% from the bumps and each slice 0.4% from its pins.
-Table 9.2 gives the measured drops. The sign-off figures of the top are
-those of the first grid. The grid of ir-01 was analysed by the project's
-own static analysis of the same routed top, with the same cell power, and
-has not been through a sign-off run.
+Table 9.2 gives the measured drops. The first grid was read by the
+sign-off command on the routed top of signoff-03. The grid of ir-01 was
+first analysed by the project's own static analysis of that routed top,
+with the same cell power. The sign-off command then read it on the routed
+top of top-16, which was finished without the routed ECO.
 
 .. table:: Table 9.2. Static IR drop at the peak workload
 
-   ========== ======= ========== ========= ========== =================================== ==================
-   Net        Limit   First grid At 0.63 V New grid   Worst place, new grid               Runs
-   ========== ======= ========== ========= ========== =================================== ==================
-   VDDS, top  2.0%    3.30%      20.8 mV   1.20%      Slice 2, ``g_slice[2].u_slice``     signoff-03, ir-01
-   VDD, top   2.0%    2.47%      15.6 mV   1.37%      DMA stage 2, middle of the spine    signoff-03, ir-01
-   VSS, top   2.0%    3.53%      22.2 mV   1.54%      DMA input buffer at the west edge   signoff-03, ir-01
-   Slice      0.4%    0.32%      2.0 mV    --         From its M6 pins, slice-13          signoff-02
-   ========== ======= ========== ========= ========== =================================== ==================
+   ========== ======= =========== =========== =========== =================================== =========================
+   Net        Limit   First grid  New grid    New grid    Worst place, new grid (ir-01)       Runs
+                      (sign-off)  (ir-01)     (sign-off)
+   ========== ======= =========== =========== =========== =================================== =========================
+   VDDS, top  2.0%    3.30%       1.20%       1.20%       Slice 2, ``g_slice[2].u_slice``     signoff-03, ir-01, top-16
+   VDD, top   2.0%    2.47%       1.37%       1.61%       DMA stage 2, middle of the spine    signoff-03, ir-01, top-16
+   VSS, top   2.0%    3.53%       1.54%       1.70%       DMA input buffer at the west edge   signoff-03, ir-01, top-16
+   Slice      0.4%    0.32%       --          --          From its M6 pins, slice-13          signoff-02
+   ========== ======= =========== =========== =========== =================================== =========================
 
-With the first grid the top's drops are over the limit, the worst VDD and
-VSS points at the port buffers of the die edges (signoff-03).
+With the first grid the top's drops were over the limit (signoff-03). Its
+worst VDD and VSS points lay at the port buffers of the die edges. With
+the grid of ir-01 every net of the top is within its 2.0% (top-16).
 
 10 Open items
 =============
 
-The block is not signed off. The following items are open, each with its
-figure in the list of pending items:
+The block is not signed off, and no ``make signoff`` has finished for the
+top. signoff-04 stopped in the top's detailed route and signoff-05 after
+the top's clock tree, both from empty builds. The routed top of top-16 was
+finished without the routed ECO and read by the sign-off command in three
+runs by kind. Hold in every mode, LVS, routing, IR drop, clock-pin slew
+and DRC in the command's sample of 512 windows pass there. The following
+items are open on that top, each with its figure in the list of pending
+items:
 
-- Top timing after extraction, setup -40.6 ps and hold -24.7 ps at SS and
-  -21.5 ps at FF, on the tree builder's clock tree (signoff-03). The clock
-  distribution of top-12 is routed with no violations, and after its
-  routed ECO the flow's extraction gives -48.0 ps of setup and +4.7 ps of
-  hold (top-12). top-14, with the port buffers at their pins and the stream
-  port clock groups, is at -25.3 ps at global route inside the merge and
-  has not been routed in detail. The latencies of section 3.2 will change
-  with it.
-- Top slew, 104 pins over 320 ps at SS (worst 463.2 ps) in signoff-03, and
-  2 pins (worst 328.5 ps) after the routed ECO of top-12. Clock-pin slew of
-  77.8 ps at TT against 60 ps on 3 pins (signoff-03), not yet measured on
-  the clock distribution of top-12.
-- Top static IR drop over its 2.0% on every net with the first grid
-  (signoff-03). The grid of ir-01 has only the project's own analysis
-  behind it (Table 9.2).
-- Top DRC gave no verdict. On the GDS of top-12 it was stopped unfinished
-  after 2 hours, and LVS passed on the same GDS (top-12-layout). Neither
-  has run on a GDS with the grid of ir-01.
-- Flat timing of both levels misses hold in the ``func`` mode, -84.9 ps at
-  SS and -65.7 ps at FF, from slice output registers into the top, and
-  gives the top's own setup of -40.6 ps (fourstate-02). The flat run leaves
-  out the slice side of the nets that cross into a slice, so these hold
-  figures are pessimistic by up to about 60 ps.
-- The top has no row in the sign-off record yet, and ``make signoff`` has
-  not run from an empty build.
+- Setup misses by 43.9 ps at SS in ``func`` and ``sleep``, from
+  ``op_data[53]`` through an HB4xp67 hold cell into
+  ``u_dispatch/go_dispatch0_q``. 34 of 10,585 endpoints miss (top-16).
+- Slew is over the 320 ps limit on 128 pins at SS, 62 at TT and 48 at FF,
+  worst 467.7 ps at SS. The routed ECO, which repairs slew on extracted
+  parasitics, has not run on this top (top-16).
+- DRC ran on 512 of the die's 2,556 windows, and the other 2,044 windows
+  are unchecked (top-16).
+- The function, logic and project checks were not run on the database of
+  top-16, and the top has no row in the sign-off record.
+- Flat timing of both levels has run only on the netlists of signoff-03.
+  It misses hold in the ``func`` mode, -84.9 ps at SS and -65.7 ps at FF,
+  from slice output registers into the top, and gives the top's own setup
+  of -40.6 ps (fourstate-02). The flat run leaves out the slice side of the
+  nets that cross into a slice, so these hold figures are pessimistic by up
+  to about 60 ps.
+- The four-state benches of the netlists have run only on the netlists of
+  signoff-03 and slice-14 (fourstate-02).
+- The port latencies of section 3.2 are those of top-12 and top-14, and
+  none is recorded for the top of top-16.
+
+Commits 4127920 and 810d32b change the top's flow after top-16. The port
+nets are kept with their pin buffers, the global route repairs slew 30%
+under the limit, and the clock cells are locked through the repairs and
+the incremental route of global routing. Their trial, top-17, stopped at
+global route, so no top of the current flow has been routed. A closing
+``make signoff`` on commit 810d32b is running, and its results are not
+given here.
 
 The mutant of the sequencer's slice reset term is killed only by the
 testbench's scan_reset run, which applies a core reset of one cycle with
@@ -483,6 +521,7 @@ not kill it, because no core reset of the minimum length shows it
 (mutant-01).
 
 The hand-off views of handoff-01 were built from the finished databases of
-slice-14 and of signoff-03. No finished database of top-12 or a later top
-exists, so no hand-off view of the current top clock distribution or grid
-has been written. DRC and LVS have not run on the top GDS of handoff-01.
+slice-14 and of signoff-03. The finished top of top-16 has not been handed
+off, so no hand-off view carries the new grid or the clock distribution of
+top-12 and later tops. DRC and LVS have not run on the top GDS of
+handoff-01.
