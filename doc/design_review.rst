@@ -2,33 +2,17 @@
 Ullmannite-ASE Design Review
 ==========================================
 
-1 Method
-========
-
-The architecture of Ullmannite-ASE was checked twice by working concrete
-cases through it step by step: area and pin counts against the floorplan,
-timing budgets across the boundaries and corners, the clock and power plans,
-and the design's hazards. A fault was recorded only with a case that fails.
-The first pass gave R1 to R12, and the second, of the revised
-architecture, gave S1 to S4. Every fault was then fixed in the architecture
-or kept for a stated reason.
-
-The first pass also recomputed these figures and found them to hold: the
-one-to-one vertex hash, the rehash split with wrapped entries, the directory
-field widths (40 of 64 bits), the slice and top outlines, the pin and M7
-track counts at the north edge, the IR budget of 3% / 1.25 = 2.4%, the
-three-cycle DMA path, and the SRAM-to-address and compare paths within the
-period.
-
-2 Findings
+1 Findings
 ==========
 
-Table 2.1 gives each fault with the case that fails, its severity, the fix or
-the reason for none, and the test or run that covers it. Testbench runs are
-named by their ``+test`` value (design specification, section 8.2), and
-flow and sign-off runs by their run records.
+The architecture of Ullmannite-ASE was checked in two passes, and every
+fault found was fixed in the architecture or kept for a stated reason.
+Table 1.1 gives each fault with the case that fails, its severity, the fix
+or the reason for none, and the test or run that covers it. Testbench runs
+are named by their ``+test`` value (design specification, section 8.2),
+and flow and sign-off runs by their run records.
 
-.. list-table:: Table 2.1. Review findings
+.. list-table:: Table 1.1. Review findings
    :header-rows: 1
    :widths: 5 31 8 34 22
 
@@ -47,10 +31,10 @@ flow and sign-off runs by their run records.
        M8 straps. The 2.4% budget is shared as 0.4% in the slice and 2.0% in
        the top. Sign-off reads a run-time copy of the SRAM views without
        power groups (design specification, section 5.4).
-     - ``signoff`` ir at both levels on the workload run: the slice
-       passes at 0.32% (signoff-02), and the top fails at up to 3.53%
-       with its first grid (signoff-03). The redrawn grid has the
-       project's own analysis only, 1.54% at worst (ir-01)
+     - ``signoff`` ir at both levels on the workload run. The slice
+       passes at 0.32% (signoff-02). The top failed at up to 3.53% with
+       its first grid (signoff-03) and passes on the redrawn grid at up
+       to 1.70% (top-16, without the routed ECO)
    * - R2
      - With a dispatch register per slice and wide response lanes, the
        middle of the spine needed about 1,900 horizontal tracks of about
@@ -60,8 +44,8 @@ flow and sign-off runs by their run records.
        response that carries the index and no neighbor. The middle now
        carries 906 signals on about 1,595 tracks (design specification,
        section 5.3).
-     - Global-route congestion report of the top: overflow 0 from top-11
-       on, after 424 at the west DMA entry in top-10
+     - Global-route congestion report of the top, with overflow 0 from
+       top-11 on, after 424 at the west DMA entry in top-10
    * - R3
      - The hit latency used all 11 cycles, and lane 1 of two hits on one
        slice took 12.
@@ -126,8 +110,9 @@ flow and sign-off runs by their run records.
        reset, ``scan_out`` is ANDed with ``scan_en``, the project uses its
        own SRAM model, and INIT sweeps the inline store with the directory.
      - Four-state power-down and power-up simulation and four-state reset
-       simulation, both passing on the RTL and the final netlists
-       (fourstate-01, fourstate-02)
+       simulation, both passing on the RTL and on the netlists of
+       signoff-03 and slice-14 (fourstate-01, fourstate-02). No later top
+       netlist has been simulated
    * - R10
      - A beat accepted as DRAIN began stayed in the skid register, and a
        CLEAR resumed traffic before the 256-cycle sweep had ended.
@@ -150,9 +135,9 @@ flow and sign-off runs by their run records.
      - The flow's shift-mode SDC leaves ``scan_en`` free, and only the
        sign-off shift mode holds it at 1 (design specification, section
        6.4).
-     - ``signoff`` timing, shift-mode hold behind the clock gates, timed
-       at the top in signoff-03 at -24.1 ps at SS (fourstate-02, Table
-       3.1), which is still open
+     - ``signoff`` timing, shift-mode hold behind the clock gates. It
+       missed by 24.1 ps at SS at the top in signoff-03 (fourstate-02,
+       Table 3.1) and passes in top-16, without the routed ECO
    * - S1
      - A barrier that dispatched operations younger than its packet let a
        CLEAR erase acknowledged inserts, with CLEAR in lane 0 and an INSERT
@@ -186,3 +171,24 @@ flow and sign-off runs by their run records.
        (interface specification, section 5).
      - ``reset``, with an assertion that these outputs change only after a
        clock edge
+
+2 Method
+========
+
+Each pass worked concrete cases through the architecture step by step.
+The cases covered area and pin counts against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and
+the design's hazards. A fault was recorded only with a case that fails.
+The first pass gave R1 to R12, and the second, of the revised
+architecture, gave S1 to S4.
+
+The first pass also recomputed the following figures, and each of them
+holds:
+
+- The one-to-one vertex hash and the rehash split with wrapped entries
+- The directory field widths, 40 of 64 bits
+- The slice and top outlines
+- The pin and M7 track counts at the north edge
+- The IR budget of 3% / 1.25 = 2.4%
+- The three-cycle DMA path
+- The SRAM-to-address and compare paths within the period
