@@ -502,11 +502,12 @@ The outline follows from a utilization of 54%, counted as standard cells,
 taps and macros over the core. The plan assumed a register-heavy mix of
 about 4,000 scan flops at 0.36 um2 and 19,000 other cells at about 0.14
 um2, or 23,000 cells at 0.18 um2 on average. The RTL at ``IN_FLIGHT`` 8
-synthesized to 30,636 cells, and the routed slice holds 31,562 (slice-14),
-37% more than planned. They are 3,664 scan flops at 0.36 um2 and 27,898
-other cells at 0.097 um2 on average, mostly small gates, so the cell
-area stayed 2% under the plan. Table 5.2 gives the planned and measured
-areas.
+synthesized to 30,636 cells (slice-01), 30,630 in signoff-04, and the
+routed slice holds 31,562 (slice-14), 37% more than planned. They are 3,664
+scan flops at 0.36 um2 and 27,898 other cells at 0.097 um2 on average,
+mostly small gates, so the cell area stayed 2% under the plan. Table 5.2
+gives the planned and measured areas, the measured ones from slice-14 with
+the tap count of slice-01.
 
 .. table:: Table 5.2. Slice area
 
@@ -562,23 +563,27 @@ slice block as its core with a margin of about 2 um on each side (169 x
 All sizes are in um. The final channels are 9.936 um between and beside
 the columns and 9.990 um (37 rows) at the north and south edges. The final
 outline takes each slice as its die, whose own 1.08 um margins replace the
-planned 2 um, and adds channels along the west and east edges. The die's
-area of 252,006 um2 is 1.4% under the 255,600 um2 of the planned 710 x 360
-um. Like the slice's, the outline is fixed at first synthesis.
+planned 2 um, and adds channels along the west and east edges. The final
+die is that of the LEF of handoff-01 and of the sign-off figures of top-16.
+The planned outline of Table 5.3 is 706 x 362 um. The specification's
+limit of 255,600 um2 corresponds to 710 x 360 um, and the die's area of
+252,006 um2 is 1.4% under it. Like the slice's, the outline is fixed at
+first synthesis.
 
 The top's own logic was estimated at 14,000 cells, and the specification's
-limit is twice that, 28,000. Synthesis gave 15,862 cells. Placement, the
-clock distribution and repair added 10,505 more, among them 4,325 hold
-buffers at the clock tree stage and 714 clock buffers, for 26,367 at
-global route (top-12). With the stream port clock groups of top-14 the
-count at global route is 27,335, which leaves 665 cells, 2.4% of the
-limit, for the routed ECO. The estimate made no allowance for hold
-repair, which the scan paths and the 512 DMA inputs need against a clock
-that arrives at about 610 ps. With the tree builder's clock tree of
-top-11 the count was 28,531, over the limit. With the delay cells of
-section 6.6 the top has 3,003 hold cells instead of 4,958 and 25,263
+limit is twice that, 28,000. Synthesis gave 15,862 cells, a count that no
+run record holds. Placement, the clock distribution and repair added 10,505
+more, among them 4,325 hold buffers at the clock tree stage and 714 clock
+buffers, for 26,367 at global route (top-12). With the stream port clock
+groups of top-14 the count at global route is 27,335, which leaves 665
+cells, 2.4% of the limit, for the routed ECO. The estimate made no
+allowance for hold repair, which the scan paths and the 512 DMA inputs need
+against a clock that arrives at about 610 ps. With the tree builder's clock
+tree of top-11 the count was 28,531, over the limit. With the delay cells
+of section 6.6 the top has 3,003 hold cells instead of 4,958 and 25,263
 cells at global route (top-16), which leaves 2,737 cells, 9.8% of the
-limit.
+limit. The routed top of top-16 still holds 25,263 cells at its finish
+stage, before the routed ECO, whose repairs add to that count.
 
 The operation and response streams enter at the north edge over the two
 middle columns and run on M7 over the north slices, which route only up to
@@ -684,8 +689,10 @@ pitch between the straps of one net.
    M9                       vertical     VDD, VDDS, VSS   2.0         10
    ======================== ============ ================ =========== ===========
 
-Table 5.8 gives the current of each net at the measured peak workload. VSS
-returns the current of both supplies, and each slice draws 28.3 mA of VDDS.
+Table 5.8 gives the current of each net at the peak workload on the top of
+signoff-03. VSS returns the current of both supplies, and each slice draws
+28.3 mA of VDDS. The split of the power between VDD and VDDS is derived,
+not measured (section 5.5).
 
 .. table:: Table 5.8. Supply currents at the measured peak workload
 
@@ -722,10 +729,11 @@ than 5 um. Table 5.9 gives the resistance of each part of the grid.
 Table 5.10 splits the worst drop of each net at the measured peak workload
 by part. The drop at a layer is the mean over that layer's nodes near the
 worst point, within 5 um for VDD and VSS and above the worst pin for VDDS.
-The figures come from the project's own static analysis of the routed top
+The totals come from the project's own static analysis of the routed top
 of signoff-03 with this grid in place of its own and the same cell power
-(ir-01), and are not sign-off figures. The sign-off's IR check of the
-final layout is the reference.
+(ir-01), and are not sign-off figures. Their split by part is derived, not
+measured, because no run record holds the solver's figures by layer. The
+sign-off's IR check of the final layout is the reference.
 
 .. table:: Table 5.10. Worst static drop of the top by part
 
@@ -743,9 +751,9 @@ final layout is the reference.
 The worst VDD point is a cell of the DMA stage at the middle of the spine
 (371.7, 176.9 um), the worst VDDS point is the pin of slice 2 (442.4,
 276.3 um), and the worst VSS point is a DMA input port buffer at the west
-edge (3.8, 172.3 um), 21 um west of the first bump column. Each stays below
-1.6%, which leaves 0.4% of the top's 2.0% for differences between this
-estimate and the sign-off's analysis.
+edge (3.8, 172.3 um), 21 um west of the first bump column. The sign-off
+analysis of the routed top of top-16 read VDD 1.61%, VDDS 1.20% and VSS
+1.70%, up to 0.24% above this estimate and within the top's 2.0%.
 
 SRAM power for IR analysis is taken as 1.8 mW per 256x128 and 1.1 mW per
 256x64, which are estimates. That is 10.1 mW a slice and 80.8 mW for the 48
@@ -760,11 +768,16 @@ cells enter only in timing repair.
 5.5 Power at the peak workload
 ------------------------------
 
-The peak workload is the testbench's workload run of section 8.2, 3,619 ns
-at two operations a cycle. Its power at SS is 172.2 mW, or 623.4 nJ over
-the run (signoff-03). Table 5.11 gives it by supply net. The slices' figure
-is that of the slice's own sign-off run, and the SRAMs in it are the
-estimates of section 5.4, so every figure here is an estimate.
+The peak workload is the testbench's workload run of section 8.2, at two
+operations a cycle. Its power at SS is 172.2 mW on the top of signoff-03
+and 170.93 mW on the top of top-16, both from the sign-off command. The
+run spans 3,619 ns, and its energy on signoff-03 is 623.4 nJ, but no run
+record gives the run length. Table 5.11 gives the power of signoff-03 by
+supply net. The slices' figure is eight times that of the slice's own
+sign-off run, 17.84 mW, and the top's figure is derived as the total less
+the slices, because no run record gives the split. The SRAMs in the slice
+figure are the estimates of section 5.4, so every figure here is an
+estimate.
 
 .. table:: Table 5.11. Power at the peak workload by net, SS, signoff-03
 
@@ -776,14 +789,15 @@ estimates of section 5.4, so every figure here is an estimate.
    VSS     Return of both                         172.2       273.4        100%
    ======= ====================================== =========== ============ ==========
 
-Currents are at 0.63 V. The top's 29.5 mW splits into 11.1 mW internal,
-18.1 mW switching and 0.35 mW leakage, of which the clock network takes
-3.6 mW. Each slice's 17.84 mW splits into the 10.1 mW of its six SRAMs
-and 5.3 mW internal, 2.0 mW switching and 0.37 mW leakage of its cells, of
-which the clock network takes 3.0 mW. The SRAM estimates thus make up
-80.8 mW, 47% of the total, and any change in them moves the VDDS figure by
-the same amount. The
-slice figure was measured on the database of slice-13, which differs from
+Currents are at 0.63 V. The following splits are derived, not measured,
+because no run record holds the power report that they come from. The
+top's 29.5 mW splits into 11.1 mW internal, 18.1 mW switching and 0.35 mW
+leakage, of which the clock network takes 3.6 mW. Each slice's 17.84 mW
+splits into the 10.1 mW of its six SRAMs and 5.3 mW internal, 2.0 mW
+switching and 0.37 mW leakage of its cells, of which the clock network
+takes 3.0 mW. The SRAM estimates thus make up 80.8 mW, 47% of the total,
+and any change in them moves the VDDS figure by the same amount. The slice
+figure was measured on the database of slice-13, which differs from
 slice-14 by 32 repair cells.
 
 6 Timing
@@ -973,6 +987,12 @@ line, with delay buffers for the clock gate and the tree below it.
 Repeaters on the trunks and lines stand at most 140 um apart. At SS and
 0.63 V a BUFx12 with 140 um of M5 takes about 50 ps, and a lightly loaded
 BUFx4 used as a delay buffer about 28 ps.
+
+The top's clock cells are locked from the clock balance of global route to
+the end of its incremental route, because in the trial top-17
+legalization moved a column line buffer by two rows, the incremental route
+took its net onto M2 and M3, and slices 0 and 4 were then clocked at
+716.8 ps against a target of 639.1 ps.
 
 6.6 Hold repair
 ---------------
