@@ -50,8 +50,8 @@ following:
 - The power sequencer with ON, DRAIN, OFF, WAKE, RELEASE and INIT, the
   two synchronizers of ``pm_off_req`` and ``pm_power_good``, the clamps, the
   slice resets and ``pm_ready_off``.
-- The environment: core reset at any time, a supply collapse at any time
-  outside OFF, and a regulator that cuts VDDS only while ``pm_ready_off``
+- The environment, with a core reset at any time, a supply collapse at any
+  time outside OFF, and a regulator that cuts VDDS only while ``pm_ready_off``
   and ``pm_off_req`` are both 1 and raises ``pm_power_good`` before it drops
   ``pm_off_req``.
 - A slice whose supply has collapsed and whose fault has not yet been
@@ -358,7 +358,8 @@ later than needed.
 =========
 
 Table 4.1 gives the runs of ``make model``. Both models pass every check
-and hit every cover.
+and hit every cover. These runs, like those of Table 4.2, have no run
+record.
 
 .. table:: Table 4.1. Runs
 
