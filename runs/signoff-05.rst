@@ -63,7 +63,8 @@ chains 65, clock tree 99, global route 230, detailed route 2,085, ECO
 1,245 (of which 1,216 in the ECO's repair and reroute), finish 231, GDS
 12 and views 235. The top's synthesis and placement on the abstract took
 26 minutes at 3 threads beside it (grid 466 s, placement 766 s), so the
-new schedule took the top's 47 minutes of signoff-04 off the critical path.
+new schedule took the top's first seven stages, 28 minutes in signoff-04,
+off the critical path.
 
 The top's clock tree stage at 12 threads, on the placement made on the
 abstract, gave setup +7.2 ps on ``clk_core``, +33.1 ps on ``clk_dma``, hold
