@@ -5,10 +5,10 @@ Ullmannite-ASE Interface Specification
 Ullmannite-ASE keeps the neighbor set of each of 2,048 source vertices free of
 duplicate edges. Operations enter on a 256-bit valid/ready stream at the north
 edge, two lanes per beat, and responses leave on a second stream beside it.
-A 512-bit DMA bus on its own clock crosses the block from west to east. This
-document gives what is seen at the ports and in the configuration registers,
-with enough detail to verify the block from it. The internal organization is
-in the design specification.
+A 512-bit DMA bus on its own clock crosses the block from west to east.
+Every behaviour that verification needs is visible at the ports and in the
+configuration registers given here. The internal organization is in the
+design specification.
 
 1 Ports
 =======

@@ -319,12 +319,13 @@ The home bucket of neighbor ``n`` in a table of size ``2^k`` is
    h(n) = n[9:0] ^ n[19:10] ^ n[29:20] ^ {8'b0, n[31:30]}
 
 The window of ``n`` is its home bucket and the next three, modulo the table
-size, so a window is read from all four banks in one cycle. The window is
-the probe bound: a neighbor is always stored inside its window. Slot values
-0xFFFFFFFF (EMPTY) and 0xFFFFFFFE (TOMBSTONE) are never neighbors.
+size, so a window is read from all four banks in one cycle. A neighbor is
+always stored inside its window, so a probe never reads beyond it. Slot
+values 0xFFFFFFFF (EMPTY) and 0xFFFFFFFE (TOMBSTONE) are never neighbors.
 
-Slots of a window are taken in window order: bucket offsets 0 to 3 from the
-home bucket, and within each bucket slots 0 to 3.
+Slots of a window are taken in window order, which runs over bucket
+offsets 0 to 3 from the home bucket and, within each bucket, over slots 0
+to 3.
 
 - PROBE compares the sixteen slots of the window and answers FOUND or ABSENT.
 - DELETE of a stored neighbor writes TOMBSTONE into its slot, decrements
@@ -1232,6 +1233,7 @@ has been run and what has not.
 The RTL is frozen at commit 7fc9488, the last commit that changed rtl/. At
 freeze both levels passed the testbench and the mutant check, and coverage
 was 100% of lines and branches at both levels (coverage-01). The slice was
-routed at the real clock (slice-13). Every later change to rtl/ names its reason in its commit
-message: a report, a review finding or a failing test. From freeze on, CI
+routed at the real clock (slice-13). Every later change to rtl/ names its
+reason in its commit message, which is a report, a review finding or a
+failing test. From freeze on, CI
 also runs the coverage check at both levels.

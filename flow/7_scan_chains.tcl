@@ -25,7 +25,7 @@ set chain_limit 1300
 set gate_output [expr {$level eq "ase_top"}]
 
 # ----------------------------------------------------------------------------
-# Net helpers
+# Net procedures
 # ----------------------------------------------------------------------------
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -29,7 +29,7 @@ package ase_ref_model_pkg;
   } model_result_t;
 
   // --------------------------------------------------------------------------
-  // Lane helpers
+  // Lane functions
   // --------------------------------------------------------------------------
   function automatic logic [127:0] make_lane(input logic [3:0] opcode, input logic [15:0] tag,
                                              input logic [31:0] vertex, input logic [31:0] neighbor,

@@ -465,7 +465,7 @@ module ase_tb;
   end
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
   task automatic cycles(input int count);
     repeat (count) @(posedge clk_core);
