@@ -14,5 +14,7 @@ source [file join [file dirname [info script]] ase_top.func.sdc]
 # the slice inputs are kept, because the top keeps driving those pins and
 # they equal the functional ones. The enables that stop the slices are
 # register outputs, which case analysis could only hold by naming
-# synthesized cells.
+# synthesized cells. The four-state power bench makes every slice output
+# unknown while VDDS is cut, and fails if a top register or control output
+# then becomes unknown.
 set_disable_timing [get_cells {g_slice*.u_slice}]

@@ -38,7 +38,9 @@ gds    = "$views/ase_slice.gds"
 lib    = { slow = "$views/ase_slice_slow.lib", typical = "$views/ase_slice_typical.lib", fast = "$views/ase_slice_fast.lib" }
 report = "build/signoff/ase_slice/report.json"
 
-# The stream and DMA ports keep the specification's budgets in shift mode
+# The stream and DMA ports keep the specification's budgets in shift mode.
+# The limits give these budgets for func and sleep only, and every port
+# needs a budget in shift mode as well.
 [[timing.port]]
 name      = "op_*"
 modes     = ["shift"]
@@ -80,6 +82,9 @@ output_ns = [0.0, 0.1]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# Clocks and asynchronous resets take a driver only. The clocks need no
+# budget, and each reset is bounded by the maximum delay of 1.0 ns to its
+# first synchronizer flop.
 [[timing.port]]
 name   = "clk_*"
 driver = "BUFx2_ASAP7_75t_R"
