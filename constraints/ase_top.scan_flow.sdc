@@ -24,6 +24,9 @@ set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks
 # the die-wide enable net for 1 ns. Hold paths keep the functional check and
 # get hold repair. No sign-off figure rests on this relaxed check, because
 # every sign-off mode holds scan_en by case analysis (ase_top.scan_held.sdc,
-# ase_top.shift_enable.sdc). No bench assertion covers it, so scan_en must
-# change only while both clocks run at the shift period.
+# ase_top.shift_enable.sdc). The testbench fails every run other than
+# scan_reset in which scan_en is not 0 at an edge of either clock, with
+# "scan_en ... which must hold it at 0" (tb/ase_tb.sv). The scan_reset run
+# raises scan_en in functional traffic on purpose, outside normal
+# operation, and runs on the RTL alone, where no delay is timed.
 set_max_delay 10000 -from $scan_enable

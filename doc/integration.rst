@@ -422,6 +422,8 @@ it must be driven.
 ``scan_en`` may change only while both clocks run at the 10 ns shift
 period. No sign-off mode times a change of ``scan_en``, because every mode
 holds it constant, and the flow times its setup at the shift period only.
+The testbench fails every run other than scan_reset in which ``scan_en``
+is not 0 at an edge of either clock.
 
 9 Power and IR drop
 ===================

@@ -389,6 +389,15 @@ module ase_tb;
     end
   end
 
+  // scan_en held at 0 outside scan_reset
+  // The flow times scan_en setup at the 10 ns shift period only, so every
+  // functional run must keep it at 0 on both clocks.
+  always @(posedge clk_core or posedge clk_dma) begin
+    if (started && test_name != "scan_reset" && scan_en !== 1'b0) begin
+      bench_fail($sformatf("scan_en %b in the %s run, which must hold it at 0", scan_en, test_name));
+    end
+  end
+
   // ==========================================================================
   // DMA driver and reference
   // ==========================================================================
