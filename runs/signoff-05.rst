@@ -44,11 +44,12 @@ printed them.
    fourstate-power          pass    68 s
    upf-check                pass    32 s
    signoff-top              FAIL    41 s      stopped at its start
-   bump-sources-check,      FAIL    1-8 s     no top database
-   check-slvt, check-outline,
-   fourstate-netlist-reset,
-   fourstate-netlist-power,
-   flat-timing
+   bump-sources-check       FAIL    1-8 s     no top database
+   check-slvt               FAIL    1-8 s     no top database
+   check-outline            FAIL    1-8 s     no top database
+   fourstate-netlist-reset  FAIL    1-8 s     no top database
+   fourstate-netlist-power  FAIL    1-8 s     no top database
+   flat-timing              FAIL    1-8 s     no top database
    ======================== ======= ========= =====================================
 
 The slice's sign-off ended as in signoff-04, with the same figures::

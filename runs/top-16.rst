@@ -114,7 +114,7 @@ in its eighth pass.
    4      124 in 11 min           13 in 9 min
    5      118 in 8 min            13 in 4 min
    6      71 in 10 min            0 in 24 min
-   Stage  stopped after 2 h 56 min 2 h 38 min, clean
+   Total  2 h 56 min, stopped     2 h 38 min, clean
    ====== ======================= =======================
 
 4 Outcome
