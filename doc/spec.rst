@@ -1005,8 +1005,8 @@ on both clock paths (section 6.5). Each of the 513 DMA inputs needed about
 four BUFx2 cells, and the 2,305 hold buffers of the DMA inputs filled the
 strip between the west edge and the slices beside the pins. A detailed
 route of the nets inside that strip alone still had 52 markers after its
-sixth pass, and cleared them only in a seventh of 13 minutes on one
-thread (top-16).
+sixth pass, and cleared them only in a seventh pass of 13 minutes at 3
+threads (top-16).
 
 At the top, hold repair therefore runs twice. The first pass may use the
 kit's LVT delay cells (HB1xp67 to HB4xp67), which the platform's list of
