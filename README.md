@@ -9,182 +9,139 @@ slice hash and dispatch, the response merge, the power sequencer with its
 clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
-**Not signed off.** The latest closing `make signoff` from an empty build
-ran on commit e6ad461 (run signoff-05). It signed the slice off again, with
-the figures of signoff-04, and had the slice's views ready for the top after
-87 minutes, with the top synthesized and placed beside it. It was stopped
-after the top's clock tree, because a route of parts of the signoff-04 top
-had shown that the hold buffers of the DMA inputs, packed beside the west
-pins, held the top's detailed route back. Since commit a3b3a23 the top's
-hold repair takes the kit's delay cells first (top-16). On the signoff-04
-top this gives 3,003 hold cells instead of 4,958, and the whole top routed
-clean in 2 hours 38 minutes at 12 threads, where signoff-04 still had 71
-markers after 2 hours 56 minutes. No `make signoff` has yet run with this
-change, so the top has no sign-off verdict from a whole build. The routed
-top of top-16, finished without the routed ECO, was read by the sign-off
-command by kind: hold passes in every mode at SS and FF (+5.0 ps), LVS,
-routing, grid, placement and power pass, setup misses by 43.9 ps on an operation
-input, and 128 pins are over the slew limit at SS. Static IR drop passes
-on the new grid (VDD 1.61%, VDDS 1.20%, VSS 1.70% against 2.0%), and so
-does clock-pin slew, and DRC finds no rule beyond those that stock blocks
-break in the 512 of 2,556 windows that the command checks, so their
-pending rows were removed. The last
-full sign-off of the top is signoff-03 (commit 85ad941, reusing cached
-stages), which ended SIGNOFF FAIL on timing, slew, clock-pin slew, IR drop,
-the missing record row, and DRC and LVS, which could not run without a GDS.
-LVS has passed on the GDS of top-12 and DRC gave no verdict there
-(top-12-layout). Every miss stands in `signoff/pending`. The RTL is frozen
-at commit 7fc9488.
+**Not signed off.** The slice is signed off: SIGNOFF PASS from an empty
+build in signoff-04 (commit 2b167ce), reproduced in signoff-05 (commit
+e6ad461). The top has no verdict from a whole build. Its routed database of
+top-16 (commit a3b3a23), finished without the routed ECO and read by the
+sign-off command by kind, passes hold, IR drop, LVS, routing and DRC in the
+command's window sample, and misses setup by 43.9 ps on an operation input
+and slew on 128 pins at SS. The fixes for both causes (commits 4127920 and
+810d32b, trial top-17) are in the closing `make signoff` run signoff-06,
+which had not finished when these figures were written. The last whole
+sign-off run of the top is signoff-03 (SIGNOFF FAIL). Every miss stands in
+`signoff/pending` and in the list below. The RTL is frozen at commit
+7fc9488.
 
 ![Routed top level, run top-16 after detailed routing and fill, without the routed ECO](runs/ase_top_routed.png)
 
-![Middle of the top's spine, run top-16 after detailed routing and fill](runs/ase_top_spine.png)
+The middle of the spine at a larger scale is in `runs/ase_top_spine.png`.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure and the run it comes from. `runs/runs.csv` lists every run with its
-figures, and `runs/*.rst` records each run that decided something. Bench
-and slice figures are those of `runs/signoff.csv`, written by the slice's
-sign-off in signoff-04 (commit 2b167ce, empty build) and reproduced by
-signoff-05 (commit e6ad461, empty build). Coverage figures are
-from coverage-01, and mutant figures from mutant-01 (top, commit ecfc57f)
-and mutant-02 (slice, commit 1246cd0). Top sign-off figures are from
-signoff-03 (commit 85ad941) on the old clock tree, top-12 figures from its
-routed ECO (commit 73b44a6 with the ECO fix of 2effd56), the top's layout
-checks from top-12-layout (the top-12 database finished and checked on
-commit ac00223), and the top's global-route figures from signoff-04 (commit
-2b167ce, 12 threads), top-15 (the same scripts at 3 threads) and top-16
-(the signoff-04 top with the hold repair of commit a3b3a23, at 4 threads).
-The new grid's IR figures are from top-16 in `signoff` and ir-01 (commit
-6e72092). Four-state and flat timing figures are from fourstate-02 (commit
-6c8576a) on the signoff-03 netlists. Figures that rest on the SRAMs'
-typical-only Liberty are estimates.
+The table gives each target of the specification against its latest
+measured figure, with the run and the commit of its scripts. Bench and slice
+figures are those of `runs/signoff.csv`. `runs/runs.csv` lists every run
+with its figures, and `runs/*.rst` records each run that decided something.
+Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained throughput | at least 2.0 operations per cycle | 2.0 | signoff-04 (bench) |
-| Hit latency, port to port | at most 11 cycles | 10 (9 for a single lane) | signoff-04 (bench) |
-| DMA latency | exactly 3 `clk_dma` cycles | 3 | signoff-04 (bench) |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage-01 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 (29 without the RTL-only run), 20 of 20; slice 30 of 30, 20 of 20 | mutant-01, mutant-02 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-04, signoff-05 |
-| Slice setup slack, SS, extracted | 0 ps | +37.0 ps in `signoff` (+36.7 ps on the flow's extraction) | signoff-04 |
-| Slice hold slack, FF, extracted | 0 ps | +6.2 ps in `signoff` | signoff-04 |
-| Slice slew | at most the Liberty limit (320 ps) | worst 286.1 ps at SS (flow); every slew item passes | signoff-04 |
-| Slice router violations, DRC, LVS | 0; no class beyond a stock block's | 0; DRC and LVS pass (LVS traces metal to cell pins, the kit has no device deck) | signoff-04 |
-| Slice static IR drop | 0.4% | passes | signoff-04 |
-| Slice utilization and outline | 54%; 22,200 to 22,500 um2 die | 54.6% without fillers; 165.024 x 135.540 um, 22,367 um2 | signoff-04 |
-| Slice cells | about 23,000 planned, 46,000 limit | 31,562 routed; 30,630 synthesized without the SRAMs (`IN_FLIGHT` 8) | signoff-04 |
-| SLVT share | at most 28% of cells | 0.5% slice (routed), 0.1% top (global route) | signoff-04 |
-| Top setup slack, extracted, `clk_core` / `clk_dma` | 0 ps | -43.9 ps in `signoff` (op_data through a delay cell for hold), -42.4 ps / +67.6 ps on the flow's extraction (top-16, no routed ECO); -40.6 ps / +33.4 ps (signoff-03); -48.0 ps / +136.9 ps after the ECO (top-12) | top-16, signoff-03, top-12 |
-| Top setup slack at global route, `clk_core` / `clk_dma` | 0 ps at sign-off | -29.9 ps / +26.3 ps, TNS -657.6 ps, worst through the merge (12 threads); -7.4 ps / +3.8 ps from the same database at 3 threads; -12.4 ps / +2.5 ps, hold -3.3 ps, with delay cells for hold at 4 threads | signoff-04, top-15, top-16 |
-| Top hold slack, extracted | 0 ps | +5.0 ps at FF, +5.4 ps at SS, every mode, in `signoff` without the routed ECO (top-16); -24.7 ps at SS, -21.5 ps at FF (signoff-03) | top-16, signoff-03 |
-| Top slew | at most 320 ps | 128 pins over at SS, worst 467.7 ps, without the routed ECO (top-16); 104 pins over at SS (signoff-03); 2 pins, worst 328.5 ps after the ECO (top-12) | top-16, signoff-03, top-12 |
-| Top clock-pin slew at TT | at most 60 ps | passes in `signoff` (top-16); 77.8 ps on 3 pins (signoff-03) | top-16, signoff-03 |
-| Top own cells | about 14,000 planned, 28,000 limit | 25,263 at global route with delay cells for hold (top-16); 27,223 without them (signoff-04) | top-16, signoff-04 |
-| Top router markers | 0 | 0 after 2 h 38 min at 12 threads (top-16); 71 after 2 h 56 min, stopped, without the delay cells (signoff-04) | top-16, signoff-04 |
-| Top static IR drop | 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70% in `signoff` on the new grid (top-16); VDDS 3.30%, VDD 2.47%, VSS 3.53% on the old grid (signoff-03) | top-16, signoff-03 |
-| Top DRC, LVS | no error class beyond a stock block's | DRC passes (512 of 2,556 windows, the command's sample; 342,040 markers in 17 stock rules) and LVS passes on the new grid (top-16, no routed ECO) | top-16 |
-| Top outline | at most 255,600 um2 die | 709.776 x 355.050 um, 252,006 um2 | top-12 (commit 73b44a6) |
-| Flat timing across the hierarchy | 0 ps | setup -40.6 ps at SS (as the top's own); hold -84.9 ps at SS, -65.7 ps at FF (func) | fourstate-02 |
-| Top channels | at most 12 um | 9.99 um widest | signoff-03 |
-| Scan chains | every flop but synchronizers, at most about 1,300 a chain | slice 4 x 916; top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`; every chain shifts | scan-01; slice shift again in signoff-04 |
-| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | both pass on the signoff-03 netlists, and with slice-14 | fourstate-02 |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Sustained throughput | at least 2.0 operations per cycle | 2.0 | signoff-04 (bench) | 2b167ce |
+| Hit latency, port to port | at most 11 cycles | 10 for the second lane of a same-slice pair | signoff-04 (bench) | 2b167ce |
+| DMA latency | exactly 3 `clk_dma` cycles | 3 | signoff-04 (bench) | 2b167ce |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage-01 | bda38df |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
+| Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-04, signoff-05 | 2b167ce, e6ad461 |
+| Slice setup slack, SS, extracted | 0 ps | +37.0 ps | signoff-04 | 2b167ce |
+| Slice hold slack, FF, extracted | 0 ps | +6.2 ps | signoff-04 | 2b167ce |
+| Slice slew | at most 320 ps | every slew item passes | signoff-04 | 2b167ce |
+| Slice router markers, DRC, LVS | 0, no class beyond a stock block's | 0, DRC and LVS pass | signoff-04 | 2b167ce |
+| Slice static IR drop | at most 0.4% | passes | signoff-04 | 2b167ce |
+| Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-04 | 2b167ce |
+| Slice cells | 46,000 limit | 31,562 | signoff-04 | 2b167ce |
+| SLVT share | at most 28% of cells | slice 0.5%, top 0.1% | slice-14, top-16 | see runs.csv, a3b3a23 |
+| Top setup slack, SS, extracted | 0 ps | -43.9 ps (no routed ECO) | top-16 | a3b3a23 |
+| Top hold slack, SS and FF, extracted | 0 ps | +5.0 ps, every mode (no routed ECO) | top-16 | a3b3a23 |
+| Top slew | at most 320 ps | 128 pins over at SS, worst 467.7 ps (no routed ECO) | top-16 | a3b3a23 |
+| Top clock-pin slew at TT | at most 60 ps | passes | top-16 | a3b3a23 |
+| Top own cells | 28,000 limit | 25,263 routed | top-16 | a3b3a23 |
+| Top router markers | 0 | 0 | top-16 | a3b3a23 |
+| Top static IR drop | at most 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70% | top-16 | a3b3a23 |
+| Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | top-16 | a3b3a23 |
+| Top outline | at most 255,600 um2 | 252,006 um2 | top-16 | a3b3a23 |
+| Top channels | at most 12 um | 9.99 um widest | signoff-03 | 85ad941 |
+| Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, every chain shifts | scan-01 | b482705 |
+| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | hold -84.9 ps at SS (pessimistic), setup -40.6 ps, on the signoff-03 netlists | fourstate-02 | 6c8576a |
+| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass on the signoff-03 and slice-14 netlists | fourstate-02 | 6c8576a |
+| Whole build from an empty checkout | within 6 hours | not measured, no whole build has finished | signoff-05 | e6ad461 |
 
-## Status
+## Open misses
 
-Closed:
+- Top setup at SS: -43.9 ps on top-16, from `op_data[53]` through an
+  HB4xp67 hold cell on the pin's own net into the lane decode. Setup
+  repair at placement had removed the pin buffer. The port nets are now
+  kept with their pin buffers (commit 4127920, top-17). The read-select to
+  merge path of the response buffers stands at -29.6 ps at global route
+  in top-17 (2 threads) and is the next in line.
+- Top slew: 128 pins over at SS on top-16, on the stream wires in the
+  channel between the middle slice columns, which extract at 1.5 to 1.7
+  times their estimated capacitance (specification, section 6.7). The
+  top's global route now repairs slew with a 30% margin (top-17), and the
+  routed ECO repairs what remains.
+- The top's routed ECO, sign-off run with `--record` (`runs/signoff.csv`
+  has no top row), flat timing and the netlist four-state benches have not
+  run on a top later than signoff-03.
+- The whole build's wall time is unmeasured. By stage it needs the slice's
+  87 minutes, about 20 minutes of the top's clock tree and global route,
+  2 hours 38 minutes of detailed route (top-16), the routed ECO, which
+  reroutes the whole die for a few nets (2 hours 10 minutes for 241 nets on
+  top-12, eco-route-01), the finish, and the top's sign-off, whose DRC
+  alone took 1 hour 40 minutes at 5 jobs (top-16).
+- Top hold cells: 3,003 at global route (top-16), mostly on the DMA and
+  scan inputs, whose budgets take the full 5% OCV on about 650 ps of clock
+  latency at both ends of the path.
+- Global-route figures of the top depend on the thread count (top-15).
+- Flat timing reads hold misses from slice output registers (-84.9 ps at
+  SS on signoff-03 data). The flat run leaves out the slice side of the
+  807 nets that cross into a slice, so these misses are pessimistic by up
+  to about 60 ps.
+- Icarus 13 does not compile the RTL source itself, so the RTL four-state
+  benches run on the Verilog that Yosys writes from it.
+- The UPF is read by OpenROAD only for the subset it supports. The supply,
+  power-state and state-table commands are checked by the project's
+  script for names only.
+- Two slice mutants are killed by tests built for them: mutant 104 needs an
+  insert and a held pair in consecutive cycles, which the latency run
+  asserts, and mutant 90 needs the update stream to fill every issue slot
+  (mutant-02). The new checks have not run on netlists.
+- The mutant of the power sequencer's slice reset term is killed only by
+  the scan_reset run, which holds `scan_en` at 1 across a core reset of a
+  single cycle, below the specification's 4-cycle minimum. With a core
+  reset of the minimum length the run passes on the mutant, because the
+  top is still in reset at the edge it changes. The run is a bench on the
+  RTL alone, so at a release the mutant is not killed (mutant-01).
+- The protocol models of `make model` have no run record
+  (`doc/model.rst`).
+
+## Closed
 
 - The specification (`doc/spec.rst`), the interface specification
   (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
   review table (`doc/design_review.rst`) and the protocol models
-  (`doc/model.rst`, `make model`: both pass).
+  (`doc/model.rst`).
 - RTL of both levels at full size, frozen at commit 7fc9488 (specification,
-  section 8.5). `IN_FLIGHT` is 8 after the first synthesis (33,821 cells at
-  16, 30,636 at 8, against the estimate of 23,000).
-- The testbench passes all ten runs at both levels and the RTL-only
-  scan_reset run at the top. The mutant check kills every drawn mutant
-  that is not proved equivalent at both levels (mutant-01, mutant-02), and
-  coverage is 100% of lines and branches at both levels. CI runs coverage
-  from the freeze on.
-- Both levels are placed at the real clock within 5% of the period, with
-  every clamp gate at its slice's port edge, and pass the floorplan and scan
-  check (top-09). Scan chains are stitched at both levels and shift through
-  every chain in simulation (scan-01).
-- The slice is signed off: SIGNOFF PASS from an empty build, with its
-  figures recorded in `runs/signoff.csv` (signoff-04, commit 2b167ce). The
-  flow reproduced slice-14 exactly, and signoff-05 (commit e6ad461)
-  reproduced signoff-04.
-- The four-state reset and power-cycle benches pass on the RTL and on the
-  final netlists of both levels (fourstate-02). The earlier netlist miss was
-  a race of the zero-delay simulation through the clock tree; the flop
-  models now have a 10 ps clock-to-output delay.
-- Flat timing reads exactly the constraints of each level's sign-off and
-  agrees with the top's own setup figure (fourstate-02).
+  section 8.5). `IN_FLIGHT` is 8 after the first synthesis.
+- The testbench passes every run at both levels, and the mutant check kills
+  every drawn mutant that is not proved equivalent (mutant-01, mutant-02,
+  with the exception above). Coverage is 100% of lines and branches at both
+  levels (coverage-01). CI runs coverage from the freeze on. Every run but
+  scan_reset fails if `scan_en` leaves 0, which covers the flow's relaxed
+  `scan_en` timing.
+- Both levels are placed at the real clock, with every clamp gate at its
+  slice's port edge, and pass the floorplan and scan check (top-09). Scan
+  chains are stitched at both levels and shift through every chain in
+  simulation (scan-01).
+- The slice is signed off (signoff-04, signoff-05).
 - `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
-  SPEF and every mode's SDC of both levels (handoff-01).
+  SPEF and every mode's SDC of both levels (handoff-01, on the slice-14 and
+  signoff-03 databases).
 - `make signoff` runs its steps side by side by their inputs and records
-  each step's verdict and wall time; every flow stage logs its own
-  (signoff-04). The top is synthesized and placed on the slice's
-  placement abstract beside the slice's routing (commit d668917, first run
-  whole in signoff-05). After the slice's views only the top's clock tree
-  (8 minutes in signoff-05) and global route (12 minutes in signoff-04)
-  precede its detailed route, against 47 minutes in signoff-04.
-- The top routes clean: with delay cells for hold (commit a3b3a23) the
-  signoff-04 top took 2 hours 38 minutes at 12 threads to 0 markers
-  (top-16).
-
-Open:
-
-- No closing `make signoff` from an empty build has finished in a working
-  session (signoff-04 stopped in the top's detailed route, signoff-05 after
-  the top's clock tree). By stage the build needs the slice's 87 minutes,
-  the top's clock tree and global route (about 20 minutes), its detailed
-  route (2 hours 38 minutes in top-16), the routed ECO, which reroutes the
-  whole die for a few nets (2 hours 10 minutes for 241 nets on top-12, and
-  no stock router setting avoids it, eco-route-01), the finish, and the
-  top's sign-off (1 hour 50 minutes in signoff-03 without DRC; DRC alone took 1 hour 40 minutes at 5 jobs in top-16).
-  That is over six hours.
-- Top setup: -43.9 ps in `signoff` on top-16 (no routed ECO), from
-  `op_data[53]` through an HB4xp67 hold cell that the clock tree stage put
-  on the operation input, where its setup estimate showed room that
-  routing took away. A first hold pass limited to paths with 150 ps of
-  setup slack left the clock tree stage unchanged, so the operation inputs
-  need a hold repair of their own (top-16).
-- Top timing at global route: -29.9 ps from an x1 read pointer of a
-  response buffer through the merge (signoff-04), -48.0 ps extracted on
-  top-12. The same stage at 3 threads gave -7.4 ps (top-15), so global-route
-  figures depend on the thread count. Hold at the slice boundary passes
-  on the extracted top of top-16 (+5.0 ps worst, inside the dispatch).
-- Top hold cells: 3,003 at global route with the delay cells (top-16),
-  mostly on the DMA inputs and the scan inputs, whose budgets take the full
-  5% OCV on about 600 ps of clock latency. Balancing does not remove them,
-  because these inputs share no clock path with the reference register.
-  Hold at global route misses by 3.3 ps on an operation input (top-16, 4
-  threads), which the routed ECO must repair.
-- Top slew: 128 pins over at SS on top-16, which left out the routed ECO
-  that repairs slew; 2 pins were left after the ECO on top-12.
-- Flat timing: hold misses from slice output registers (-84.9 ps at SS).
-  The flat run leaves out the slice side of the 807 nets that cross into a
-  slice, so these misses are pessimistic by up to about 60 ps.
-- `runs/signoff.csv` has no row for the top yet.
-- Icarus 13 does not compile the RTL source itself, so the RTL four-state
-  benches run on the Verilog that Yosys writes from it.
-- The UPF is read by OpenROAD only for the subset it supports; the supply,
-  power-state and state-table commands are checked by the project's script
-  for names only.
-- Two slice mutant checks rest on test construction: mutant 104 needs an
-  insert and a held pair in consecutive cycles, which the latency run
-  asserts, and mutant 90 needs the update stream to fill every issue slot
-  (mutant-02). The new checks have not yet run on netlists.
-- The mutant of the power sequencer's slice reset term is killed only by
-  the scan_reset run, which holds `scan_en` at 1 across a core reset of a
-  single cycle, below the specification's 4-cycle minimum. With a core
-  reset of the minimum length the same run passes on the mutant, because
-  the top is still in reset at the edge it changes. The run is an extra
-  bench on the RTL alone, so at a release the mutant is not killed
-  (mutant-01).
+  each step's verdict and wall time (signoff-04). The top is synthesized
+  and placed on the slice's placement abstract beside the slice's routing
+  (signoff-05).
+- The top routes clean with delay cells for hold, in 2 hours 38 minutes at
+  12 threads (top-16).
 
 ## Building and testing
 
@@ -195,8 +152,7 @@ The test command, run by CI, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the slice through synthesis, placement and scan stitching with the
 floorplan and chain checks and a shift through every chain, the top's
-synthesis, and the early constraint checks at both levels. A run on a
-clean clone of commit 1246cd0 passed in 22 minutes. Other targets:
+synthesis, and the early constraint checks at both levels. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -220,8 +176,8 @@ clean clone of commit 1246cd0 passed in 22 minutes. Other targets:
 | `make flat-timing` | flat timing of both levels in `sta` from the sign-off runs' netlists and parasitics |
 | `make bump-sources` | rewrites the bump feed points of `signoff/ase_top.bumps.toml` from the top's database |
 
-Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF
-PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
+Tools: the sign-off command `signoff`, which is the project's sign-off
+(only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, and
 Rumur from the Debian package `rumur` for `make model`.
 
