@@ -34,6 +34,36 @@ if {$level eq "ase_top"} {
 if {$level eq "ase_top"} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
+
+  # Timing-driven placement replaced the pin buffers of 65 operation inputs
+  # and 13 response outputs with wire repeaters in the spine (signoff-06),
+  # and those pins then drove 150 um of channel wire alone. Every port with
+  # loads and no pin buffer gets one again, placed at its pin below.
+  set dbu      [$block getDbUnitsPerMicron]
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_dma}
+        || [string match scan_* [$bterm getName]] || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set prefix [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[regexp "^${prefix}(_pin)?\[0-9\]+\$" [[$iterm getInst] getName]]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      set box [$bterm getBBox]
+      incr restored
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -buffer_name ${prefix}_pin$restored -net_name ${prefix}_pin_net$restored \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  puts "flow: 5_global_place $restored pin buffers restored"
+
   set moved 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_dma}} {
@@ -44,7 +74,7 @@ if {$level eq "ase_top"} {
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      if {![string match {input[0-9]*} [$inst getName]] && ![string match {output[0-9]*} [$inst getName]]} {
+      if {![regexp {^(input|output)(_pin)?[0-9]+$} [$inst getName]]} {
         continue
       }
       set master [$inst getMaster]

@@ -104,12 +104,20 @@ proc save_stage {database} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# find_timing_paths returns one path for each path group, so the worst of
+# them is taken. The first alone can be another group's path, and the
+# routed ECO of signoff-06 printed 182.6 ps of setup where its global
+# route had -34.0 ps.
 proc worst_slack {args} {
   set ends [find_timing_paths {*}$args -group_path_count 1]
   if {[llength $ends] == 0} {
     return "none"
   }
-  return [format %.1f [get_property [lindex $ends 0] slack]]
+  set worst [get_property [lindex $ends 0] slack]
+  foreach end $ends {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return [format %.1f $worst]
 }
 
 proc report_stage_timing {stage} {
