@@ -512,9 +512,13 @@ Commits 4127920 and 810d32b change the top's flow after top-16. The port
 nets are kept with their pin buffers, the global route repairs slew 30%
 under the limit, and the clock cells are locked through the repairs and
 the incremental route of global routing. Their trial, top-17, stopped at
-global route, so no top of the current flow has been routed. A closing
-``make signoff`` on commit 810d32b is running, and its results are not
-given here.
+global route. The closing ``make signoff`` on commit 810d32b (signoff-06)
+signed the slice off again, routed the top clean and was stopped in the
+top's routed ECO, so no top of the current flow has been finished or
+signed off. Its routed top had 63 slew pins at SS before the ECO, on
+ports whose pin buffers placement had replaced. Its global
+route missed setup by 34.0 ps on register paths from the response
+buffers' read selects into the local queue.
 
 The mutant of the sequencer's slice reset term is killed only by the
 testbench's scan_reset run, which applies a core reset of one cycle with

@@ -4,6 +4,7 @@ ase_slice,bench_hit_latency_cycles,10
 ase_slice,bench_hot_vertex_stall_cycles,2048
 ase_slice,bench_ops_per_cycle,2
 ase_slice,bench_rehash_cycles_under_probes,794
+ase_slice,bench_rehash_cycles_under_updates,818
 ase_slice,cell_area_um2,4048.9
 ase_slice,core_area_um2,21722.8
 ase_slice,die_area_um2,22367.4

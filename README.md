@@ -11,16 +11,20 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 
 **Not signed off.** The slice is signed off: SIGNOFF PASS from an empty
 build in signoff-04 (commit 2b167ce), reproduced in signoff-05 (commit
-e6ad461). The top has no verdict from a whole build. Its routed database of
-top-16 (commit a3b3a23), finished without the routed ECO and read by the
-sign-off command by kind, passes hold, IR drop, LVS, routing and DRC in the
-command's window sample, and misses setup by 43.9 ps on an operation input
-and slew on 128 pins at SS. The fixes for both causes (commits 4127920 and
-810d32b, trial top-17) are in the closing `make signoff` run signoff-06,
-which had not finished when these figures were written. The last whole
-sign-off run of the top is signoff-03 (SIGNOFF FAIL). Every miss stands in
-`signoff/pending` and in the list below. The RTL is frozen at commit
-7fc9488.
+e6ad461) and signoff-06 (commit 810d32b). The top has no verdict from a
+whole build. Its routed database of top-16 (commit a3b3a23), finished
+without the routed ECO and read by the sign-off command by kind, passes
+hold, IR drop, LVS, routing and DRC in the command's window sample, and
+misses setup by 43.9 ps on an operation input and slew on 128 pins at SS.
+The fixes for both causes (commits 4127920 and 810d32b, trial top-17) went
+into the closing run signoff-06 (runs/signoff-06.rst). Its top routed clean
+in 2 hours 11 minutes, and the run was stopped in the top's routed ECO at
+the end of the working session, so the top was not finished or signed off.
+Its global route missed setup by 34.0 ps on a register path from a response
+buffer's read select into the local queue, and its routed database had 63
+slew pins at SS on ports whose pin buffers placement had replaced. The last whole sign-off run of the top is
+signoff-03 (SIGNOFF FAIL). Every miss stands in `signoff/pending` and in
+the list below. The RTL is frozen at commit 7fc9488.
 
 ![Routed top level, run top-16 after detailed routing and fill, without the routed ECO](runs/ase_top_routed.png)
 
@@ -42,7 +46,7 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage-01 | bda38df |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-04, signoff-05 | 2b167ce, e6ad461 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-04, signoff-05, signoff-06 | 2b167ce, e6ad461, 810d32b |
 | Slice setup slack, SS, extracted | 0 ps | +37.0 ps | signoff-04 | 2b167ce |
 | Slice hold slack, FF, extracted | 0 ps | +6.2 ps | signoff-04 | 2b167ce |
 | Slice slew | at most 320 ps | every slew item passes | signoff-04 | 2b167ce |
@@ -56,7 +60,7 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Top slew | at most 320 ps | 128 pins over at SS, worst 467.7 ps (no routed ECO) | top-16 | a3b3a23 |
 | Top clock-pin slew at TT | at most 60 ps | passes | top-16 | a3b3a23 |
 | Top own cells | 28,000 limit | 25,263 routed | top-16 | a3b3a23 |
-| Top router markers | 0 | 0 | top-16 | a3b3a23 |
+| Top router markers | 0 | 0 in 2 h 11 min at 12 threads | signoff-06 | 810d32b |
 | Top static IR drop | at most 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70% | top-16 | a3b3a23 |
 | Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | top-16 | a3b3a23 |
 | Top outline | at most 255,600 um2 | 252,006 um2 | top-16 | a3b3a23 |
@@ -64,30 +68,39 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, every chain shifts | scan-01 | b482705 |
 | Flat timing across the hierarchy | 0 ps in every mode at SS and FF | hold -84.9 ps at SS (pessimistic), setup -40.6 ps, on the signoff-03 netlists | fourstate-02 | 6c8576a |
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass on the signoff-03 and slice-14 netlists | fourstate-02 | 6c8576a |
-| Whole build from an empty checkout | within 6 hours | not measured, no whole build has finished | signoff-05 | e6ad461 |
+| Whole build from an empty checkout | within 6 hours | not finished; slice views after 99.5 min, top routed after 4 h 17 min | signoff-06 | 810d32b |
 
 ## Open misses
 
 - Top setup at SS: -43.9 ps on top-16, from `op_data[53]` through an
   HB4xp67 hold cell on the pin's own net into the lane decode. Setup
   repair at placement had removed the pin buffer. The port nets are now
-  kept with their pin buffers (commit 4127920, top-17). The read-select to
-  merge path of the response buffers stands at -29.6 ps at global route
-  in top-17 (2 threads) and is the next in line.
+  kept with their pin buffers (commit 4127920), and no stream input had a
+  delay cell in its buffer tree in top-17 or signoff-06. The register
+  paths from the response buffers' read selects through the merge and the
+  configuration logic into the local queue stand at -34.0 ps at global
+  route (signoff-06) and -29.6 ps (top-17, 2 threads). They run about
+  1.2 ns of logic and wire from the west and east response buffers to the
+  spine's middle, and global-route repair does not close them.
 - Top slew: 128 pins over at SS on top-16, on the stream wires in the
   channel between the middle slice columns, which extract at 1.5 to 1.7
-  times their estimated capacitance (specification, section 6.7). The
-  top's global route now repairs slew with a 30% margin (top-17), and the
-  routed ECO repairs what remains.
+  times their estimated capacitance (specification, section 6.7). With a
+  30% margin at global route, signoff-06's routed top had 63 pins over at
+  SS before its ECO, the worst 580.6 ps on wire repeaters that a port pin
+  drives directly. Timing-driven placement had replaced the pin buffers of
+  78 stream ports with repeaters in the spine, and the held port nets then
+  kept them unbuffered. Placement now restores every missing pin buffer
+  before the nets are held (signoff-06, section 5), which no whole run has
+  used yet.
 - The top's routed ECO, sign-off run with `--record` (`runs/signoff.csv`
   has no top row), flat timing and the netlist four-state benches have not
   run on a top later than signoff-03.
-- The whole build's wall time is unmeasured. By stage it needs the slice's
-  87 minutes, about 20 minutes of the top's clock tree and global route,
-  2 hours 38 minutes of detailed route (top-16), the routed ECO, which
-  reroutes the whole die for a few nets (2 hours 10 minutes for 241 nets on
-  top-12, eco-route-01), the finish, and the top's sign-off, whose DRC
-  alone took 1 hour 40 minutes at 5 jobs (top-16).
+- The whole build has not finished in a working session. In signoff-06
+  the slice's views were ready after 99.5 minutes and the top was routed
+  after 4 hours 17 minutes. The routed ECO then reroutes the whole die for
+  a few nets (2 hours 10 minutes for 241 nets on top-12, eco-route-01),
+  and the top's sign-off follows, whose DRC alone took 1 hour 40 minutes at
+  5 jobs (top-16).
 - Top hold cells: 3,003 at global route (top-16), mostly on the DMA and
   scan inputs, whose budgets take the full 5% OCV on about 650 ps of clock
   latency at both ends of the path.
