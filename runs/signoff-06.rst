@@ -113,6 +113,9 @@ read -34.0 ps on the slow corner.
 
 ``5_global_place.tcl`` now gives every top port with loads and no pin
 buffer a BUFx4 at its pin after global placement, before the port nets are
-held. A placement of signoff-06's ``4_scan.odb`` with the input half of
-this fix restored 65 input pin buffers and left the 13 response outputs
-without one. ``worst_slack`` now takes the worst path of every group.
+held (commit 06350e0). Placements of signoff-06's ``4_scan.odb`` showed
+the fix at work: an input-only version restored 65 input pin buffers and
+left the 13 response outputs without one, and the committed version
+restored all 78 and put 1,511 port buffers at their pins (1,433 in this
+run). Neither placement went further than its own stage. ``worst_slack``
+now takes the worst path of every group.
