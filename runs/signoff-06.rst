@@ -119,3 +119,12 @@ left the 13 response outputs without one, and the committed version
 restored all 78 and put 1,511 port buffers at their pins (1,433 in this
 run). Neither placement went further than its own stage. ``worst_slack``
 now takes the worst path of every group.
+
+6 Pictures
+==========
+
+``runs/ase_top_routed.png`` and ``runs/ase_top_spine.png`` were drawn
+from this run's ``10_detail_route.odb`` (written out as DEF) with
+``flow/layout_image.py``, the same picture as ``make top-routed-image``
+draws from a finished top. They show the routed top before fill and
+before the routed ECO, and replace the pictures of top-16.

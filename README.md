@@ -26,9 +26,11 @@ slew pins at SS on ports whose pin buffers placement had replaced. The last whol
 signoff-03 (SIGNOFF FAIL). Every miss stands in `signoff/pending` and in
 the list below. The RTL is frozen at commit 7fc9488.
 
-![Routed top level, run top-16 after detailed routing and fill, without the routed ECO](runs/ase_top_routed.png)
+![Routed top level, run signoff-06 (commit 810d32b) after detailed routing, before fill and the routed ECO](runs/ase_top_routed.png)
 
-The middle of the spine at a larger scale is in `runs/ase_top_spine.png`.
+The middle of the spine at a larger scale, from the same database, is in
+`runs/ase_top_spine.png`. The response buffers west and east of the
+middle start the worst setup paths of signoff-06's global route.
 
 ## Targets and results
 
@@ -36,7 +38,9 @@ The table gives each target of the specification against its latest
 measured figure, with the run and the commit of its scripts. Bench and slice
 figures are those of `runs/signoff.csv`. `runs/runs.csv` lists every run
 with its figures, and `runs/*.rst` records each run that decided something.
-Figures that rest on the SRAMs' typical-only Liberty are estimates.
+Figures that rest on the SRAMs' typical-only Liberty are estimates. Where
+a figure in the text below names only its run, the run's commit is that of
+the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -54,7 +58,7 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Slice static IR drop | at most 0.4% | passes | signoff-04 | 2b167ce |
 | Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-04 | 2b167ce |
 | Slice cells | 46,000 limit | 31,562 | signoff-04 | 2b167ce |
-| SLVT share | at most 28% of cells | slice 0.5%, top 0.1% | slice-14, top-16 | see runs.csv, a3b3a23 |
+| SLVT share | at most 28% of cells | slice 0.5%, top 0.1% | slice-14, top-16 | 02c8bdd (recorded), a3b3a23 |
 | Top setup slack, SS, extracted | 0 ps | -43.9 ps (no routed ECO) | top-16 | a3b3a23 |
 | Top hold slack, SS and FF, extracted | 0 ps | +5.0 ps, every mode (no routed ECO) | top-16 | a3b3a23 |
 | Top slew | at most 320 ps | 128 pins over at SS, worst 467.7 ps (no routed ECO) | top-16 | a3b3a23 |
