@@ -125,6 +125,16 @@ puts "flow: 10_eco before setup [worst_slack -path_delay max -scenes slow] ps, h
 # the sign-off's. Only what the swaps leave goes on to the resizer and the
 # router below.
 source [file join [file dirname [info script]] vt_swap.tcl]
+
+# The clk_dma groups are trimmed to 20 ps of their clock's mean first, so
+# that the swaps below see the final clock. Each register's own spread in
+# its group (up to 20 ps in stage 2) stays within the 50 ps allowed at the
+# port registers.
+if {$level eq "ase_top"} {
+  source [file join [file dirname [info script]] top clock_trim.tcl]
+  clock_trim::trim [dict get [load_clock_groups] clk_dma] 20.0 100
+}
+
 set eco_hold_margin  6.0
 set eco_setup_margin 10.0
 lassign [lindex [read_check_lines $report_dir/10_eco_before.slow.slew.rpt] 0] section pin slew_limit

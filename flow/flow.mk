@@ -312,7 +312,7 @@ $(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/10_detail_route.hash | $(TOP_BUIL
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/10_detail_route.tcl,,$(TOP_ROUTED_VIEWS))
 
 $(TOP_BUILD)/10_eco.hash: FORCE $(TOP_BUILD)/10_detail_route.hash
-	$(call content_hash,$(TOP_BUILD)/10_detail_route.hash $(FLOW_DIR)/10_eco.tcl $(FLOW_DIR)/vt_swap.tcl)
+	$(call content_hash,$(TOP_BUILD)/10_detail_route.hash $(FLOW_DIR)/10_eco.tcl $(FLOW_DIR)/vt_swap.tcl $(FLOW_DIR)/top/clock_trim.tcl $(FLOW_DIR)/top/clock_balance.tcl)
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_eco.hash | $(TOP_BUILD)/10_detail_route.odb
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/10_eco.tcl,10_eco_extract,$(TOP_ROUTED_VIEWS) FLOW_ECO_STEP=extract)
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/10_eco.tcl,10_eco,$(TOP_ROUTED_VIEWS) FLOW_ECO_STEP=repair)
