@@ -995,6 +995,32 @@ legalization moved a column line buffer by two rows, the incremental route
 took its net onto M2 and M3, and slices 0 and 4 were then clocked at
 716.8 ps against a target of 639.1 ps.
 
+Global route balances the groups on its own estimate of the routed clock
+nets, which the extraction of the finished top does not follow closely
+enough for ``clk_dma``. On signoff-07's finished top its groups spread over
+73 ps at SS: stage 1 stood 19 ps before the mean of the clock's sinks,
+stage 3 31 ps after it and stage 3's valid flop 54 ps after it, where each
+port register must stand within 50 ps (5% of the period). The routed ECO
+therefore trims each ``clk_dma`` group on the extracted parasitics to
+within 20 ps of the mean by threshold-voltage swaps on the buffers of the
+group's own line, which change no wire (section 6.8). On that database 10
+swaps from LVT to SLVT left every group within 15.3 ps of the mean, with
+worst setup and hold unchanged. Table 6.6 lists the groups.
+
+.. table:: Table 6.6. clk_dma groups on signoff-07's finished top at SS, from the mean of the clock's sinks
+
+   ============================  =======  =============  ============
+   Group                         Sinks    Before trim    After trim
+   ============================  =======  =============  ============
+   Stage 1 clock gate            512      -18.8 ps       -9.9 ps
+   Stage 1 valid flop            1        -18.5 ps       -9.6 ps
+   Stage 2 clock gate            512      -12.1 ps       -3.2 ps
+   Stage 2 valid flop            1        +6.3 ps        +15.3 ps
+   Stage 3 clock gate            512      +30.8 ps       +13.0 ps
+   Stage 3 valid flop            1        +54.0 ps       +14.1 ps
+   Reset synchronizer            2        +4.5 ps        +13.4 ps
+   ============================  =======  =============  ============
+
 6.6 Hold repair
 ---------------
 
@@ -1013,7 +1039,7 @@ kit's LVT delay cells (HB1xp67 to HB4xp67), which the platform's list of
 unused cells bars with every other xp cell, and the resizer then takes
 HB4xp67 for its hold cell. The second pass uses the usual buffer for the
 paths whose setup slack leaves no room for a delay cell. The slice keeps
-the usual buffer alone. Table 6.6 gives the result on the same placed top.
+the usual buffer alone. Table 6.7 gives the result on the same placed top.
 The clock tree stage also put a delay cell on an operation input, where
 its setup estimate showed room, and after routing that input missed setup
 by 43.9 ps (top-16). The delay cell stood on the pin's own net, because
@@ -1023,7 +1049,7 @@ the pins, so hold repair can only put its cells behind the pin buffer, on
 the branch that needs them. In the top-17 trial no stream input had a
 delay cell in its buffer tree after the clock tree stage.
 
-.. table:: Table 6.6. Hold cells of the top at global route (top-16)
+.. table:: Table 6.7. Hold cells of the top at global route (top-16)
 
    ==================================== ============ ============
    Figure                               BUFx2 only   HB4xp67 first
@@ -1046,10 +1072,10 @@ from the north pins to the spine in the 10 um channel between the middle
 slice columns, packed with neighbours on both sides. Once extracted they
 carry far more capacitance than the global-route estimate, which uses the
 platform's capacitance per layer, and top-16 ended with 128 pins over the
-limit at SS (worst 467.7 ps). Table 6.7 compares a few of these nets with
+limit at SS (worst 467.7 ps). Table 6.8 compares a few of these nets with
 a random sample of the top's nets.
 
-.. table:: Table 6.7. Wire capacitance at SS, extracted against the global-route estimate (top-16, read in top-17)
+.. table:: Table 6.8. Wire capacitance at SS, extracted against the global-route estimate (top-16, read in top-17)
 
    ==================================== ============ ============ ==========
    Net                                  Estimated    Extracted    Wire ratio
@@ -1099,9 +1125,9 @@ path is made one step slower, a cell on a failing setup path or driving a
 pin over the slew target one step faster. A swap is kept only if the
 path's end gains, no path through the cell falls under the other check's
 target and no output of the cell goes over the slew target. The capturing
-register of a path is never swapped. Table 6.8 gives the targets.
+register of a path is never swapped. Table 6.9 gives the targets.
 
-.. table:: Table 6.8. Targets of the routed ECO's swaps
+.. table:: Table 6.9. Targets of the routed ECO's swaps
 
    ==================== ========================= ==========================
    Check                Target                    Reason
