@@ -39,6 +39,7 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 summary=$build/summary.txt
 : > "$summary"
+rm -rf "$build/join"
 
 # ----------------------------------------------------------------------------
 # Register views
@@ -105,19 +106,26 @@ while read -r mode sdc_files; do
     if [ "$parasitics" = spef ]; then
       slice_spef=$slice_spefs/$corner.spef
       top_spef=$top_spefs/$corner.spef
+      join_spef=$build/join/$corner.spef
       for file in "$slice_spef" "$top_spef"; do
         [ -f "$file" ] || { echo "flat: FAIL $mode $corner no parasitics $file" | tee -a "$summary"; failed=1; continue 2; }
       done
+      if [ ! -f "$join_spef" ]; then
+        mkdir -p "$build/join"
+        python3 "$project/scripts/spef_join.py" "$top_spef" "$slice_spef" "$join_spef" > "$build/join/$corner.log" 2>&1 \
+          || { echo "flat: FAIL $mode $corner nets across the slice boundary not joined, see $build/join/$corner.log" | tee -a "$summary"; rm -f "$join_spef"; failed=1; continue; }
+      fi
     else
       slice_spef=
       top_spef=
+      join_spef=
     fi
 
     status=0
     (cd "$project" && \
       FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$run FLAT_SDC="$sdc_paths" \
       FLAT_SLICE_NETLIST=$slice_netlist FLAT_TOP_NETLIST=$top_netlist \
-      FLAT_SLICE_SPEF=$slice_spef FLAT_TOP_SPEF=$top_spef FLAT_PARASITICS=$parasitics FLAT_LIBERTY=$liberty \
+      FLAT_SLICE_SPEF=$slice_spef FLAT_TOP_SPEF=$top_spef FLAT_JOIN_SPEF=$join_spef FLAT_PARASITICS=$parasitics FLAT_LIBERTY=$liberty \
       timeout "$time_limit" sta -no_init -no_splash -threads "$threads" -exit \
         "$project/scripts/flat_timing.tcl" < /dev/null) > "$log" 2>&1 || status=$?
 
@@ -127,7 +135,7 @@ while read -r mode sdc_files; do
       continue
     fi
     results=$(grep '^flat: ' "$log" || true)
-    expected=$([ "$corner" = SS ] && echo 2 || echo 1)
+    expected=$([ "$corner" = SS ] && echo 3 || echo 2)
     if [ $status -ne 0 ] || [ "$(grep -c '^flat: \(pass\|FAIL\) ' <<<"$results")" -ne "$expected" ]; then
       echo "flat: FAIL $mode $corner exit status $status, see $log" | tee -a "$summary"
       grep '^flat: FAIL' <<<"$results" | tee -a "$summary" || true

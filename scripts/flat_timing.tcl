@@ -44,20 +44,23 @@ if {[catch {
   # --------------------------------------------------------------------------
   # Parasitics
   # --------------------------------------------------------------------------
+  # Each level's SPEF ends at the slice's pins. The nets that cross into a
+  # slice are read last from the joined SPEF of spef_join.py, which holds
+  # both halves of each, so that their loads inside the slice see the
+  # top's wire.
   proc read_parasitics {slices} {
     read_spef $::env(FLAT_TOP_SPEF)
     foreach slice $slices {
       read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
     }
+    read_spef $::env(FLAT_JOIN_SPEF)
   }
   if {$parasitics} {
     read_parasitics $slices
   }
 
-  # A driver without parasitics fails when it has a load. Nets that cross
-  # into a slice are only partly annotated from the top's side, because
-  # each level's SPEF ends at the slice's pins, so those are counted and
-  # not judged.
+  # A driver without parasitics fails when it has a load, and so does a
+  # driver whose net is only partly annotated.
   proc has_load {name} {
     if {[llength [get_ports -quiet $name]] > 0} {
       set net [get_nets -quiet $name]
@@ -97,7 +100,10 @@ if {[catch {
     if {$section eq ""} {
       error "annotation report not understood, see $file"
     }
-    puts "flat: $mode $corner $partial drivers into slices partly annotated"
+    puts "flat: $mode $corner $partial drivers partly annotated"
+    if {$partial > 0} {
+      error "$partial drivers are partly annotated, see $file"
+    }
     if {$loaded > 0} {
       error "$loaded drivers with loads have no parasitics, see $file"
     }
@@ -183,6 +189,7 @@ if {[catch {
   # design once, so the top's parasitics are read again to time those loads.
   if {$parasitics} {
     read_spef $::env(FLAT_TOP_SPEF)
+    read_spef $::env(FLAT_JOIN_SPEF)
     check_annotation $report_dir/annotation.rpt
   }
 
@@ -207,6 +214,40 @@ if {[catch {
     set verdict [expr {$wns < 0.0 ? "FAIL" : "pass"}]
     puts [format "flat: %s %s %s %s wns %.1f ps tns %.1f ps" $verdict $mode $corner $check $wns $tns]
   }
+
+  # --------------------------------------------------------------------------
+  # Slew
+  # --------------------------------------------------------------------------
+  # Neither level's own sign-off sees the slew of a wire that crosses into a
+  # slice: the top ends at the slice's pin and the slice starts from its own
+  # input driver. Here the loads inside the slices see the top's wire.
+  set file $report_dir/slew.rpt
+  report_check_types -max_slew -violators -no_line_splits > $file
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set violators 0
+  set worst_pin ""
+  set worst_slack 0.0
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((VIOLATED|MET)\)$} $line -> pin limit value slack verdict]} {
+      if {$verdict eq "VIOLATED"} {
+        incr violators
+        if {$slack < $worst_slack} {
+          set worst_slack $slack
+          set worst_pin "$pin at $value ps"
+        }
+      }
+    } elseif {$line ne "" && ![regexp {^(max slew|Pin\s+Limit|-+$)} $line]} {
+      error "slew report line not understood: $line"
+    }
+  }
+  if {$violators > 0} {
+    puts [format "flat: FAIL %s %s slew %d pins over the limit, worst %s" $mode $corner $violators $worst_pin]
+  } else {
+    puts "flat: pass $mode $corner slew no pin over the limit"
+  }
+
   report_checks -unconstrained -format end -group_path_count 20 > $report_dir/unconstrained.rpt
 } message]} {
   puts "flat: FAIL $mode $corner $message"
