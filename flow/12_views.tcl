@@ -29,6 +29,7 @@ read_spef -corner $view $build_dir/11_finish.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view -library_name ase_slice_$view -cell_name ase_slice \
   $view_dir/ase_slice_$view.lib
+limit_view_inputs $view_dir/ase_slice_$view.lib
 
 # ----------------------------------------------------------------------------
 # Register latency

@@ -26,6 +26,7 @@ if {[info exists ::env(FLOW_VIEW)]} {
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -scene $view -library_name ${level}_$view -cell_name $level \
     $handoff_dir/${level}_$view.lib
+  limit_view_inputs $handoff_dir/${level}_$view.lib
 
   if {$view eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$level.lef

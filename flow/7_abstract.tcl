@@ -19,6 +19,7 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view -library_name ase_slice_$view -cell_name ase_slice \
   $build_dir/ase_slice_$view.lib
+limit_view_inputs $build_dir/ase_slice_$view.lib
 
 if {$view eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/ase_slice.lef

@@ -96,6 +96,37 @@ proc repair_hold {args} {
   repair_timing -hold {*}$args
 }
 
+# write_timing_model gives a view's pins no max_transition, so the top
+# could drive a slice pin at any slew unseen, and the view's scalar checks
+# would still assume the slice's own input driver. On signoff-07's finished
+# top 474 of 1,016 slice input pins stood over 320 ps at SS (worst 903 ps
+# on a dispatch wire). Every input pin of a written view gets the kit's
+# limit for its cells' inputs, 320 ps at each corner, so that the top
+# repairs and signs off the wire to a slice pin like any other load.
+proc limit_view_inputs {file} {
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set out {}
+  set count 0
+  set previous ""
+  foreach line $lines {
+    lappend out $line
+    if {[regexp {^\s*pin\(} $previous] && [regexp {^(\s*)direction : input;$} $line -> indent]} {
+      lappend out "${indent}max_transition : 320;"
+      incr count
+    }
+    set previous $line
+  }
+  if {$count == 0} {
+    error "views: no input pin found in $file"
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join $out "\n"]
+  close $stream
+  puts "flow: $file input pins limited to 320 ps: $count"
+}
+
 proc save_stage {database} {
   global build_dir
   write_db $build_dir/$database
