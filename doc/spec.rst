@@ -897,7 +897,21 @@ of the top against the 527 ps.
 
 Both levels are also timed flat, with the netlist and parasitics of each
 slice, because sign-off times the top against the slice's Liberty view and
-does not check that the two budgets meet.
+does not check that the two budgets meet. Each level's SPEF ends at the
+slice's pins, so the 804 nets that cross the boundary are joined into one
+net each before the flat run reads them. Without the join the wire between
+the top's driver and the loads inside the slice was not timed at all, and
+the scan inputs read -20.6 ps of hold at FF on signoff-07's finished top
+where they keep +6.2 ps. The flat run also reports slew, which neither
+level sees at a crossing net, because the top's wire ends at the slice pin
+and the slice's own constraints drive that pin with a BUFx2.
+
+The slice's timing views give each input pin the kit's 320 ps slew limit,
+which the view writer leaves out. Without it the top drove 474 of the
+1,016 slice input pins of signoff-07 over 320 ps at SS, worst 903 ps on a
+dispatch wire, unseen by either sign-off. The view's checks at a pin are
+scalar, so they hold only for the slew with which the slice was timed,
+and the flat run stands for the difference.
 
 6.4 Scan
 --------
