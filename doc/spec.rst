@@ -902,14 +902,14 @@ slice's pins, so the 804 nets that cross the boundary are joined into one
 net each before the flat run reads them. Without the join the wire between
 the top's driver and the loads inside the slice was not timed at all, and
 the scan inputs read -20.6 ps of hold at FF on signoff-07's finished top
-where they keep +6.2 ps. The flat run also reports slew, which neither
+where they keep +6.2 ps (top-19). The flat run also reports slew, which neither
 level sees at a crossing net, because the top's wire ends at the slice pin
 and the slice's own constraints drive that pin with a BUFx2.
 
 The slice's timing views give each input pin the kit's 320 ps slew limit,
 which the view writer leaves out. Without it the top drove 474 of the
-1,016 slice input pins of signoff-07 over 320 ps at SS, worst 903 ps on a
-dispatch wire, unseen by either sign-off. The view's checks at a pin are
+1,016 slice input pins of signoff-07 over 320 ps at SS, worst 903.2 ps on a
+dispatch wire, unseen by either sign-off (top-19). The view's checks at a pin are
 scalar, so they hold only for the slew with which the slice was timed,
 and the flat run stands for the difference.
 
@@ -1019,9 +1019,9 @@ therefore trims each ``clk_dma`` group on the extracted parasitics to
 within 20 ps of the mean by threshold-voltage swaps on the buffers of the
 group's own line, which change no wire (section 6.8). On that database 10
 swaps from LVT to SLVT left every group within 15.3 ps of the mean, with
-worst setup and hold unchanged. Table 6.6 lists the groups.
+worst setup and hold unchanged (top-19). Table 6.6 lists the groups.
 
-.. table:: Table 6.6. clk_dma groups on signoff-07's finished top at SS, from the mean of the clock's sinks
+.. table:: Table 6.6. clk_dma groups on signoff-07's finished top at SS, from the mean of the clock's sinks (top-19)
 
    ============================  =======  =============  ============
    Group                         Sinks    Before trim    After trim
@@ -1032,7 +1032,8 @@ worst setup and hold unchanged. Table 6.6 lists the groups.
    Stage 2 valid flop            1        +6.3 ps        +15.3 ps
    Stage 3 clock gate            512      +30.8 ps       +13.0 ps
    Stage 3 valid flop            1        +54.0 ps       +14.1 ps
-   Reset synchronizer            2        +4.5 ps        +13.4 ps
+   Reset synchronizer, stage 1   1        +4.5 ps        +13.4 ps
+   Reset synchronizer, stage 2   1        +4.2 ps        +13.2 ps
    ============================  =======  =============  ============
 
 6.6 Hold repair

@@ -36,8 +36,11 @@ stood 18.8 ps before it.
 Commit 40a4a7d trims each ``clk_dma`` group in the routed ECO to 20 ps of
 the mean, by threshold-voltage swaps on the buffers of the group's own
 line, which keep every wire. On the finished top it made 10 LVT to SLVT
-swaps in about a second. Worst setup (+14.9 ps) and hold (+0.4 ps by the
-flow's constraints, in which ``scan_en`` is free) did not move. The
+swaps in about a second. Worst setup (+14.9 ps) and hold (+0.4 ps) did
+not move. These two figures are those of the trim's own session, which
+read the finish stage's SPEF once after the flow's constraints (in which
+``scan_en`` is free). They are not the routed ECO's figures of signoff-07
+(+4.8 and +6.8 ps), which were read on the ECO's own extraction. The
 sign-off command then passed every clock item at every corner. Its one
 failure is the pending row, which is now stale::
 
@@ -59,7 +62,26 @@ failure is the pending row, which is now stale::
    ==================================== ============ ============
 
 The group figures are the flow's own, at SS, and the first four rows are
-the command's. The two items that failed before the trim were the port
+the command's. Table 2.2 gives every ``clk_dma`` group from the trim's
+log::
+
+   flow: 10_eco clk_dma trim swaps 10 (L>SL 10)
+
+.. table:: Table 2.2. clk_dma groups of signoff-07's finished top at SS, from the mean of the clock's sinks
+
+   ============================  =======  =============  ============
+   Group                         Sinks    Before trim    After trim
+   ============================  =======  =============  ============
+   Stage 1 clock gate            512      -18.8 ps       -9.9 ps
+   Stage 1 valid flop            1        -18.5 ps       -9.6 ps
+   Stage 2 clock gate            512      -12.1 ps       -3.2 ps
+   Stage 2 valid flop            1        +6.3 ps        +15.3 ps
+   Stage 3 clock gate            512      +30.8 ps       +13.0 ps
+   Stage 3 valid flop            1        +54.0 ps       +14.1 ps
+   Reset synchronizer, stage 1   1        +4.5 ps        +13.4 ps
+   Reset synchronizer, stage 2   1        +4.2 ps        +13.2 ps
+   ============================  =======  =============  ============
+ The two items that failed before the trim were the port
 skew of ``func`` and ``sleep`` at SS. The pending row stays until a run from an empty build shows
 the same. The closing run signoff-08 runs commit 40a4a7d, whose pending
 file still holds the row.
@@ -96,13 +118,13 @@ annotated. It also reports slew.
    sleep, SS    setup, hold    +7.2, +2.4 ps     +7.2, +2.4 ps
    sleep, FF    hold           +6.8 ps           +6.8 ps
    shift, SS    setup, hold    +239.3, +2.4 ps   +239.3, +2.4 ps
-   shift, FF    hold           -20.6 ps          see below
+   shift, FF    hold           -20.6 ps          +6.2 ps
    every mode   slew, SS       not reported      475 pins over
    every mode   slew, FF       not reported      339 pins over
    ============ ============== ================= =================
 
-The joined run of shift mode at FF had not ended when this record was
-written. Its log is that of the run above.
+In shift mode at FF the joined run reads hold +6.2 ps, and slew fails on
+the same 339 pins as in the other modes.
 
 4 Slew at the slice pins
 ========================
@@ -110,7 +132,8 @@ written. Its log is that of the run above.
 The slew report of the joined run fails on 475 pins at SS, worst
 903.4 ps at ``g_slice[7].u_slice/hold5105/A``, the first cell behind a
 dispatch pin. On the finished top, 474 of the 1,016 slice input pins were
-over 320 ps at SS, and 454 already at its global route. Neither sign-off
+over 320 ps at SS, worst 903.2 ps at ``g_slice[7].u_slice/disp_lane0[0]``,
+and 454 already at its global route. Neither sign-off
 saw them. The slice's timing views, written by ``write_timing_model``,
 carry no ``max_transition`` on their pins, so the top's repair and its
 electrical check had no limit there, and the slice's own constraints

@@ -21,7 +21,9 @@ setup and hold pass in every mode at every corner, for the first time on
 a routed top, as do LVS, DRC in the command's 512 of 2,556 windows,
 power, placement, the constraint checks and the design checks. One slew
 pin remains at 334.7 ps at SS against 320 ps, and one `clk_dma` port
-register stands 54.8 ps from its group's mean against 50 ps. The four-state benches pass on the final netlists.
+register stood 54.8 ps after the mean of the port registers against 50 ps,
+which the routed ECO's trim of commit 40a4a7d took to 32.7 ps on the same
+finished top (top-19). The four-state benches pass on the final netlists.
 The last whole sign-off run of the top is signoff-03 (SIGNOFF FAIL).
 Every miss stands in `signoff/pending` and in the list below. The RTL is
 frozen at commit 7fc9488.
@@ -60,19 +62,19 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-07 | 0c9f796 |
 | Slice cells | 46,000 limit | 31,543 | signoff-07 | 0c9f796 |
 | SLVT share | at most 28% of cells | slice 0.5%, top 0.3% | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
-| Top setup slack, SS, extracted | 0 ps | passes in every mode (+5.2 ps at SS by the flow's own extraction) | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
-| Top hold slack, SS and FF, extracted | 0 ps | passes in every mode (+6.8 ps by the flow's own extraction) | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
+| Top setup slack, SS, extracted | 0 ps | passes in every mode (+4.8 ps on `clk_core` at SS after the routed ECO, by the flow's own extraction) | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
+| Top hold slack, SS and FF, extracted | 0 ps | passes in every mode (+6.8 ps after the routed ECO, by the flow's own extraction) | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
 | Top slew | at most 320 ps | 1 pin over, 334.7 ps at SS, 328.2 ps at TT, 325.2 ps at FF | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
-| Top clock-pin slew at TT | at most 60 ps | passes | top-16 | a3b3a23 |
-| Top port register skew | at most 50 ps from the group's mean | `clk_dma` 54.8 ps at SS (stage 3 valid flop), `clk_core` passes | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
+| Top clock-pin slew at TT | at most 60 ps | 55.0 ps | top-19, signoff-07's finished top with the `clk_dma` trim | 0c9f796, 293a5d4, 40a4a7d |
+| Top port register skew | at most 50 ps from the mean | `clk_dma` 54.8 ps at SS (stage 3 valid flop), 32.7 ps after the routed ECO's trim; `clk_core` passes | signoff-07 finished on 293a5d4; trim in top-19 | 0c9f796, 293a5d4, 40a4a7d |
 | Top own cells | 28,000 limit | 25,628 after the routed ECO | signoff-07, ECO of 293a5d4 | 0c9f796, 293a5d4 |
 | Top router markers | 0 | 0 in 1 h 41 min at 12 threads | signoff-07 | 0c9f796 |
 | Top static IR drop | at most 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70% | top-16 | a3b3a23 |
 | Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
 | Top outline | at most 255,600 um2 | 252,006 um2 | top-16 | a3b3a23 |
-| Top channels | at most 12 um | 9.99 um widest | signoff-03 | 85ad941 |
+| Top channels | at most 12 um | every channel passes (9.99 um widest in signoff-03) | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
 | Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, every chain shifts | scan-01 | b482705 |
-| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | hold -84.9 ps at SS (pessimistic), setup -40.6 ps, on the signoff-03 netlists | fourstate-02 | 6c8576a |
+| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup +7.2 ps, hold +2.4 ps at SS and +6.2 ps at FF in func; slew 475 pins over 320 ps at SS (worst 903.4 ps) behind slice input pins | top-19, on signoff-07's finished levels | 0036b92 |
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
 | Whole build from an empty checkout | within 6 hours | not finished; slice views after 72.1 min, top routed after 3 h 17 min, routed ECO stopped by a tool error | signoff-07 | 0c9f796 |
 
@@ -89,24 +91,34 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 - Top `clk_dma` port register skew: 54.8 ps at SS against 50 ps, at
   stage 3's valid flop (661 ps against a mean of 606.2 ps), the latest
   group after global route's clock balance, which only delays early
-  groups (signoff-07, finished on 293a5d4).
+  groups (signoff-07, finished on 293a5d4). The routed ECO of commit
+  40a4a7d trims the DMA groups by threshold-voltage swaps on their clock
+  lines. On the same finished top it took the skew to 32.7 ps, and every
+  clock item passed but the stale pending row (top-19).
 - The top's results come from signoff-07's routed database finished
   outside `make signoff` on commit 293a5d4, checked without `--record`
   (`runs/signoff.csv` has no top row). That sign-off run had not ended its
-  clocks, IR, grid, routing and constraint checks when it was recorded,
-  and flat timing and the top's scan shift did not run on it.
+  IR, grid, routing, macros and level checks when it was stopped, and the
+  top's scan shift did not run on it.
 - The whole build has not finished in a working session. In signoff-07
   the slice's views were ready after 72.1 minutes and the top was routed
   after 3 hours 17 minutes. A routed ECO that adds cells reroutes the whole
   die (eco-route-01), and the top's sign-off follows.
-- Top hold cells: 3,003 at global route (top-16), mostly on the DMA and
+- Top hold cells: 2,961 after the clock tree stage (signoff-07), mostly on the DMA and
   scan inputs, whose budgets take the full 5% OCV on about 650 ps of clock
   latency at both ends of the path.
 - Global-route figures of the top depend on the thread count (top-15).
-- Flat timing reads hold misses from slice output registers (-84.9 ps at
-  SS on signoff-03 data). The flat run leaves out the slice side of the
-  807 nets that cross into a slice, so these misses are pessimistic by up
-  to about 60 ps.
+- Slew at the slice input pins: on signoff-07's finished top 474 of the
+  1,016 slice input pins are over 320 ps at SS (worst 903.2 ps, on dispatch
+  and scan wires), and flat timing reads 475 pins over the limit behind
+  them (top-19). Neither level's sign-off sees these, because the slice's
+  timing views carried no pin limit and the slice's own constraints drive
+  each input with a BUFx2. Commit c781bfb gives every view pin the kit's
+  320 ps limit. Its trial took the top through global route with no slice
+  pin over the limit at the estimate (top-19); no routed top has it yet.
+  Flat timing now joins the two halves of every net that crosses into a
+  slice (commit 0036b92). Before, it left out that wire and read hold
+  misses that were not there (-20.6 ps at FF on signoff-07's levels).
 - Icarus 13 does not compile the RTL source itself, so the RTL four-state
   benches run on the Verilog that Yosys writes from it.
 - The UPF is read by OpenROAD only for the subset it supports. The supply,
@@ -122,18 +134,18 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   reset of the minimum length the run passes on the mutant, because the
   top is still in reset at the edge it changes. The run is a bench on the
   RTL alone, so at a release the mutant is not killed (mutant-01).
-- The protocol models of `make model` have no run record
-  (`doc/model.rst`).
+- The protocol models of `make model` have no run record (Protocol
+  Models, section 1).
 
 ## Closed
 
-- The specification (`doc/spec.rst`), the interface specification
-  (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
-  review table (`doc/design_review.rst`) and the protocol models
-  (`doc/model.rst`).
+- The design specification, the interface specification, the
+  integration notes, the design review table and the protocol models, all
+  in `doc/`.
 - RTL of both levels at full size, frozen at commit 7fc9488 (specification,
   section 8.5). `IN_FLIGHT` is 8 after the first synthesis.
-- The testbench passes every run at both levels, and the mutant check kills
+- The testbench passes every run at both levels (bench, gatesim and rtl
+  checks of signoff-07 at both levels), and the mutant check kills
   every drawn mutant that is not proved equivalent (mutant-01, mutant-02,
   with the exception above). Coverage is 100% of lines and branches at both
   levels (coverage-01). CI runs coverage from the freeze on. Every run but
@@ -151,8 +163,8 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   each step's verdict and wall time (signoff-04). The top is synthesized
   and placed on the slice's placement abstract beside the slice's routing
   (signoff-05).
-- The top routes clean with delay cells for hold, in 2 hours 38 minutes at
-  12 threads (top-16).
+- The top routes clean from an empty build, in 1 hour 41 minutes at 12
+  threads and 3 hours 17 minutes after the build's start (signoff-07).
 
 ## Building and testing
 
