@@ -46,9 +46,11 @@ the case analysis on ``scan_en``, so the ``scan_en`` arcs stay in the views
 and ``scan_en`` is unconstrained in them. The SPEF comes from the
 platform's one set of extraction rules and is the same for every corner.
 Sign-off figures come from the sign-off command's own extraction, which
-gives -43.9 ps of setup at SS on the top of top-16 where the flow's
-extraction gives -42.4 ps. The slice's mean register clock latency, which
-the views stage writes beside each Liberty view
+can differ from the flow's. On the top of top-16 it gave -43.9 ps of setup
+at SS where the flow's extraction gave -42.4 ps (top-16). On the finished
+top of signoff-07 the command passes setup in every mode, and the flow's
+extraction gives +4.8 ps at SS (signoff-07). The slice's mean register
+clock latency, which the views stage writes beside each Liberty view
 (``ase_slice_<view>.latency``), is not part of the hand-off. Its figures
 are given in section 3.2.
 
@@ -56,9 +58,15 @@ The views of handoff-01 pair the slice of slice-14 with the top of
 signoff-03, which was built and timed on the views of slice-13. The two
 slice LEF views are identical, and the slice's timing views are those of
 slice-14, after its routed ECO. The top of signoff-03 carries the first
-grid and the tree builder's clock tree of top-11. The finished top of
-top-16 exists without the routed ECO, and ``make handoff`` has not been
-run on it.
+grid and the tree builder's clock tree of top-11. The finished tops of
+top-16 (without the routed ECO) and of signoff-07 (routed ECO and finish
+of commit 293a5d4) exist, and ``make handoff`` has not been run on either.
+
+The slice's timing views of handoff-01 carry no slew limit on their input
+pins, so a top timed on them is not checked for slew at the slice pins.
+Commit c781bfb gives every input pin of each view that the flow writes,
+the hand-off views among them, the kit's 320 ps limit (top-19). No
+hand-off view has been written since.
 
 The modes are ``func``, ``sleep`` and ``shift`` at the top and ``func`` and
 ``shift`` at the slice (design specification, Table 2.2). Read back into
@@ -98,9 +106,11 @@ the horizontal spine in the middle. Table 2.1 gives the outlines.
    ================================ ====================== ==========================
 
 The sign-off figures of top-16 give a die area of 2.5201e+05 um2 and a
-core area of 2.4971e+05 um2, which these sizes match. The spine runs from y = 145.53 to 209.52 um (top-04),
-and the channels at the north and south edges are derived from it and the
-slice height, 145.530 - 135.540 = 9.990 um. The slices are placed at
+core area of 2.4971e+05 um2, which these sizes match. The outline and
+channel checks pass on the finished top of signoff-07, whose record gives
+no size (signoff-07). The spine runs from y = 145.53 to 209.52 um
+(top-04), and the channels at the north and south edges are derived from
+it and the slice height, 145.530 - 135.540 = 9.990 um. The slices are placed at
 x = 9.936, 184.896, 359.856 and 534.816 um, the north row at
 y = 209.520 um and the south row at y = 9.990 um. The block
 routes signals on M2 to M7 and uses M8 and M9 for power only. Over the
@@ -129,9 +139,11 @@ the span along the edge measured from the die origin.
    ====================================================== ======= ========= =======================
 
 The north pins lie over the two middle slice columns and the DMA pins over
-the spine. The pin positions are those of the top's LEF view of
-handoff-01, written from the database of signoff-03, whose floorplan
-top-12, top-13 and top-14 share.
+the spine. The spans are read from the top's LEF view of handoff-01,
+written from the database of signoff-03, whose floorplan top-12, top-13
+and top-14 share. The record of handoff-01 gives only the outline and the
+pin count of that view (1,629 pins), so no run record prints the spans,
+and no later run has recorded the pin positions.
 
 2.3 Bumps and supplies
 ----------------------
@@ -145,9 +157,11 @@ Two grids exist. The hand-off views of handoff-01 and the GDS of top-12
 carry the first grid, with one 1.6 um strap of each net every 50 um beside
 each bump column and row. The flow now draws the grid of ir-01, with a
 2 um strap of each net every 10 um, of which the VDDS strap of every fifth
-group lies on a bump column or row. The finished top of top-16 carries the
-new grid, and no hand-off view has been written from it. Table 2.3 gives
-the supply nets with the M9 straps of both grids.
+group lies on a bump column or row. The finished tops of top-16 and
+signoff-07 carry the new grid, and no hand-off view has been written from
+either. The committed bump feed points match the finished top of
+signoff-07 (signoff-07). Table 2.3 gives the supply nets with the M9
+straps of both grids.
 
 .. table:: Table 2.3. Supply nets
 
@@ -197,17 +211,20 @@ mean arrivals.
 
 .. table:: Table 3.2. Mean clock arrival at the port registers, SS
 
-   ========== ================================ ============ ======================
+   ========== ================================ ============ ===========================================
    Clock      Registers                        Arrival      Run
-   ========== ================================ ============ ======================
+   ========== ================================ ============ ===========================================
    clk_core   Balance target of every group    631.2 ps     top-14, global route
    clk_core   Stream input registers           641.4 ps     top-14, global route
    clk_core   Stream output registers          627.5 ps     top-14, global route
    clk_core   Top's own registers              610.5 ps     top-12, clock tree
+   clk_core   Balance target of the slices     637.8 ps     signoff-07, global route
    clk_dma    DMA stage 1, west                651.0 ps     top-12, clock tree
    clk_dma    DMA stage 3, east                662.1 ps     top-12, clock tree
-   clk_core   Reference register of signoff-03 779.3 ps     signoff-03, extracted
-   ========== ================================ ============ ======================
+   clk_dma    Port registers, mean             606.2 ps     signoff-07, finished top, extracted
+   clk_dma    DMA stage 3 valid flop           661.0 ps     signoff-07, finished top, extracted
+   clk_core   Reference register of signoff-03 779.3 ps     fourstate-02, netlist of signoff-03, extracted
+   ========== ================================ ============ ===========================================
 
 The reference register of signoff-03 is the response buffer entry
 ``g_slice[7].u_response_buffer/g_entry[0].value[4]``, the register nearest
@@ -217,9 +234,19 @@ SS after the clock tree stage of top-12, where every group of registers
 lies within 609.3 to 630.6 ps on ``clk_core`` and 642.7 to 662.1 ps on
 ``clk_dma``, and after the second balance on routed parasitics at global
 route of top-14, where every ``clk_core`` group lies within 617.9 to
-641.4 ps. No arrival is recorded for the top of top-16. The trial top-17,
-on the flow of commits 4127920 and 810d32b, balanced ``clk_core`` to
-639.1 ps at global route. Arrivals at TT and FF, and that of the
+641.4 ps.
+
+On the top of signoff-07, global route balanced the slices to a target of
+637.8 ps, with every slice between 622.3 and 648.6 ps, and the latest
+``clk_dma`` group stood at 725.3 ps against a target of 713.9 ps
+(signoff-07). On the finished top the sign-off command's extraction puts
+the ``clk_dma`` port registers at a mean of 606.2 ps and stage 3's valid
+flop 54.8 ps after it, over the specification's 50 ps (signoff-07). The
+routed ECO's ``clk_dma`` trim of commit 40a4a7d, run on the same database,
+brought the worst port register to 32.7 ps from the mean, with stage 3's
+valid flop at +14.1 ps and stage 1's clock gate group at -9.9 ps by the
+flow's own timer (top-19). No ``clk_core`` arrival at the stream port
+registers is recorded for that top. Arrivals at TT and FF, and that of the
 ``clk_dma`` reference of signoff-03 (``u_dma_stage1/out_data[388]``), are
 not given in any run record. The hand-off Liberty of the top states the
 insertion delay of each clock of the database that it was written from.
@@ -236,7 +263,10 @@ used the midpoint of the SS range, 207.5 ps on the views of slice-13.
 
 The SS and FF figures of Table 3.3 are those of slice-15, Table 4.1. The
 TT figures are read from the typical Liberty view that handoff-01 wrote,
-and no run record prints them.
+and no run record prints them. No later run has measured the slice's
+insertion delay or its mean register latency, so these figures of the
+views of slice-14 are the newest, although the slice has been rebuilt
+since (signoff-07).
 
 .. table:: Table 3.3. Slice insertion delay, slice-14
 
@@ -310,7 +340,9 @@ A core reset takes effect at the second ``clk_core`` edge after
 256 directory rows, so ``op_ready`` rises no earlier than 2 + 16 + 1 + 256
 = 275 ``clk_core`` cycles after ``rst_core_n`` rises, and only while
 ``pm_off_req`` is 0 and ``pm_power_good`` is 1. The exact edges are given in
-the interface specification, section 5.
+the interface specification, section 5. The four-state reset run on the
+final netlists of signoff-07 saw ``op_ready`` rise 279 cycles after the
+core reset (signoff-07).
 
 6 Power sequence
 ================
@@ -410,7 +442,9 @@ Slice ``s`` chain ``c`` is top chain ``4s + c``.
 Shift runs at 100 MHz on both clocks, so a full load takes 916 cycles, 9.2
 us. Each chain inverts at every stage, and the last column gives the
 polarity from ``scan_in`` to ``scan_out``. A capture cycle is a functional
-cycle with ``scan_en`` at 0, timed by the ``func`` mode.
+cycle with ``scan_en`` at 0, timed by the ``func`` mode. The top's own
+chains were stitched again in signoff-07, six chains of 4,767 flops in all
+with the longest of 807, which agrees with Table 8.1 (signoff-07).
 
 ``scan_en`` must be held at 0 in functional use, and the ``func`` and
 ``sleep`` modes are timed only with it at 0. At 1 it opens the slice clamps
@@ -425,6 +459,11 @@ holds it constant, and the flow times its setup at the shift period only.
 The testbench fails every run other than scan_reset in which ``scan_en``
 is not 0 at an edge of either clock.
 
+On the finished top of signoff-07 the ``shift`` mode passes setup and hold
+at every corner in the sign-off command, and the top's scan shift
+simulation was not run on it (signoff-07). The shift of every chain was
+last simulated in scan-01.
+
 9 Power and IR drop
 ===================
 
@@ -438,7 +477,10 @@ power at SS by supply on the top of signoff-03. Its total is that run's
 sign-off power, and the VDDS figure is eight times the slice's 17.84 mW of
 the same run. The VDD figure is derived as their difference, because no
 run record gives the split. The sign-off power of the top of top-16 is
-170.93 mW, and its split by supply is not recorded.
+170.93 mW, and its split by supply is not recorded. The finished top of
+signoff-07 passed the sign-off power check, whose figures its record does
+not give, and the slice of signoff-07 gives the same 17.84 mW in the
+sign-off record (signoff-07). No later run has measured the top's power.
 
 .. table:: Table 9.1. Power at the peak workload, SS, signoff-03
 
@@ -473,52 +515,96 @@ top of top-16, which was finished without the routed ECO.
 
 With the first grid the top's drops were over the limit (signoff-03). Its
 worst VDD and VSS points lay at the port buffers of the die edges. With
-the grid of ir-01 every net of the top is within its 2.0% (top-16).
+the grid of ir-01 every net of the top is within its 2.0% (top-16). The
+IR check of signoff-07's finished top had not ended when that run was
+stopped, so no later run has measured the top's drop, and the figures of
+top-16 are the newest. The slice passes its 0.4% in signoff-07, which
+records no figure for it.
 
 10 Open items
 =============
 
-The block is not signed off, and no ``make signoff`` has finished for the
-top. signoff-04 stopped in the top's detailed route and signoff-05 after
-the top's clock tree, both from empty builds. The routed top of top-16 was
-finished without the routed ECO and read by the sign-off command in three
-runs by kind. Hold in every mode, LVS, routing, IR drop, clock-pin slew
-and DRC in the command's sample of 512 windows pass there. The following
-items are open on that top, each with its figure in the list of pending
-items:
+The block is not signed off. signoff-07 (commit 0c9f796) routed the top
+clean from an empty build in 3 h 17 min and stopped in the top's routed
+ECO on a tool error (EST-0104). That routed top was then finished outside
+``make signoff`` with the routed ECO of commit 293a5d4 and checked by the
+sign-off command without recording. Setup and hold pass there in every mode at
+every corner, as do LVS, DRC in the command's 512 windows, power,
+placement, the design, function and constraint checks and the four-state
+benches of the final netlists (signoff-07). The following items are open,
+each with its best figure and the run that measured it:
 
-- Setup misses by 43.9 ps at SS in ``func`` and ``sleep``, from
-  ``op_data[53]`` through an HB4xp67 hold cell into
-  ``u_dispatch/go_dispatch0_q``. 34 of 10,585 endpoints miss (top-16).
-- Slew is over the 320 ps limit on 128 pins at SS, 62 at TT and 48 at FF,
-  worst 467.7 ps at SS. The routed ECO, which repairs slew on extracted
-  parasitics, has not run on this top (top-16).
+- Slew at the top is over the 320 ps limit on one pin,
+  ``u_ingress/_1913_/A1``, at 334.7 ps at SS, 328.2 ps at TT and 325.2 ps
+  at FF, after the routed ECO of signoff-07's finished top (signoff-07).
+  Before the ECO 35 pins were over, worst 775.8 ps. The pin is the far end
+  of a stream wire from an operation pin buffer. Commit 33fb029 sizes
+  every buffer that drives a stream wire to BUFx16f at global route, and no
+  routed top has these drivers yet.
+- One ``clk_dma`` port register, stage 3's valid flop, stands 54.8 ps
+  after the port-register mean at SS on signoff-07's finished top, over the
+  specification's 50 ps (signoff-07). Its group was the latest after global
+  route's clock balance, which only delays early groups. The routed ECO's
+  trim of commit 40a4a7d brought the worst port register to 32.7 ps on the
+  same database (top-19), and no run from an empty build has the trim yet.
+- Slew at the slice input pins is over 320 ps at SS on 474 of the 1,016
+  slice input pins of signoff-07's finished top, and on 454 at its global
+  route, worst 1,013.8 ps there (top-19). Neither level's sign-off saw
+  them, because the slice's timing views carried no slew limit on their
+  pins, so the top's repair and its electrical check had no limit there.
+  Flat timing with joined crossing nets reads 475 pins over the limit at
+  SS, worst 903.4 ps at ``g_slice[7].u_slice/hold5105/A``, the first cell
+  inside a slice behind a dispatch pin (top-19). Commit c781bfb gives every
+  input pin of the views the kit's 320 ps limit. The trial top-19, which
+  stopped at global route, had no slice input pin over it (worst
+  223.5 ps), and no routed top has the limits yet.
+- Flat timing of signoff-07's finished levels, with the two halves of each
+  of the 804 crossing nets joined into one net (commit 0036b92), passes
+  setup and hold in ``func`` and ``sleep`` at SS and FF and in ``shift``
+  at SS, and fails on slew (top-19). Table 10.1 gives its figures. The
+  joined ``shift`` run at FF had not ended when its record was written.
+- No ``make signoff`` from an empty build has finished for the top, and
+  the whole build has not met the specification's 6 hours. In signoff-07
+  the slice's views were ready after 72.1 minutes and the top was routed
+  after 3 h 17 min. The routed ECO of the finished top then took 4,610 s,
+  most of it in an incremental route of 1 h 10 min (signoff-07).
+- The top's IR drop was last measured on the finished top of top-16, at
+  VDD 1.61%, VDDS 1.20% and VSS 1.70%, within its 2.0% (top-16). The IR,
+  grid, routing, macros and level checks of signoff-07's finished top had
+  not ended when that run was stopped (signoff-07).
 - DRC ran on 512 of the die's 2,556 windows, and the other 2,044 windows
-  are unchecked (top-16).
-- The function, logic and project checks were not run on the database of
-  top-16, and the top has no row in the sign-off record.
-- Flat timing of both levels has run only on the netlists of signoff-03.
-  It misses hold in the ``func`` mode, -84.9 ps at SS and -65.7 ps at FF,
-  from slice output registers into the top, and gives the top's own setup
-  of -40.6 ps (fourstate-02). The flat run leaves out the slice side of the
-  nets that cross into a slice, so these hold figures are pessimistic by up
-  to about 60 ps.
-- The four-state benches of the netlists have run only on the netlists of
-  signoff-03 and slice-14 (fourstate-02).
-- The port latencies of section 3.2 are those of top-12 and top-14, and
-  none is recorded for the top of top-16.
+  are unchecked (signoff-07).
+- The top has no row in the sign-off record, because no recorded sign-off
+  of the top has finished (signoff-07).
+- For signoff-07's top, only the ``clk_core`` target at global route and
+  the ``clk_dma`` port-register figures of the finished top are recorded,
+  and no arrival at TT or FF (section 3.2).
 
-Commits 4127920 and 810d32b change the top's flow after top-16. The port
-nets are kept with their pin buffers, the global route repairs slew 30%
-under the limit, and the clock cells are locked through the repairs and
-the incremental route of global routing. Their trial, top-17, stopped at
-global route. The closing ``make signoff`` on commit 810d32b (signoff-06)
-signed the slice off again, routed the top clean and was stopped in the
-top's routed ECO, so no top of the current flow has been finished or
-signed off. Its routed top had 63 slew pins at SS before the ECO, on
-ports whose pin buffers placement had replaced. Its global
-route missed setup by 34.0 ps on register paths from the response
-buffers' read selects into the local queue.
+Table 10.1 gives the flat timing of both levels of signoff-07 with joined
+crossing nets. With the halves apart, flat timing read hold at FF at
+-20.6 ps in ``func`` and ``shift``, from ``scan_in[19]`` into the first
+flop of a slice chain, because the loads inside a slice saw their driver
+with no wire (top-19).
+
+.. table:: Table 10.1. Flat timing of signoff-07's finished levels with joined crossing nets, top-19
+
+   ============ ============== ==========================
+   Mode         Check          Worst
+   ============ ============== ==========================
+   func, SS     setup, hold    +7.2 ps, +2.4 ps
+   func, FF     hold           +6.2 ps
+   sleep, SS    setup, hold    +7.2 ps, +2.4 ps
+   sleep, FF    hold           +6.8 ps
+   shift, SS    setup, hold    +239.3 ps, +2.4 ps
+   shift, FF    hold           not ended
+   every mode   slew, SS       475 pins over 320 ps
+   every mode   slew, FF       339 pins over 320 ps
+   ============ ============== ==========================
+
+The current flow adds to signoff-07's top the stream wire drivers of
+commit 33fb029, the ``clk_dma`` trim of commit 40a4a7d and the view pin
+limits of commit c781bfb, and its flat timing joins the crossing nets
+(commit 0036b92). No top with all of them has been routed or signed off.
 
 The mutant of the sequencer's slice reset term is killed only by the
 testbench's scan_reset run, which applies a core reset of one cycle with
@@ -527,7 +613,7 @@ not kill it, because no core reset of the minimum length shows it
 (mutant-01).
 
 The hand-off views of handoff-01 were built from the finished databases of
-slice-14 and of signoff-03. The finished top of top-16 has not been handed
-off, so no hand-off view carries the new grid or the clock distribution of
-top-12 and later tops. DRC and LVS have not run on the top GDS of
-handoff-01.
+slice-14 and of signoff-03. The finished tops of top-16 and signoff-07
+have not been handed off, so no hand-off view carries the new grid, the
+clock distribution of top-12 and later tops or the view pin limits of
+commit c781bfb. DRC and LVS have not run on the top GDS of handoff-01.
