@@ -576,9 +576,8 @@ each with its best figure and the run that measured it:
   are unchecked (signoff-07).
 - The top has no row in the sign-off record, because no recorded sign-off
   of the top has finished (signoff-07).
-- For signoff-07's top, only the ``clk_core`` target at global route and
-  the ``clk_dma`` port-register figures of the finished top are recorded,
-  and no arrival at TT or FF (section 3.2).
+- For signoff-07's top, no ``clk_core`` arrival at the stream port
+  registers and no arrival at TT or FF is recorded (section 3.2).
 
 Table 10.1 gives the flat timing of both levels of signoff-07 with joined
 crossing nets. With the halves apart, flat timing read hold at FF at
