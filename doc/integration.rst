@@ -221,7 +221,7 @@ mean arrivals.
    clk_core   Balance target of the slices     637.8 ps     signoff-07, global route
    clk_dma    DMA stage 1, west                651.0 ps     top-12, clock tree
    clk_dma    DMA stage 3, east                662.1 ps     top-12, clock tree
-   clk_dma    Port registers, mean             606.2 ps     signoff-07, finished top, extracted
+   clk_dma    Every sink, mean                 606.2 ps     signoff-07, finished top, extracted
    clk_dma    DMA stage 3 valid flop           661.0 ps     signoff-07, finished top, extracted
    clk_core   Reference register of signoff-03 779.3 ps     fourstate-02, netlist of signoff-03, extracted
    ========== ================================ ============ ===========================================
@@ -240,7 +240,7 @@ On the top of signoff-07, global route balanced the slices to a target of
 637.8 ps, with every slice between 622.3 and 648.6 ps, and the latest
 ``clk_dma`` group stood at 725.3 ps against a target of 713.9 ps
 (signoff-07). On the finished top the sign-off command's extraction puts
-the ``clk_dma`` port registers at a mean of 606.2 ps and stage 3's valid
+the ``clk_dma`` sinks at a mean of 606.2 ps and stage 3's valid
 flop 54.8 ps after it, over the specification's 50 ps (signoff-07). The
 routed ECO's ``clk_dma`` trim of commit 40a4a7d, run on the same database,
 brought the worst port register to 32.7 ps from the mean, with stage 3's
@@ -542,7 +542,7 @@ each with its best figure and the run that measured it:
   every buffer that drives a stream wire to BUFx16f at global route, and no
   routed top has these drivers yet.
 - One ``clk_dma`` port register, stage 3's valid flop, stands 54.8 ps
-  after the port-register mean at SS on signoff-07's finished top, over the
+  after the mean of the clock's sinks at SS on signoff-07's finished top, over the
   specification's 50 ps (signoff-07). Its group was the latest after global
   route's clock balance, which only delays early groups. The routed ECO's
   trim of commit 40a4a7d brought the worst port register to 32.7 ps on the
@@ -560,9 +560,8 @@ each with its best figure and the run that measured it:
   223.5 ps), and no routed top has the limits yet.
 - Flat timing of signoff-07's finished levels, with the two halves of each
   of the 804 crossing nets joined into one net (commit 0036b92), passes
-  setup and hold in ``func`` and ``sleep`` at SS and FF and in ``shift``
-  at SS, and fails on slew (top-19). Table 10.1 gives its figures. The
-  joined ``shift`` run at FF had not ended when its record was written.
+  setup and hold in every mode at SS and FF, and fails on slew (top-19).
+  Table 10.1 gives its figures.
 - No ``make signoff`` from an empty build has finished for the top, and
   the whole build has not met the specification's 6 hours. In signoff-07
   the slice's views were ready after 72.1 minutes and the top was routed
@@ -595,7 +594,7 @@ with no wire (top-19).
    sleep, SS    setup, hold    +7.2 ps, +2.4 ps
    sleep, FF    hold           +6.8 ps
    shift, SS    setup, hold    +239.3 ps, +2.4 ps
-   shift, FF    hold           not ended
+   shift, FF    hold           +6.2 ps
    every mode   slew, SS       475 pins over 320 ps
    every mode   slew, FF       339 pins over 320 ps
    ============ ============== ==========================

@@ -21,7 +21,7 @@ setup and hold pass in every mode at every corner, for the first time on
 a routed top, as do LVS, DRC in the command's 512 of 2,556 windows,
 power, placement, the constraint checks and the design checks. One slew
 pin remains at 334.7 ps at SS against 320 ps, and one `clk_dma` port
-register stood 54.8 ps after the mean of the port registers against 50 ps,
+register stood 54.8 ps after the mean of the clock's sinks against 50 ps,
 which the routed ECO's trim of commit 40a4a7d took to 32.7 ps on the same
 finished top (top-19). The four-state benches pass on the final netlists.
 The last whole sign-off run of the top is signoff-03 (SIGNOFF FAIL).
