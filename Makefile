@@ -174,7 +174,7 @@ $(call step,check-outline):           | $(call step,top-gds)
 $(call step,fourstate-netlist-reset): | $(call step,top-gds) $(call step,fourstate-power)
 $(call step,fourstate-netlist-power): | $(call step,fourstate-netlist-reset)
 $(call step,signoff-top):             | $(call step,top-gds) $(call step,signoff-slice)
-$(call step,flat-timing):             | $(call step,signoff-top)
+$(call step,flat-timing):             | $(call step,top-gds)
 
 signoff:
 	@rm -rf $(STEP_DIR)

@@ -66,13 +66,16 @@ check-outline:
 	  FLOW_LEVEL=ase_top CHECK_DATABASE=$(TOP_FINAL) $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_outline.tcl || status=1; \
 	  exit $$status
 
-# Netlists and parasitics from the two sign-off runs. FLAT_PARASITICS=none
-# times given netlists without parasitics, which tries the constraints
-# before routing and is no sign-off result.
-FLAT_SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
-FLAT_TOP_NETLIST   ?= $(TOP_SIGNOFF)/layout/final.v
-FLAT_SLICE_SPEFS    = $(if $(filter none,$(FLAT_PARASITICS)),none,$(SLICE_SIGNOFF)/parasitics)
-FLAT_TOP_SPEFS      = $(if $(filter none,$(FLAT_PARASITICS)),none,$(TOP_SIGNOFF)/parasitics)
+# Netlists and parasitics of the two finished databases. The sign-off
+# command writes the same netlist and, with the kit's one set of
+# extraction rules, the same SPEF for every corner (signoff-07), so flat
+# timing runs beside the top's sign-off rather than after it.
+# FLAT_PARASITICS=none times given netlists without parasitics, which
+# tries the constraints before routing and is no sign-off result.
+FLAT_SLICE_NETLIST ?= $(CHECKS_ROOT)/build/flow/slice/11_finish.v
+FLAT_TOP_NETLIST   ?= $(CHECKS_ROOT)/build/flow/top/11_finish.v
+FLAT_SLICE_SPEFS   ?= $(if $(filter none,$(FLAT_PARASITICS)),none,$(CHECKS_ROOT)/build/flow/slice/11_finish.spef)
+FLAT_TOP_SPEFS     ?= $(if $(filter none,$(FLAT_PARASITICS)),none,$(CHECKS_ROOT)/build/flow/top/11_finish.spef)
 
 flat-timing:
 	THREADS=$(CHECKS_THREADS) $(CHECKS_DIR)/flat_timing.sh $(CHECKS_BUILD)/flat \

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 if [ $# -ne 5 ]; then
-  echo "usage: flat_timing.sh BUILD_DIR SLICE_NETLIST TOP_NETLIST SLICE_SPEF_DIR|none TOP_SPEF_DIR|none"
+  echo "usage: flat_timing.sh BUILD_DIR SLICE_NETLIST TOP_NETLIST SLICE_SPEF|SLICE_SPEF_DIR|none TOP_SPEF|TOP_SPEF_DIR|none"
   exit 2
 fi
 
@@ -104,8 +104,12 @@ while read -r mode sdc_files; do
     mkdir -p "$run"
     log=$run/sta.log
     if [ "$parasitics" = spef ]; then
-      slice_spef=$slice_spefs/$corner.spef
-      top_spef=$top_spefs/$corner.spef
+      # A folder holds one SPEF a corner. A file serves every corner, as the
+      # kit has one set of extraction rules.
+      slice_spef=$slice_spefs
+      top_spef=$top_spefs
+      [ -d "$slice_spefs" ] && slice_spef=$slice_spefs/$corner.spef
+      [ -d "$top_spefs" ] && top_spef=$top_spefs/$corner.spef
       join_spef=$build/join/$corner.spef
       for file in "$slice_spef" "$top_spef"; do
         [ -f "$file" ] || { echo "flat: FAIL $mode $corner no parasitics $file" | tee -a "$summary"; failed=1; continue 2; }

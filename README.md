@@ -196,7 +196,7 @@ synthesis, and the early constraint checks at both levels. Other targets:
 | `make upf-check` | reads the UPF into OpenROAD against a mapped top |
 | `make signoff` | both levels to GDS, a whole `signoff run` of each and the project's own checks; names every failed step (outside CI) |
 | `make check-slvt`, `make check-outline` | SLVT share, slice utilization and the top's channel widths of the final databases |
-| `make flat-timing` | flat timing of both levels in `sta` from the sign-off runs' netlists and parasitics |
+| `make flat-timing` | flat timing of both levels in `sta` from the finished databases' netlists and parasitics |
 | `make bump-sources` | rewrites the bump feed points of `signoff/ase_top.bumps.toml` from the top's database |
 
 Tools: the sign-off command `signoff`, which is the project's sign-off
