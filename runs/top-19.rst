@@ -126,6 +126,19 @@ annotated. It also reports slew.
 In shift mode at FF the joined run reads hold +6.2 ps, and slew fails on
 the same 339 pins as in the other modes.
 
+The annotation check was run once on a bad input, a joined SPEF that held
+only the first of the 804 nets, and failed as it should::
+
+   flat: func SS 803 drivers partly annotated
+   flat: FAIL func SS 803 drivers are partly annotated, see .../annotation.rpt
+
+Commit d8c0fa6 then reads the finished databases' own netlists and SPEF
+in place of the sign-off command's copies, which hold the same netlist and
+the same parasitics (the SPEF differs only in its divider). From those
+files func at SS gave the same figures (setup +7.2 ps, hold +2.4 ps, 475
+slew pins, no driver partly annotated). The other modes were not run that
+way. The step then runs beside the top's sign-off.
+
 4 Slew at the slice pins
 ========================
 
