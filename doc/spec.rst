@@ -504,7 +504,8 @@ taps and macros over the core. The plan assumed a register-heavy mix of
 about 4,000 scan flops at 0.36 um2 and 19,000 other cells at about 0.14
 um2, or 23,000 cells at 0.18 um2 on average. The RTL at ``IN_FLIGHT`` 8
 synthesized to 30,636 cells (slice-01), 30,630 in signoff-04, and the
-routed slice holds 31,562 (slice-14), 37% more than planned. They are 3,664
+routed slice holds 31,562 (slice-14) and 31,543 (signoff-07), 37% more
+than planned. They are 3,664
 scan flops at 0.36 um2 and 27,898 other cells at 0.097 um2 on average,
 mostly small gates, so the cell area stayed 2% under the plan. Table 5.2
 gives the planned and measured areas, the measured ones from slice-14 with
@@ -584,7 +585,12 @@ tree of top-11 the count was 28,531, over the limit. With the delay cells
 of section 6.6 the top has 3,003 hold cells instead of 4,958 and 25,263
 cells at global route (top-16), which leaves 2,737 cells, 9.8% of the
 limit. The routed top of top-16 still holds 25,263 cells at its finish
-stage, before the routed ECO, whose repairs add to that count.
+stage, before the routed ECO, whose repairs add to that count. In
+signoff-07 the top held 2,961 hold cells after the clock tree stage,
+25,578 cells at global route and 25,628 after the routed ECO, which
+leaves 2,372 cells, 8.5% of the limit. The slice views' pin slew limit
+(section 6.3) costs about 720 cells more, 26,298 at global route in the
+trial top-19.
 
 The operation and response streams enter at the north edge over the two
 middle columns and run on M7 over the north slices, which route only up to
