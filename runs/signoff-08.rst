@@ -1,0 +1,141 @@
+==========================================
+signoff-08: Closing Run on Commit 40a4a7d
+==========================================
+
+1 Run
+=====
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit
+40a4a7d with an empty build, started at 23:24:16 UTC. Its scripts add to
+those of signoff-07 the fixed routed ECO (293a5d4), the BUFx16f stream wire
+drivers at global route (33fb029) and the routed ECO's ``clk_dma`` trim
+(40a4a7d). It has neither the slice view pin limits (c781bfb) nor the
+joined flat timing (0036b92), which were committed while it ran. Beside it
+ran, at 2 to 3 threads, the work of top-19 and, at the lowest scheduling
+priority, a local CI run of commit 4ef95fd (passed in 1,166 s).
+
+2 Slice
+=======
+
+The slice signed off a fifth time, with every figure of signoff-07
+(setup +35.5 ps, hold +6.2 ps, 31,543 cells, 167 of them SLVT)::
+
+   SIGNOFF PASS ase_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its views were ready at 00:39:59, 75.7 minutes after the start (72.1 in
+signoff-07). The slice's detailed route took 1,890 s and its routed ECO
+1,129 s at 12 threads. The release run of the slice,
+``signoff run signoff/ase_slice.toml -j 3 --release`` on the same clone and
+build, passed as well::
+
+   SIGNOFF PASS ase_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+3 Top flow
+==========
+
+The top's placement and clock tree gave the figures of signoff-07 (clock
+tree setup +3.2 ps, hold +8.4 ps, 25,022 cells). Global route sized 417
+stream wire drivers to BUFx16f and needed one repair pass less on its
+routed estimate than in signoff-07.
+
+.. table:: Table 3.1. Top global route, signoff-07 against signoff-08
+
+   ============================== ============ ============
+   Figure                         signoff-07   signoff-08
+   ============================== ============ ============
+   Setup before pass 2            -38.1 ps     -7.6 ps
+   Setup before pass 3            -7.1 ps      +0.3 ps
+   Setup at the end               +1.4 ps      +0.3 ps
+   Hold at the end                10.0 ps      10.0 ps
+   Overflow                       0            0
+   Cells                          25,578       25,528
+   Stage time                     1,157 s      827 s
+   ============================== ============ ============
+
+Detailed routing ended with no violation after 7,028 s at 12 threads
+(6,035 s in signoff-07, which had less beside it), and the top was routed
+at 02:57, 3 hours 33 minutes after the start.
+
+The routed ECO found 49 slew pins at SS, worst 780.9 ps at
+``u_dma_stage3/place15602/A`` as in signoff-07, setup -12.4 ps and hold
+-1.0 ps. The ``clk_dma`` trim made 11 swaps and left every group within
+17.1 ps of the clock's mean::
+
+   flow: 10_eco clk_dma groups before trim: dmau_dma_stage3_out_valid_SDFF_PP0_ +57.0, ...
+   flow: 10_eco clk_dma trim swaps 11 (L>SL 11)
+   flow: 10_eco clk_dma groups after trim: dmau_dma_stage3_out_valid_SDFF_PP0_ +17.1, ...
+
+.. table:: Table 3.2. Routed ECO of the top, signoff-08
+
+   ============================== ============ ============ ============
+   Figure                         Before       After swaps  After ECO
+   ============================== ============ ============ ============
+   Slew pins over 320 ps at SS    49           28           27
+   Worst slew at SS               780.9 ps     780.9 ps     422.5 ps
+   Setup at SS                    -12.4 ps     +10.9 ps     +10.5 ps
+   Hold                           -1.0 ps      +6.4 ps      +6.8 ps
+   Cells swapped or added                      11 trim,     18 added,
+                                               9 hold,      7 resized,
+                                               30 slew,     47 nets
+                                               12 setup     routed
+   ============================== ============ ============ ============
+
+The resizer fixed the DMA stage 3 pin (780.9 ps) among others, and an
+incremental route of 47 nets took the ECO to 3,824 s. The 27 pins left
+over 320 ps at SS are the far ends of stream wires between the stream pin
+buffers and the spine, worst 422.5 ps at ``output1619/A``, and their
+drivers are the BUFx16f of global route. The record does not yet say why
+the resizer left these nets. In signoff-07's top, whose stream wires had
+the smaller drivers, the ECO's resizer left one pin (334.7 ps, 50 buffers
+on 57 nets), so the larger drivers made this figure worse. The finish
+stage took 1,005 s. The top ended with 25,546 cells, 86 of them SLVT
+(0.3%), setup +11.0 ps at SS and hold +6.8 ps by the flow's own
+extraction, and its GDS was written at 04:17:55, 3 hours 53 minutes
+after the start.
+
+.. table:: Table 3.3. Top stages of signoff-08
+
+   ======================== ========== ========== ===========
+   Stage                    Threads    Wall time  signoff-07
+   ======================== ========== ========== ===========
+   Synthesis                3          52 s       --
+   Power grid               3          518 s      --
+   Placement                3          755 s      --
+   Clock tree               12         320 s      325 s
+   Global route             12         827 s      1,157 s
+   Detailed route           12         7,028 s    6,035 s
+   Routed ECO               12         3,824 s    --
+   Finish and GDS           12         1,053 s    --
+   ======================== ========== ========== ===========
+
+4 Project checks
+================
+
+Every project check that had ended by 05:00 passed on the final
+databases: the scan shift through all 38 chains of the top (1,896 cycles,
+the first on a top finished by ``make signoff``) and of the slice, the
+four-state reset run (``op_ready`` rose 279 cycles after the core reset)
+and the power cycle (1,182 DMA beats, no unknown in any top register or
+output), the SLVT share (0.3% top, 0.5% slice), the outline and channels,
+the committed bump feed points and the UPF read.
+
+Flat timing with the joined crossing nets of commit 0036b92, run outside
+``make signoff`` on this run's finished levels (the finished databases'
+own netlists and SPEF, 3 threads), read in ``func`` at SS setup +12.7 ps
+and hold +12.6 ps, and failed slew on 506 pins, worst 940.9 ps at
+``g_slice[4].u_slice/hold5155/A``. This run's own flat step has the
+scripts of commit 40a4a7d, which leave out the wire of every crossing
+net, and runs after the top's sign-off.
+
+5 Pictures
+==========
+
+``runs/ase_top_routed.png`` and ``runs/ase_top_spine.png`` are drawn from
+this run's finished top by ``flow/layout_image.py``.
+
+6 Not ended at the time of this record
+======================================
+
+The top's sign-off run (started at 04:17:55) and this run's own flat step
+had not ended when this record was written, and neither had the
+hand-off views of ``make handoff``, started on this run's build at 04:27.

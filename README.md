@@ -28,12 +28,12 @@ The last whole sign-off run of the top is signoff-03 (SIGNOFF FAIL).
 Every miss stands in `signoff/pending` and in the list below. The RTL is
 frozen at commit 7fc9488.
 
-![Finished top level, signoff-07's routed database (commit 0c9f796) after the routed ECO and finish of commit 293a5d4](runs/ase_top_routed.png)
+![Finished top level of the closing run signoff-08 (commit 40a4a7d), from an empty build](runs/ase_top_routed.png)
 
 The middle of the spine at a larger scale, from the same database, is in
 `runs/ase_top_spine.png`. The response buffers west and east of the
 middle start the register paths into the local queue that global route
-closed only with its repair passes (signoff-07).
+closes only with its repair passes (signoff-07, signoff-08).
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage-01 | bda38df |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-04 to signoff-07 | 2b167ce, e6ad461, 810d32b, 0c9f796 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the release run passes too (29 checks) | signoff-04 to signoff-08 | 2b167ce, e6ad461, 810d32b, 0c9f796, 40a4a7d |
 | Slice setup slack, SS, extracted | 0 ps | +35.5 ps | signoff-07 | 0c9f796 |
 | Slice hold slack, FF, extracted | 0 ps | +6.2 ps | signoff-07 | 0c9f796 |
 | Slice slew | at most 320 ps | every slew item passes | signoff-07 | 0c9f796 |
@@ -155,7 +155,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   slice's port edge, and pass the floorplan and scan check (top-09). Scan
   chains are stitched at both levels and shift through every chain in
   simulation (scan-01).
-- The slice is signed off (signoff-04 to signoff-07).
+- The slice is signed off (signoff-04 to signoff-08), and its release run passes (signoff-08).
 - `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
   SPEF and every mode's SDC of both levels (handoff-01, on the slice-14 and
   signoff-03 databases).
