@@ -76,7 +76,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, every chain shifts | scan-01 | b482705 |
 | Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup +7.2 ps, hold +2.4 ps at SS and +6.2 ps at FF in func; slew 475 pins over 320 ps at SS (worst 903.4 ps) behind slice input pins | top-19, on signoff-07's finished levels | 0036b92 |
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
-| Whole build from an empty checkout | within 6 hours | not finished; slice views after 72.1 min, top routed after 3 h 17 min, routed ECO stopped by a tool error | signoff-07 | 0c9f796 |
+| Whole build from an empty checkout | within 6 hours | slice views after 75.7 min, top GDS after 3 h 53 min, top sign-off started then (about 80 min), flat timing after it | signoff-08 | 40a4a7d |
 
 ## Open misses
 
