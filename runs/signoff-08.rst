@@ -119,23 +119,62 @@ and the power cycle (1,182 DMA beats, no unknown in any top register or
 output), the SLVT share (0.3% top, 0.5% slice), the outline and channels,
 the committed bump feed points and the UPF read.
 
-Flat timing with the joined crossing nets of commit 0036b92, run outside
+Flat timing with the joined crossing nets of commit 0036b92 ran outside
 ``make signoff`` on this run's finished levels (the finished databases'
-own netlists and SPEF, 3 threads), read in ``func`` at SS setup +12.7 ps
-and hold +12.6 ps, and failed slew on 506 pins, worst 940.9 ps at
-``g_slice[4].u_slice/hold5155/A``. This run's own flat step has the
-scripts of commit 40a4a7d, which leave out the wire of every crossing
-net, and runs after the top's sign-off.
+own netlists and SPEF, 3 threads, 04:18 to 04:50). Setup and hold pass in
+every mode at SS and FF, and slew fails in every mode, because the slice
+views of this commit have no pin limit (top-19). This run's own flat step
+has the scripts of commit 40a4a7d, which leave out the wire of every
+crossing net, and runs after the top's sign-off.
 
-5 Pictures
+.. table:: Table 4.1. Flat timing of signoff-08's finished levels, joined crossing nets
+
+   ============ ============== ==============================================
+   Mode         Check          Worst
+   ============ ============== ==============================================
+   func, SS     setup, hold    +12.7 ps, +12.6 ps
+   func, FF     hold           +6.2 ps
+   sleep, SS    setup, hold    +12.7 ps, +12.6 ps
+   sleep, FF    hold           +6.8 ps
+   shift, SS    setup, hold    +243.8 ps, +12.6 ps
+   shift, FF    hold           +6.2 ps
+   every mode   slew, SS       506 pins over 320 ps, worst 940.9 ps
+   every mode   slew, FF       372 pins over 320 ps, worst 886.7 ps
+   ============ ============== ==============================================
+
+The worst slew pin is ``g_slice[4].u_slice/hold5155/A``, the first cell
+behind a slice input pin.
+
+5 Hand-off views
+================
+
+``make handoff`` ran on this run's build after the top's GDS (2 threads,
+04:27 to 04:46, 13 minutes of stages). It wrote for each level the GDS,
+LEF, Liberty at SS, TT and FF, the netlist, the SPEF and the SDC of each
+mode, with a SHA256SUMS file. The slice's files are those that the top
+was built on. Its views carry no input pin limit, since this run's commit
+precedes c781bfb. None of these files is committed.
+
+.. table:: Table 5.1. Hand-off views of signoff-08
+
+   ========== ============================================ ==========================
+   Level      Files                                        Modes of the SDC
+   ========== ============================================ ==========================
+   ase_slice  .gds, .lef, _slow/_typical/_fast.lib, .v,     func, shift
+              .spef
+   ase_top    .gds, .lef, _slow/_typical/_fast.lib, .v,     func, sleep, shift
+              .spef
+   ========== ============================================ ==========================
+
+
+6 Pictures
 ==========
 
 ``runs/ase_top_routed.png`` and ``runs/ase_top_spine.png`` are drawn from
 this run's finished top by ``flow/layout_image.py``.
 
-6 Not ended at the time of this record
+7 Not ended at the time of this record
 ======================================
 
 The top's sign-off run (started at 04:17:55) and this run's own flat step
-had not ended when this record was written, and neither had the
-hand-off views of ``make handoff``, started on this run's build at 04:27.
+had not ended when this record was written.
