@@ -54,19 +54,18 @@ clock latency, which the views stage writes beside each Liberty view
 (``ase_slice_<view>.latency``), is not part of the hand-off. Its figures
 are given in section 3.2.
 
-The views of handoff-01 pair the slice of slice-14 with the top of
-signoff-03, which was built and timed on the views of slice-13. The two
-slice LEF views are identical, and the slice's timing views are those of
-slice-14, after its routed ECO. The top of signoff-03 carries the first
-grid and the tree builder's clock tree of top-11. The finished tops of
-top-16 (without the routed ECO) and of signoff-07 (routed ECO and finish
-of commit 293a5d4) exist, and ``make handoff`` has not been run on either.
+The current views are those of signoff-08 (commit 40a4a7d), written by
+``make handoff`` from that run's finished databases of both levels, an
+empty build of the whole design. The slice's files are those that the top
+was built and signed off on. The earlier views of handoff-01 paired the
+slice of slice-14 with the top of signoff-03.
 
-The slice's timing views of handoff-01 carry no slew limit on their input
-pins, so a top timed on them is not checked for slew at the slice pins.
-Commit c781bfb gives every input pin of each view that the flow writes,
-the hand-off views among them, the kit's 320 ps limit (top-19). No
-hand-off view has been written since.
+The slice's timing views of signoff-08 carry no slew limit on their input
+pins, so a top timed on them is not checked for slew at the slice pins,
+and 474 of the 1,016 slice input pins of signoff-07's finished top were
+over 320 ps at SS (top-19). Commit c781bfb gives every input pin of each
+view that the flow writes, the hand-off views among them, the kit's
+320 ps limit. No hand-off view has been written with it yet.
 
 The modes are ``func``, ``sleep`` and ``shift`` at the top and ``func`` and
 ``shift`` at the slice (design specification, Table 2.2). Read back into
