@@ -61,33 +61,33 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Slice static IR drop | at most 0.4% | passes | signoff-07 | 0c9f796 |
 | Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-07 | 0c9f796 |
 | Slice cells | 46,000 limit | 31,543 | signoff-07 | 0c9f796 |
-| SLVT share | at most 28% of cells | slice 0.5%, top 0.3% | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
-| Top setup slack, SS, extracted | 0 ps | passes in every mode (+4.8 ps on `clk_core` at SS after the routed ECO, by the flow's own extraction) | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
-| Top hold slack, SS and FF, extracted | 0 ps | passes in every mode (+6.8 ps after the routed ECO, by the flow's own extraction) | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
-| Top slew | at most 320 ps | 1 pin over, 334.7 ps at SS, 328.2 ps at TT, 325.2 ps at FF | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
+| SLVT share | at most 28% of cells | slice 0.5%, top 0.3% (86 of 25,546) | signoff-08 | 40a4a7d |
+| Top setup slack, SS, extracted | 0 ps | passes in every mode (+11.0 ps on `clk_core` at SS after finish, by the flow's own extraction) | signoff-08 | 40a4a7d |
+| Top hold slack, SS and FF, extracted | 0 ps | passes in every mode (+6.8 ps after finish, by the flow's own extraction) | signoff-08 | 40a4a7d |
+| Top slew | at most 320 ps | 27 pins over at SS, worst 422.5 ps (24 at TT and FF); 1 pin, 334.7 ps, on signoff-07's top finished outside make signoff | signoff-08; signoff-07 finished on 293a5d4 | 40a4a7d; 0c9f796, 293a5d4 |
 | Top clock-pin slew at TT | at most 60 ps | 55.0 ps | top-19, signoff-07's finished top with the `clk_dma` trim | 0c9f796, 293a5d4, 40a4a7d |
 | Top port register skew | at most 50 ps from the mean | `clk_dma` 54.8 ps at SS (stage 3 valid flop), 32.7 ps after the routed ECO's trim; `clk_core` passes | signoff-07 finished on 293a5d4; trim in top-19 | 0c9f796, 293a5d4, 40a4a7d |
-| Top own cells | 28,000 limit | 25,628 after the routed ECO | signoff-07, ECO of 293a5d4 | 0c9f796, 293a5d4 |
-| Top router markers | 0 | 0 in 1 h 41 min at 12 threads | signoff-07 | 0c9f796 |
+| Top own cells | 28,000 limit | 25,546 | signoff-08 | 40a4a7d |
+| Top router markers | 0 | 0, detailed route 1 h 57 min at 12 threads, routed ECO 47 nets | signoff-08 | 40a4a7d |
 | Top static IR drop | at most 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70% | top-16 | a3b3a23 |
 | Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
 | Top outline | at most 255,600 um2 | 252,006 um2 | top-16 | a3b3a23 |
 | Top channels | at most 12 um | every channel passes (9.99 um widest in signoff-03) | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
-| Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, every chain shifts | scan-01 | b482705 |
-| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup +7.2 ps, hold +2.4 ps at SS and +6.2 ps at FF in func; slew 475 pins over 320 ps at SS (worst 903.4 ps) behind slice input pins | top-19, on signoff-07's finished levels | 0036b92 |
-| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
+| Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-08 | b482705, 40a4a7d |
+| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup and hold pass in every mode (func: setup +12.7 ps, hold +12.6 ps at SS and +6.2 ps at FF); slew 506 pins over 320 ps at SS (worst 940.9 ps) behind slice input pins | signoff-08's levels, joined flat timing run outside make signoff | 40a4a7d, scripts of 0036b92 |
+| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-08 | 40a4a7d |
 | Whole build from an empty checkout | within 6 hours | slice views after 75.7 min, top GDS after 3 h 53 min, top sign-off started then (about 80 min), flat timing after it | signoff-08 | 40a4a7d |
 
 ## Open misses
 
-- Top slew: one pin over the limit on signoff-07's finished top,
-  `u_ingress/_1913_/A1` at 334.7 ps at SS, the far end of a stream wire
-  from an operation pin buffer. The stream wires extract at up to 1.7
-  times their estimated capacitance (specification, section 6.7). Before
-  the routed ECO there were 35 (worst 775.8 ps). Commit 33fb029 sizes
-  every buffer driving a stream wire to BUFx16f at global route, which on
-  signoff-06's extracted top took such a pin from 375.3 to 211.9 ps
-  (top-18). It has been through global route only.
+- Top slew: 27 pins over the limit at SS on signoff-08's finished top
+  (24 at TT and FF), worst `output1619/A` at 422.5 ps, all at the far
+  ends of stream wires between the stream pin buffers and the spine. The
+  stream wires extract at up to 1.7 times their estimated capacitance
+  (specification, section 6.7). Commit 33fb029 sizes every buffer driving
+  a stream wire to BUFx16f at global route. In signoff-08 the routed ECO's
+  resizer then left these 27 pins, for a cause not yet found, where on
+  signoff-07's top with smaller drivers it had left one (334.7 ps).
 - Top `clk_dma` port register skew: 54.8 ps at SS against 50 ps, at
   stage 3's valid flop (661 ps against a mean of 606.2 ps), the latest
   group after global route's clock balance, which only delays early
@@ -95,15 +95,11 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   40a4a7d trims the DMA groups by threshold-voltage swaps on their clock
   lines. On the same finished top it took the skew to 32.7 ps, and every
   clock item passed but the stale pending row (top-19).
-- The top's results come from signoff-07's routed database finished
-  outside `make signoff` on commit 293a5d4, checked without `--record`
-  (`runs/signoff.csv` has no top row). That sign-off run had not ended its
-  IR, grid, routing, macros and level checks when it was stopped, and the
-  top's scan shift did not run on it.
-- The whole build has not finished in a working session. In signoff-07
-  the slice's views were ready after 72.1 minutes and the top was routed
-  after 3 hours 17 minutes. A routed ECO that adds cells reroutes the whole
-  die (eco-route-01), and the top's sign-off follows.
+- signoff-08 is the first `make signoff` from an empty build that
+  finished the top (GDS after 3 hours 53 minutes). Its flat timing step
+  runs the scripts of its commit, which leave out the crossing wires; the
+  joined flat figures above come from the scripts of commit 0036b92 run
+  on its levels outside `make signoff`.
 - Top hold cells: 2,961 after the clock tree stage (signoff-07), mostly on the DMA and
   scan inputs, whose budgets take the full 5% OCV on about 650 ps of clock
   latency at both ends of the path.
