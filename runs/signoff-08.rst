@@ -90,7 +90,7 @@ the smaller drivers, the ECO's resizer left one pin (334.7 ps, 50 buffers
 on 57 nets), so the larger drivers made this figure worse. The finish
 stage took 1,005 s. The top ended with 25,546 cells, 86 of them SLVT
 (0.3%), setup +11.0 ps at SS and hold +6.8 ps by the flow's own
-extraction, and its GDS was written at 04:17:55, 3 hours 53 minutes
+extraction, and its GDS was written at 04:17:55, 4 hours 54 minutes
 after the start.
 
 .. table:: Table 3.3. Top stages of signoff-08
@@ -173,8 +173,57 @@ precedes c781bfb. None of these files is committed.
 ``runs/ase_top_routed.png`` and ``runs/ase_top_spine.png`` are drawn from
 this run's finished top by ``flow/layout_image.py``.
 
-7 Not ended at the time of this record
-======================================
+7 Top sign-off
+==============
 
-The top's sign-off run (started at 04:17:55) and this run's own flat step
-had not ended when this record was written.
+The top's sign-off run (``signoff run signoff/ase_top.toml -j 10
+--record``) started at 04:17:55. Setup and hold passed in every mode at
+every corner, on the first top that ``make signoff`` finished from an
+empty build, and so did LVS, DRC in the command's 512 of 2,556 windows,
+power, the power grid, placement, corners, parasitics, crossings and the
+constraint and design checks::
+
+   PASS  slack        35 of 35 items passed, 2049 s
+   PASS  lvs          7 of 7 items passed, 2962 s
+   PASS  drc          3 of 3 items passed, 3622 s
+   OPEN  electrical   8 of 15 items passed, 2048 s
+   FAIL  macros       6 of 7 items passed, 3826 s
+         fail lef/ase_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on M1 and 7 more
+   FAIL  clocks       17 of 19 items passed, 4877 s
+         fail slew/func/TT: 71.258 ps (at most 60), g_slice[0].u_response_buffer/resp_credit$_SDFF_PP0_/CLK; 1 of 4775 pins over
+         fail pending/port_skew/*: nothing fails under the pending row ase_top:clocks:port_skew/*: remove the row
+
+The ``clk_dma`` port register skew passed at every corner, so the trim of
+40a4a7d works in a build from empty, and its pending row, which this
+commit still held, failed as stale. It is now removed.
+
+Electrical is open under its pending row: 27 slew pins at SS and 24 at TT
+and FF (section 3).
+
+The macros failure comes from the slice master. The top is placed on the
+slice's placement abstract and moved onto the routed view's master at the
+clock tree stage, which is read under a library of its own. The finished
+database therefore holds two masters named ``ase_slice``: the abstract's
+(library ``ase_slice``, 10 obstructions), which no instance uses, and the
+routed view's (library ``ase_slice_routed``, 12 obstructions), which all
+eight slices use. The 12 differences match the routed view's
+obstructions, so the check was read as comparing the unused master. The
+fix, dropping the abstract's master after the move or placing on the
+routed view, has not been made.
+
+One clock pin was over the 60 ps limit at TT, the ``resp_credit`` flop of
+slice 0's response buffer at 71.3 ps, where the worst clock pin of
+signoff-07's finished top read 55.0 ps (top-19). Its cause has not been
+looked into.
+
+8 Not ended when the session stopped
+====================================
+
+The top's IR, routing, level, goal and record checks had not ended at
+05:48, and neither had this run's own flat step, which waits for the
+top's sign-off. The stop ended them, so the run has no verdict line for
+the top and ``runs/signoff.csv`` still has no top row. By the steps that
+ended, the build had run 6 hours 15 minutes when the top's constraint
+checks ended (05:39), with the IR and routing checks and the flat step
+still to come, so the 6 hours are not met. The top's GDS was written 4
+hours 54 minutes after the start, and its sign-off took the rest.

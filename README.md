@@ -10,23 +10,23 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
 **Not signed off.** The slice is signed off: SIGNOFF PASS from an empty
-build in signoff-04 (commit 2b167ce), reproduced in signoff-05, signoff-06
-and signoff-07 (commit 0c9f796). The top has no verdict from a whole
-build. The closing run signoff-07 (runs/signoff-07.rst) had the slice's
-views after 72.1 minutes and the top routed clean after 3 hours 17
-minutes, and its routed ECO stopped with a tool error (EST-0104), fixed in
-commit 293a5d4. That top was then finished outside `make signoff` with
-the fixed ECO and checked by the sign-off command without `--record`:
-setup and hold pass in every mode at every corner, for the first time on
-a routed top, as do LVS, DRC in the command's 512 of 2,556 windows,
-power, placement, the constraint checks and the design checks. One slew
-pin remains at 334.7 ps at SS against 320 ps, and one `clk_dma` port
-register stood 54.8 ps after the mean of the clock's sinks against 50 ps,
-which the routed ECO's trim of commit 40a4a7d took to 32.7 ps on the same
-finished top (top-19). The four-state benches pass on the final netlists.
-The last whole sign-off run of the top is signoff-03 (SIGNOFF FAIL).
-Every miss stands in `signoff/pending` and in the list below. The RTL is
-frozen at commit 7fc9488.
+build in signoff-04 (commit 2b167ce), reproduced in signoff-05 to
+signoff-08, and its release run passes (signoff-08, commit 40a4a7d). The
+top has no verdict line. The closing run signoff-08 (runs/signoff-08.rst)
+is the first `make signoff` from an empty build that finished the top: its
+GDS was written 4 hours 54 minutes after the start. The top's sign-off run
+then passed setup and hold in every mode at every corner, LVS, DRC in the
+command's 512 of 2,556 windows, power, the power grid, placement and the
+constraint and design checks. It failed three items: 27 slew pins at SS
+at the far ends of stream wires (worst 422.5 ps against 320 ps), one clock
+pin at 71.3 ps at TT against 60 ps, and the slice LEF comparison, which
+met an unused abstract master left in the database. The `clk_dma` port
+register skew, trimmed in the routed ECO, passed. Its IR, routing, level
+and record checks had not ended when the session stopped, more than 6
+hours after the start. The four-state benches, the scan shift of all 38
+top chains and the project's layout checks pass on the final netlists and
+databases. Every miss stands in `signoff/pending` and in the list below.
+The RTL is frozen at commit 7fc9488.
 
 ![Finished top level of the closing run signoff-08 (commit 40a4a7d), from an empty build](runs/ase_top_routed.png)
 
@@ -65,18 +65,18 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Top setup slack, SS, extracted | 0 ps | passes in every mode (+11.0 ps on `clk_core` at SS after finish, by the flow's own extraction) | signoff-08 | 40a4a7d |
 | Top hold slack, SS and FF, extracted | 0 ps | passes in every mode (+6.8 ps after finish, by the flow's own extraction) | signoff-08 | 40a4a7d |
 | Top slew | at most 320 ps | 27 pins over at SS, worst 422.5 ps (24 at TT and FF); 1 pin, 334.7 ps, on signoff-07's top finished outside make signoff | signoff-08; signoff-07 finished on 293a5d4 | 40a4a7d; 0c9f796, 293a5d4 |
-| Top clock-pin slew at TT | at most 60 ps | 55.0 ps | top-19, signoff-07's finished top with the `clk_dma` trim | 0c9f796, 293a5d4, 40a4a7d |
-| Top port register skew | at most 50 ps from the mean | `clk_dma` 54.8 ps at SS (stage 3 valid flop), 32.7 ps after the routed ECO's trim; `clk_core` passes | signoff-07 finished on 293a5d4; trim in top-19 | 0c9f796, 293a5d4, 40a4a7d |
+| Top clock-pin slew at TT | at most 60 ps | 1 of 4,775 pins over, 71.3 ps at slice 0's `resp_credit` flop (55.0 ps worst on signoff-07's finished top, top-19) | signoff-08 | 40a4a7d |
+| Top port register skew | at most 50 ps from the mean | passes at every corner with the routed ECO's `clk_dma` trim (54.8 ps at SS without it, signoff-07) | signoff-08 | 40a4a7d |
 | Top own cells | 28,000 limit | 25,546 | signoff-08 | 40a4a7d |
 | Top router markers | 0 | 0, detailed route 1 h 57 min at 12 threads, routed ECO 47 nets | signoff-08 | 40a4a7d |
-| Top static IR drop | at most 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70% | top-16 | a3b3a23 |
-| Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-07, ECO and finish of 293a5d4 | 0c9f796, 293a5d4 |
+| Top static IR drop | at most 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70%; the IR check of signoff-07 and signoff-08 had not ended at the stop | top-16 | a3b3a23 |
+| Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-08 | 40a4a7d |
 | Top outline | at most 255,600 um2 | 252,006 um2 | top-16 | a3b3a23 |
 | Top channels | at most 12 um | every channel passes (9.99 um widest in signoff-03) | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
 | Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-08 | b482705, 40a4a7d |
 | Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup and hold pass in every mode (func: setup +12.7 ps, hold +12.6 ps at SS and +6.2 ps at FF); slew 506 pins over 320 ps at SS (worst 940.9 ps) behind slice input pins | signoff-08's levels, joined flat timing run outside make signoff | 40a4a7d, scripts of 0036b92 |
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-08 | 40a4a7d |
-| Whole build from an empty checkout | within 6 hours | slice views after 75.7 min, top GDS after 3 h 53 min, top sign-off started then (about 80 min), flat timing after it | signoff-08 | 40a4a7d |
+| Whole build from an empty checkout | within 6 hours | not met: slice views after 75.7 min, top GDS after 4 h 54 min, top sign-off still running its IR and routing checks when the session stopped, over 6 h 15 min after the start | signoff-08 | 40a4a7d |
 
 ## Open misses
 
@@ -88,18 +88,29 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   a stream wire to BUFx16f at global route. In signoff-08 the routed ECO's
   resizer then left these 27 pins, for a cause not yet found, where on
   signoff-07's top with smaller drivers it had left one (334.7 ps).
-- Top `clk_dma` port register skew: 54.8 ps at SS against 50 ps, at
-  stage 3's valid flop (661 ps against a mean of 606.2 ps), the latest
-  group after global route's clock balance, which only delays early
-  groups (signoff-07, finished on 293a5d4). The routed ECO of commit
-  40a4a7d trims the DMA groups by threshold-voltage swaps on their clock
-  lines. On the same finished top it took the skew to 32.7 ps, and every
-  clock item passed but the stale pending row (top-19).
+- Top clock-pin slew: one of 4,775 clock pins at 71.3 ps at TT against
+  60 ps, slice 0's `resp_credit` flop in its response buffer (signoff-08).
+  The cause has not been looked into.
+- Slice LEF comparison at the top: the finished database holds the
+  placement abstract's `ase_slice` master, which no instance uses after
+  the clock tree stage, beside the routed view's, which all eight slices
+  use, and the sign-off command reads 12 differences from the routed LEF
+  (signoff-08). The unused master is not yet dropped.
 - signoff-08 is the first `make signoff` from an empty build that
-  finished the top (GDS after 3 hours 53 minutes). Its flat timing step
+  finished the top (GDS after 4 hours 54 minutes). Its flat timing step
   runs the scripts of its commit, which leave out the crossing wires; the
   joined flat figures above come from the scripts of commit 0036b92 run
   on its levels outside `make signoff`.
+- The whole build does not meet 6 hours. In signoff-08 the slice's views
+  were ready after 75.7 minutes, the top was routed after 3 hours 33
+  minutes, and its routed ECO took 64 minutes, most of it a whole-die
+  incremental route of 47 nets (eco-route-01). The top's GDS followed
+  after 4 hours 54 minutes, and its sign-off run had not ended after more
+  than 6 hours. Flat timing runs beside the top's sign-off from commit
+  d8c0fa6 on.
+- Release: the slice's `signoff run --release` passes (signoff-08). The
+  top's release run has not been made, since the top is not signed off,
+  and no `v1.0` tag is set.
 - Top hold cells: 2,961 after the clock tree stage (signoff-07), mostly on the DMA and
   scan inputs, whose budgets take the full 5% OCV on about 650 ps of clock
   latency at both ends of the path.
@@ -153,14 +164,14 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   simulation (scan-01).
 - The slice is signed off (signoff-04 to signoff-08), and its release run passes (signoff-08).
 - `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
-  SPEF and every mode's SDC of both levels (handoff-01, on the slice-14 and
-  signoff-03 databases).
+  SPEF and every mode's SDC of both levels, last from the finished
+  databases of signoff-08, built from empty.
 - `make signoff` runs its steps side by side by their inputs and records
   each step's verdict and wall time (signoff-04). The top is synthesized
   and placed on the slice's placement abstract beside the slice's routing
   (signoff-05).
-- The top routes clean from an empty build, in 1 hour 41 minutes at 12
-  threads and 3 hours 17 minutes after the build's start (signoff-07).
+- The top routes clean from an empty build, in 1 hour 57 minutes at 12
+  threads and 3 hours 33 minutes after the build's start (signoff-08).
 
 ## Building and testing
 
