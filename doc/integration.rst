@@ -523,29 +523,27 @@ records no figure for it.
 10 Open items
 =============
 
-The block is not signed off. signoff-07 (commit 0c9f796) routed the top
-clean from an empty build in 3 h 17 min and stopped in the top's routed
-ECO on a tool error (EST-0104). That routed top was then finished outside
-``make signoff`` with the routed ECO of commit 293a5d4 and checked by the
-sign-off command without recording. Setup and hold pass there in every mode at
-every corner, as do LVS, DRC in the command's 512 windows, power,
-placement, the design, function and constraint checks and the four-state
-benches of the final netlists (signoff-07). The following items are open,
-each with its best figure and the run that measured it:
+The block is not signed off. signoff-08 (commit 40a4a7d) is the first
+``make signoff`` from an empty build that finished the top, with its GDS
+after 4 h 54 min. Its sign-off run of the top passed setup and hold in
+every mode at every corner, LVS, DRC in the command's 512 windows, power,
+the power grid, placement, the ``clk_dma`` port register skew and the
+design, function and constraint checks, and the four-state benches and
+the scan shift pass on its final netlists (signoff-08). The following
+items are open, each with its best figure and the run that measured it:
 
-- Slew at the top is over the 320 ps limit on one pin,
-  ``u_ingress/_1913_/A1``, at 334.7 ps at SS, 328.2 ps at TT and 325.2 ps
-  at FF, after the routed ECO of signoff-07's finished top (signoff-07).
-  Before the ECO 35 pins were over, worst 775.8 ps. The pin is the far end
-  of a stream wire from an operation pin buffer. Commit 33fb029 sizes
-  every buffer that drives a stream wire to BUFx16f at global route, and no
-  routed top has these drivers yet.
-- One ``clk_dma`` port register, stage 3's valid flop, stands 54.8 ps
-  after the mean of the clock's sinks at SS on signoff-07's finished top, over the
-  specification's 50 ps (signoff-07). Its group was the latest after global
-  route's clock balance, which only delays early groups. The routed ECO's
-  trim of commit 40a4a7d brought the worst port register to 32.7 ps on the
-  same database (top-19), and no run from an empty build has the trim yet.
+- Slew at the top is over the 320 ps limit on 27 pins at SS and 24 at TT
+  and FF, worst ``output1619/A`` at 422.5 ps at SS, all at the far ends of
+  stream wires between the stream pin buffers and the spine (signoff-08).
+  Their drivers are the BUFx16f of commit 33fb029, and the routed ECO's
+  resizer left them, for a cause not yet found. On signoff-07's top, with
+  smaller drivers, one pin was left at 334.7 ps (signoff-07).
+- One clock pin is over the 60 ps limit at TT, the ``resp_credit`` flop of
+  slice 0's response buffer at 71.3 ps (signoff-08).
+- The sign-off command reads 12 differences between the slice's LEF and
+  the LEF the top was made with, because the top's database keeps the
+  placement abstract's ``ase_slice`` master, which no instance uses after
+  the clock tree stage, beside the routed view's (signoff-08).
 - Slew at the slice input pins is over 320 ps at SS on 474 of the 1,016
   slice input pins of signoff-07's finished top, and on 454 at its global
   route, worst 1,013.8 ps there (top-19). Neither level's sign-off saw
@@ -561,19 +559,18 @@ each with its best figure and the run that measured it:
   of the 804 crossing nets joined into one net (commit 0036b92), passes
   setup and hold in every mode at SS and FF, and fails on slew (top-19).
   Table 10.1 gives its figures.
-- No ``make signoff`` from an empty build has finished for the top, and
-  the whole build has not met the specification's 6 hours. In signoff-07
-  the slice's views were ready after 72.1 minutes and the top was routed
-  after 3 h 17 min. The routed ECO of the finished top then took 4,610 s,
-  most of it in an incremental route of 1 h 10 min (signoff-07).
+- The whole build has not met the specification's 6 hours. In
+  signoff-08 the slice's views were ready after 75.7 minutes, the top was
+  routed after 3 h 33 min and its GDS written after 4 h 54 min, and the
+  top's sign-off had not ended after more than 6 hours (signoff-08).
 - The top's IR drop was last measured on the finished top of top-16, at
-  VDD 1.61%, VDDS 1.20% and VSS 1.70%, within its 2.0% (top-16). The IR,
-  grid, routing, macros and level checks of signoff-07's finished top had
-  not ended when that run was stopped (signoff-07).
+  VDD 1.61%, VDDS 1.20% and VSS 1.70%, within its 2.0% (top-16). The IR
+  and routing checks of signoff-08's top had not ended when the session
+  stopped (signoff-08).
 - DRC ran on 512 of the die's 2,556 windows, and the other 2,044 windows
-  are unchecked (signoff-07).
+  are unchecked (signoff-08).
 - The top has no row in the sign-off record, because no recorded sign-off
-  of the top has finished (signoff-07).
+  of the top has finished (signoff-08).
 - For signoff-07's top, no ``clk_core`` arrival at the stream port
   registers and no arrival at TT or FF is recorded (section 3.2).
 
