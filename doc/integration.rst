@@ -563,10 +563,6 @@ items are open, each with its best figure and the run that measured it:
   signoff-08 the slice's views were ready after 75.7 minutes, the top was
   routed after 3 h 33 min and its GDS written after 4 h 54 min, and the
   top's sign-off had not ended after more than 6 hours (signoff-08).
-- The top's IR drop was last measured on the finished top of top-16, at
-  VDD 1.61%, VDDS 1.20% and VSS 1.70%, within its 2.0% (top-16). The IR
-  and routing checks of signoff-08's top had not ended when the session
-  stopped (signoff-08).
 - DRC ran on 512 of the die's 2,556 windows, and the other 2,044 windows
   are unchecked (signoff-08).
 - The top has no row in the sign-off record, because no recorded sign-off

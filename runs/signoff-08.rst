@@ -216,14 +216,21 @@ slice 0's response buffer at 71.3 ps, where the worst clock pin of
 signoff-07's finished top read 55.0 ps (top-19). Its cause has not been
 looked into.
 
-8 Not ended when the session stopped
-====================================
+8 IR drop, and what had not ended at the stop
+=============================================
 
-The top's IR, routing, level, goal and record checks had not ended at
-05:48, and neither had this run's own flat step, which waits for the
+Static IR drop passed 5,944 s into the top's sign-off (05:57): VDD
+1.70%, VDDS 1.20% and VSS 1.66% against 2.0%, with the bump feed points as
+the ideal supplies::
+
+   PASS  ir           3 of 3 items passed, 5944 s
+
+The top's routing, level, goal and record checks had not ended at 06:03,
+and neither had this run's own flat step, which waits for the
 top's sign-off. The stop ended them, so the run has no verdict line for
 the top and ``runs/signoff.csv`` still has no top row. By the steps that
 ended, the build had run 6 hours 15 minutes when the top's constraint
-checks ended (05:39), with the IR and routing checks and the flat step
-still to come, so the 6 hours are not met. The top's GDS was written 4
-hours 54 minutes after the start, and its sign-off took the rest.
+checks ended (05:39), with the IR check (05:57), the routing check and
+the flat step still to come, so the 6 hours are not met. The top's GDS
+was written 4 hours 54 minutes after the start, and its sign-off took
+the rest.

@@ -21,7 +21,8 @@ constraint and design checks. It failed three items: 27 slew pins at SS
 at the far ends of stream wires (worst 422.5 ps against 320 ps), one clock
 pin at 71.3 ps at TT against 60 ps, and the slice LEF comparison, which
 met an unused abstract master left in the database. The `clk_dma` port
-register skew, trimmed in the routed ECO, passed. Its IR, routing, level
+register skew, trimmed in the routed ECO, passed, and so did static IR
+drop (VDD 1.70%, VDDS 1.20%, VSS 1.66% against 2.0%). Its routing, level
 and record checks had not ended when the session stopped, more than 6
 hours after the start. The four-state benches, the scan shift of all 38
 top chains and the project's layout checks pass on the final netlists and
@@ -69,14 +70,14 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Top port register skew | at most 50 ps from the mean | passes at every corner with the routed ECO's `clk_dma` trim (54.8 ps at SS without it, signoff-07) | signoff-08 | 40a4a7d |
 | Top own cells | 28,000 limit | 25,546 | signoff-08 | 40a4a7d |
 | Top router markers | 0 | 0, detailed route 1 h 57 min at 12 threads, routed ECO 47 nets | signoff-08 | 40a4a7d |
-| Top static IR drop | at most 2.0% | VDD 1.61%, VDDS 1.20%, VSS 1.70%; the IR check of signoff-07 and signoff-08 had not ended at the stop | top-16 | a3b3a23 |
+| Top static IR drop | at most 2.0% | VDD 1.70%, VDDS 1.20%, VSS 1.66% (the command's ir check passes) | signoff-08 | 40a4a7d |
 | Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-08 | 40a4a7d |
 | Top outline | at most 255,600 um2 | 252,006 um2 | top-16 | a3b3a23 |
 | Top channels | at most 12 um | every channel passes (9.99 um widest in signoff-03) | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
 | Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-08 | b482705, 40a4a7d |
 | Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup and hold pass in every mode (func: setup +12.7 ps, hold +12.6 ps at SS and +6.2 ps at FF); slew 506 pins over 320 ps at SS (worst 940.9 ps) behind slice input pins | signoff-08's levels, joined flat timing run outside make signoff | 40a4a7d, scripts of 0036b92 |
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-08 | 40a4a7d |
-| Whole build from an empty checkout | within 6 hours | not met: slice views after 75.7 min, top GDS after 4 h 54 min, top sign-off still running its IR and routing checks when the session stopped, over 6 h 15 min after the start | signoff-08 | 40a4a7d |
+| Whole build from an empty checkout | within 6 hours | not met: slice views after 75.7 min, top GDS after 4 h 54 min, top sign-off still running its routing check when the session stopped, over 6 h 15 min after the start | signoff-08 | 40a4a7d |
 
 ## Open misses
 
