@@ -760,7 +760,9 @@ The worst VDD point is a cell of the DMA stage at the middle of the spine
 276.3 um), and the worst VSS point is a DMA input port buffer at the west
 edge (3.8, 172.3 um), 21 um west of the first bump column. The sign-off
 analysis of the routed top of top-16 read VDD 1.61%, VDDS 1.20% and VSS
-1.70%, up to 0.24% above this estimate and within the top's 2.0%.
+1.70%, up to 0.24% above this estimate and within the top's 2.0%. On the
+finished top of signoff-08, built from empty, it read VDD 1.70%, VDDS
+1.20% and VSS 1.66%.
 
 SRAM power for IR analysis is taken as 1.8 mW per 256x128 and 1.1 mW per
 256x64, which are estimates. That is 10.1 mW a slice and 80.8 mW for the 48
