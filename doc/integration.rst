@@ -527,8 +527,9 @@ The block is not signed off. signoff-08 (commit 40a4a7d) is the first
 ``make signoff`` from an empty build that finished the top, with its GDS
 after 4 h 54 min. Its sign-off run of the top passed setup and hold in
 every mode at every corner, LVS, DRC in the command's 512 windows, power,
-the power grid, placement, the ``clk_dma`` port register skew and the
-design, function and constraint checks, and the four-state benches and
+the power grid, routing, static IR drop (VDD 1.70%, VDDS 1.20%, VSS
+1.66%), placement, the ``clk_dma`` port register skew and the design,
+function and constraint checks, and the four-state benches and
 the scan shift pass on its final netlists (signoff-08). The following
 items are open, each with its best figure and the run that measured it:
 
@@ -562,11 +563,9 @@ items are open, each with its best figure and the run that measured it:
 - The whole build has not met the specification's 6 hours. In
   signoff-08 the slice's views were ready after 75.7 minutes, the top was
   routed after 3 h 33 min and its GDS written after 4 h 54 min, and the
-  top's sign-off had not ended after more than 6 hours (signoff-08).
+  top's sign-off ended after 6 h 40 min (signoff-08).
 - DRC ran on 512 of the die's 2,556 windows, and the other 2,044 windows
   are unchecked (signoff-08).
-- The top has no row in the sign-off record, because no recorded sign-off
-  of the top has finished (signoff-08).
 - For signoff-07's top, no ``clk_core`` arrival at the stream port
   registers and no arrival at TT or FF is recorded (section 3.2).
 

@@ -216,8 +216,8 @@ slice 0's response buffer at 71.3 ps, where the worst clock pin of
 signoff-07's finished top read 55.0 ps (top-19). Its cause has not been
 looked into.
 
-8 IR drop, and what had not ended at the stop
-=============================================
+8 IR drop and the end of the run
+================================
 
 Static IR drop passed 5,944 s into the top's sign-off (05:57): VDD
 1.70%, VDDS 1.20% and VSS 1.66% against 2.0%, with the bump feed points as
@@ -225,12 +225,18 @@ the ideal supplies::
 
    PASS  ir           3 of 3 items passed, 5944 s
 
-The top's routing, level, goal and record checks had not ended at 06:03,
-and neither had this run's own flat step, which waits for the
-top's sign-off. The stop ended them, so the run has no verdict line for
-the top and ``runs/signoff.csv`` still has no top row. By the steps that
-ended, the build had run 6 hours 15 minutes when the top's constraint
-checks ended (05:39), with the IR check (05:57), the routing check and
-the flat step still to come, so the 6 hours are not met. The top's GDS
-was written 4 hours 54 minutes after the start, and its sign-off took
-the rest.
+The routing, level and goal checks passed, and the run ended at 06:04:22
+in SIGNOFF FAIL. Its record check failed only on the stale pending row of
+the record, since the run wrote the top's 19 figures to
+``runs/signoff.csv`` (setup slack +12.7 ps, hold +6.8 ps, 171.3 mW)::
+
+   PASS  routing      6 of 6 items passed, 6367 s
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row ase_top:record: remove the row
+   SIGNOFF FAIL ase_top (not signed off): 26 passed; failed: macros, clocks, record; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Both stale rows are now removed. The top's sign-off took 6,387 s at 10
+jobs, and it ended 6 hours 40 minutes after the build's start, so the 6
+hours are not met. The run's own flat step, with the scripts of this
+commit, started then and was ended by the session's stop, so
+``make signoff`` gave no summary line.

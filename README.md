@@ -12,22 +12,19 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 **Not signed off.** The slice is signed off: SIGNOFF PASS from an empty
 build in signoff-04 (commit 2b167ce), reproduced in signoff-05 to
 signoff-08, and its release run passes (signoff-08, commit 40a4a7d). The
-top has no verdict line. The closing run signoff-08 (runs/signoff-08.rst)
-is the first `make signoff` from an empty build that finished the top: its
-GDS was written 4 hours 54 minutes after the start. The top's sign-off run
-then passed setup and hold in every mode at every corner, LVS, DRC in the
-command's 512 of 2,556 windows, power, the power grid, placement and the
-constraint and design checks. It failed three items: 27 slew pins at SS
-at the far ends of stream wires (worst 422.5 ps against 320 ps), one clock
-pin at 71.3 ps at TT against 60 ps, and the slice LEF comparison, which
-met an unused abstract master left in the database. The `clk_dma` port
-register skew, trimmed in the routed ECO, passed, and so did static IR
-drop (VDD 1.70%, VDDS 1.20%, VSS 1.66% against 2.0%). Its routing, level
-and record checks had not ended when the session stopped, more than 6
-hours after the start. The four-state benches, the scan shift of all 38
-top chains and the project's layout checks pass on the final netlists and
-databases. Every miss stands in `signoff/pending` and in the list below.
-The RTL is frozen at commit 7fc9488.
+top is not. The closing run signoff-08 (runs/signoff-08.rst) is the first
+`make signoff` from an empty build that finished the top and its sign-off
+run, which ended in SIGNOFF FAIL with 26 checks passed: setup and hold in
+every mode at every corner, static IR drop, LVS, DRC in the command's 512
+of 2,556 windows, power, the power grid, routing, placement, the port
+register skew and the constraint and design checks. It failed three
+items and two stale pending rows: 27 slew pins at SS at the far ends of
+stream wires (worst 422.5 ps against 320 ps), one clock pin at 71.3 ps at
+TT against 60 ps, and the slice LEF comparison, which met an unused
+abstract master left in the database. The four-state benches, the scan
+shift of all 38 top chains and the project's layout checks pass on the
+final netlists and databases. Every miss stands in `signoff/pending` and
+in the list below. The RTL is frozen at commit 7fc9488.
 
 ![Finished top level of the closing run signoff-08 (commit 40a4a7d), from an empty build](runs/ase_top_routed.png)
 
@@ -63,8 +60,8 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-07 | 0c9f796 |
 | Slice cells | 46,000 limit | 31,543 | signoff-07 | 0c9f796 |
 | SLVT share | at most 28% of cells | slice 0.5%, top 0.3% (86 of 25,546) | signoff-08 | 40a4a7d |
-| Top setup slack, SS, extracted | 0 ps | passes in every mode (+11.0 ps on `clk_core` at SS after finish, by the flow's own extraction) | signoff-08 | 40a4a7d |
-| Top hold slack, SS and FF, extracted | 0 ps | passes in every mode (+6.8 ps after finish, by the flow's own extraction) | signoff-08 | 40a4a7d |
+| Top setup slack, SS, extracted | 0 ps | +12.7 ps, passes in every mode | signoff-08 | 40a4a7d |
+| Top hold slack, SS and FF, extracted | 0 ps | +6.8 ps, passes in every mode | signoff-08 | 40a4a7d |
 | Top slew | at most 320 ps | 27 pins over at SS, worst 422.5 ps (24 at TT and FF); 1 pin, 334.7 ps, on signoff-07's top finished outside make signoff | signoff-08; signoff-07 finished on 293a5d4 | 40a4a7d; 0c9f796, 293a5d4 |
 | Top clock-pin slew at TT | at most 60 ps | 1 of 4,775 pins over, 71.3 ps at slice 0's `resp_credit` flop (55.0 ps worst on signoff-07's finished top, top-19) | signoff-08 | 40a4a7d |
 | Top port register skew | at most 50 ps from the mean | passes at every corner with the routed ECO's `clk_dma` trim (54.8 ps at SS without it, signoff-07) | signoff-08 | 40a4a7d |
@@ -77,7 +74,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-08 | b482705, 40a4a7d |
 | Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup and hold pass in every mode (func: setup +12.7 ps, hold +12.6 ps at SS and +6.2 ps at FF); slew 506 pins over 320 ps at SS (worst 940.9 ps) behind slice input pins | signoff-08's levels, joined flat timing run outside make signoff | 40a4a7d, scripts of 0036b92 |
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-08 | 40a4a7d |
-| Whole build from an empty checkout | within 6 hours | not met: slice views after 75.7 min, top GDS after 4 h 54 min, top sign-off still running its routing check when the session stopped, over 6 h 15 min after the start | signoff-08 | 40a4a7d |
+| Whole build from an empty checkout | within 6 hours | not met: slice views after 75.7 min, top GDS after 4 h 54 min, top sign-off ended after 6 h 40 min, flat timing after it | signoff-08 | 40a4a7d |
 
 ## Open misses
 
@@ -97,18 +94,18 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   the clock tree stage, beside the routed view's, which all eight slices
   use, and the sign-off command reads 12 differences from the routed LEF
   (signoff-08). The unused master is not yet dropped.
-- signoff-08 is the first `make signoff` from an empty build that
-  finished the top (GDS after 4 hours 54 minutes). Its flat timing step
-  runs the scripts of its commit, which leave out the crossing wires; the
-  joined flat figures above come from the scripts of commit 0036b92 run
-  on its levels outside `make signoff`.
+- `runs/signoff.csv` has the top's rows from signoff-08 (setup slack
+  +12.7 ps, hold +6.8 ps, 171.3 mW). Its flat timing step runs the
+  scripts of its commit, which leave out the crossing wires; the joined
+  flat figures above come from the scripts of commit 0036b92 run on its
+  levels outside `make signoff`.
 - The whole build does not meet 6 hours. In signoff-08 the slice's views
   were ready after 75.7 minutes, the top was routed after 3 hours 33
   minutes, and its routed ECO took 64 minutes, most of it a whole-die
   incremental route of 47 nets (eco-route-01). The top's GDS followed
-  after 4 hours 54 minutes, and its sign-off run had not ended after more
-  than 6 hours. Flat timing runs beside the top's sign-off from commit
-  d8c0fa6 on.
+  after 4 hours 54 minutes and its sign-off ended after 6 hours 40
+  minutes. Flat timing runs beside the top's sign-off from commit d8c0fa6
+  on, and signoff-08's own flat step was ended by the session's stop.
 - Release: the slice's `signoff run --release` passes (signoff-08). The
   top's release run has not been made, since the top is not signed off,
   and no `v1.0` tag is set.
