@@ -238,5 +238,5 @@ the record, since the run wrote the top's 19 figures to
 Both stale rows are now removed. The top's sign-off took 6,387 s at 10
 jobs, and it ended 6 hours 40 minutes after the build's start, so the 6
 hours are not met. The run's own flat step, with the scripts of this
-commit, started then and was ended by the session's stop, so
+commit, started then and was stopped at the session's end, so
 ``make signoff`` gave no summary line.

@@ -105,7 +105,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   incremental route of 47 nets (eco-route-01). The top's GDS followed
   after 4 hours 54 minutes and its sign-off ended after 6 hours 40
   minutes. Flat timing runs beside the top's sign-off from commit d8c0fa6
-  on, and signoff-08's own flat step was ended by the session's stop.
+  on, and signoff-08's own flat step was stopped at the session's end.
 - Release: the slice's `signoff run --release` passes (signoff-08). The
   top's release run has not been made, since the top is not signed off,
   and no `v1.0` tag is set.
