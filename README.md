@@ -69,7 +69,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Top router markers | 0 | 0, detailed route 1 h 57 min at 12 threads, routed ECO 47 nets | signoff-08 | 40a4a7d |
 | Top static IR drop | at most 2.0% | VDD 1.70%, VDDS 1.20%, VSS 1.66% (the command's ir check passes) | signoff-08 | 40a4a7d |
 | Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-08 | 40a4a7d |
-| Top outline | at most 255,600 um2 | 252,006 um2 | top-16 | a3b3a23 |
+| Top outline | at most 255,600 um2 | 252,006 um2 (the goal passes) | signoff-08 | 40a4a7d |
 | Top channels | at most 12 um | every channel passes (9.99 um widest in signoff-03) | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
 | Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-08 | b482705, 40a4a7d |
 | Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup and hold pass in every mode (func: setup +12.7 ps, hold +12.6 ps at SS and +6.2 ps at FF); slew 506 pins over 320 ps at SS (worst 940.9 ps) behind slice input pins | signoff-08's levels, joined flat timing run outside make signoff | 40a4a7d, scripts of 0036b92 |
