@@ -176,4 +176,27 @@ report_stage_timing 8_cts
 report_stage_clocks 8_cts
 report_stage_cells 8_cts
 
+# ----------------------------------------------------------------------------
+# Placement abstract of the slice
+# ----------------------------------------------------------------------------
+# No slice uses the abstract's master after the swap above, but it stayed in
+# the database beside the routed view's, and sign-off compared the slice's
+# LEF with it (signoff-08). The master and its library are removed last,
+# with nothing left to time in this session.
+if {$level eq "ase_top"} {
+  set abstract_lib [$db findLib ase_slice]
+  if {$abstract_lib ne "NULL"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getLib] eq $abstract_lib} {
+        error "cts: [$inst getName] still uses the slice's placement abstract"
+      }
+    }
+    foreach master [$abstract_lib getMasters] {
+      odb::dbMaster_destroy $master
+    }
+    odb::dbLib_destroy $abstract_lib
+    puts "flow: 8_cts placement abstract of the slice removed"
+  }
+}
+
 save_stage 8_cts.odb

@@ -251,6 +251,60 @@ foreach iterm $dma_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+# In signoff-08 the tree builder hung a lone register 80 um from its leaf
+# buffer, and its clock pin read 71.3 ps at TT against 60. A register more
+# than 40 um from its leaf buffer moves to the nearest leaf buffer of the
+# same tree, which sits as many buffers down. Load cells stay where the
+# tree builder put them.
+set leaves {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaves [list $tree $net {*}[[$iterm getInst] getLocation]]
+    }
+  }
+}
+set far_limit [expr {40 * $dbu}]
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf tree net leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= $far_limit} {
+      continue
+    }
+    set nearest $net
+    set nearest_distance $distance
+    foreach other $leaves {
+      lassign $other other_tree other_net other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_tree eq $tree && $other_distance < $nearest_distance} {
+        set nearest $other_net
+        set nearest_distance $other_distance
+      }
+    }
+    if {$nearest ne $net} {
+      $iterm disconnect
+      $iterm connect $nearest
+      incr moved
+      puts [format "flow: 8_cts %s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] \
+        [$net getName] [expr {$distance / double($dbu)}] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+    }
+  }
+}
+puts "flow: 8_cts $moved far registers moved to a nearer leaf buffer"
+
+# ----------------------------------------------------------------------------
 # Slice clocks
 # ----------------------------------------------------------------------------
 # Each slice's clock gate is moved to the slice's clock pin, and a buffer
