@@ -158,6 +158,7 @@ if {$level eq "ase_top"} {
 # drives a stream wire is therefore a BUFx16f from here on.
 if {$level eq "ase_top"} {
   set upsized 0
+  set stream_wires {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![regexp {^(op|rsp)_} [$bterm getName]]} {
       continue
@@ -176,6 +177,7 @@ if {$level eq "ase_top"} {
       if {$wire eq "NULL" || $wire eq $port_net || [$wire getSigType] ne "SIGNAL"} {
         continue
       }
+      lappend stream_wires $wire
       foreach wire_pin [$wire getITerms] {
         if {![$wire_pin isOutputSignal]} {
           continue
@@ -190,6 +192,98 @@ if {$level eq "ase_top"} {
     }
   }
   puts "flow: 9_global_route $upsized stream wire drivers sized to BUFx16f"
+}
+
+# ----------------------------------------------------------------------------
+# Stream wire repeaters
+# ----------------------------------------------------------------------------
+# Behind a BUFx16f the wire's own resistance sets the slew at its far end.
+# Extracted in signoff-08, 150 um of M3 in the middle channel read 420 ps
+# there, and 190 um mostly on M7 over a slice 323 ps, against 320. Every
+# stream wire whose ends are more than 100 um apart gets a repeater half way
+# up the north slice row, in the channel between north slice columns that
+# is nearest to its ends, unless its two ends lie more than 100 um in all
+# to the side of that channel. Each part is then at most about 130 um long,
+# and a wire far from every channel keeps its straight way over a slice.
+if {$level eq "ase_top"} {
+  set slice_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ase_slice"} {
+      set box [$inst getBBox]
+      lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set north_y   [tcl::mathfunc::max {*}[lmap box $slice_boxes {lindex $box 1}]]
+  set north_row {}
+  foreach box $slice_boxes {
+    if {[lindex $box 1] == $north_y} {
+      lappend north_row $box
+    }
+  }
+  set north_row [lsort -integer -index 0 $north_row]
+  set channels {}
+  foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
+    lappend channels [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
+  }
+  set repeater_y [expr {([lindex $north_row 0 1] + [lindex $north_row 0 3]) / 2}]
+  set repeater_cell BUFx6f_ASAP7_75t_L
+  set repeater_width [[[ord::get_db] findMaster $repeater_cell] getWidth]
+
+  # On routed parasitics every insertion would route the changed nets again
+  # at once. They are routed together once every repeater is placed.
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set repeaters 0
+  foreach wire $stream_wires {
+    set driver ""
+    set loads  {}
+    foreach iterm [$wire getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      error "global route: stream wire [$wire getName] has no driver or no load"
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set span 0
+    foreach load $loads {
+      lassign [$load getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $span} {
+        set span   $distance
+        set far_x  $x
+      }
+    }
+    if {$span <= 100 * $dbu} {
+      continue
+    }
+    set channel_x ""
+    foreach center $channels {
+      set detour [expr {abs($driver_x - $center) + abs($far_x - $center)}]
+      if {$channel_x eq "" || $detour < $best_detour} {
+        set channel_x   $center
+        set best_detour $detour
+      }
+    }
+    if {$best_detour > 100 * $dbu} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$wire getName]]
+    if {$sta_net eq ""} {
+      error "global route: stream wire [$wire getName] not found by the timer"
+    }
+    insert_buffer -net $sta_net -buffer_cell $repeater_cell \
+      -location [list [expr {($channel_x - $repeater_width / 2) / double($dbu)}] [expr {$repeater_y / double($dbu)}]] \
+      -buffer_name stream_repeater -net_name stream_repeater_net
+    incr repeaters
+  }
+  detailed_placement
+  route_overflow 9_global_route_repeaters -end_incremental
+  estimate_parasitics -global_routing
+  puts "flow: 9_global_route $repeaters stream wire repeaters in the north channels"
 }
 
 # The stream wires in the channel between the middle slice columns read
@@ -216,6 +310,12 @@ route_overflow 9_global_route -end_incremental
 # logic into the local queue, with a BUFx3 driving 22 loads at 144 ps.
 # Repair therefore runs again on the routed estimate of every net, for as
 # long as setup or hold misses its target, at most twice.
+#
+# The first repair also sees each new buffer's nets on placement estimates.
+# In signoff-08 a placement buffer drove a 348 um line from the first DMA
+# stage to the other two, which that repair had passed and which read 441 ps
+# on the routed estimate and 780 ps extracted. At the top the second pass
+# therefore always runs, and repairs slew first.
 for {set pass 2} {$pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
   set setup [worst_slack -path_delay max -scenes slow]
@@ -224,8 +324,12 @@ for {set pass 2} {$pass <= 3} {incr pass} {
   if {$setup eq "none" || $hold eq "none"} {
     error "global route: no timing path to repair against"
   }
-  if {$setup >= $setup_target && $hold >= 0} {
+  set slew_pass [expr {$pass == 2 && $level eq "ase_top"}]
+  if {!$slew_pass && $setup >= $setup_target && $hold >= 0} {
     break
+  }
+  if {$slew_pass} {
+    repair_design -slew_margin $slew_margin -cap_margin 10
   }
   repair_timing -setup -setup_margin $setup_target -repair_tns 100
   repair_hold -hold_margin 10 -max_buffer_percent 30
