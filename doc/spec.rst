@@ -1000,6 +1000,18 @@ The four synchronizer flops of the power control inputs
 stand in the channel north of the spine beside their ports, and have a line
 of their own from the trunk.
 
+The tree builder can hang a lone register on a distant leaf buffer. In
+signoff-08 slice 0's ``resp_credit`` flop stood 80.1 um from its leaf
+buffer, whose other eight sinks stood about 95 um to the east, and its
+clock pin read 71.3 ps at TT against the 60 ps limit. Of the top's other
+clock sinks, 3,220 stood within 30 um of their leaf buffer and 27 between
+30 and 60 um (top-20). After the tree is built, every register more than
+40 um from its leaf buffer therefore moves to the nearest leaf buffer of
+the same tree, which sits as many buffers down, so the move changes its
+arrival by the small spread between leaf buffers. Load cells stay where
+the tree builder put them. The group balance that follows includes the
+moved registers.
+
 The ``clk_dma`` trunk runs from the west port along the spine to its
 middle, and a line of the same construction returns from there to each of
 the three stages, so that stage 1 at the west end and stage 3 at the east
@@ -1129,6 +1141,22 @@ the north slices from 375.3 to 211.9 ps. On 151 um of M3 in the channel
 the wire's own resistance (about 5.5 kohm) dominates, and the same change
 took a lane decode input only from 405.4 to 358.4 ps (top-18).
 
+In signoff-08, with those drivers, 27 pins at the far ends of 16 stream
+wires ended over the limit (worst 422.5 ps). Fourteen of the wires ran
+145 to 158 um on M3 or M5 in the middle channel, and the one that ran
+mostly on M7 over a slice (190 um) still read 322.9 ps, with 48.8 fF of
+extracted wire and 105.8 ps of wire delay behind 13.2 ps of driver slew.
+The slew at the far end of such a wire is set by the wire alone, and it
+grows with the square of the length, so a repeater half way takes it to
+about a quarter. Each stream wire whose ends are more than 100 um apart
+therefore gets a BUFx6f half way up the north slice row, in the channel
+between north slice columns nearest to its ends, and global route
+legalizes and routes the repeaters before its repair. A wire whose two
+ends lie more than 100 um in all to the side of every channel keeps its
+straight way over a slice. On signoff-08's clock tree database the step
+placed 219 repeaters, all in the middle channel, and the worst stream load
+on a fresh routed estimate fell from 383.7 to 317.0 ps (top-20).
+
 6.8 Repair after routing
 ------------------------
 
@@ -1140,6 +1168,15 @@ incremental route. Global route therefore repairs again on the routed
 estimate while setup misses 0 ps or hold misses 0 ps, at most twice, and
 routes the changed nets after each pass. In top-18 the three passes ended
 at -65.3, -14.3 and -5.1 ps.
+
+The first slew repair has the same blind spot. In signoff-08 a placement
+buffer drove a 348 um line from the first DMA stage to the other two. The
+repair at global route had passed it on placement estimates, a fresh
+routed estimate read 441.0 ps and extraction 780.9 ps. At the top the
+second pass therefore always runs and repairs slew on the routed estimate
+first. On signoff-08's databases it found 128 pins over the 30% margin,
+and the stage ended at setup +1.6 ps and hold +10.0 ps with 25,695 cells
+(top-20).
 
 The routed ECO repairs by threshold-voltage swaps first. The kit's SLVT,
 LVT and RVT masters of a cell have the same pin shapes and differ only in

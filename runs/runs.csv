@@ -51,3 +51,4 @@ top-18,ase_top,9_global_route,-5.1,15.8,-13.4,10.0,0,not routed,3953.0,73.4,2558
 signoff-07,both,10_eco (tool error),1.4,5.7,0.0,10.0,0,0,3953.0,73.4,25578,0.2,"make signoff from an empty build on 0c9f796 with --record: slice SIGNOFF PASS a fourth time, views after 72.1 min; top global route met setup after its repair passes; top routed clean in 1 h 41 min at 12 threads, 3 h 17 min after the start; routed ECO swaps took setup from -35.0 to +6.5 ps and hold to +6.4 ps, then the resizer stopped with EST-0104 (fixed in 293a5d4) on 25 slew pins; top timing figures at global route; the top then finished outside make signoff with the ECO of 293a5d4 (1 h 10 min incremental route for 103 nets, setup +4.8 ps, hold +6.8 ps, 25,628 cells, one slew pin at 334.7 ps) and checked by the sign-off command without --record: slack, LVS, DRC (512 windows), power, placement and design checks pass; four-state benches on the final netlists pass"
 top-19,ase_top,9_global_route,1.8,20.2,0.0,10.0,0,not routed,4070.0,73.5,26298,0.2,"trial of c781bfb (slice view input pins limited to 320 ps) from signoff-07 top 4_scan and slice views, 3 threads: no slice input pin over 320 ps at the global-route estimate (454 in signoff-07); also on signoff-07 finished top: clk_dma trim of 40a4a7d (10 swaps, port skew 54.8 to 32.7 ps, clocks pass but for the stale pending row) and flat timing with joined crossing nets (FF hold -20.6 to +6.2 ps; slew 475 pins over at SS)"
 signoff-08,both,top sign-off (SIGNOFF FAIL),12.7,114.7,0.0,6.8,0,0,4002.1,98.0,25546,0.3,"make signoff from an empty build on 40a4a7d with --record: slice SIGNOFF PASS a fifth time (release run passes too), views after 75.7 min; top global route +0.3 ps with BUFx16f stream drivers; routed clean in 7,028 s at 12 threads; routed ECO with clk_dma trim (11 swaps, groups within 17.1 ps), 18 cells added and 47 nets rerouted (3,824 s), 27 stream-wire slew pins left at SS (worst 422.5 ps); GDS after 4 h 54 min; scan shift, four-state, SLVT, outline and bump checks pass; top sign-off: slack, LVS, DRC (512 windows), power, grid pass; electrical open (slew); clocks fail on one TT clock pin (71.3 ps) and the stale port-skew row (skew itself passes); macros fail on the unused abstract master; IR passes (VDD 1.70%, VDDS 1.20%, VSS 1.66%), routing passes; record fails only on its stale pending row after writing the top's figures; top sign-off ended after 6 h 40 min; flat step stopped at the session end"
+top-20,ase_top,9_global_route,1.6,69.2,0.0,10.0,0,not routed,4019.1,73.4,25695,0.1,"clock tree of fea2147 and global route of 9cc483e on signoff-08's top 7_scan_chains.odb and slice views (4, 8 and 2 threads): 2 far registers moved to a nearer leaf, slice abstract master removed, 219 stream wire repeaters, slew pass on the routed estimate (128 pins repaired); fresh routed estimate: 1 top pin over 320 ps (8 on signoff-08's), worst stream load 282.1 ps (383.7); without the slew pass setup -3.0 ps, 2 pins over"
