@@ -177,7 +177,7 @@ if {$level eq "ase_top"} {
       if {$wire eq "NULL" || $wire eq $port_net || [$wire getSigType] ne "SIGNAL"} {
         continue
       }
-      lappend stream_wires $wire
+      lappend stream_wires [list $wire $pin_buffer]
       foreach wire_pin [$wire getITerms] {
         if {![$wire_pin isOutputSignal]} {
           continue
@@ -233,29 +233,68 @@ if {$level eq "ase_top"} {
   # at once. They are routed together once every repeater is placed.
   estimate_parasitics -placement
   global_route -start_incremental
-  set repeaters 0
-  foreach wire $stream_wires {
+  proc wire_ends {wire} {
     set driver ""
     set loads  {}
     foreach iterm [$wire getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        set driver $iterm
       } elseif {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
+        lappend loads $iterm
       }
     }
     if {$driver eq "" || [llength $loads] == 0} {
       error "global route: stream wire [$wire getName] has no driver or no load"
     }
-    lassign [$driver getLocation] driver_x driver_y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
     set span 0
     foreach load $loads {
-      lassign [$load getLocation] x y
+      lassign [[$load getInst] getLocation] x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance > $span} {
-        set span   $distance
-        set far_x  $x
+        set span  $distance
+        set far_x $x
       }
+    }
+    return [list $driver $loads $span $driver_x $far_x]
+  }
+
+  # A repair buffer beside the pin buffer can take the long wire over, so a
+  # short wire with a buffer at its far end is followed through that buffer,
+  # away from the pin.
+  proc through_buffer {iterm} {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    foreach other [$inst getITerms] {
+      if {$other ne $iterm && [[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+        return [$other getNet]
+      }
+    }
+    return NULL
+  }
+
+  set repeaters 0
+  foreach stream $stream_wires {
+    lassign $stream wire pin_buffer
+    for {set step 0} {$step < 4} {incr step} {
+      lassign [wire_ends $wire] driver loads span driver_x far_x
+      if {$span > 100 * $dbu} {
+        break
+      }
+      set next NULL
+      if {[$driver getInst] eq $pin_buffer && [llength $loads] == 1} {
+        set next [through_buffer [lindex $loads 0]]
+        set pin_buffer [[lindex $loads 0] getInst]
+      } elseif {[$driver getInst] ne $pin_buffer && [llength $loads] == 1} {
+        set next [through_buffer $driver]
+        set pin_buffer [$driver getInst]
+      }
+      if {$next eq "NULL"} {
+        break
+      }
+      set wire $next
     }
     if {$span <= 100 * $dbu} {
       continue
@@ -328,7 +367,13 @@ for {set pass 2} {$pass <= 3} {incr pass} {
   if {!$slew_pass && $setup >= $setup_target && $hold >= 0} {
     break
   }
+  # The resizer builds its trees for the slew repair from the routes, and
+  # after the incremental routes of the first pass one of them missed 3 of
+  # a clamp enable's 34 pins (RSZ-0074 in signoff-09). The slew pass
+  # therefore starts from a fresh route of every net.
   if {$slew_pass} {
+    route_overflow 9_global_route_slew -congestion_iterations 50
+    estimate_parasitics -global_routing
     repair_design -slew_margin $slew_margin -cap_margin 10
   }
   repair_timing -setup -setup_margin $setup_target -repair_tns 100
