@@ -306,6 +306,13 @@ $(TOP_BUILD)/9_global_route.hash: FORCE $(TOP_BUILD)/8_cts.hash
 $(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/9_global_route.hash | $(TOP_BUILD)/8_cts.odb
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/9_global_route.tcl,,$(TOP_ROUTED_VIEWS))
 
+# The top's detailed route and routed ECO run when nothing else of the
+# build is left but the end of the slice's sign-off, so they take 14 of the
+# machine's 15 cores, whatever the step's own thread count. The setting is
+# private, so that stages built on their way keep the step's count.
+TOP_ROUTE_THREADS ?= 14
+$(TOP_BUILD)/10_detail_route.odb $(TOP_BUILD)/10_eco.odb: private override FLOW_THREADS := $(TOP_ROUTE_THREADS)
+
 $(TOP_BUILD)/10_detail_route.hash: FORCE $(TOP_BUILD)/9_global_route.hash
 	$(call content_hash,$(TOP_BUILD)/9_global_route.hash $(FLOW_DIR)/10_detail_route.tcl)
 $(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/10_detail_route.hash | $(TOP_BUILD)/9_global_route.odb
