@@ -11,20 +11,23 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 
 **Not signed off.** The slice is signed off: SIGNOFF PASS from an empty
 build in signoff-04 (commit 2b167ce), reproduced in signoff-05 to
-signoff-08, and its release run passes (signoff-08, commit 40a4a7d). The
-top is not. The closing run signoff-08 (runs/signoff-08.rst) is the first
-`make signoff` from an empty build that finished the top and its sign-off
-run, which ended in SIGNOFF FAIL with 26 checks passed: setup and hold in
-every mode at every corner, static IR drop, LVS, DRC in the command's 512
-of 2,556 windows, power, the power grid, routing, placement, the port
-register skew and the constraint and design checks. It failed three
-items and two stale pending rows: 27 slew pins at SS at the far ends of
-stream wires (worst 422.5 ps against 320 ps), one clock pin at 71.3 ps at
-TT against 60 ps, and the slice LEF comparison, which met an unused
-abstract master left in the database. The four-state benches, the scan
-shift of all 38 top chains and the project's layout checks pass on the
-final netlists and databases. Every miss stands in `signoff/pending` and
-in the list below. The RTL is frozen at commit 7fc9488.
+signoff-09, and its release run passes (signoff-08, commit 40a4a7d). The
+top is not. The last closing run that finished the top, signoff-08
+(runs/signoff-08.rst, commit 40a4a7d), ended in SIGNOFF FAIL with 26
+checks passed: setup and hold in every mode at every corner, static IR
+drop, LVS, DRC in the command's 512 of 2,556 windows, power, the power
+grid, routing, placement, the port register skew and the constraint and
+design checks. It failed 27 slew pins at SS at the far ends of stream
+wires (worst 422.5 ps against 320 ps), one clock pin at 71.3 ps at TT
+against 60 ps, and the slice LEF comparison, which met an unused abstract
+master left in the database. The fixes of commits fea2147, 9cc483e and
+60eb88e address each of them (top-20). The next closing run, signoff-09
+(runs/signoff-09.rst), stopped in the top's global route on an error of
+the new slew pass, which commit 60eb88e mends. The four-state benches, the
+scan shift of all 38 top chains and the project's layout checks pass on
+signoff-08's final netlists and databases. Every miss stands in
+`signoff/pending` and in the list below. The RTL is frozen at commit
+7fc9488.
 
 ![Finished top level of the closing run signoff-08 (commit 40a4a7d), from an empty build](runs/ase_top_routed.png)
 
@@ -80,20 +83,24 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 
 - Top slew: 27 pins over the limit at SS on signoff-08's finished top
   (24 at TT and FF), worst `output1619/A` at 422.5 ps, all at the far
-  ends of stream wires between the stream pin buffers and the spine. The
-  stream wires extract at up to 1.7 times their estimated capacitance
-  (specification, section 6.7). Commit 33fb029 sizes every buffer driving
-  a stream wire to BUFx16f at global route. In signoff-08 the routed ECO's
-  resizer then left these 27 pins, for a cause not yet found, where on
-  signoff-07's top with smaller drivers it had left one (334.7 ps).
+  ends of 16 stream wires between the stream pin buffers and the spine.
+  Behind their BUFx16f drivers the wires' own resistance sets the slew:
+  14 of them ran 145 to 158 um on M3 or M5 in the middle channel, and one
+  of 190 um mostly on M7 read 322.9 ps (top-20). Commit 9cc483e puts a
+  repeater half way along each stream wire longer than 100 um and repairs
+  slew once more on the routed estimate at global route. On signoff-08's
+  databases it placed 219 repeaters and left one top pin over 320 ps on a
+  fresh routed estimate, against eight (top-20). Not yet routed.
 - Top clock-pin slew: one of 4,775 clock pins at 71.3 ps at TT against
-  60 ps, slice 0's `resp_credit` flop in its response buffer (signoff-08).
-  The cause has not been looked into.
-- Slice LEF comparison at the top: the finished database holds the
+  60 ps, slice 0's `resp_credit` flop, which the tree builder had hung on
+  a leaf buffer 80.1 um away (signoff-08). Commit fea2147 moves every
+  register more than 40 um from its leaf buffer to the nearest leaf of its
+  tree; on signoff-08's databases it moved two (top-20). Not yet routed.
+- Slice LEF comparison at the top: the finished database held the
   placement abstract's `ase_slice` master, which no instance uses after
-  the clock tree stage, beside the routed view's, which all eight slices
-  use, and the sign-off command reads 12 differences from the routed LEF
-  (signoff-08). The unused master is not yet dropped.
+  the clock tree stage, beside the routed view's, and the sign-off command
+  read 12 differences from the routed LEF (signoff-08). Commit fea2147
+  removes that master and its library in the clock tree stage.
 - `runs/signoff.csv` has the top's rows from signoff-08 (setup slack
   +12.7 ps, hold +6.8 ps, 171.3 mW). Its flat timing step runs the
   scripts of its commit, which leave out the crossing wires; the joined
