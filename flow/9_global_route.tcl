@@ -205,7 +205,29 @@ if {$level eq "ase_top"} {
 # is nearest to its ends, unless its two ends lie more than 100 um in all
 # to the side of that channel. Each part is then at most about 130 um long,
 # and a wire far from every channel keeps its straight way over a slice.
+#
+# The scan inputs and outputs on the south edge cross the south slice row
+# in the same way. In signoff-09 the wires from their pin buffers to the
+# south slices' scan inputs, 137 to 144 um long, read up to 396.1 ps, so
+# they get repeaters in the south row's channels by the same rule.
 if {$level eq "ase_top"} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)} [$bterm getName]]} {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set pin_buffer [[lindex $iterms 0] getInst]
+    foreach iterm [$pin_buffer getITerms] {
+      set wire [$iterm getNet]
+      if {$wire ne "NULL" && $wire ne [$bterm getNet] && [$wire getSigType] eq "SIGNAL"} {
+        lappend stream_wires [list $wire $pin_buffer]
+      }
+    }
+  }
+
   set slice_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ase_slice"} {
@@ -213,19 +235,23 @@ if {$level eq "ase_top"} {
       lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set north_y   [tcl::mathfunc::max {*}[lmap box $slice_boxes {lindex $box 1}]]
-  set north_row {}
-  foreach box $slice_boxes {
-    if {[lindex $box 1] == $north_y} {
-      lappend north_row $box
+  set row_channels [dict create]
+  set row_middle   [dict create]
+  foreach row_y [lsort -unique -integer [lmap box $slice_boxes {lindex $box 1}]] {
+    set row {}
+    foreach box $slice_boxes {
+      if {[lindex $box 1] == $row_y} {
+        lappend row $box
+      }
     }
+    set row [lsort -integer -index 0 $row]
+    set channels {}
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+      lappend channels [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
+    }
+    dict set row_channels $row_y $channels
+    dict set row_middle   $row_y [expr {([lindex $row 0 1] + [lindex $row 0 3]) / 2}]
   }
-  set north_row [lsort -integer -index 0 $north_row]
-  set channels {}
-  foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
-    lappend channels [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
-  }
-  set repeater_y [expr {([lindex $north_row 0 1] + [lindex $north_row 0 3]) / 2}]
   set repeater_cell BUFx6f_ASAP7_75t_L
   set repeater_width [[[ord::get_db] findMaster $repeater_cell] getWidth]
 
@@ -299,6 +325,15 @@ if {$level eq "ase_top"} {
     if {$span <= 100 * $dbu} {
       continue
     }
+    lassign [$pin_buffer getLocation] pin_x pin_y
+    set row_y [lindex [dict keys $row_middle] 0]
+    foreach candidate [dict keys $row_middle] {
+      if {abs($pin_y - [dict get $row_middle $candidate]) < abs($pin_y - [dict get $row_middle $row_y])} {
+        set row_y $candidate
+      }
+    }
+    set channels   [dict get $row_channels $row_y]
+    set repeater_y [dict get $row_middle $row_y]
     set channel_x ""
     foreach center $channels {
       set detour [expr {abs($driver_x - $center) + abs($far_x - $center)}]
@@ -322,7 +357,7 @@ if {$level eq "ase_top"} {
   detailed_placement
   route_overflow 9_global_route_repeaters -end_incremental
   estimate_parasitics -global_routing
-  puts "flow: 9_global_route $repeaters stream wire repeaters in the north channels"
+  puts "flow: 9_global_route $repeaters stream and scan wire repeaters in the slice channels"
 }
 
 # The stream wires in the channel between the middle slice columns read
