@@ -52,3 +52,5 @@ signoff-07,both,10_eco (tool error),1.4,5.7,0.0,10.0,0,0,3953.0,73.4,25578,0.2,"
 top-19,ase_top,9_global_route,1.8,20.2,0.0,10.0,0,not routed,4070.0,73.5,26298,0.2,"trial of c781bfb (slice view input pins limited to 320 ps) from signoff-07 top 4_scan and slice views, 3 threads: no slice input pin over 320 ps at the global-route estimate (454 in signoff-07); also on signoff-07 finished top: clk_dma trim of 40a4a7d (10 swaps, port skew 54.8 to 32.7 ps, clocks pass but for the stale pending row) and flat timing with joined crossing nets (FF hold -20.6 to +6.2 ps; slew 475 pins over at SS)"
 signoff-08,both,top sign-off (SIGNOFF FAIL),12.7,114.7,0.0,6.8,0,0,4002.1,98.0,25546,0.3,"make signoff from an empty build on 40a4a7d with --record: slice SIGNOFF PASS a fifth time (release run passes too), views after 75.7 min; top global route +0.3 ps with BUFx16f stream drivers; routed clean in 7,028 s at 12 threads; routed ECO with clk_dma trim (11 swaps, groups within 17.1 ps), 18 cells added and 47 nets rerouted (3,824 s), 27 stream-wire slew pins left at SS (worst 422.5 ps); GDS after 4 h 54 min; scan shift, four-state, SLVT, outline and bump checks pass; top sign-off: slack, LVS, DRC (512 windows), power, grid pass; electrical open (slew); clocks fail on one TT clock pin (71.3 ps) and the stale port-skew row (skew itself passes); macros fail on the unused abstract master; IR passes (VDD 1.70%, VDDS 1.20%, VSS 1.66%), routing passes; record fails only on its stale pending row after writing the top's figures; top sign-off ended after 6 h 40 min; flat step stopped at the session end"
 top-20,ase_top,9_global_route,1.6,69.2,0.0,10.0,0,not routed,4019.1,73.4,25695,0.1,"clock tree of fea2147 and global route of 9cc483e on signoff-08's top 7_scan_chains.odb and slice views (4, 8 and 2 threads): 2 far registers moved to a nearer leaf, slice abstract master removed, 219 stream wire repeaters, slew pass on the routed estimate (128 pins repaired); fresh routed estimate: 1 top pin over 320 ps (8 on signoff-08's), worst stream load 282.1 ps (383.7); without the slew pass setup -3.0 ps, 2 pins over"
+signoff-09,both,top 9_global_route (failed),,,,,,not routed,,,,,"make signoff from an empty build on 9cc483e: slice SIGNOFF PASS a sixth time (setup +35.5 ps, hold +6.2 ps), views after 68.3 min; the top's global route stopped in its new slew pass (RSZ-0074, a route short of 3 of 34 pins), mended in 60eb88e; make signoff ended after 104 min"
+signoff-09-cont,ase_top,11_finish,10.7,81.9,0.0,8.1,0,0,4099.4,98.0,26575,0.3,"top finished outside make signoff from signoff-09's clock tree database on 60eb88e (its global route from the 8-thread trial; detailed route 88.9 min, routed ECO 90.4 min with 18 nets rerouted): 5 slew pins at SS, worst 375.1 ps, all on scan wires into slices 5 and 6, no stream wire pin; sign-off subset: macros, LVS, grid, placement, equiv and structure pass; flat setup and hold pass in every mode, slew 5 pins; four-state, SLVT, outline and bump checks pass"

@@ -75,3 +75,107 @@ The top's sign-off ran on the missing layout and failed every check that
 reads it. Its ``--record`` wrote the bench figures of the top into the
 clone's ``runs/signoff.csv``, which is not copied here, so the table keeps
 signoff-08's top rows.
+
+4 Continuation from the clock tree database
+===========================================
+
+The top was then taken on from the run's own clock tree database, outside
+``make signoff``, in the same build: the global route database of the trial
+of commit 60eb88e on a copy of it (8 threads, section 3) was copied in,
+and detailed route, routed ECO and finish ran with the scripts of that
+commit at 12 threads, followed by the GDS. ``make`` itself could not take
+the build on, because 60eb88e changes a script that the slice's global
+route shares, and make would have routed the slice again. The top's
+sign-off then ran on a subset of its checks (section 5), since the whole
+run would have ended past the session.
+
+Detailed routing ended with no violation after 88.9 minutes at 12 threads,
+with nothing else of the build beside it (117 minutes in signoff-08).
+
+The routed ECO found 6 slew pins at SS, where signoff-08 had found 49, and
+none of them on a stream wire. All are slice scan inputs behind the view
+pin limit of commit c781bfb, worst ``g_slice[5].u_slice/scan_in[3]`` at
+396.1 ps::
+
+   flow: 10_eco before slow slew violators 6, capacitance violators 0, worst slew 396.1 ps (g_slice[5].u_slice/scan_in[3], limit 320.0)
+   flow: 10_eco before setup -6.2 ps, hold 8.2 ps
+   flow: 10_eco clk_dma trim swaps 5 (L>SL 4 L>R 1)
+   flow: 10_eco after swaps slow slew violators 5, capacitance violators 0, worst slew 386.2 ps (g_slice[5].u_slice/scan_in[3], limit 320.0)
+   flow: 10_eco after swaps setup 10.5 ps, hold 6.5 ps
+   flow: 10_eco cells added 9, resized 0
+   flow: 10_eco cells moved or changed 9, nets rerouted 18
+
+The resizer put 9 buffers on 16 of these nets, and the routed ECO's
+incremental route took 18 nets through five passes of the whole die
+(1,058 violations after the first, none after the fifth). After
+extraction 5 pins at SS were left, all at the scan inputs of slices 5 and
+6 and on one wire buffer of the same wires::
+
+   flow: 10_eco after slow slew violators 5, capacitance violators 0, worst slew 375.1 ps (g_slice[5].u_slice/scan_in[0], limit 320.0)
+   flow: 10_eco after fast slew violators 2, capacitance violators 0, worst slew 343.4 ps (g_slice[5].u_slice/scan_in[0], limit 320.0)
+
+Their wires run from the scan pin buffers on the south edge (y = 1.6 to
+8.6 um) to the south slices' scan inputs on the slices' port edge
+(y = 145.4 um), 137 to 144 um, the same case as the stream wires across
+the north row. Commit 47275d6 gives them repeaters in the south row's
+channels. It has not been run through global route.
+
+.. table:: Table 4.1. Routed ECO of the top, signoff-08 against signoff-09's continuation
+
+   ============================== ============ ============
+   Figure                         signoff-08   signoff-09
+   ============================== ============ ============
+   Slew pins at SS before         49           6
+   Worst slew at SS before        780.9 ps     396.1 ps
+   Slew pins at SS after          27           5
+   Worst slew at SS after         422.5 ps     375.1 ps
+   Stream wire pins after         27           0
+   Setup at SS after              +10.5 ps     +10.7 ps
+   Hold after                     +6.8 ps      +8.1 ps
+   Cells added                    18           9
+   Nets rerouted                  47           18
+   Stage time                     3,824 s      5,425 s
+   Top cells after                25,546       26,575
+   SLVT cells after               86           74
+   ============================== ============ ============
+
+The stage took longer than in signoff-08 because a local CI run shared
+the machine with its incremental route.
+
+5 Checks on the continuation
+============================
+
+Finish took 18 minutes and the GDS followed at 13:04:33. The project's
+checks ran on the finished databases of both levels, and all but flat
+timing passed: SLVT share (top 74 of 26,575 cells, 0.3%), outline and
+channels (widest 9.99 um), the bump feed points, and the four-state reset
+and power cycle on the final netlists (1,182 DMA beats checked, no unknown
+top register or output). Flat timing with the joined crossing nets passed
+setup and hold in every mode at SS and FF and failed slew only::
+
+   flat: pass func SS setup wns 10.7 ps tns 0.0 ps
+   flat: pass func SS hold wns 7.4 ps tns 0.0 ps
+   flat: FAIL func SS slew 5 pins over the limit, worst g_slice[5].u_slice/hold5333/A at 375.25 ps
+   flat: pass func FF hold wns 6.2 ps tns 0.0 ps
+   flat: FAIL func FF slew 2 pins over the limit, worst g_slice[5].u_slice/hold5333/A at 343.53 ps
+
+On signoff-08's levels the same script had read 506 slew pins at SS.
+
+The sign-off command ran on a subset of its checks, without
+``--record``::
+
+   signoff run signoff/ase_top.toml --only parasitics,corners,slack,clocks,electrical,macros,placement,routing,grid,lvs,drc,structure,equiv -j 11 --out build/signoff/ase_top_part
+
+By the time this record was written it had passed equiv, structure,
+placement, grid, macros (the slice LEF comparison that failed in
+signoff-08) and LVS::
+
+   PASS  macros       7 of 7 items passed, 2199 s
+   PASS  lvs          7 of 7 items passed, 2712 s
+
+Its own timer read the same 5 slew pins at SS as the flow's extraction,
+worst ``g_slice[5].u_slice/scan_in[0]`` at 375.1 ps. The verdicts of
+slack, clocks, electrical, corners, parasitics, routing and DRC were not
+in when the session ended. Power, IR drop, the function checks and the
+project's scan shift on the finished top were not run on the
+continuation.

@@ -169,6 +169,14 @@ three north channels, to push the stream wires onto M7, had not converged
 after 21 of 50 overflow passes when it was stopped. The north channels
 hold 3,303 cells, whose pins need the lower layers there.
 
+The routed ECO's incremental route walks the whole die even for a few
+nets. A trial on signoff-08's routed database destroyed the wires of 30
+nets and removed the guides of every other net before ``detailed_route``
+(2 threads, beside signoff-09's detailed route). Only the 30 nets went
+through track assignment, but the first pass still walked the die at the
+rate of a full pass and read 611 violations at 40%, as the routed ECO of
+signoff-08 had. It was stopped after 50 minutes and not taken up.
+
 5 Not checked
 =============
 

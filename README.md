@@ -23,9 +23,15 @@ against 60 ps, and the slice LEF comparison, which met an unused abstract
 master left in the database. The fixes of commits fea2147, 9cc483e and
 60eb88e address each of them (top-20). The next closing run, signoff-09
 (runs/signoff-09.rst), stopped in the top's global route on an error of
-the new slew pass, which commit 60eb88e mends. The four-state benches, the
-scan shift of all 38 top chains and the project's layout checks pass on
-signoff-08's final netlists and databases. Every miss stands in
+the new slew pass, which commit 60eb88e mends. Its top was then finished
+outside `make signoff` from the run's own clock tree database with the
+scripts of 60eb88e (the signoff-09 continuation). There no stream wire is
+left over the slew limit, the slice LEF comparison passes, and the only
+slew pins left at SS are 5 on the scan wires into two south slices (worst
+375.1 ps by the flow's extraction), which commit 47275d6 addresses but
+which has not been run. The four-state benches on the final netlists, the
+project's layout checks and flat timing's setup and hold pass on that
+continuation; the top's whole sign-off run was not made on it. Every miss stands in
 `signoff/pending` and in the list below. The RTL is frozen at commit
 7fc9488.
 
@@ -54,7 +60,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage-01 | bda38df |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the release run passes too (29 checks) | signoff-04 to signoff-08 | 2b167ce, e6ad461, 810d32b, 0c9f796, 40a4a7d |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the release run passes too (29 checks) | signoff-04 to signoff-09 | 2b167ce, e6ad461, 810d32b, 0c9f796, 40a4a7d, 9cc483e |
 | Slice setup slack, SS, extracted | 0 ps | +35.5 ps | signoff-07 | 0c9f796 |
 | Slice hold slack, FF, extracted | 0 ps | +6.2 ps | signoff-07 | 0c9f796 |
 | Slice slew | at most 320 ps | every slew item passes | signoff-07 | 0c9f796 |
@@ -62,60 +68,60 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Slice static IR drop | at most 0.4% | passes | signoff-07 | 0c9f796 |
 | Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-07 | 0c9f796 |
 | Slice cells | 46,000 limit | 31,543 | signoff-07 | 0c9f796 |
-| SLVT share | at most 28% of cells | slice 0.5%, top 0.3% (86 of 25,546) | signoff-08 | 40a4a7d |
+| SLVT share | at most 28% of cells | slice 0.5%, top 0.3% (74 of 26,575) | signoff-09 continuation | 60eb88e |
 | Top setup slack, SS, extracted | 0 ps | +12.7 ps, passes in every mode | signoff-08 | 40a4a7d |
 | Top hold slack, SS and FF, extracted | 0 ps | +6.8 ps, passes in every mode | signoff-08 | 40a4a7d |
-| Top slew | at most 320 ps | 27 pins over at SS, worst 422.5 ps (24 at TT and FF); 1 pin, 334.7 ps, on signoff-07's top finished outside make signoff | signoff-08; signoff-07 finished on 293a5d4 | 40a4a7d; 0c9f796, 293a5d4 |
+| Top slew | at most 320 ps | flow extraction: 5 pins over at SS, worst 375.1 ps, all on the scan wires into slices 5 and 6, none on a stream wire; signoff-08: 27 pins, worst 422.5 ps, all on stream wires | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
 | Top clock-pin slew at TT | at most 60 ps | 1 of 4,775 pins over, 71.3 ps at slice 0's `resp_credit` flop (55.0 ps worst on signoff-07's finished top, top-19) | signoff-08 | 40a4a7d |
 | Top port register skew | at most 50 ps from the mean | passes at every corner with the routed ECO's `clk_dma` trim (54.8 ps at SS without it, signoff-07) | signoff-08 | 40a4a7d |
-| Top own cells | 28,000 limit | 25,546 | signoff-08 | 40a4a7d |
-| Top router markers | 0 | 0, detailed route 1 h 57 min at 12 threads, routed ECO 47 nets | signoff-08 | 40a4a7d |
+| Top own cells | 28,000 limit | 26,575, with 408 stream wire repeaters | signoff-09 continuation | 60eb88e |
+| Top router markers | 0 | 0, detailed route 88.9 min at 12 threads, routed ECO 18 nets | signoff-09 continuation | 60eb88e |
 | Top static IR drop | at most 2.0% | VDD 1.70%, VDDS 1.20%, VSS 1.66% (the command's ir check passes) | signoff-08 | 40a4a7d |
 | Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-08 | 40a4a7d |
 | Top outline | at most 255,600 um2 | 252,006 um2 (the goal passes) | signoff-08 | 40a4a7d |
 | Top channels | at most 12 um | every channel passes (9.99 um widest in signoff-03) | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
 | Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-08 | b482705, 40a4a7d |
-| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup and hold pass in every mode (func: setup +12.7 ps, hold +12.6 ps at SS and +6.2 ps at FF); slew 506 pins over 320 ps at SS (worst 940.9 ps) behind slice input pins | signoff-08's levels, joined flat timing run outside make signoff | 40a4a7d, scripts of 0036b92 |
-| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-08 | 40a4a7d |
-| Whole build from an empty checkout | within 6 hours | not met: slice views after 75.7 min, top GDS after 4 h 54 min, top sign-off ended after 6 h 40 min, flat timing after it | signoff-08 | 40a4a7d |
+| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup and hold pass in every mode (func: setup +10.7 ps, hold +7.4 ps at SS and +6.2 ps at FF); slew 5 pins over 320 ps at SS (worst 375.25 ps) on the slice scan input wires (506 pins in signoff-08) | signoff-09 continuation | 60eb88e |
+| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
+| Whole build from an empty checkout | within 6 hours | not met: signoff-09 had the slice views after 68.3 min and stopped in the top's global route; its continuation (detailed route 88.9 min, routed ECO 90.4 min, finish 18 min) puts a whole build at about 6 h 40 min, or about 5 h 15 min with no rerouting ECO | signoff-09 | 9cc483e, 60eb88e |
 
 ## Open misses
 
-- Top slew: 27 pins over the limit at SS on signoff-08's finished top
-  (24 at TT and FF), worst `output1619/A` at 422.5 ps, all at the far
-  ends of 16 stream wires between the stream pin buffers and the spine.
-  Behind their BUFx16f drivers the wires' own resistance sets the slew:
-  14 of them ran 145 to 158 um on M3 or M5 in the middle channel, and one
-  of 190 um mostly on M7 read 322.9 ps (top-20). Commit 9cc483e puts a
-  repeater half way along each stream wire longer than 100 um and repairs
-  slew once more on the routed estimate at global route. On signoff-08's
-  databases it placed 219 repeaters and left one top pin over 320 ps on a
-  fresh routed estimate, against eight (top-20). Not yet routed.
+- Top slew: on signoff-08's finished top 27 pins at SS were over the
+  limit (worst `output1619/A` at 422.5 ps), all at the far ends of 16
+  stream wires whose own resistance sets the slew (top-20). Commits
+  9cc483e and 60eb88e put a repeater half way along each long stream wire
+  and repair slew once more on the routed estimate at global route. On the
+  signoff-09 continuation no stream wire pin is over the limit, and the
+  flow's extraction reads 5 pins at SS (2 at FF), worst
+  `g_slice[5].u_slice/scan_in[0]` at 375.1 ps, all on the 137 to 144 um
+  wires from the south-edge scan pin buffers to the scan inputs of slices
+  5 and 6. Commit 47275d6 gives those wires repeaters too; it has not been
+  run.
 - Top clock-pin slew: one of 4,775 clock pins at 71.3 ps at TT against
-  60 ps, slice 0's `resp_credit` flop, which the tree builder had hung on
-  a leaf buffer 80.1 um away (signoff-08). Commit fea2147 moves every
-  register more than 40 um from its leaf buffer to the nearest leaf of its
-  tree; on signoff-08's databases it moved two (top-20). Not yet routed.
-- Slice LEF comparison at the top: the finished database held the
-  placement abstract's `ase_slice` master, which no instance uses after
-  the clock tree stage, beside the routed view's, and the sign-off command
-  read 12 differences from the routed LEF (signoff-08). Commit fea2147
-  removes that master and its library in the clock tree stage.
+  60 ps on signoff-08's top, slice 0's `resp_credit` flop, which the tree
+  builder had hung on a leaf buffer 80.1 um away. Commit fea2147 moves
+  every register more than 40 um from its leaf buffer to the nearest leaf
+  of its tree (one moved in signoff-09).
+- Slice LEF comparison at the top: signoff-08's database held the
+  placement abstract's `ase_slice` master beside the routed view's.
+  Commit fea2147 removes it, and the sign-off command's macros check
+  passes on the signoff-09 continuation.
 - `runs/signoff.csv` has the top's rows from signoff-08 (setup slack
-  +12.7 ps, hold +6.8 ps, 171.3 mW). Its flat timing step runs the
-  scripts of its commit, which leave out the crossing wires; the joined
-  flat figures above come from the scripts of commit 0036b92 run on its
-  levels outside `make signoff`.
-- The whole build does not meet 6 hours. In signoff-08 the slice's views
-  were ready after 75.7 minutes, the top was routed after 3 hours 33
-  minutes, and its routed ECO took 64 minutes, most of it a whole-die
-  incremental route of 47 nets (eco-route-01). The top's GDS followed
-  after 4 hours 54 minutes and its sign-off ended after 6 hours 40
-  minutes. Flat timing runs beside the top's sign-off from commit d8c0fa6
-  on, and signoff-08's own flat step was stopped at the session's end.
+  +12.7 ps, hold +6.8 ps, 171.3 mW). The signoff-09 continuation's
+  sign-off ran a subset of the checks and wrote no rows.
+- The whole build does not meet 6 hours. signoff-09 had the slice's views
+  after 68.3 minutes (75.7 in signoff-08). On its continuation the top's
+  detailed route took 88.9 minutes at 12 threads and the routed ECO 90.4
+  minutes, most of it five passes of the incremental route over the whole
+  die for 18 nets, beside a CI run. A whole build would then end the top's
+  sign-off after about 6 hours 40 minutes, or about 5 hours 15 minutes
+  with no net left for the routed ECO to route (signoff-08's sign-off
+  time). The top's detailed route and ECO take 14 threads from commit
+  ce241a4, which has not been run.
 - Release: the slice's `signoff run --release` passes (signoff-08). The
-  top's release run has not been made, since the top is not signed off,
-  and no `v1.0` tag is set.
+  top's release run waits for a closing run that finishes the top, and no
+  `v1.0` tag is set.
 - Top hold cells: 2,961 after the clock tree stage (signoff-07), mostly on the DMA and
   scan inputs, whose budgets take the full 5% OCV on about 650 ps of clock
   latency at both ends of the path.
@@ -126,9 +132,10 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   them (top-19). Neither level's sign-off sees these, because the slice's
   timing views carried no pin limit and the slice's own constraints drive
   each input with a BUFx2. Commit c781bfb gives every view pin the kit's
-  320 ps limit. Its trial took the top through global route with no slice
-  pin over the limit at the estimate (top-19); no routed top has it yet.
-  Flat timing now joins the two halves of every net that crosses into a
+  320 ps limit. On the signoff-09 continuation, the first routed top with
+  it, the slice pins over the limit are down to the 5 scan inputs above,
+  and flat timing reads 5 pins at SS behind them (506 on signoff-08's
+  levels). Flat timing now joins the two halves of every net that crosses into a
   slice (commit 0036b92). Before, it left out that wire and read hold
   misses that were not there (-20.6 ps at FF on signoff-07's levels).
 - Icarus 13 does not compile the RTL source itself, so the RTL four-state
