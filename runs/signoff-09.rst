@@ -168,14 +168,19 @@ The sign-off command ran on a subset of its checks, without
 
 By the time this record was written it had passed equiv, structure,
 placement, grid, macros (the slice LEF comparison that failed in
-signoff-08) and LVS::
+signoff-08), LVS, DRC (the command's 512 windows), parasitics, corners and
+slack in every mode at every corner, and failed electrical on the scan
+wires alone::
 
    PASS  macros       7 of 7 items passed, 2199 s
    PASS  lvs          7 of 7 items passed, 2712 s
+   PASS  drc          3 of 3 items passed, 3232 s
+   FAIL  electrical   8 of 15 items passed, 3306 s
+           fail slew/func/SS: 5 pins over; worst g_slice[5].u_slice/scan_in[0] 0.3751 ns (at most 0.32), wire12732/A 0.3466 ns (at most 0.32)
+           fail slew/func/TT: 4 pins over; worst g_slice[5].u_slice/scan_in[0] 0.3544 ns (at most 0.32), wire12732/A 0.3429 ns (at most 0.32)
+   PASS  slack        35 of 35 items passed, 3307 s
+   PASS  corners      14 of 14 items passed, 3307 s
 
-Its own timer read the same 5 slew pins at SS as the flow's extraction,
-worst ``g_slice[5].u_slice/scan_in[0]`` at 375.1 ps. The verdicts of
-slack, clocks, electrical, corners, parasitics, routing and DRC were not
-in when the session ended. Power, IR drop, the function checks and the
-project's scan shift on the finished top were not run on the
-continuation.
+The verdicts of clocks and routing were not in when the session ended.
+Power, IR drop, the function checks and the project's scan shift on the
+finished top were not run on the continuation.

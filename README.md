@@ -31,7 +31,10 @@ slew pins left at SS are 5 on the scan wires into two south slices (worst
 375.1 ps by the flow's extraction), which commit 47275d6 addresses but
 which has not been run. The four-state benches on the final netlists, the
 project's layout checks and flat timing's setup and hold pass on that
-continuation; the top's whole sign-off run was not made on it. Every miss stands in
+continuation, and of the sign-off command's checks that ran on it
+(slack in every mode at every corner, DRC, LVS, macros, grid, placement,
+parasitics, corners, equivalence and structure) only electrical fails, on
+those 5 scan wire pins; the top's whole sign-off run was not made on it. Every miss stands in
 `signoff/pending` and in the list below. The RTL is frozen at commit
 7fc9488.
 
@@ -69,15 +72,15 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-07 | 0c9f796 |
 | Slice cells | 46,000 limit | 31,543 | signoff-07 | 0c9f796 |
 | SLVT share | at most 28% of cells | slice 0.5%, top 0.3% (74 of 26,575) | signoff-09 continuation | 60eb88e |
-| Top setup slack, SS, extracted | 0 ps | +12.7 ps, passes in every mode | signoff-08 | 40a4a7d |
-| Top hold slack, SS and FF, extracted | 0 ps | +6.8 ps, passes in every mode | signoff-08 | 40a4a7d |
+| Top setup slack, SS, extracted | 0 ps | passes in every mode at every corner (slack 35 of 35); +12.7 ps in signoff-08 | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
+| Top hold slack, SS and FF, extracted | 0 ps | passes in every mode at every corner (slack 35 of 35); +6.8 ps in signoff-08 | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
 | Top slew | at most 320 ps | flow extraction: 5 pins over at SS, worst 375.1 ps, all on the scan wires into slices 5 and 6, none on a stream wire; signoff-08: 27 pins, worst 422.5 ps, all on stream wires | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
 | Top clock-pin slew at TT | at most 60 ps | 1 of 4,775 pins over, 71.3 ps at slice 0's `resp_credit` flop (55.0 ps worst on signoff-07's finished top, top-19) | signoff-08 | 40a4a7d |
 | Top port register skew | at most 50 ps from the mean | passes at every corner with the routed ECO's `clk_dma` trim (54.8 ps at SS without it, signoff-07) | signoff-08 | 40a4a7d |
 | Top own cells | 28,000 limit | 26,575, with 408 stream wire repeaters | signoff-09 continuation | 60eb88e |
 | Top router markers | 0 | 0, detailed route 88.9 min at 12 threads, routed ECO 18 nets | signoff-09 continuation | 60eb88e |
 | Top static IR drop | at most 2.0% | VDD 1.70%, VDDS 1.20%, VSS 1.66% (the command's ir check passes) | signoff-08 | 40a4a7d |
-| Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-08 | 40a4a7d |
+| Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
 | Top outline | at most 255,600 um2 | 252,006 um2 (the goal passes) | signoff-08 | 40a4a7d |
 | Top channels | at most 12 um | every channel passes (9.99 um widest in signoff-03) | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
 | Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-08 | b482705, 40a4a7d |
