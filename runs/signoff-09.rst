@@ -184,3 +184,8 @@ wires alone::
 The verdicts of clocks and routing were not in when the session ended.
 Power, IR drop, the function checks and the project's scan shift on the
 finished top were not run on the continuation.
+
+The finished top of the continuation is in ``runs/ase_top_signoff09.png``
+(``flow/layout_image.py`` on its ``11_finish.def``). The stream wire
+repeaters stand in the middle channel between the north slices, above
+the spine's ingress and dispatch logic.

@@ -40,7 +40,9 @@ those 5 scan wire pins; the top's whole sign-off run was not made on it. Every m
 
 ![Finished top level of the closing run signoff-08 (commit 40a4a7d), from an empty build](runs/ase_top_routed.png)
 
-The middle of the spine at a larger scale, from the same database, is in
+The top of the signoff-09 continuation (commit 60eb88e), with the stream wire
+repeaters in the middle channel, is in `runs/ase_top_signoff09.png`.
+The middle of the spine at a larger scale, from signoff-08's database, is in
 `runs/ase_top_spine.png`. The response buffers west and east of the
 middle start the register paths into the local queue that global route
 closes only with its repair passes (signoff-07, signoff-08).
@@ -177,7 +179,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   slice's port edge, and pass the floorplan and scan check (top-09). Scan
   chains are stitched at both levels and shift through every chain in
   simulation (scan-01).
-- The slice is signed off (signoff-04 to signoff-08), and its release run passes (signoff-08).
+- The slice is signed off (signoff-04 to signoff-09), and its release run passes (signoff-08).
 - `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
   SPEF and every mode's SDC of both levels, last from the finished
   databases of signoff-08, built from empty.
