@@ -1157,6 +1157,18 @@ straight way over a slice. On signoff-08's clock tree database the step
 placed 219 repeaters, all in the middle channel, and the worst stream load
 on a fresh routed estimate fell from 383.7 to 317.0 ps (top-20).
 
+The scan inputs and outputs on the south edge cross the south slice row in
+the same way. With the stream wire repeaters in place, the routed ECO of
+signoff-09's continuation left 5 pins over the limit at SS, all on the 137
+to 144 um wires from the south scan pin buffers to the scan inputs of
+slices 5 and 6 (worst 375.1 ps). The scan port wires therefore take the
+same rule, with each repeater half way up the slice row nearest to the
+wire's pin buffer. On signoff-09's clock tree database global route then
+placed 458 repeaters (408 on stream wires, 50 on scan wires) and ended
+with setup +2.6 ps, hold +10.0 ps and no overflow, and a fresh routed
+estimate read no pin over 320 ps (worst 295.1 ps, no slice pin over
+226 ps).
+
 6.8 Repair after routing
 ------------------------
 

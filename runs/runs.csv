@@ -54,3 +54,4 @@ signoff-08,both,top sign-off (SIGNOFF FAIL),12.7,114.7,0.0,6.8,0,0,4002.1,98.0,2
 top-20,ase_top,9_global_route,1.6,69.2,0.0,10.0,0,not routed,4019.1,73.4,25695,0.1,"clock tree of fea2147 and global route of 9cc483e on signoff-08's top 7_scan_chains.odb and slice views (4, 8 and 2 threads): 2 far registers moved to a nearer leaf, slice abstract master removed, 219 stream wire repeaters, slew pass on the routed estimate (128 pins repaired); fresh routed estimate: 1 top pin over 320 ps (8 on signoff-08's), worst stream load 282.1 ps (383.7); without the slew pass setup -3.0 ps, 2 pins over"
 signoff-09,both,top 9_global_route (failed),,,,,,not routed,,,,,"make signoff from an empty build on 9cc483e: slice SIGNOFF PASS a sixth time (setup +35.5 ps, hold +6.2 ps), views after 68.3 min; the top's global route stopped in its new slew pass (RSZ-0074, a route short of 3 of 34 pins), mended in 60eb88e; make signoff ended after 104 min"
 signoff-09-cont,ase_top,11_finish,10.7,81.9,0.0,8.1,0,0,4099.4,98.0,26575,0.3,"top finished outside make signoff from signoff-09's clock tree database on 60eb88e (its global route from the 8-thread trial; detailed route 88.9 min, routed ECO 90.4 min with 18 nets rerouted): 5 slew pins at SS, worst 375.1 ps, all on scan wires into slices 5 and 6, no stream wire pin; sign-off subset: macros, LVS, grid, placement, equiv and structure pass; flat setup and hold pass in every mode, slew 5 pins; four-state, SLVT, outline and bump checks pass"
+top-21,ase_top,9_global_route,2.6,27.8,0.0,10.0,0,not routed,4100.9,73.5,26602,0.3,"global route of 47275d6 on signoff-09's clock tree database and slice views (8 threads): 458 repeaters (408 on stream wires, 50 on scan wires), overflow 0; fresh routed estimate: no pin over 320 ps (worst 295.1 ps), no slice pin over 226 ps; on the finished top of signoff-09's continuation, the worst clock pin slew at TT on the flow's extraction is 42.4 ps"
