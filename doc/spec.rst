@@ -1161,13 +1161,19 @@ The scan inputs and outputs on the south edge cross the south slice row in
 the same way. With the stream wire repeaters in place, the routed ECO of
 signoff-09's continuation left 5 pins over the limit at SS, all on the 137
 to 144 um wires from the south scan pin buffers to the scan inputs of
-slices 5 and 6 (worst 375.1 ps). The scan port wires therefore take the
-same rule, with each repeater half way up the slice row nearest to the
-wire's pin buffer. On signoff-09's clock tree database global route then
-placed 458 repeaters (408 on stream wires, 50 on scan wires) and ended
-with setup +2.6 ps, hold +10.0 ps and no overflow, and a fresh routed
-estimate read no pin over 320 ps (worst 295.1 ps, no slice pin over
-226 ps).
+slices 5 and 6 (worst 375.1 ps). These wires run on M3 in the channel
+beside the slice and on M4 along its port edge to the pin. The scan port
+wires therefore take the same rule, with each repeater half way up the
+slice row nearest to the wire's pin buffer. A slice pin's place is that of
+the pin itself, because the slice's origin is its south-west corner, 136 um
+from its scan inputs, and a wire measured to the origin looks short. In
+signoff-10, whose global route measured to the origin, the wires into
+slices 5 and 6 got no repeater, and 6 pins at SS were over the limit
+before the routed ECO (worst ``g_slice[5].u_slice/scan_in[2]`` at
+404.4 ps). Measured to the pins, global route on signoff-10's clock tree
+database placed 470 repeaters (458 in signoff-10), among them one on each
+scan input wire of slices 5, 6 and 7, and ended with setup +1.7 ps, hold
++10.0 ps and no overflow (top-22).
 
 6.8 Repair after routing
 ------------------------

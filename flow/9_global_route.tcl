@@ -276,6 +276,11 @@ if {$level eq "ase_top"} {
     set span 0
     foreach load $loads {
       lassign [[$load getInst] getLocation] x y
+
+      # A slice's origin is its south-west corner, far from its pins.
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lassign [$load getAvgXY] found x y
+      }
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance > $span} {
         set span  $distance

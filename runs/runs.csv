@@ -55,3 +55,4 @@ top-20,ase_top,9_global_route,1.6,69.2,0.0,10.0,0,not routed,4019.1,73.4,25695,0
 signoff-09,both,top 9_global_route (failed),,,,,,not routed,,,,,"make signoff from an empty build on 9cc483e: slice SIGNOFF PASS a sixth time (setup +35.5 ps, hold +6.2 ps), views after 68.3 min; the top's global route stopped in its new slew pass (RSZ-0074, a route short of 3 of 34 pins), mended in 60eb88e; make signoff ended after 104 min"
 signoff-09-cont,ase_top,11_finish,10.7,81.9,0.0,8.1,0,0,4099.4,98.0,26575,0.3,"top finished outside make signoff from signoff-09's clock tree database on 60eb88e (its global route from the 8-thread trial; detailed route 88.9 min, routed ECO 90.4 min with 18 nets rerouted): 5 slew pins at SS, worst 375.1 ps, all on scan wires into slices 5 and 6, no stream wire pin; sign-off subset: macros, LVS, grid, placement, equiv and structure pass; flat setup and hold pass in every mode, slew 5 pins; four-state, SLVT, outline and bump checks pass"
 top-21,ase_top,9_global_route,2.6,27.8,0.0,10.0,0,not routed,4100.9,73.5,26602,0.3,"global route of 47275d6 on signoff-09's clock tree database and slice views (8 threads): 458 repeaters (408 on stream wires, 50 on scan wires), overflow 0; fresh routed estimate: no pin over 320 ps (worst 295.1 ps), no slice pin over 226 ps; on the finished top of signoff-09's continuation, the worst clock pin slew at TT on the flow's extraction is 42.4 ps"
+top-22,ase_top,9_global_route,1.7,1.5,0.0,10.0,0,not routed,4099.2,73.5,26597,0.1,"global route with slice loads measured at their pins on signoff-10's clock tree database and slice views (8 threads, niced beside signoff-10): 470 repeaters (458 in signoff-10), every scan input wire of slices 5, 6 and 7 has one; top-21 had measured these wires to the slice origin and placed none on them, which its fresh routed estimate (no slice pin over 226 ps) did not show"
