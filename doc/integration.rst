@@ -54,18 +54,12 @@ clock latency, which the views stage writes beside each Liberty view
 (``ase_slice_<view>.latency``), is not part of the hand-off. Its figures
 are given in section 3.2.
 
-The current views are those of signoff-08 (commit 40a4a7d), written by
+The current views are those of signoff-10 (commit 243348a), written by
 ``make handoff`` from that run's finished databases of both levels, an
 empty build of the whole design. The slice's files are those that the top
-was built and signed off on. The earlier views of handoff-01 paired the
-slice of slice-14 with the top of signoff-03.
-
-The slice's timing views of signoff-08 carry no slew limit on their input
-pins, so a top timed on them is not checked for slew at the slice pins,
-and 474 of the 1,016 slice input pins of signoff-07's finished top were
-over 320 ps at SS (top-19). Commit c781bfb gives every input pin of each
-view that the flow writes, the hand-off views among them, the kit's
-320 ps limit. No hand-off view has been written with it yet.
+was built and signed off on. Every input pin of the slice's timing views
+carries the kit's 320 ps slew limit (commit c781bfb), so a top timed on
+them is checked for slew at the slice pins.
 
 The modes are ``func``, ``sleep`` and ``shift`` at the top and ``func`` and
 ``shift`` at the slice (design specification, Table 2.2). Read back into
@@ -523,86 +517,39 @@ records no figure for it.
 10 Open items
 =============
 
-The block is not signed off. signoff-08 (commit 40a4a7d) is the first
-``make signoff`` from an empty build that finished the top, with its GDS
-after 4 h 54 min. Its sign-off run of the top passed setup and hold in
-every mode at every corner, LVS, DRC in the command's 512 windows, power,
-the power grid, routing, static IR drop (VDD 1.70%, VDDS 1.20%, VSS
-1.66%), placement, the ``clk_dma`` port register skew and the design,
-function and constraint checks, and the four-state benches and
-the scan shift pass on its final netlists (signoff-08). The following
-items are open, each with its best figure and the run that measured it:
+The block is not signed off. signoff-10 (commit 243348a) is the latest
+``make signoff`` from an empty build. It wrote the top's GDS after
+4 h 44 min, and the top's sign-off ended in SIGNOFF FAIL with 28 checks passed and electrical failed on
+slew. It passed setup and hold in every mode at every corner, the clock
+pin slew and the port register skew, LVS, DRC in the command's 512
+windows, power (171.6 mW), static IR drop (VDD 1.72%, VDDS 1.20%, VSS
+1.59%), the power grid, routing, placement, the slice LEF comparison and
+the design, function and constraint checks, and the four-state benches
+and the scan shift pass on its final netlists (signoff-10).
+The following items are open, each with its best figure and the run that
+measured it:
 
-- Slew at the top is over the 320 ps limit on 27 pins at SS and 24 at TT
-  and FF, worst ``output1619/A`` at 422.5 ps at SS, all at the far ends of
-  stream wires between the stream pin buffers and the spine (signoff-08).
-  Their drivers are the BUFx16f of commit 33fb029, and the routed ECO's
-  resizer left them, for a cause not yet found. On signoff-07's top, with
-  smaller drivers, one pin was left at 334.7 ps (signoff-07).
-- One clock pin is over the 60 ps limit at TT, the ``resp_credit`` flop of
-  slice 0's response buffer at 71.3 ps (signoff-08).
-- The sign-off command reads 12 differences between the slice's LEF and
-  the LEF the top was made with, because the top's database keeps the
-  placement abstract's ``ase_slice`` master, which no instance uses after
-  the clock tree stage, beside the routed view's (signoff-08).
-- Slew at the slice input pins is over 320 ps at SS on 474 of the 1,016
-  slice input pins of signoff-07's finished top, and on 454 at its global
-  route, worst 1,013.8 ps there (top-19). Neither level's sign-off saw
-  them, because the slice's timing views carried no slew limit on their
-  pins, so the top's repair and its electrical check had no limit there.
-  Flat timing with joined crossing nets reads 475 pins over the limit at
-  SS, worst 903.4 ps at ``g_slice[7].u_slice/hold5105/A``, the first cell
-  inside a slice behind a dispatch pin (top-19). Commit c781bfb gives every
-  input pin of the views the kit's 320 ps limit. The trial top-19, which
-  stopped at global route, had no slice input pin over it (worst
-  223.5 ps), and no routed top has the limits yet.
-- Flat timing of signoff-07's finished levels, with the two halves of each
-  of the 804 crossing nets joined into one net (commit 0036b92), passes
-  setup and hold in every mode at SS and FF, and fails on slew (top-19).
-  Table 10.1 gives its figures.
+- Slew is over the 320 ps limit on 2 pins at SS and 1 at FF, worst
+  ``g_slice[5].u_slice/scan_in[0]`` at 375.1 ps by the flow's extraction,
+  both at scan inputs of slice 5 (signoff-10). Their wires run 144 um from
+  the scan pin buffers on the south edge and had no repeater. Commit
+  29e1f18 gives every scan input wire of slices 5, 6 and 7 a repeater at
+  global route (top-22). No routed top has it yet.
+- Flat timing of signoff-10's levels passes setup and hold in every mode
+  at SS and FF (func setup +10.5 ps and hold +12.4 ps at SS, hold +6.2 ps
+  at FF), and reads the same 2 slew pins at SS, worst 375.22 ps
+  (signoff-10).
 - The whole build has not met the specification's 6 hours. In
-  signoff-08 the slice's views were ready after 75.7 minutes, the top was
-  routed after 3 h 33 min and its GDS written after 4 h 54 min, and the
-  top's sign-off ended after 6 h 40 min (signoff-08).
-- DRC ran on 512 of the die's 2,556 windows, and the other 2,044 windows
-  are unchecked (signoff-08).
-- For signoff-07's top, no ``clk_core`` arrival at the stream port
-  registers and no arrival at TT or FF is recorded (section 3.2).
-
-Table 10.1 gives the flat timing of both levels of signoff-07 with joined
-crossing nets. With the halves apart, flat timing read hold at FF at
--20.6 ps in ``func`` and ``shift``, from ``scan_in[19]`` into the first
-flop of a slice chain, because the loads inside a slice saw their driver
-with no wire (top-19).
-
-.. table:: Table 10.1. Flat timing of signoff-07's finished levels with joined crossing nets, top-19
-
-   ============ ============== ==========================
-   Mode         Check          Worst
-   ============ ============== ==========================
-   func, SS     setup, hold    +7.2 ps, +2.4 ps
-   func, FF     hold           +6.2 ps
-   sleep, SS    setup, hold    +7.2 ps, +2.4 ps
-   sleep, FF    hold           +6.8 ps
-   shift, SS    setup, hold    +239.3 ps, +2.4 ps
-   shift, FF    hold           +6.2 ps
-   every mode   slew, SS       475 pins over 320 ps
-   every mode   slew, FF       339 pins over 320 ps
-   ============ ============== ==========================
-
-The current flow adds to signoff-07's top the stream wire drivers of
-commit 33fb029, the ``clk_dma`` trim of commit 40a4a7d and the view pin
-limits of commit c781bfb, and its flat timing joins the crossing nets
-(commit 0036b92). No top with all of them has been routed or signed off.
+  signoff-10 the slice's views were ready after 81.1 minutes, the top's
+  GDS was written after 4 h 44 min, and the top's sign-off ended after
+  6 h 28 min (signoff-10).
+- DRC ran on 512 of the die's 2,556 windows, and the other windows are
+  unchecked (signoff-10).
+- No ``clk_core`` arrival at the stream port registers of a finished top,
+  and no arrival at TT or FF, is recorded (section 3.2).
 
 The mutant of the sequencer's slice reset term is killed only by the
 testbench's scan_reset run, which applies a core reset of one cycle with
 ``scan_en`` at 1 and runs on the RTL alone. The design's own bench runs do
 not kill it, because no core reset of the minimum length shows it
 (mutant-01).
-
-The hand-off views of handoff-01 were built from the finished databases of
-slice-14 and of signoff-03. The finished tops of top-16 and signoff-07
-have not been handed off, so no hand-off view carries the new grid, the
-clock distribution of top-12 and later tops or the view pin limits of
-commit c781bfb. DRC and LVS have not run on the top GDS of handoff-01.

@@ -590,7 +590,10 @@ signoff-07 the top held 2,961 hold cells after the clock tree stage,
 25,578 cells at global route and 25,628 after the routed ECO, which
 leaves 2,372 cells, 8.5% of the limit. The slice views' pin slew limit
 (section 6.3) costs about 720 cells more, 26,298 at global route in the
-trial top-19.
+trial top-19. The 458 stream and scan wire repeaters of section 6.7 are
+among the 26,615 cells that signoff-10's top held at global route. After
+the routed ECO it held 26,625, which leaves 1,375 cells, 4.9% of the
+limit.
 
 The operation and response streams enter at the north edge over the two
 middle columns and run on M7 over the north slices, which route only up to

@@ -10,42 +10,26 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
 **Not signed off.** The slice is signed off: SIGNOFF PASS from an empty
-build in signoff-04 (commit 2b167ce), reproduced in signoff-05 to
-signoff-09, and its release run passes (signoff-08, commit 40a4a7d). The
-top is not. The last closing run that finished the top, signoff-08
-(runs/signoff-08.rst, commit 40a4a7d), ended in SIGNOFF FAIL with 26
-checks passed: setup and hold in every mode at every corner, static IR
-drop, LVS, DRC in the command's 512 of 2,556 windows, power, the power
-grid, routing, placement, the port register skew and the constraint and
-design checks. It failed 27 slew pins at SS at the far ends of stream
-wires (worst 422.5 ps against 320 ps), one clock pin at 71.3 ps at TT
-against 60 ps, and the slice LEF comparison, which met an unused abstract
-master left in the database. The fixes of commits fea2147, 9cc483e and
-60eb88e address each of them (top-20). The next closing run, signoff-09
-(runs/signoff-09.rst), stopped in the top's global route on an error of
-the new slew pass, which commit 60eb88e mends. Its top was then finished
-outside `make signoff` from the run's own clock tree database with the
-scripts of 60eb88e (the signoff-09 continuation). There no stream wire is
-left over the slew limit, the slice LEF comparison passes, and the only
-slew pins left at SS are 5 on the scan wires into two south slices (worst
-375.1 ps by the flow's extraction), which commit 47275d6 addresses but
-which has not been run. The four-state benches on the final netlists, the
-project's layout checks and flat timing's setup and hold pass on that
-continuation, and of the sign-off command's checks that ran on it
-(slack in every mode at every corner, DRC, LVS, macros, grid, placement,
-parasitics, corners, equivalence and structure) only electrical fails, on
-those 5 scan wire pins; the top's whole sign-off run was not made on it. Every miss stands in
-`signoff/pending` and in the list below. The RTL is frozen at commit
+build in every closing run from signoff-04 (commit 2b167ce) to signoff-10
+(commit 243348a), and its release run passes on signoff-10's build. The
+top is not. The closing run signoff-10 (`runs/signoff-10.rst`), a
+`make signoff` from a clean clone with an empty build, finished the top's
+GDS after 4 h 44 min, and the top's sign-off ended in SIGNOFF FAIL with 28 checks passed and one failed, electrical, on slew. The
+only slew pins left are 2 at SS on the scan input wires of slice 5 (worst
+`g_slice[5].u_slice/scan_in[0]` at 375.1 ps by the flow's extraction).
+Global route had put no repeater on them, because it measured each wire
+to the slice's origin instead of to its pin. Commit 29e1f18 measures to
+the pin, and its global route puts a repeater on every scan input wire of
+slices 5, 6 and 7 (top-22), but it has not been routed. Every miss stands
+in `signoff/pending` and in the list below. The RTL is frozen at commit
 7fc9488.
 
-![Finished top level of the closing run signoff-08 (commit 40a4a7d), from an empty build](runs/ase_top_routed.png)
+![Finished top level of the closing run signoff-10 (commit 243348a), from an empty build](runs/ase_top_routed.png)
 
-The top of the signoff-09 continuation (commit 60eb88e), with the stream wire
-repeaters in the middle channel, is in `runs/ase_top_signoff09.png`.
-The middle of the spine at a larger scale, from signoff-08's database, is in
-`runs/ase_top_spine.png`. The response buffers west and east of the
-middle start the register paths into the local queue that global route
-closes only with its repair passes (signoff-07, signoff-08).
+The middle of the spine at a larger scale, from the same database, is in
+`runs/ase_top_spine.png`, and the finished slice in
+`runs/ase_slice_routed.png`. The stream and scan wire repeaters stand in
+the channels between the slice columns, half way up each slice row.
 
 ## Targets and results
 
@@ -65,7 +49,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage-01 | bda38df |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the release run passes too (29 checks) | signoff-04 to signoff-09 | 2b167ce, e6ad461, 810d32b, 0c9f796, 40a4a7d, 9cc483e |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the release run passes on signoff-10's build (29 checks) | signoff-04 to signoff-10 | 2b167ce, e6ad461, 810d32b, 0c9f796, 40a4a7d, 9cc483e, 243348a |
 | Slice setup slack, SS, extracted | 0 ps | +35.5 ps | signoff-07 | 0c9f796 |
 | Slice hold slack, FF, extracted | 0 ps | +6.2 ps | signoff-07 | 0c9f796 |
 | Slice slew | at most 320 ps | every slew item passes | signoff-07 | 0c9f796 |
@@ -73,59 +57,46 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Slice static IR drop | at most 0.4% | passes | signoff-07 | 0c9f796 |
 | Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-07 | 0c9f796 |
 | Slice cells | 46,000 limit | 31,543 | signoff-07 | 0c9f796 |
-| SLVT share | at most 28% of cells | slice 0.5%, top 0.3% (74 of 26,575) | signoff-09 continuation | 60eb88e |
-| Top setup slack, SS, extracted | 0 ps | passes in every mode at every corner (slack 35 of 35); +12.7 ps in signoff-08 | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
-| Top hold slack, SS and FF, extracted | 0 ps | passes in every mode at every corner (slack 35 of 35); +6.8 ps in signoff-08 | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
-| Top slew | at most 320 ps | flow extraction: 5 pins over at SS, worst 375.1 ps, all on the scan wires into slices 5 and 6, none on a stream wire; signoff-08: 27 pins, worst 422.5 ps, all on stream wires | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
-| Top clock-pin slew at TT | at most 60 ps | 1 of 4,775 pins over, 71.3 ps at slice 0's `resp_credit` flop (55.0 ps worst on signoff-07's finished top, top-19) | signoff-08 | 40a4a7d |
-| Top port register skew | at most 50 ps from the mean | passes at every corner with the routed ECO's `clk_dma` trim (54.8 ps at SS without it, signoff-07) | signoff-08 | 40a4a7d |
-| Top own cells | 28,000 limit | 26,575, with 408 stream wire repeaters | signoff-09 continuation | 60eb88e |
-| Top router markers | 0 | 0, detailed route 88.9 min at 12 threads, routed ECO 18 nets | signoff-09 continuation | 60eb88e |
-| Top static IR drop | at most 2.0% | VDD 1.70%, VDDS 1.20%, VSS 1.66% (the command's ir check passes) | signoff-08 | 40a4a7d |
-| Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
-| Top outline | at most 255,600 um2 | 252,006 um2 (the goal passes) | signoff-08 | 40a4a7d |
-| Top channels | at most 12 um | every channel passes (9.99 um widest in signoff-03) | signoff-07, top finished on 293a5d4 | 0c9f796, 293a5d4 |
-| Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-08 | b482705, 40a4a7d |
-| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup and hold pass in every mode (func: setup +10.7 ps, hold +7.4 ps at SS and +6.2 ps at FF); slew 5 pins over 320 ps at SS (worst 375.25 ps) on the slice scan input wires (506 pins in signoff-08) | signoff-09 continuation | 60eb88e |
-| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-09 continuation; signoff-08 | 60eb88e; 40a4a7d |
-| Whole build from an empty checkout | within 6 hours | not met: signoff-09 had the slice views after 68.3 min and stopped in the top's global route; its continuation (detailed route 88.9 min, routed ECO 90.4 min, finish 18 min) puts a whole build at about 6 h 40 min, or about 5 h 15 min with no rerouting ECO | signoff-09 | 9cc483e, 60eb88e |
+| SLVT share | at most 28% of cells | slice 0.5%, top 0.2% (50 of 26,625) | signoff-10 | 243348a |
+| Top setup slack, SS, extracted | 0 ps | +10.5 ps at SS in func and sleep, passes in every mode at every corner (slack 35 of 35) | signoff-10 | 243348a |
+| Top hold slack, SS and FF, extracted | 0 ps | +7.9 ps at FF, +12.4 ps at SS, passes in every mode at every corner (slack 35 of 35) | signoff-10 | 243348a |
+| Top slew | at most 320 ps | 2 pins over at SS (1 at FF), worst `g_slice[5].u_slice/scan_in[0]` at 375.1 ps, both at slice 5's scan inputs, none on a stream wire (27 in signoff-08) | signoff-10 | 243348a |
+| Top clock-pin slew at TT | at most 60 ps | passes, the command's clock slew figure 43.3 ps (71.3 ps at one pin in signoff-08) | signoff-10 | 243348a |
+| Top port register skew | at most 50 ps from the mean | passes, the command's port skew figure 40.4 ps | signoff-10 | 243348a |
+| Top own cells | 28,000 limit | 26,625, with 458 stream and scan wire repeaters | signoff-10 | 243348a |
+| Top router markers | 0 | 0, detailed route 98.6 min at 14 threads, routed ECO 63.9 min with 20 nets rerouted | signoff-10 | 243348a |
+| Top static IR drop | at most 2.0% | VDD 1.72%, VDDS 1.20%, VSS 1.59% (the command's ir check passes) at 171.6 mW | signoff-10 | 243348a |
+| Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-10 | 243348a |
+| Top outline | at most 255,600 um2 | 252,006 um2 (the goal passes) | signoff-10 | 243348a |
+| Top channels | at most 12 um | every channel passes, 9.99 um widest | signoff-10 | 243348a |
+| Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-10 | b482705, 243348a |
+| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | setup and hold pass in every mode (func: setup +10.5 ps, hold +12.4 ps at SS and +6.2 ps at FF); slew 2 pins over 320 ps at SS (worst 375.22 ps) behind slice 5's scan inputs | signoff-10 | 243348a |
+| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-10 | 243348a |
+| Whole build from an empty checkout | within 6 hours | not met: the top's GDS after 4 h 44 min and the end of its sign-off after 6 h 28 min (388 min) | signoff-10 | 243348a |
 
 ## Open misses
 
-- Top slew: on signoff-08's finished top 27 pins at SS were over the
-  limit (worst `output1619/A` at 422.5 ps), all at the far ends of 16
-  stream wires whose own resistance sets the slew (top-20). Commits
-  9cc483e and 60eb88e put a repeater half way along each long stream wire
-  and repair slew once more on the routed estimate at global route. On the
-  signoff-09 continuation no stream wire pin is over the limit, and the
-  flow's extraction reads 5 pins at SS (2 at FF), worst
-  `g_slice[5].u_slice/scan_in[0]` at 375.1 ps, all on the 137 to 144 um
-  wires from the south-edge scan pin buffers to the scan inputs of slices
-  5 and 6. Commit 47275d6 gives those wires repeaters too; it has not been
-  run.
-- Top clock-pin slew: one of 4,775 clock pins at 71.3 ps at TT against
-  60 ps on signoff-08's top, slice 0's `resp_credit` flop, which the tree
-  builder had hung on a leaf buffer 80.1 um away. Commit fea2147 moves
-  every register more than 40 um from its leaf buffer to the nearest leaf
-  of its tree (one moved in signoff-09).
-- Slice LEF comparison at the top: signoff-08's database held the
-  placement abstract's `ase_slice` master beside the routed view's.
-  Commit fea2147 removes it, and the sign-off command's macros check
-  passes on the signoff-09 continuation.
-- `runs/signoff.csv` has the top's rows from signoff-08 (setup slack
-  +12.7 ps, hold +6.8 ps, 171.3 mW). The signoff-09 continuation's
-  sign-off ran a subset of the checks and wrote no rows.
-- The whole build does not meet 6 hours. signoff-09 had the slice's views
-  after 68.3 minutes (75.7 in signoff-08). On its continuation the top's
-  detailed route took 88.9 minutes at 12 threads and the routed ECO 90.4
-  minutes, most of it five passes of the incremental route over the whole
-  die for 18 nets, beside a CI run. A whole build would then end the top's
-  sign-off after about 6 hours 40 minutes, or about 5 hours 15 minutes
-  with no net left for the routed ECO to route (signoff-08's sign-off
-  time). The top's detailed route and ECO take 14 threads from commit
-  ce241a4, which has not been run.
-- Release: the slice's `signoff run --release` passes (signoff-08). The
-  top's release run waits for a closing run that finishes the top, and no
+- Top slew: after signoff-10's routed ECO, 2 pins at SS (1 at FF) were
+  over the limit, worst `g_slice[5].u_slice/scan_in[0]` at 375.1 ps by
+  the flow's extraction, both at scan inputs of slice 5. The scan input
+  wires of slices 5 and 6 run 144 um from their pin buffers on the south
+  edge, on M3 in the channel and M4 along the slice's port edge, and
+  global route put no repeater on them because it measured them to the
+  slice's origin. The routed ECO's buffers took 4 of the 6 pins under the
+  limit. Commit 29e1f18 measures a slice load at its pin, and its global
+  route on signoff-10's clock tree database puts a repeater on each of
+  these wires (top-22). It has not been routed. No stream wire pin is
+  over the limit (27 in signoff-08).
+- The whole build does not meet 6 hours. In signoff-10 the slice's views
+  were ready after 81.1 minutes, the top's detailed route took 98.6
+  minutes at 14 threads (88.9 at 12 threads alone in signoff-09's
+  continuation), the routed ECO 63.9 minutes, most of it the incremental
+  route's passes over the whole die for 20 nets, the top's GDS was written
+  after 4 h 44 min and its sign-off ended after 6 h 28 min. With no net
+  left for the routed ECO to route, the same build would take about
+  55 minutes less.
+- Release: the slice's `signoff run --release` passes on signoff-10's
+  build. The top's release run waits for a top that signs off, and no
   `v1.0` tag is set.
 - Top hold cells: 2,961 after the clock tree stage (signoff-07), mostly on the DMA and
   scan inputs, whose budgets take the full 5% OCV on about 650 ps of clock
@@ -138,9 +109,9 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   timing views carried no pin limit and the slice's own constraints drive
   each input with a BUFx2. Commit c781bfb gives every view pin the kit's
   320 ps limit. On the signoff-09 continuation, the first routed top with
-  it, the slice pins over the limit are down to the 5 scan inputs above,
-  and flat timing reads 5 pins at SS behind them (506 on signoff-08's
-  levels). Flat timing now joins the two halves of every net that crosses into a
+  it, the slice pins over the limit were down to 5 scan inputs, and in
+  signoff-10 to the 2 scan inputs above, with flat timing reading 2 pins
+  at SS behind them (506 on signoff-08's levels). Flat timing now joins the two halves of every net that crosses into a
   slice (commit 0036b92). Before, it left out that wire and read hold
   misses that were not there (-20.6 ps at FF on signoff-07's levels).
 - Icarus 13 does not compile the RTL source itself, so the RTL four-state
@@ -179,7 +150,14 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   slice's port edge, and pass the floorplan and scan check (top-09). Scan
   chains are stitched at both levels and shift through every chain in
   simulation (scan-01).
-- The slice is signed off (signoff-04 to signoff-09), and its release run passes (signoff-08).
+- The slice is signed off (signoff-04 to signoff-10), and its release run
+  passes on signoff-10's build.
+- At the top in signoff-10, every check of the sign-off command but
+  electrical passes: setup and hold in every mode at every corner, the
+  clock pin slew at TT and the port register skew (clocks, 18 of 18 items,
+  which failed in signoff-08 at 71.3 ps), the slice LEF comparison
+  (macros, which failed in signoff-08), static IR drop, power, DRC in the
+  command's 512 windows and LVS.
 - `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
   SPEF and every mode's SDC of both levels, last from the finished
   databases of signoff-08, built from empty.
