@@ -160,7 +160,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
   command's 512 windows and LVS.
 - `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
   SPEF and every mode's SDC of both levels, last from the finished
-  databases of signoff-08, built from empty.
+  databases of signoff-10 (commit 243348a), built from empty.
 - `make signoff` runs its steps side by side by their inputs and records
   each step's verdict and wall time (signoff-04). The top is synthesized
   and placed on the slice's placement abstract beside the slice's routing
