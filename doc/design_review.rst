@@ -34,7 +34,7 @@ and flow and sign-off runs by their run records.
      - ``signoff`` ir at both levels on the workload run. The slice
        passes at 0.32% (signoff-02). The top failed at up to 3.53% with
        its first grid (signoff-03) and passes on the redrawn grid at up
-       to 1.70% (top-16, without the routed ECO)
+       to 1.72% on the finished top of signoff-10 (signoff-10)
    * - R2
      - With a dispatch register per slice and wide response lanes, the
        middle of the spine needed about 1,900 horizontal tracks of about
@@ -42,7 +42,7 @@ and flow and sign-off runs by their run records.
      - serious
      - One broadcast dispatch bus with lane enables, and a narrow slice
        response that carries the index and no neighbor. The middle now
-       carries 906 signals on about 1,595 tracks (design specification,
+       carries 906 signals on about 1,625 tracks (design specification,
        section 5.3).
      - Global-route congestion report of the top, with overflow 0 from
        top-11 on, after 424 at the west DMA entry in top-10
@@ -110,9 +110,9 @@ and flow and sign-off runs by their run records.
        reset, ``scan_out`` is ANDed with ``scan_en``, the project uses its
        own SRAM model, and INIT sweeps the inline store with the directory.
      - Four-state power-down and power-up simulation and four-state reset
-       simulation, both passing on the RTL and on the netlists of
-       signoff-03 and slice-14 (fourstate-01, fourstate-02). No later top
-       netlist has been simulated
+       simulation, both passing on the RTL, on the netlists of signoff-03
+       and slice-14 (fourstate-01, fourstate-02) and on the final netlists
+       of both levels of signoff-10 (signoff-10)
    * - R10
      - A beat accepted as DRAIN began stayed in the skid register, and a
        CLEAR resumed traffic before the 256-cycle sweep had ended.
@@ -137,7 +137,8 @@ and flow and sign-off runs by their run records.
        6.4).
      - ``signoff`` timing, shift-mode hold behind the clock gates. It
        missed by 24.1 ps at SS at the top in signoff-03 (fourstate-02,
-       Table 3.1) and passes in top-16, without the routed ECO
+       Table 3.1) and passes on the finished top of signoff-10, where
+       the slack check passes 35 of 35 items (signoff-10)
    * - S1
      - A barrier that dispatched operations younger than its packet let a
        CLEAR erase acknowledged inserts, with CLEAR in lane 0 and an INSERT
@@ -182,8 +183,7 @@ the design's hazards. A fault was recorded only with a case that fails.
 The first pass gave R1 to R12, and the second, of the revised
 architecture, gave S1 to S4.
 
-The first pass also recomputed the following figures, and each of them
-holds:
+The first pass also recomputed the following figures:
 
 - The one-to-one vertex hash and the rehash split with wrapped entries
 - The directory field widths, 40 of 64 bits

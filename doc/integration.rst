@@ -34,8 +34,8 @@ lists the files of one level.
    ``<level>.gds``              Layout, with the standard cells and, at the top, the slices
    ``<level>.lef``              Abstract with pins and obstructions
    ``<level>_slow.lib``         Timing model at SS (0.63 V, 100 C), extracted parasitics
-   ``<level>_typical.lib``      Timing model at TT
-   ``<level>_fast.lib``         Timing model at FF
+   ``<level>_typical.lib``      Timing model at TT (0.70 V, 25 C)
+   ``<level>_fast.lib``         Timing model at FF (0.77 V, 0 C)
    ``<level>.v``                Netlist without fill, taps and decaps
    ``<level>.spef``             Parasitics of the flow's own extraction
    ``<level>.<mode>.sdc``       Constraints of each sign-off mode, as plain SDC
@@ -56,16 +56,18 @@ are given in section 3.2.
 
 The current views are those of signoff-10 (commit 243348a), written by
 ``make handoff`` from that run's finished databases of both levels, an
-empty build of the whole design. The slice's files are those that the top
-was built and signed off on. Every input pin of the slice's timing views
-carries the kit's 320 ps slew limit (commit c781bfb), so a top timed on
-them is checked for slew at the slice pins.
+empty build of the whole design. The slice's files are those on which the
+top of signoff-10 was built and timed. Every input pin of the slice's
+timing views carries the kit's 320 ps slew limit (commit c781bfb), so a
+top timed on them is checked for slew at the slice pins.
 
 The modes are ``func``, ``sleep`` and ``shift`` at the top and ``func`` and
 ``shift`` at the slice (design specification, Table 2.2). Read back into
-OpenSTA at SS, the netlist, parasitics and ``func`` and ``sleep``
-constraints of each level give the sign-off slacks within 0.3 ps
-(handoff-01). Hold at FF was not read back. The ``shift`` SDC holds
+OpenSTA at SS, the views that handoff-01 wrote from the top of signoff-03
+and the slice of slice-14 gave the sign-off slacks within 0.3 ps, in the
+``func`` and ``sleep`` modes of the top and in ``func`` setup and
+``shift`` hold of the slice (handoff-01). The views of signoff-10 have not
+been read back, and hold at FF was never read back. The ``shift`` SDC holds
 ``scan_en`` at 1, and OpenSTA then passes no clock through the clock gates,
 so the registers behind them are left untimed in that mode, 7,050
 endpoints at the top. Each SDC holds the
@@ -98,12 +100,12 @@ the horizontal spine in the middle. Table 2.1 gives the outlines.
    Channels at the north and south  9.990 high             Derived from top-04
    ================================ ====================== ==========================
 
-The sign-off figures of top-16 give a die area of 2.5201e+05 um2 and a
-core area of 2.4971e+05 um2, which these sizes match. The outline and
-channel checks pass on the finished top of signoff-07, whose record gives
-no size (signoff-07). The spine runs from y = 145.53 to 209.52 um
-(top-04), and the channels at the north and south edges are derived from
-it and the slice height, 145.530 - 135.540 = 9.990 um. The slices are placed at
+The sign-off figures of signoff-10 give a die area of 252,006 um2 and a
+core area of 249,711 um2, which these sizes match. The outline and
+channel checks pass on the finished top of signoff-10, with the widest
+channel at 9.99 um (signoff-10). The spine runs from y = 145.53 to
+209.52 um (top-04), and the channels at the north and south edges are
+derived from it and the slice height, 145.530 - 135.540 = 9.990 um. The slices are placed at
 x = 9.936, 184.896, 359.856 and 534.816 um, the north row at
 y = 209.520 um and the south row at y = 9.990 um. The block
 routes signals on M2 to M7 and uses M8 and M9 for power only. Over the
@@ -150,11 +152,11 @@ Two grids exist. The hand-off views of handoff-01 and the GDS of top-12
 carry the first grid, with one 1.6 um strap of each net every 50 um beside
 each bump column and row. The flow now draws the grid of ir-01, with a
 2 um strap of each net every 10 um, of which the VDDS strap of every fifth
-group lies on a bump column or row. The finished tops of top-16 and
-signoff-07 carry the new grid, and no hand-off view has been written from
-either. The committed bump feed points match the finished top of
-signoff-07 (signoff-07). Table 2.3 gives the supply nets with the M9
-straps of both grids.
+group lies on a bump column or row. Every finished top from top-16 on
+carries the grid of ir-01, among them that of signoff-10, from which the
+current hand-off views were written. The committed bump feed points match
+the finished top of signoff-10 (signoff-10). Table 2.3 gives the supply
+nets with the M9 straps of both grids.
 
 .. table:: Table 2.3. Supply nets
 
@@ -452,10 +454,9 @@ holds it constant, and the flow times its setup at the shift period only.
 The testbench fails every run other than scan_reset in which ``scan_en``
 is not 0 at an edge of either clock.
 
-On the finished top of signoff-07 the ``shift`` mode passes setup and hold
-at every corner in the sign-off command, and the top's scan shift
-simulation was not run on it (signoff-07). The shift of every chain was
-last simulated in scan-01.
+On the finished top of signoff-10 the ``shift`` mode passes setup and hold
+at SS and FF in the sign-off command, and the scan shift simulation
+shifts all 38 chains of its final netlist (signoff-10).
 
 9 Power and IR drop
 ===================
@@ -463,27 +464,25 @@ last simulated in scan-01.
 Power and IR drop are measured at the peak workload, the testbench's
 workload run, in which two operations enter every cycle on distinct
 vertices while every slice rehashes and the DMA bus toggles. The run spans
-3,619 ns. The figures are estimates. They rest on the SRAM power estimates
-of 1.8 mW for each fakeram_256x128 and 1.1 mW for each fakeram_256x64, and
-the SRAM timing on the kit's typical-only Liberty. Table 9.1 gives the
-power at SS by supply on the top of signoff-03. Its total is that run's
-sign-off power, and the VDDS figure is eight times the slice's 17.84 mW of
-the same run. The VDD figure is derived as their difference, because no
-run record gives the split. The sign-off power of the top of top-16 is
-170.93 mW, and its split by supply is not recorded. The finished top of
-signoff-07 passed the sign-off power check, whose figures its record does
-not give, and the slice of signoff-07 gives the same 17.84 mW in the
-sign-off record (signoff-07). No later run has measured the top's power.
+3,619 ns (signoff-10). The figures are estimates. They rest on the SRAM
+power estimates of 1.8 mW for each fakeram_256x128 and 1.1 mW for each
+fakeram_256x64, and the SRAM timing on the kit's typical-only Liberty.
+Table 9.1 gives the power at SS by supply on the finished top of
+signoff-10. Its total is that run's sign-off power, and the VDDS figure is
+the power of the eight slices in the same report, each counted at the
+17.84 mW of the slice's own sign-off. The VDD figure is derived as their
+difference, and the sign-off command's IR analysis of VDD reads the same
+28.9 mW (signoff-10).
 
-.. table:: Table 9.1. Power at the peak workload, SS, signoff-03
+.. table:: Table 9.1. Power at the peak workload, SS, signoff-10
 
    ========== ================================== =========== ==================
    Net        Load                               Power       Current at 0.63 V
    ========== ================================== =========== ==================
-   VDD        The top's own cells                29.5 mW     46.9 mA
+   VDD        The top's own cells                28.9 mW     45.9 mA
    VDDS       Eight slices at 17.84 mW each,     142.7 mW    226.5 mA
-              of which 10.1 mW is the SRAMs
-   VSS        Return of both                     172.2 mW    273.4 mA
+              of which 10.2 mW is the SRAMs
+   VSS        Return of both                     171.6 mW    272.4 mA
    ========== ================================== =========== ==================
 
 The static drop must stay within 2.4% of the supply at this workload, of
@@ -492,27 +491,27 @@ Table 9.2 gives the measured drops. The first grid was read by the
 sign-off command on the routed top of signoff-03. The grid of ir-01 was
 first analysed by the project's own static analysis of that routed top,
 with the same cell power. The sign-off command then read it on the routed
-top of top-16, which was finished without the routed ECO.
+top of top-16, which was finished without the routed ECO, and on the
+finished top of signoff-10, built from empty.
 
 .. table:: Table 9.2. Static IR drop at the peak workload
 
-   ========== ======= =========== =========== =========== =================================== =========================
-   Net        Limit   First grid  New grid    New grid    Worst place, new grid (ir-01)       Runs
-                      (sign-off)  (ir-01)     (sign-off)
-   ========== ======= =========== =========== =========== =================================== =========================
-   VDDS, top  2.0%    3.30%       1.20%       1.20%       Slice 2, ``g_slice[2].u_slice``     signoff-03, ir-01, top-16
-   VDD, top   2.0%    2.47%       1.37%       1.61%       DMA stage 2, middle of the spine    signoff-03, ir-01, top-16
-   VSS, top   2.0%    3.53%       1.54%       1.70%       DMA input buffer at the west edge   signoff-03, ir-01, top-16
-   Slice      0.4%    0.32%       --          --          From its M6 pins, slice-13          signoff-02
-   ========== ======= =========== =========== =========== =================================== =========================
+   ========== ======= =========== =========== =========== =========== =================================== =====================================
+   Net        Limit   First grid  New grid    New grid    Finished    Worst place, new grid (ir-01)       Runs
+                      (sign-off)  (ir-01)     (sign-off)  (sign-off)
+   ========== ======= =========== =========== =========== =========== =================================== =====================================
+   VDDS, top  2.0%    3.30%       1.20%       1.20%       1.20%       Slice 2, ``g_slice[2].u_slice``     signoff-03, ir-01, top-16, signoff-10
+   VDD, top   2.0%    2.47%       1.37%       1.61%       1.72%       DMA stage 2, middle of the spine    signoff-03, ir-01, top-16, signoff-10
+   VSS, top   2.0%    3.53%       1.54%       1.70%       1.59%       DMA input buffer at the west edge   signoff-03, ir-01, top-16, signoff-10
+   Slice      0.4%    0.32%       --          --          0.32%       From its M6 pins, slice-13          signoff-02, signoff-10
+   ========== ======= =========== =========== =========== =========== =================================== =====================================
 
 With the first grid the top's drops were over the limit (signoff-03). Its
 worst VDD and VSS points lay at the port buffers of the die edges. With
-the grid of ir-01 every net of the top is within its 2.0% (top-16). The
-IR check of signoff-07's finished top had not ended when that run was
-stopped, so no later run has measured the top's drop, and the figures of
-top-16 are the newest. The slice passes its 0.4% in signoff-07, which
-records no figure for it.
+the grid of ir-01 every net of the top is within its 2.0%. On the finished
+top of signoff-10 it reads VDD 1.72%, VDDS 1.20% and VSS 1.59%, with the
+worst VDD and VSS points at output port buffers on the east edge, and the
+slice reads 0.32% from its pins (signoff-10).
 
 10 Open items
 =============
@@ -547,6 +546,24 @@ measured it:
   unchecked (signoff-10).
 - No ``clk_core`` arrival at the stream port registers of a finished top,
   and no arrival at TT or FF, is recorded (section 3.2).
+- The top's release run was not made, because the top does not sign off,
+  and no ``v1.0`` tag is set. The slice's release run passes on
+  signoff-10's build (signoff-10).
+- Hold repair at the top's clock tree stage inserts 2,961 hold cells
+  (signoff-07), for which the plan made no allowance. The scan paths and
+  the 512 DMA inputs need them against the block's late clock arrival
+  (design specification, section 5.2).
+- The top's global-route figures change with the thread count (top-15).
+- Icarus 13 does not compile the RTL source itself, so the RTL four-state
+  benches run on the Verilog that Yosys writes from it.
+- The UPF is checked for names only. OpenROAD reads only the subset that
+  it supports, and the project's script checks the supply, power-state
+  and state-table commands by name (section 6.3).
+- Slice mutants 104 and 90 are killed only by tests built for them.
+  Mutant 104 needs an insert and a held pair in consecutive cycles, which
+  the latency run asserts, and mutant 90 needs the update stream to fill
+  every issue slot (mutant-02). These checks have not run on netlists.
+- The protocol models have no run record (Protocol Models, section 1).
 
 The mutant of the sequencer's slice reset term is killed only by the
 testbench's scan_reset run, which applies a core reset of one cycle with

@@ -253,8 +253,8 @@ of two other vertices can pile reservations onto a rehash step.
    ============================== ============ ========
    Vertices in the slice          256          3
    Ingress queue                  8            2
-   ``IN_FLIGHT``                  16           3
-   Rehash groups per rehash       up to 256    2
+   ``IN_FLIGHT``                  8            3
+   Rehash groups per rehash       up to 128    2
    ``WAIT_LIMIT``                 8            2
    Values per vertex              counts       2
    ============================== ============ ========

@@ -535,7 +535,7 @@ gives the die of 165.024 x 135.540 um. After repair and routing the
 utilization is 54.6%, and the cells fill 29% of the area beside the macros
 as planned, which leaves room for the 128-bit bank buses. The
 specification's limit of 46,000 cells, twice the estimate, leaves the
-routed slice 14,438 cells (31%) of margin.
+routed slice of signoff-07 14,457 cells (31%) of margin.
 
 5.2 Top
 -------
@@ -573,12 +573,12 @@ limit of 255,600 um2 corresponds to 710 x 360 um, and the die's area of
 first synthesis.
 
 The top's own logic was estimated at 14,000 cells, and the specification's
-limit is twice that, 28,000. Synthesis gave 15,862 cells, a count that no
-run record holds. Placement, the clock distribution and repair added 10,505
-more, among them 4,325 hold buffers at the clock tree stage and 714 clock
-buffers, for 26,367 at global route (top-12). With the stream port clock
-groups of top-14 the count at global route is 27,335, which leaves 665
-cells, 2.4% of the limit, for the routed ECO. The estimate made no
+limit is twice that, 28,000. Synthesis gave 15,862 cells (signoff-10).
+Placement, the clock distribution and repair added 10,505 more, among them
+4,325 hold buffers at the clock tree stage and 714 clock buffers, for
+26,367 at global route (top-12). With the stream port clock groups of
+top-14 the count at global route is 27,335, which leaves 665 cells, 2.4%
+of the limit, for the routed ECO. The estimate made no
 allowance for hold repair, which the scan paths and the 512 DMA inputs need
 against a clock that arrives at about 610 ps. With the tree builder's clock
 tree of top-11 the count was 28,531, over the limit. With the delay cells
@@ -626,10 +626,13 @@ cut, and their scan wires are counted in full as an upper bound.
    ======================================================= ========
 
 Table 5.5 gives the horizontal tracks of the spine. The pitches are those of
-the ASAP7 technology LEF. The count assumes that the spine's M6 carries a VDD
-and VSS strap pair of 0.288 um every 4.32 um. With the 72 nm spacing that
-wide M6 needs, each pair blocks 14 of the 67.5 tracks in its period. The
-global router derates the routing layers by 25%.
+the ASAP7 technology LEF. The spine's M6 carries a VDD and VSS pair of
+0.288 um straps, 0.096 um apart, every 5.4 um (Table 5.7), so 64 / 5.4 =
+11.85 pairs cross the spine. A pair is 0.288 + 0.096 + 0.288 = 0.672 um
+wide. With the 72 nm spacing that wide M6 needs and half of a 32 nm signal
+wire on each side, it keeps signal track centres off 0.672 + 2 x (0.072 +
+0.016) = 0.848 um, which holds at most 14 of the 84.4 tracks in its period.
+The global router derates the routing layers by 25%.
 
 .. table:: Table 5.5. Horizontal tracks of the spine
 
@@ -638,10 +641,10 @@ global router derates the routing layers by 25%.
    ================================== ======== ======== ==========
    Track pitch                        48 nm    64 nm    --
    Tracks in 64 um                    1,333    1,000    2,333
-   Blocked by straps, 14.8 x 14       --       207      207
-   Free tracks                        1,333    793      2,126
-   After 25% derating                 --       --       1,595
-   Signals of Table 5.4               --       --       906 (57%)
+   Blocked by straps, 11.85 x 14      --       166      166
+   Free tracks                        1,333    834      2,167
+   After 25% derating                 --       --       1,625
+   Signals of Table 5.4               --       --       906 (56%)
    ================================== ======== ======== ==========
 
 5.4 Bumps and power grid
@@ -649,9 +652,10 @@ global router derates the routing layers by 25%.
 
 Bumps stand on a 50 um grid. The bump in column c and row r carries VDD when
 (c + r) mod 3 is 0, VDDS when it is 1 and VSS when it is 2, so each net has
-one bump per 3 x 50 x 50 = 7,500 um2. The top holds about 14 x 7 bumps, about
-33 of each net. At least one row lies over the 64 um spine, with about 5 VDD
-bumps, and VDD reaches the spine's cells mostly from bumps over the slices.
+one bump per 3 x 50 x 50 = 7,500 um2. The top holds 14 x 7 bumps, 33 VDD,
+33 VDDS and 32 VSS (check-02). At least one row lies over the 64 um spine,
+with about 5 VDD bumps, and VDD reaches the spine's cells mostly from bumps
+over the slices.
 
 For IR analysis each bump is modelled as its pad, a set of feed points on
 the M9 and M8 straps beneath it, because a single point per bump overstates
@@ -699,19 +703,19 @@ pitch between the straps of one net.
    M9                       vertical     VDD, VDDS, VSS   2.0         10
    ======================== ============ ================ =========== ===========
 
-Table 5.8 gives the current of each net at the peak workload on the top of
-signoff-03. VSS returns the current of both supplies, and each slice draws
-28.3 mA of VDDS. The split of the power between VDD and VDDS is derived,
-not measured (section 5.5).
+Table 5.8 gives the current of each net at the peak workload on the
+finished top of signoff-10. VSS returns the current of both supplies, and
+each slice draws 28.3 mA of VDDS. The VDD figure is derived as the total
+less the slices (section 5.5).
 
 .. table:: Table 5.8. Supply currents at the measured peak workload
 
    ====== ============ ============== ======== ================
    Net    Power (mW)   Current (mA)   Bumps    Per bump (mA)
    ====== ============ ============== ======== ================
-   VDD    29.5         46.9           33       1.42
+   VDD    28.9         45.9           33       1.39
    VDDS   142.7        226.5          33       6.86
-   VSS    172.2        273.4          32       8.54
+   VSS    171.6        272.4          32       8.51
    ====== ============ ============== ======== ================
 
 A strap of width w every p um spreads current like a sheet of R p / w, with
@@ -765,7 +769,8 @@ edge (3.8, 172.3 um), 21 um west of the first bump column. The sign-off
 analysis of the routed top of top-16 read VDD 1.61%, VDDS 1.20% and VSS
 1.70%, up to 0.24% above this estimate and within the top's 2.0%. On the
 finished top of signoff-08, built from empty, it read VDD 1.70%, VDDS
-1.20% and VSS 1.66%.
+1.20% and VSS 1.66%. On the finished top of signoff-10 it read VDD 1.72%,
+VDDS 1.20% and VSS 1.59%.
 
 SRAM power for IR analysis is taken as 1.8 mW per 256x128 and 1.1 mW per
 256x64, which are estimates. That is 10.1 mW a slice and 80.8 mW for the 48
@@ -781,36 +786,34 @@ cells enter only in timing repair.
 ------------------------------
 
 The peak workload is the testbench's workload run of section 8.2, at two
-operations a cycle. Its power at SS is 172.2 mW on the top of signoff-03
-and 170.93 mW on the top of top-16, both from the sign-off command. The
-run spans 3,619 ns, and its energy on signoff-03 is 623.4 nJ, but no run
-record gives the run length. Table 5.11 gives the power of signoff-03 by
-supply net. The slices' figure is eight times that of the slice's own
-sign-off run, 17.84 mW, and the top's figure is derived as the total less
-the slices, because no run record gives the split. The SRAMs in the slice
-figure are the estimates of section 5.4, so every figure here is an
-estimate.
+operations a cycle. Its power at SS is 171.6 mW on the finished top of
+signoff-10, from the sign-off command, against 172.2 mW on the routed top
+of signoff-03. The run spans 3,619 ns, and its energy on the top of
+signoff-10 is 621.0 nJ (signoff-10). Table 5.11 gives the power of
+signoff-10 by supply net. The slices' figure is the sign-off report's
+power of the eight slices, each counted at the 17.84 mW of the slice's own
+sign-off. The top's figure is derived as the total less the slices, and
+the sign-off command's IR analysis of VDD reads the same 28.9 mW. The
+SRAMs in the slice figure are the estimates of section 5.4, so every
+figure here is an estimate.
 
-.. table:: Table 5.11. Power at the peak workload by net, SS, signoff-03
+.. table:: Table 5.11. Power at the peak workload by net, SS, signoff-10
 
    ======= ====================================== =========== ============ ==========
    Net     Load                                   Power (mW)  Current (mA) Share
    ======= ====================================== =========== ============ ==========
-   VDD     The top's own cells                    29.5        46.9         17%
+   VDD     The top's own cells                    28.9        45.9         17%
    VDDS    Eight slices at 17.84 mW               142.7       226.5        83%
-   VSS     Return of both                         172.2       273.4        100%
+   VSS     Return of both                         171.6       272.4        100%
    ======= ====================================== =========== ============ ==========
 
-Currents are at 0.63 V. The following splits are derived, not measured,
-because no run record holds the power report that they come from. The
-top's 29.5 mW splits into 11.1 mW internal, 18.1 mW switching and 0.35 mW
-leakage, of which the clock network takes 3.6 mW. Each slice's 17.84 mW
-splits into the 10.1 mW of its six SRAMs and 5.3 mW internal, 2.0 mW
-switching and 0.37 mW leakage of its cells, of which the clock network
-takes 3.0 mW. The SRAM estimates thus make up 80.8 mW, 47% of the total,
-and any change in them moves the VDDS figure by the same amount. The slice
-figure was measured on the database of slice-13, which differs from
-slice-14 by 32 repair cells.
+Currents are at 0.63 V. By group in the sign-off reports of signoff-10,
+the top's 28.9 mW is 20.0 mW of combinational cells, 5.7 mW of registers
+and 3.2 mW of clock network. Each slice's 17.84 mW is 1.4 mW of
+combinational cells, 3.2 mW of registers, 3.0 mW of clock network and
+10.2 mW of its six SRAMs. The SRAMs thus make up 81.7 mW, 48% of the
+total, and any change in their estimates moves the VDDS figure by the same
+amount.
 
 6 Timing
 ========
@@ -969,9 +972,9 @@ group of sinks is then brought to one mean arrival at SS by delay buffers
 in front of its driver, once on placement parasitics in the clock tree
 stage and once more on routed parasitics in global routing. A slice counts
 as its clock pin's arrival plus the mean clock latency of its own
-registers (182.5 ps at SS on the views of slice-13, top-13), which the
+registers (182.4 ps at SS on the views of slice-14, slice-15), which the
 slice's views stage writes beside its Liberty view. The midpoint of the
-Liberty view's clock tree path, 207.5 ps, stands 25 ps later because its
+Liberty view's clock tree path, 207.3 ps, stands 24.9 ps later because its
 latest point is an SRAM clock pin, and balancing against it had clocked
 the response buffer entries 25 ps after the slice registers that feed them
 (slice-15).
@@ -1357,8 +1360,8 @@ specification's limits.
 The per-vertex ordering and replay rules of the hazard tracker, the credit
 links, the barriers and the power sequence are model-checked in Murphi.
 The models were written alongside the RTL, not ahead of it, and the rules
-that they settled were then written into the interface specification and
-checked against the RTL. ``make model`` runs the models outside CI. The
+that they settled were then written into the interface specification.
+``make model`` runs the models outside CI. The
 protocol model document gives their sizes, what they leave out and the rules
 that they settled.
 

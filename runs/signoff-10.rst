@@ -110,25 +110,25 @@ reset run and the bump feed point check passed too.
 
 .. table:: Table 5.1. Steps of signoff-10
 
-   ======================== ======== ========== =========
-   Step                     Verdict  Start      Time
-   ======================== ======== ========== =========
-   slice-abstract           pass     14:53:17   762 s
-   top-scan-chains          pass     15:05:59   1,498 s
-   slice-gds                pass     15:05:59   3,916 s
-   slice-views              pass     16:11:15   186 s
-   signoff-slice            pass     16:14:21   2,260 s
-   scan-shift-slice         pass     16:14:21   67 s
-   top-gds                  pass     16:14:21   12,161 s
-   signoff-top              FAIL     19:37:02   6,247 s
-   scan-shift-top           pass     19:37:02   304 s
-   fourstate-netlist-reset  pass     19:37:02   290 s
-   fourstate-netlist-power  pass     19:41:52   417 s
-   flat-timing              FAIL     19:37:02   1,761 s
+   ========================== ======== ========== =========
+   Step                       Verdict  Start      Time
+   ========================== ======== ========== =========
+   slice-abstract             pass     14:53:17   762 s
+   top-scan-chains            pass     15:05:59   1,498 s
+   slice-gds                  pass     15:05:59   3,916 s
+   slice-views                pass     16:11:15   186 s
+   signoff-slice              pass     16:14:21   2,260 s
+   scan-shift-slice           pass     16:14:21   67 s
+   top-gds                    pass     16:14:21   12,161 s
+   signoff-top                FAIL     19:37:02   6,247 s
+   scan-shift-top             pass     19:37:02   304 s
+   fourstate-netlist-reset    pass     19:37:02   290 s
+   fourstate-netlist-power    pass     19:41:52   417 s
+   flat-timing                FAIL     19:37:02   1,761 s
    check-slvt, check-outline,
-   bump-sources-check       pass     19:37:02   under 35 s each
-   RTL four-state, UPF      pass     14:53:17   under 45 s each
-   ======================== ======== ========== =========
+   bump-sources-check         pass     19:37:02   under 35 s each
+   RTL four-state, UPF        pass     14:53:17   under 45 s each
+   ========================== ======== ========== =========
 
 6 Top sign-off
 ==============
@@ -155,6 +155,34 @@ in the command's 512 of 2,556 windows and LVS. Its figures: setup
 +10.5 ps at SS, hold +7.9 ps at FF, clock slew 43.3 ps, port skew
 40.4 ps, 26,625 cells. Its ``--record`` wrote the top's figures into the
 clone's ``runs/signoff.csv``, which is copied here.
+
+The sign-off reports (``report.json`` of each level, and the top's IR
+logs) give the power figures that the documents cite. Table 6.1 lists
+them, at SS over the workload run.
+
+.. table:: Table 6.1. Power figures of the sign-off reports, signoff-10
+
+   ================================== ============ ============
+   Figure                             ase_top      ase_slice
+   ================================== ============ ============
+   Total power                        171.6 mW     17.84 mW
+   Macros (slices at the top,         142.7 mW     10.2 mW
+   SRAMs in the slice)
+   Combinational cells                20.0 mW      1.4 mW
+   Registers                          5.7 mW       3.2 mW
+   Clock network                      3.2 mW       3.0 mW
+   Leakage                            0.39 mW      0.37 mW
+   Workload length                    3,619 ns     
+   Workload energy                    621.0 nJ     
+   IR analysis total, VDD             28.9 mW      
+   IR analysis total, VDDS, VSS       143 mW,      
+                                      172 mW
+   Static IR drop                     1.72%        0.32%
+   ================================== ============ ============
+
+The top's worst VDD and VSS points are at its east edge, near
+(708.4, 192.5 um). The TT and FF views of ``make handoff`` are at 0.70 V
+and 25 C, and 0.77 V and 0 C.
 
 7 Hand-off views
 ================

@@ -81,7 +81,8 @@ log::
    Reset synchronizer, stage 1   1        +4.5 ps        +13.4 ps
    Reset synchronizer, stage 2   1        +4.2 ps        +13.2 ps
    ============================  =======  =============  ============
- The two items that failed before the trim were the port
+
+The two items that failed before the trim were the port
 skew of ``func`` and ``sleep`` at SS. The pending row stays until a run from an empty build shows
 the same. The closing run signoff-08 runs commit 40a4a7d, whose pending
 file still holds the row.

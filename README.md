@@ -12,7 +12,7 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 **Not signed off.** The slice is signed off: SIGNOFF PASS from an empty
 build in every closing run from signoff-04 (commit 2b167ce) to signoff-10
 (commit 243348a), and its release run passes on signoff-10's build. The
-top is not. The closing run signoff-10 (`runs/signoff-10.rst`), a
+top is not. The closing run signoff-10, a
 `make signoff` from a clean clone with an empty build, finished the top's
 GDS after 4 h 44 min, and the top's sign-off ended in SIGNOFF FAIL with 28 checks passed and one failed, electrical, on slew. The
 only slew pins left are 2 at SS on the scan input wires of slice 5 (worst
@@ -20,8 +20,9 @@ only slew pins left are 2 at SS on the scan input wires of slice 5 (worst
 Global route had put no repeater on them, because it measured each wire
 to the slice's origin instead of to its pin. Commit 29e1f18 measures to
 the pin, and its global route puts a repeater on every scan input wire of
-slices 5, 6 and 7 (top-22), but it has not been routed. Every miss stands
-in `signoff/pending` and in the list below. The RTL is frozen at commit
+slices 5, 6 and 7 (top-22), but it has not been routed. Each miss that the
+sign-off command checks has a row in `signoff/pending`, and every miss is in
+the list below. The RTL is frozen at commit
 7fc9488.
 
 ![Finished top level of the closing run signoff-10 (commit 243348a), from an empty build](runs/ase_top_routed.png)
@@ -46,7 +47,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Sustained throughput | at least 2.0 operations per cycle | 2.0 | signoff-04 (bench) | 2b167ce |
 | Hit latency, port to port | at most 11 cycles | 10 for the second lane of a same-slice pair | signoff-04 (bench) | 2b167ce |
 | DMA latency | exactly 3 `clk_dma` cycles | 3 | signoff-04 (bench) | 2b167ce |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage-01 | bda38df |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels, with the power sequencer's unreachable default arm excluded at the top | coverage-01 | bda38df |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the release run passes on signoff-10's build (29 checks) | signoff-04 to signoff-10 | 2b167ce, e6ad461, 810d32b, 0c9f796, 40a4a7d, 9cc483e, 243348a |
@@ -57,10 +58,10 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 | Slice static IR drop | at most 0.4% | passes | signoff-07 | 0c9f796 |
 | Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-07 | 0c9f796 |
 | Slice cells | 46,000 limit | 31,543 | signoff-07 | 0c9f796 |
-| SLVT share | at most 28% of cells | slice 0.5%, top 0.2% (50 of 26,625) | signoff-10 | 243348a |
-| Top setup slack, SS, extracted | 0 ps | +10.5 ps at SS in func and sleep, passes in every mode at every corner (slack 35 of 35) | signoff-10 | 243348a |
-| Top hold slack, SS and FF, extracted | 0 ps | +7.9 ps at FF, +12.4 ps at SS, passes in every mode at every corner (slack 35 of 35) | signoff-10 | 243348a |
-| Top slew | at most 320 ps | 2 pins over at SS (1 at FF), worst `g_slice[5].u_slice/scan_in[0]` at 375.1 ps, both at slice 5's scan inputs, none on a stream wire (27 in signoff-08) | signoff-10 | 243348a |
+| SLVT share | at most 28% of cells | slice 0.5% (signoff-08), top 0.2% (50 of 26,625, signoff-10) | signoff-08, signoff-10 | 40a4a7d, 243348a |
+| Top setup slack, SS, extracted | 0 ps | +10.5 ps at SS, passes in every mode at every corner (slack 35 of 35) | signoff-10 | 243348a |
+| Top hold slack, SS and FF, extracted | 0 ps | +7.9 ps at FF, passes in every mode at every corner (slack 35 of 35) | signoff-10 | 243348a |
+| Top slew | at most 320 ps | 2 pins over at SS, 1 at TT and 1 at FF, worst `g_slice[5].u_slice/scan_in[0]` at 375.1 ps, both at slice 5's scan inputs, none on a stream wire (27 in signoff-08) | signoff-10 | 243348a |
 | Top clock-pin slew at TT | at most 60 ps | passes, the command's clock slew figure 43.3 ps (71.3 ps at one pin in signoff-08) | signoff-10 | 243348a |
 | Top port register skew | at most 50 ps from the mean | passes, the command's port skew figure 40.4 ps | signoff-10 | 243348a |
 | Top own cells | 28,000 limit | 26,625, with 458 stream and scan wire repeaters | signoff-10 | 243348a |
@@ -76,7 +77,7 @@ the table (top-17 ran commits 4127920 and 810d32b on the inputs of top-16).
 
 ## Open misses
 
-- Top slew: after signoff-10's routed ECO, 2 pins at SS (1 at FF) were
+- Top slew: after signoff-10's routed ECO, 2 pins at SS (1 at TT, 1 at FF) were
   over the limit, worst `g_slice[5].u_slice/scan_in[0]` at 375.1 ps by
   the flow's extraction, both at scan inputs of slice 5. The scan input
   wires of slices 5 and 6 run 144 um from their pin buffers on the south
