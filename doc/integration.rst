@@ -14,7 +14,8 @@ response streams and the slices, and ``clk_dma`` at 1 GHz serves a 512-bit
 feed-through. The ports and their protocols are given in the interface
 specification.
 
-The block is not signed off, and its open items are given in section 10.
+The block is signed off at both levels (signoff-11), and its open items
+are given in section 10.
 Each figure names the run that measured it, by the run names of the
 project's run table and run records.
 
@@ -54,10 +55,11 @@ clock latency, which the views stage writes beside each Liberty view
 (``ase_slice_<view>.latency``), is not part of the hand-off. Its figures
 are given in section 3.2.
 
-The current views are those of signoff-10 (commit 243348a), written by
+The current views are those of signoff-11 (commit f157c1c), written by
 ``make handoff`` from that run's finished databases of both levels, an
-empty build of the whole design. The slice's files are those on which the
-top of signoff-10 was built and timed. Every input pin of the slice's
+empty build of the whole design that signed off at both levels. The
+slice's files are those on which the top of signoff-11 was built and
+signed off. Every input pin of the slice's
 timing views carries the kit's 320 ps slew limit (commit c781bfb), so a
 top timed on them is checked for slew at the slice pins.
 
@@ -66,7 +68,7 @@ The modes are ``func``, ``sleep`` and ``shift`` at the top and ``func`` and
 OpenSTA at SS, the views that handoff-01 wrote from the top of signoff-03
 and the slice of slice-14 gave the sign-off slacks within 0.3 ps, in the
 ``func`` and ``sleep`` modes of the top and in ``func`` setup and
-``shift`` hold of the slice (handoff-01). The views of signoff-10 have not
+``shift`` hold of the slice (handoff-01). The views of signoff-11 have not
 been read back, and hold at FF was never read back. The ``shift`` SDC holds
 ``scan_en`` at 1, and OpenSTA then passes no clock through the clock gates,
 so the registers behind them are left untimed in that mode, 7,050
@@ -516,44 +518,30 @@ slice reads 0.32% from its pins (signoff-10).
 10 Open items
 =============
 
-The block is not signed off. signoff-10 (commit 243348a) is the latest
-``make signoff`` from an empty build. It wrote the top's GDS after
-4 h 44 min, and the top's sign-off ended in SIGNOFF FAIL with 28 checks passed and electrical failed on
-slew. It passed setup and hold in every mode at every corner, the clock
-pin slew and the port register skew, LVS, DRC in the command's 512
-windows, power (171.6 mW), static IR drop (VDD 1.72%, VDDS 1.20%, VSS
-1.59%), the power grid, routing, placement, the slice LEF comparison and
-the design, function and constraint checks, and the four-state benches
-and the scan shift pass on its final netlists (signoff-10).
-The following items are open, each with its best figure and the run that
+The block is signed off. signoff-11 (commit f157c1c), a ``make signoff``
+from an empty build, gave SIGNOFF PASS at both levels, with setup and hold
+in every mode at every corner, no slew pin over 320 ps, the clock pin slew
+and the port register skew, LVS, DRC in the command's 512 windows, power
+(171.6 mW), static IR drop (VDD 1.72%, VDDS 1.20%, VSS 1.59%), the power
+grid, routing, placement and the design, function and constraint checks.
+Flat timing, the four-state benches and the scan shift pass on its final
+netlists, and the whole build took 336 minutes (signoff-11). The
+following items are left, each with its best figure and the run that
 measured it:
 
-- Slew is over the 320 ps limit on 2 pins at SS and 1 at FF, worst
-  ``g_slice[5].u_slice/scan_in[0]`` at 375.1 ps by the flow's extraction,
-  both at scan inputs of slice 5 (signoff-10). Their wires run 144 um from
-  the scan pin buffers on the south edge and had no repeater. Commit
-  29e1f18 gives every scan input wire of slices 5, 6 and 7 a repeater at
-  global route (top-22). No routed top has it yet.
-- Flat timing of signoff-10's levels passes setup and hold in every mode
-  at SS and FF (func setup +10.5 ps and hold +12.4 ps at SS, hold +6.2 ps
-  at FF), and reads the same 2 slew pins at SS, worst 375.22 ps
-  (signoff-10).
-- The whole build has not met the specification's 6 hours. In
-  signoff-10 the slice's views were ready after 81.1 minutes, the top's
-  GDS was written after 4 h 44 min, and the top's sign-off ended after
-  6 h 28 min (signoff-10).
 - DRC ran on 512 of the die's 2,556 windows, and the other windows are
-  unchecked (signoff-10).
+  unchecked (signoff-11).
 - No ``clk_core`` arrival at the stream port registers of a finished top,
   and no arrival at TT or FF, is recorded (section 3.2).
-- The top's release run was not made, because the top does not sign off,
-  and no ``v1.0`` tag is set. The slice's release run passes on
-  signoff-10's build (signoff-10).
+- Flat timing's ``func`` hold at FF is +3.6 ps on signoff-11's levels,
+  less than the slice's own +6.2 ps (signoff-11).
 - Hold repair at the top's clock tree stage inserts 2,961 hold cells
   (signoff-07), for which the plan made no allowance. The scan paths and
   the 512 DMA inputs need them against the block's late clock arrival
   (design specification, section 5.2).
-- The top's global-route figures change with the thread count (top-15).
+- The top's global-route figures change with the thread count (top-15),
+  setup +0.2 ps at 12 threads in signoff-11 against +1.7 ps at 8 threads
+  on the same clock tree in top-22.
 - Icarus 13 does not compile the RTL source itself, so the RTL four-state
   benches run on the Verilog that Yosys writes from it.
 - The UPF is checked for names only. OpenROAD reads only the subset that

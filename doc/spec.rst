@@ -592,8 +592,9 @@ leaves 2,372 cells, 8.5% of the limit. The slice views' pin slew limit
 (section 6.3) costs about 720 cells more, 26,298 at global route in the
 trial top-19. The 458 stream and scan wire repeaters of section 6.7 are
 among the 26,615 cells that signoff-10's top held at global route. After
-the routed ECO it held 26,625, which leaves 1,375 cells, 4.9% of the
-limit.
+the routed ECO it held 26,625. In signoff-11, with 470 repeaters, the top
+held 26,618 cells at global route and at its finish, which leaves 1,382
+cells, 4.9% of the limit.
 
 The operation and response streams enter at the north edge over the two
 middle columns and run on M7 over the north slices, which route only up to
@@ -1179,7 +1180,11 @@ before the routed ECO (worst ``g_slice[5].u_slice/scan_in[2]`` at
 404.4 ps). Measured to the pins, global route on signoff-10's clock tree
 database placed 470 repeaters (458 in signoff-10), among them one on each
 scan input wire of slices 5, 6 and 7, and ended with setup +1.7 ps, hold
-+10.0 ps and no overflow (top-22).
++10.0 ps and no overflow (top-22). In signoff-11, built from empty with
+this rule, the routed ECO found one pin over the limit at SS (327.7 ps on
+a stream repeater's input), took it under by a cell swap and rerouted no
+net. The finished top has no pin over the limit at any corner, worst
+302.1 ps at SS on a DMA register input (signoff-11).
 
 6.8 Repair after routing
 ------------------------
