@@ -525,7 +525,9 @@ and the port register skew, LVS, DRC in the command's 512 windows, power
 (171.6 mW), static IR drop (VDD 1.72%, VDDS 1.20%, VSS 1.59%), the power
 grid, routing, placement and the design, function and constraint checks.
 Flat timing, the four-state benches and the scan shift pass on its final
-netlists, and the whole build took 336 minutes (signoff-11). The
+netlists, and the whole build took 336 minutes (signoff-11). The release
+run passes at both levels on the same build, and its commit, f157c1c, is
+tagged ``v1.0``. The
 following items are left, each with its best figure and the run that
 measured it:
 

@@ -169,7 +169,23 @@ Its ``--record`` wrote the top's figures into the clone's
 The slice's release run ran on this build at 2 jobs, niced, beside the
 top's detailed route, and passed (section 2). The top's release run
 started at 01:06:42 on the same build, at 4 jobs, once the top's GDS was
-written, and had not ended when this record was written.
+written, and passed after 9,642 s, at 03:47:24. Its record check compares
+the run's figures with those that the closing run wrote into
+``runs/signoff.csv``::
+
+   signoff run signoff/ase_top.toml -j 4 --release --out build/signoff/ase_top_release
+   PASS  mutants      2 of 2 items passed, 1116 s
+   PASS  slack        35 of 35 items passed, 5410 s
+   PASS  clocks       18 of 18 items passed, 7943 s
+   PASS  routing      6 of 6 items passed, 8546 s
+   PASS  drc          3 of 3 items passed, 9642 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ase_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs shared the machine with the closing run's top sign-off, whose
+checks they slowed (section 6). The least free memory while the two top
+runs ran side by side was 5.3 GB of 47 GB, at 02:59. Commit f157c1c, on
+which both levels signed off and released, is tagged ``v1.0``.
 
 8 Result
 ========

@@ -12,9 +12,9 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 **Signed off at both levels.** One `make signoff` from a clean clone of
 commit f157c1c with an empty build (the closing run signoff-11) gave
 SIGNOFF PASS at `ase_slice` and at `ase_top`, and every project check
-passed on the same build. The whole build took 336 minutes. The slice's release run
-passes on the same build, and the top's release run had not ended at this
-commit.
+passed on the same build. The whole build took 336 minutes. The release run
+(`signoff run --release`) passes at both levels on the same build, and
+commit f157c1c, the commit of that run, is tagged `v1.0`.
 The RTL is frozen at commit 7fc9488.
 
 ![Finished top level of the closing run signoff-11 (commit f157c1c), from an empty build](runs/ase_top_routed.png)
@@ -42,7 +42,7 @@ estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from an empty build in every closing run from signoff-04 on; the release run passes on signoff-11's build (29 checks) | signoff-11 | f157c1c |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff-11 | f157c1c |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; the release run passes on the same build (30 checks) | signoff-11 | f157c1c |
 | Slice setup slack, SS, extracted | 0 ps | +35.5 ps | signoff-11 | f157c1c |
 | Slice hold slack, FF, extracted | 0 ps | +6.2 ps | signoff-11 | f157c1c |
 | Slice slew, router markers, DRC, LVS, IR drop | 320 ps, 0, no class beyond a stock block's, 0.4% | every item passes, IR drop 0.32% | signoff-11 | f157c1c |
