@@ -187,6 +187,11 @@ checks they slowed (section 6). The least free memory while the two top
 runs ran side by side was 5.3 GB of 47 GB, at 02:59. Commit f157c1c, on
 which both levels signed off and released, is tagged ``v1.0``.
 
+``make handoff`` then ran on the run's build at 2 threads and wrote the
+views of both levels from their finished databases. Every input pin of
+the top's Liberty views (819 at each corner) carries the 320 ps limit.
+The views are not committed.
+
 8 Result
 ========
 
