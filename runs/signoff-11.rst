@@ -185,7 +185,10 @@ the run's figures with those that the closing run wrote into
 Both runs shared the machine with the closing run's top sign-off, whose
 checks they slowed (section 6). The least free memory while the two top
 runs ran side by side was 5.3 GB of 47 GB, at 02:59. Commit f157c1c, on
-which both levels signed off and released, is tagged ``v1.0``.
+which both levels signed off and released, is tagged ``v1.0``. Its
+``signoff/pending`` still holds signoff-10's whole-build row, which this
+run met, and the later commits replace it with the project's own rows of
+the misses that remain.
 
 ``make handoff`` then ran on the run's build at 2 threads and wrote the
 views of both levels from their finished databases. Every input pin of

@@ -67,8 +67,10 @@ estimates.
 
 ## Open misses and weaknesses
 
-No item of the sign-off command is open, and `signoff/pending` is empty.
-These are left:
+No item of the sign-off command is open. The misses and weaknesses below
+are the project's own, each a row of `signoff/pending` outside the
+command's checks (rows of this kind stood in the list when the release
+runs passed). These are left:
 
 - DRC runs in the sign-off command's 512 of the top's 2,556 windows, and
   the other windows are unchecked (signoff-11).
@@ -78,9 +80,9 @@ These are left:
 - Global-route figures of the top depend on the thread count: setup
   +0.2 ps at 12 threads in signoff-11 against +1.7 ps at 8 threads on the
   same clock tree in top-22 (top-15).
-- Flat timing's `func` hold at FF is +3.6 ps on signoff-11's levels, less
-  than the slice's own +6.2 ps. It passes, with the smallest margin of
-  any mode.
+- Flat timing's `func` hold at FF is +3.6 ps on signoff-11's levels, so
+  the slice's own +6.2 ps FF hold margin is not kept across the boundary.
+  Flat timing passes, with the smallest margin of any mode there.
 - Icarus 13 does not compile the RTL source itself, so the RTL four-state
   benches run on the Verilog that Yosys writes from it.
 - The UPF is read by OpenROAD only for the subset it supports. The supply,
