@@ -202,6 +202,12 @@ module ase_top
   // --------------------------------------------------------------------------
   // Configuration registers and barrier
   // --------------------------------------------------------------------------
+  // A power fault drops every response that the top holds at the edge after
+  // it is reported, as a core reset does. The barrier, the local queue, the
+  // merge and the response buffers are emptied at that one edge, so that
+  // none of them loads from another that is being emptied.
+  assign response_flush = core_reset || fault_set;
+
   logic      buffers_empty;
   logic      local_empty;
   logic      ack_push;
@@ -211,7 +217,7 @@ module ase_top
   ase_config u_config (
     .clk             (clk_core),
     .reset           (core_reset),
-    .flush           (!run),
+    .flush           (!run || fault_set),
     .fault_set       (fault_set),
     .config_head     (config_head),
     .config_write    (lane_write[config_lane]),
@@ -263,9 +269,6 @@ module ase_top
     end
   end
 
-  // A power fault drops the responses that the top still holds, as a core
-  // reset does, so none of them is transferred once traffic resumes.
-  assign response_flush = core_reset || fault_set;
 
   ase_local_queue u_local_queue (
     .clk        (clk_core),
@@ -345,7 +348,7 @@ module ase_top
 
     ase_response_buffer u_response_buffer (
       .clk         (clk_core),
-      .reset       (core_reset || !slice_reset_n),
+      .reset       (response_flush || !slice_reset_n),
       .scan_en     (scan_en),
       .write_valid (resp_valid),
       .write_data  (resp_data),
