@@ -36,8 +36,10 @@ module ase_hazard_tracker
 
   // Rehash of the entry's vertex
   input  logic                  rehash_start,
+  input  logic                  rehash_defer,
   input  logic [ENTRY_BITS-1:0] rehash_start_entry,
   input  logic                  rehash_done,
+  input  logic                  rehash_released,
 
   output logic                  empty
 );
@@ -155,10 +157,16 @@ module ase_hazard_tracker
       if (ready_issue && ENTRY_BITS'(e) == ready_entry) begin
         state[e] <= ISSUED;
       end
-      if (rehash_start && ENTRY_BITS'(e) == rehash_start_entry) begin
+      if ((rehash_start || rehash_defer) && ENTRY_BITS'(e) == rehash_start_entry) begin
         state[e] <= REHASH;
       end
       if (rehash_done && ENTRY_BITS'(e) == rerun_entry) begin
+        state[e] <= READY;
+      end
+
+      // Inserts that waited for the engine run again once it is free. The
+      // owner has left REHASH by then, because its rerun has issued.
+      if (rehash_released && valid[e] && state[e] == REHASH) begin
         state[e] <= READY;
       end
       if (!valid[e] && ENTRY_BITS'(e) == free_entry) begin

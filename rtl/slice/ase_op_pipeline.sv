@@ -51,6 +51,7 @@ module ase_op_pipeline
   output logic [3:0]            s3_size,
   output logic                  allocate_run,
   output logic                  rehash_start,
+  output logic                  rehash_defer,
   output logic [ENTRY_BITS-1:0] rehash_entry,
   output logic [7:0]            rehash_index,
   output logic [12:0]           rehash_live,
@@ -169,6 +170,7 @@ module ase_op_pipeline
   logic        write_bank;
   logic        convert;
   logic        start;
+  logic        defer;
   dir_entry_t  next_directory;
 
   assign insert      = (s3_op.opcode == OP_INSERT[1:0]);
@@ -189,6 +191,7 @@ module ase_op_pipeline
     write_bank      = 1'b0;
     convert         = 1'b0;
     start           = 1'b0;
+    defer           = 1'b0;
 
     if (insert) begin
       if (found) begin
@@ -209,9 +212,9 @@ module ase_op_pipeline
         tombstones      = window_free_tombstone ? s3_directory.tomb - 13'd1 : s3_directory.tomb;
         write_directory = 1'b1;
         write_bank      = 1'b1;
-      end else if (table_mode && s3_directory.size < 4'd10 && buddy_free
-                   && (!rehash_active || s3_rerun)) begin
-        start = 1'b1;
+      end else if (table_mode && s3_directory.size < 4'd10 && buddy_free) begin
+        start = !rehash_active || s3_rerun;
+        defer = rehash_active && !s3_rerun;
       end else begin
         status = ST_SPILL[2:0];
       end
@@ -245,7 +248,11 @@ module ase_op_pipeline
   end
 
   assign allocate_run   = s3_valid & convert;
+  // An insert that needs the engine while it doubles another table gives up
+  // its slot and keeps its entry. It runs again once that rehash has ended,
+  // and checks its buddy then.
   assign rehash_start   = s3_valid & start;
+  assign rehash_defer   = s3_valid & defer;
   assign rehash_entry   = s3_entry;
   assign rehash_index   = s3_op.index;
   assign rehash_live    = s3_directory.live;
@@ -274,7 +281,7 @@ module ase_op_pipeline
     if (s3_valid) begin
       s4_entry       <= s3_entry;
       s4_writes_bank <= write_bank | convert;
-      s4_rehash      <= start;
+      s4_rehash      <= start | defer;
       s4_status      <= status;
       s4_tag         <= s3_op.tag;
       s4_index       <= s3_op.index;

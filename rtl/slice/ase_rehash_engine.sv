@@ -28,6 +28,7 @@ module ase_rehash_engine
 
   // Owner of the rehash
   output logic                  active,
+  output logic                  released,
   output logic [ENTRY_BITS-1:0] owner,
   output logic                  rerun_request,
   input  logic                  rerun_issue,
@@ -81,12 +82,14 @@ module ase_rehash_engine
   always_ff @(posedge clk) begin
     if (reset) begin
       active        <= 1'b0;
+      released      <= 1'b0;
       running       <= 1'b0;
       rerun_request <= 1'b0;
       phase         <= 4'b0000;
       phases_clear  <= 1'b1;
     end else begin
       phase        <= {phase[2:0], group_take};
+      released     <= release_owner;
       phases_clear <= ~(group_take | phase[0] | phase[1]);
       if (start) begin
         active  <= 1'b1;

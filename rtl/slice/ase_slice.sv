@@ -122,11 +122,13 @@ module ase_slice
   logic                  allocate_run;
 
   logic                  rehash_start;
+  logic                  rehash_defer;
   logic [ENTRY_BITS-1:0] rehash_entry;
   logic [7:0]            rehash_index;
   logic [12:0]           rehash_live;
   logic                  rehash_release;
   logic                  rehash_active;
+  logic                  rehash_released;
   logic                  group_pending;
   logic                  final_pending;
   logic [ENTRY_BITS-1:0] rehash_owner;
@@ -204,8 +206,10 @@ module ase_slice
     .retire_write          (retire_write),
     .retire_write_entry    (retire_write_entry),
     .rehash_start          (rehash_start),
+    .rehash_defer          (rehash_defer),
     .rehash_start_entry    (rehash_entry),
     .rehash_done           (final_take),
+    .rehash_released       (rehash_released),
     .empty                 (tracker_empty)
   );
 
@@ -330,6 +334,7 @@ module ase_slice
     .s3_size               (s3_size),
     .allocate_run          (allocate_run),
     .rehash_start          (rehash_start),
+    .rehash_defer          (rehash_defer),
     .rehash_entry          (rehash_entry),
     .rehash_index          (rehash_index),
     .rehash_live           (rehash_live),
@@ -421,6 +426,7 @@ module ase_slice
     .group_take      (group_take),
     .final_take      (final_take),
     .active          (rehash_active),
+    .released        (rehash_released),
     .owner           (rehash_owner),
     .rerun_request   (rerun_request),
     .rerun_issue     (issue_ready & rerun_request),
