@@ -50,8 +50,10 @@ A beat is transferred on the operation stream at a rising edge of
 ``clk_core`` at which ``op_valid`` and ``op_ready`` are both 1, and on the
 response stream at an edge at which ``rsp_valid`` and ``rsp_ready`` are both 1.
 ``op_ready`` does not depend on ``op_valid``, and ``rsp_valid`` does not depend
-on ``rsp_ready``. Once ``rsp_valid`` is 1, the beat and ``rsp_valid`` hold
-until the beat is transferred, except at a core reset.
+on ``rsp_ready``. While ``op_ready`` is 0 the host may drop ``op_valid`` or
+change ``op_data``. Once ``rsp_valid`` is 1, the beat and ``rsp_valid`` hold
+until the beat is transferred, except at a core reset or a power fault
+(section 6.3).
 
 1.2 Slice
 ---------
@@ -116,7 +118,7 @@ ordered ahead of lane 1.
    3:0       opcode    Table 2.2
    15:4      --        Ignored
    31:16     tag       Returned in the response
-   63:32     vertex    Source vertex, 0 to 2,047
+   63:32     vertex    Source vertex, 0 to 2,047. Ignored for CFG opcodes
    95:64     neighbor  Neighbor value; register address for CFG opcodes
    127:96    data      Write data for CFG_WRITE
    ========= ========= =====================================================
@@ -231,7 +233,8 @@ field and, in its data field, the register's value after the operation.
    Address Name      Access Fields
    ======= ========= ====== ========================================================
    0x00    ID        RO     0x41534501; writes are ignored and acknowledged
-   0x01    CONTROL   WO     Bit 0 CLEAR: re-initialize every slice. Reads return 0
+   0x01    CONTROL   WO     Bit 0 CLEAR: re-initialize every slice. Reads return 0.
+                            A write is acknowledged with 0
    0x02    STATUS    RW1C   Bit 0 FAULT: a power fault occurred since it was cleared
    ======= ========= ====== ========================================================
 
@@ -279,8 +282,12 @@ Table 4.1.
    Probes on one vertex                        Executed in transfer order, not held behind each other
    Operations on a vertex under rehash         Held until the rehash ends, then executed in order
    The insert that starts a rehash             Executed again on the doubled table, then answered
+   Rehash needed while its slice rehashes      Held until that rehash ends, then executed again
    CLEAR with traffic                          Section 4.3: older operations finish, younger ones wait
-   ERROR lane among valid lanes                Answered at once, may overtake
+   ERROR lane among valid lanes                Answered at once, may overtake. An invalid lane
+                                               transferred after a CFG operation waits for its
+                                               CFG_ACK, and one transferred before it is answered
+                                               ahead of the CFG_ACK
    Operation during DRAIN, OFF, WAKE, INIT     Not accepted: ``op_ready`` is 0 outside ON
    =========================================== ============================================================
 
@@ -306,15 +313,18 @@ run is free. The ERROR answer of an invalid CFG operation is not a barrier.
 ------------------------------
 
 Every operation on a vertex under rehash waits in the slice's in-flight
-table. A table of ``IN_FLIGHT`` entries (8) holds at most 7 waiting
-operations beside the rehashing insert. A vertex that receives more than
-7 operations while it doubles a table of N buckets therefore fills the
-in-flight table. The slice's ingress queue then fills, the top runs out of
-that slice's credits, and because the top dispatches in order, ``op_ready``
-falls and the whole stream stalls until the rehash ends. Sections 4.5 and
-4.7 of the design specification give the rehash time, and so the rate above which a
-single vertex stalls the stream. Operations spread over other vertices do
-not stall the stream.
+table. So does an insert that needs a rehash while another vertex of the
+slice rehashes, with every operation on its vertex behind it. The table
+has ``IN_FLIGHT`` entries (8) and the rehashing insert holds one, so 7
+waiting operations fill it, and fewer do while other operations of the
+slice hold entries. From then until the rehash ends the slice issues no
+operation of any other vertex either. Its ingress queue fills, the top runs
+out of that slice's credits, and because the top dispatches in order,
+``op_ready`` falls and the whole stream stalls. A vertex that receives 7
+operations while it doubles a table of N buckets therefore stalls the
+stream. Section 4.5 of the design specification gives the rehash time, and
+so the rate at which a single vertex stalls the stream. Operations on
+vertices that neither rehash nor wait for a rehash do not stall the stream.
 
 5 Resets
 ========
@@ -375,7 +385,8 @@ slices through the states of Table 6.1. A core reset enters OFF.
    State    Slice clock Clamps  Slice rst Leaves when
    ======== =========== ======= ========= ============================================================
    ON       running     off     released  synchronized ``pm_off_req`` is 1: to DRAIN
-   DRAIN    running     off     released  ``pm_off_req`` falls: to ON. Everything drained: to OFF
+   DRAIN    running     off     released  ``pm_off_req`` falls: to ON. Everything drained: to OFF.
+                                          If both hold in one cycle, to ON
    OFF      stopped     on      asserted  ``pm_off_req`` is 0 and ``pm_power_good`` is 1: to WAKE
    WAKE     running     on      asserted  after 16 cycles: to RELEASE
    RELEASE  running     off     asserted  after 1 cycle: to INIT
@@ -425,6 +436,7 @@ entry.
 
 Each beat presented with ``dma_i_valid`` at 1 appears on ``dma_o_valid`` and
 ``dma_o_data`` exactly three ``clk_dma`` cycles later, in every power state.
+The feed-through needs only ``clk_dma``, and works with ``clk_core`` stopped.
 The bus has no back-pressure. ``dma_o_data`` holds its last value while
 ``dma_o_valid`` is 0. No signal crosses between ``clk_core`` and ``clk_dma``.
 

@@ -150,7 +150,9 @@ instead.
 
 The model needed the rules of Table 2.3, which neither specification states
 in full. A rule with a switch can be removed again in the model, and
-section 5 gives the counterexample behind each of them.
+section 5 gives the counterexample behind each of them. M10 and M11 are
+simplifications of the model only, and each states what the design does
+instead.
 
 .. table:: Table 2.3. Message model decisions
 
@@ -182,10 +184,16 @@ section 5 gives the counterexample behind each of them.
    M9   An invalid lane behind a CLEAR waits for the barrier like any other
         lane, because decode is in order. It is answered without dispatch
         when it reaches the head.
-   M10  A CFG_ACK can leave ahead of older responses that are still in the
-        response buffers, because the barrier counts answers from the slices.
-   M11  The ``pm_power_good`` synchronizer resets to 0, so that OFF is not left
-        on a stale 1 after a core reset.
+   M10  The top applies CLEAR once no operation is outstanding at any slice,
+        without waiting for the response buffers, so its CFG_ACK can leave
+        ahead of older responses still in them, and the host does not check
+        that order. The design also waits for empty response buffers, so the
+        CFG_ACK leaves after every older response (design specification,
+        section 3.3).
+   M11  A core reset sets both synchronizers to 0, and they take their inputs
+        again in their own rules. The design's synchronizers have no reset
+        (design specification, section 2.3), so ``pm_ready_off`` keeps
+        following ``pm_off_req`` through a core reset.
    M12  ``pm_power_good`` stays low until the synchronizer has reported it, and
         WAKE outlasts both synchronizers.
    ==== =========================================================================
@@ -299,6 +307,9 @@ The model does not contain the following:
   a table. SPILL and rehash are chosen freely.
 - A second rehash started by the rerun of an insert. It would repeat the
   same steps.
+- An insert that needs a rehash while another runs. The model answers it
+  SPILL, where the slice holds it until the engine is free (design
+  specification, section 4.5).
 - Two lanes of one beat for two different vertices. They arrive on two
   edges instead, which adds no new conflict.
 - The sweep and slice reset.

@@ -26,17 +26,19 @@ Table 1.1 gives the main figures.
 
 .. table:: Table 1.1. Main figures
 
-   ============================== ===================================
+   ============================== ====================================================
    Item                           Value
-   ============================== ===================================
+   ============================== ====================================================
    Core clock ``clk_core``        1.25 ns (800 MHz)
    DMA clock ``clk_dma``          1.00 ns, asynchronous to clk_core
    Vertices                       2,048, 256 per slice
    Buckets per slice              1,024 of four 32-bit slots
    In-flight operations per slice ``IN_FLIGHT``, 8
-   Hit latency                    9 cycles, 10 for lane 1 of a pair
+   Hit latency                    9 cycles, 10 for lane 1 of a pair, with the slice's
+                                  ingress queue empty and no rehash step waiting
+                                  (section 4.7)
    DMA latency                    3 clk_dma cycles
-   ============================== ===================================
+   ============================== ====================================================
 
 2 Clocks, resets and modes
 ==========================
@@ -227,6 +229,12 @@ its SE input tied to ``scan_en``. The sequencer stops the gate in OFF and
 runs it in all other states. WAKE therefore clocks the slices for 16 cycles
 under reset before the clamps open.
 
+At a power fault the clamps and the slice resets assert at the edge after
+the fault is reported. Every store of the top that holds responses is
+emptied at that same edge: the eight response buffers, the local queue, the
+merge's output and skid registers, and the CFG_ACK that the configuration
+barrier holds pending. Nothing is loaded from a store that is being emptied.
+
 3.5 DMA feed-through
 --------------------
 
@@ -366,10 +374,16 @@ then lies inside its new window. Both rows are in the bank of bucket ``i``.
 When the last bucket is written, the directory word takes the new base and
 size and a tombstone count of 0, and the insert that started the rehash runs
 again on the doubled table. It can start a further rehash. Only one rehash
-runs at a time in a slice. A rehash runs from the resolve stage of the insert
-that starts it (edge 5 of Table 4.3) to the resolve stage of that insert's
-run on the doubled table, and an insert of another vertex that needs a
-rehash and resolves in that time answers SPILL.
+runs at a time in a slice. The rehash engine is busy from the resolve stage
+of the insert that starts a rehash (edge 5 of Table 4.3) to the resolve
+stage of that insert's run on the doubled table. An insert of another
+vertex whose table needs doubling (window full, table below 1,024 buckets,
+buddy free) and that resolves in that time gives up its slot, keeps its
+in-flight entry and runs again once the engine is free. Its buddy is
+checked at that run, so it then starts its own rehash, or answers SPILL if
+the buddy has been taken in the meantime, for example by a conversion of
+another vertex. Operations on its vertex wait behind it, as on a vertex
+under rehash.
 
 The engine works in steps of four old buckets ``4g`` to ``4g + 3``, one in
 each bank, for ``g`` from 0 to ``N/4 - 1``. A step starts in an issue
@@ -392,7 +406,9 @@ pass. Table 4.4 gives the rehash time ``T``, from the issue
 of the insert that starts the rehash to its issue on the doubled table. Its
 response leaves ``T`` cycles later than that of an insert that needs no
 rehash, so after ``9 + T`` cycles at the ports. A further rehash adds its own
-time. The bound assumes that the top keeps returning response credits.
+time. An insert that waits for the engine answers after the rest of the
+running rehash and then its own, each within the bound of Table 4.4. The
+bound assumes that the top keeps returning response credits.
 
 .. table:: Table 4.4. Rehash time of a table of N buckets
 
@@ -405,13 +421,16 @@ time. The bound assumes that the top keeps returning response credits.
    ================================================ ======================
 
 Every operation on the rehashing vertex waits in the in-flight table, which
-holds ``IN_FLIGHT - 1`` of them (7) beside the insert, and fewer while
-operations on other vertices are in flight. A vertex that receives more than
-7 operations within ``T`` cycles therefore fills the table. The head of the
-ingress queue then stalls (section 4.6), the slice returns no dispatch
-credits, and the top stalls the stream. Without other traffic the vertex
-stalls the stream above 7 operations in ``N + 6`` cycles, which for the
-largest rehash (N = 512) is one operation every 74 cycles.
+holds ``IN_FLIGHT - 1`` of them (7) beside the insert, and fewer while other
+operations of the slice hold entries. An insert that waits for the engine
+holds one entry, and so does each operation on its vertex behind it. A
+vertex that receives 7 operations within ``T`` cycles therefore fills the
+table. The head of the ingress queue then stalls (section 4.6), so until
+the rehash ends the slice issues no operation of any other vertex either
+and returns no dispatch credits, and the top stalls the stream. Without
+other traffic the vertex stalls the stream at 7 operations in ``N + 6``
+cycles, which for the largest rehash (N = 512) is one operation every 74
+cycles.
 
 4.6 Hazard tracker
 ------------------
@@ -433,7 +452,11 @@ full.
 
 An operation moves through the slice pipeline at one stage per cycle. Table
 4.3 gives the hit latency between the transfer edge of the operation (edge
-0) and the transfer edge of its response.
+0) and the transfer edge of its response, for a probe that finds its
+slice's ingress queue empty and no rehash step waiting. Lane 1 of a pair
+on one slice issues one cycle after lane 0 and takes 10 cycles. Queued
+operations, a waiting rehash step and issue cycles taken by updates or
+rehash steps add to these figures.
 
 .. table:: Table 4.3. Hit latency budget
 
@@ -600,7 +623,12 @@ The operation and response streams enter at the north edge over the two
 middle columns and run on M7 over the north slices, which route only up to
 M6, to the logic in the north half of the spine's middle. The DMA bus runs
 along the spine on M4 and M6, because M7 is vertical. The clamps sit in the
-spine at each slice's pins, and the scan ports are on the south edge.
+spine at each slice's pins, and the scan ports are on the south edge. Each
+slice output net has its clamp gate as its only load, with no cell between
+the slice pin and the gate. These nets are marked do-not-touch from global
+placement on, so placement and every repair pass leave them alone, and the
+floorplan check fails when any cell other than a clamp gate reads a slice
+output pin.
 
 5.3 Spine tracks
 ----------------
@@ -1274,9 +1302,10 @@ The specification and a transaction-level reference model in SystemVerilog
 come before the RTL. The model applies each lane in transfer order with the
 hash, windows, run allocation and rehash rules of section 4, and keeps the
 configuration registers, so it predicts the status and counts of each
-response. The only status that depends on timing is the SPILL of an insert
-that needs a rehash while another runs in its slice, and the testbench tells
-the model which rehash runs from the responses it has seen.
+response. The only status that depends on timing is that of an insert that
+waits for another vertex's rehash in its slice, which answers SPILL if its
+buddy has been taken before it runs again, and the testbench tells the
+model the order of those runs from the responses it has seen.
 
 8.2 Testbench
 -------------
@@ -1303,7 +1332,8 @@ each selected by the plusarg ``+test=NAME``.
      - --
    * - growth
      - In every slice: one vertex grown to 1,024 buckets, SPILL with a
-       taken buddy and with a second rehash, absent probes and deletes on
+       taken buddy, an insert that needs a second rehash while the first
+       runs, absent probes and deletes on
        full inline vertices, 253 conversions that fill the runs in
        bit-reversed order, a first free run (56) at the front of that order
        behind a taken run, and a growth whose buddy holds only run 252

@@ -36,7 +36,7 @@ estimates.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sustained throughput | at least 2.0 operations per cycle | 2.0 | signoff-11 (bench) | f157c1c |
-| Hit latency, port to port | at most 11 cycles | 10 for the second lane of a same-slice pair | signoff-11 (bench) | f157c1c |
+| Hit latency, port to port, with the slice's ingress queue empty and no rehash step waiting | at most 11 cycles | 10 for the second lane of a same-slice pair, and more behind queued operations or a waiting rehash step | signoff-11 (bench) | f157c1c |
 | DMA latency | exactly 3 `clk_dma` cycles | 3 | signoff-11 (bench) | f157c1c |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels, with the power sequencer's unreachable default arm excluded at the top | coverage-01 | bda38df |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
