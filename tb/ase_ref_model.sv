@@ -25,6 +25,7 @@ package ase_ref_model_pkg;
     logic [31:0] vertex;
     logic [31:0] data;
     bit          started_rehash;
+    bit          needs_runs;
     bit          is_clear;
   } model_result_t;
 
@@ -99,10 +100,6 @@ package ase_ref_model_pkg;
     logic [31:0] slot        [SLICES][BUCKETS][4];
     bit          run_used    [SLICES][RUNS];
 
-    // Index of the vertex whose rehash runs in each slice, -1 for none.
-    // The testbench keeps it, because only the response shows the end.
-    int          rehash_index [SLICES];
-
     bit          fault;
     string       problem;
 
@@ -137,7 +134,6 @@ package ase_ref_model_pkg;
         for (int r = 0; r < RUNS; r++) begin
           run_used[s][r] = 1'b0;
         end
-        rehash_index[s] = -1;
       end
     endfunction
 
@@ -379,8 +375,12 @@ package ase_ref_model_pkg;
     // ------------------------------------------------------------------------
     // Set operations
     // ------------------------------------------------------------------------
-    function logic [3:0] insert(input int s, input int i, input logic [31:0] neighbor, output bit started_rehash);
+    // needs_runs marks an insert that converts its vertex or finds its
+    // window full, whether or not it gets the runs
+    function logic [3:0] insert(input int s, input int i, input logic [31:0] neighbor, output bit started_rehash,
+                                output bit needs_runs);
       started_rehash = 1'b0;
+      needs_runs     = 1'b0;
 
       // Inline vertex
       if (mode[s][i] != MODE_TABLE) begin
@@ -389,6 +389,7 @@ package ase_ref_model_pkg;
           if (inline_slot[s][i][j] == neighbor) return ST_PRESENT;
         end
         if (live[s][i] == 4) begin
+          needs_runs = 1'b1;
           return convert(s, i, neighbor) ? ST_ADDED : ST_SPILL;
         end
         position = live[s][i];
@@ -413,8 +414,8 @@ package ase_ref_model_pkg;
           live[s][i]++;
           return ST_ADDED;
         end
+        needs_runs = 1'b1;
         if (size_log[s][i] >= 10 || !buddy_free(s, i)) return ST_SPILL;
-        if (rehash_index[s] >= 0 && rehash_index[s] != i) return ST_SPILL;
         rehash(s, i);
         started_rehash = 1'b1;
       end
@@ -487,7 +488,7 @@ package ase_ref_model_pkg;
 
       lane   = bits;
       result = '{kind: classify(bits), status: ST_NONE, vertex: lane.vertex, data: '0,
-                 started_rehash: 1'b0, is_clear: 1'b0};
+                 started_rehash: 1'b0, needs_runs: 1'b0, is_clear: 1'b0};
 
       case (result.kind)
         LANE_ERROR: result.status = ST_ERROR;
@@ -501,7 +502,7 @@ package ase_ref_model_pkg;
           s = int'(slice_of(lane.vertex[10:0]));
           i = int'(index_of(lane.vertex[10:0]));
           case (lane.opcode)
-            OP_INSERT: status = insert(s, i, lane.neighbor, result.started_rehash);
+            OP_INSERT: status = insert(s, i, lane.neighbor, result.started_rehash, result.needs_runs);
             OP_DELETE: status = delete(s, i, lane.neighbor);
             default:   status = probe(s, i, lane.neighbor);
           endcase

@@ -29,7 +29,11 @@ package ase_scoreboard_pkg;
     expectation_t pending      [logic [15:0]];
     logic [15:0]  vertex_queue [int][$];
     longint       barrier_order[$];
-    logic [15:0]  rehash_tag   [SLICES];
+
+    // Unanswered inserts that started a rehash, by slice, tag and index,
+    // and those of them that wait for the rehash of another vertex
+    int           rehash_open    [SLICES][logic [15:0]];
+    int           rehash_waiting [SLICES][logic [15:0]];
 
     longint       next_order;
     bit           discard;
@@ -40,6 +44,7 @@ package ase_scoreboard_pkg;
     longint       answered_lanes;
     longint       status_count [16];
     longint       latency      [logic [15:0]];
+    longint       sent_cycle   [logic [15:0]];
     bit           track        [logic [15:0]];
     bit           watch        [logic [15:0]];
     logic [3:0]   given_status [logic [15:0]];
@@ -54,11 +59,26 @@ package ase_scoreboard_pkg;
       answered_lanes   = 0;
       clear_ack_cycles = 0;
       foreach (status_count[j]) status_count[j] = 0;
-      foreach (rehash_tag[s]) rehash_tag[s] = '0;
     endfunction
 
     function int outstanding();
       return pending.num();
+    endfunction
+
+    function int rehashes_open(input int s);
+      return rehash_open[s].num();
+    endfunction
+
+    // Every lane of the beat answers an operation that is still outstanding
+    function bit answers_outstanding(input logic [255:0] beat);
+      rsp_lane_t lanes [2];
+      lanes[0] = beat[127:0];
+      lanes[1] = beat[255:128];
+      if (lanes[0].status == ST_NONE) return 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lanes[lane].status != ST_NONE && !pending.exists(lanes[lane].tag)) return 1'b0;
+      end
+      return 1'b1;
     endfunction
 
     // Every accepted operation not yet answered is lost
@@ -66,7 +86,10 @@ package ase_scoreboard_pkg;
       pending.delete();
       vertex_queue.delete();
       barrier_order.delete();
-      for (int s = 0; s < SLICES; s++) model.rehash_index[s] = -1;
+      foreach (rehash_open[s]) begin
+        rehash_open[s].delete();
+        rehash_waiting[s].delete();
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -91,9 +114,12 @@ package ase_scoreboard_pkg;
         entry.slice    = int'(slice_of(fields.vertex[10:0]));
         entry.index    = int'(index_of(fields.vertex[10:0]));
         if (model.problem != "") bench_fail($sformatf("cycle %0d: %s", cycle, model.problem));
+        if (entry.expected.needs_runs) check_runs_order(entry, cycle);
         if (entry.expected.started_rehash) begin
-          model.rehash_index[entry.slice] = entry.index;
-          rehash_tag[entry.slice]         = fields.tag;
+          foreach (rehash_open[entry.slice][tag]) begin
+            if (rehash_open[entry.slice][tag] != entry.index) rehash_waiting[entry.slice][fields.tag] = entry.index;
+          end
+          rehash_open[entry.slice][fields.tag] = entry.index;
         end
         if (entry.expected.kind == LANE_VERTEX) vertex_queue[int'(fields.vertex)].push_back(fields.tag);
         if (entry.expected.kind == LANE_CONFIG) barrier_order.push_back(entry.order);
@@ -103,6 +129,19 @@ package ase_scoreboard_pkg;
           watch.delete(fields.tag);
         end
         accepted_lanes++;
+      end
+    endfunction
+
+    // An insert that waits for the rehash engine checks its buddy only when
+    // it runs again, so a later insert of another vertex that takes runs can
+    // resolve ahead of it. The model applies lanes in transfer order and
+    // cannot predict either status then, so no test may send one.
+    function void check_runs_order(input expectation_t entry, input longint cycle);
+      foreach (rehash_waiting[entry.slice][tag]) begin
+        if (rehash_waiting[entry.slice][tag] != entry.index) begin
+          bench_fail($sformatf("cycle %0d: test construction: tag %04h needs runs in slice %0d while tag %04h %s",
+                               cycle, entry.tag, entry.slice, tag, "waits for the rehash engine"));
+        end
       end
     endfunction
 
@@ -165,9 +204,8 @@ package ase_scoreboard_pkg;
             bench_fail($sformatf("cycle %0d: tag %04h answered before the CFG_ACK of an older barrier",
                                  cycle, lane.tag));
           end
-          if (rehash_tag[entry.slice] == lane.tag && model.rehash_index[entry.slice] == entry.index) begin
-            model.rehash_index[entry.slice] = -1;
-          end
+          if (rehash_open[entry.slice].exists(lane.tag)) rehash_open[entry.slice].delete(lane.tag);
+          if (rehash_waiting[entry.slice].exists(lane.tag)) rehash_waiting[entry.slice].delete(lane.tag);
         end
         LANE_CONFIG: begin
           foreach (pending[tag]) begin
@@ -188,7 +226,10 @@ package ase_scoreboard_pkg;
         default: ;
       endcase
 
-      if (track.exists(lane.tag)) latency[lane.tag] = cycle - entry.cycle;
+      if (track.exists(lane.tag)) begin
+        latency[lane.tag]    = cycle - entry.cycle;
+        sent_cycle[lane.tag] = entry.cycle;
+      end
       status_count[lane.status]++;
       answered_lanes++;
       pending.delete(lane.tag);

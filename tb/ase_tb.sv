@@ -71,6 +71,7 @@ module ase_tb;
   localparam int  HIT_LATENCY     = 9;
   localparam int  HIGH_BITS       = 'h10_0000;
   localparam int  FILL_HASH       = 'h2C6;
+  localparam logic [9:0] PAIR_HASH [4] = '{10'h0F1, 10'h10E, 10'h2B5, 10'h34A};
 
   typedef enum int {
     DMA_IDLE,
@@ -108,6 +109,7 @@ module ase_tb;
   bit            core_checks_on;
   int            ready_low_edges;
   bit            responses_lost;
+  longint        responses_lost_from;
   longint        ready_hold_until;
   bit            prev_rsp_valid;
   bit            prev_rsp_ready;
@@ -178,6 +180,7 @@ module ase_tb;
     core_checks_on       = 1'b0;
     ready_low_edges      = 0;
     responses_lost       = 1'b0;
+    responses_lost_from  = 0;
     ready_hold_until     = 0;
     prev_rsp_valid       = 1'b0;
     prev_rsp_ready       = 1'b0;
@@ -275,6 +278,10 @@ module ase_tb;
         core_checks_on = 1'b1;
         responses_lost = 1'b1;
       end
+      if (responses_lost_from != 0 && core_cycle >= responses_lost_from) begin
+        responses_lost      = 1'b1;
+        responses_lost_from = 0;
+      end
 
       if (core_checks_on) check_core_outputs();
 
@@ -285,7 +292,6 @@ module ase_tb;
         model.clear();
         board.discard   = 1'b0;
         board.sets_lost = 1'b0;
-        responses_lost  = 1'b0;
       end
       if (op_ready) ready_low_edges = 0;
       else          ready_low_edges++;
@@ -331,10 +337,15 @@ module ase_tb;
     // Core reset: op_ready low from the second edge, rsp_valid from the third
     if (core_low_edges >= 3 && op_ready) bench_fail($sformatf("cycle %0d: op_ready high in core reset", core_cycle));
     if (core_low_edges >= 4 && rsp_valid) bench_fail($sformatf("cycle %0d: rsp_valid high in core reset", core_cycle));
-    // Every operation in flight at a core reset is lost, so nothing may be
-    // answered until op_ready has risen again after WAKE and INIT.
+    // Every operation in flight and every response held at a core reset or
+    // power fault is lost, so rsp_valid stays low until an operation
+    // accepted after WAKE and INIT is answered.
     if (responses_lost && rsp_valid) begin
-      bench_fail($sformatf("cycle %0d: response after a core reset, before any operation was accepted again", core_cycle));
+      if (board.discard || !board.answers_outstanding(rsp_data)) begin
+        bench_fail($sformatf("cycle %0d: rsp_valid high with a response lost at a core reset or power fault",
+                             core_cycle));
+      end
+      responses_lost = 1'b0;
     end
     // A reset pin low at a single edge reaches op_ready one edge after release
     if (op_ready && core_low_edges == 0 && core_high_edges <= WAKE_TO_ON_MIN &&
@@ -541,6 +552,11 @@ module ase_tb;
     rst_core_n  = 1'b0;
     model.fault = 1'b0;
     loss_event();
+
+    // A core reset that holds the core logic at the edge that would act on a
+    // power fault, E + 2, leaves rsp_valid to its own rule
+    if (responses_lost_from != 0 && core_cycle + 3 <= responses_lost_from) responses_lost_from = 0;
+
     #(period_ns * low_cycles);
     rst_core_n = 1'b1;
   endtask
@@ -553,12 +569,15 @@ module ase_tb;
     rst_dma_n = 1'b1;
   endtask
 
-  // pm_power_good falls outside OFF
+  // pm_power_good falls outside OFF. The first edge to sample it low is
+  // the next one, E, and rsp_valid must be low from edge E + 2 on, which
+  // the monitor reads one edge later.
   task automatic power_fault();
     @(posedge clk_core);
     #(period_ns * 0.35);
-    pm_power_good = 1'b0;
-    model.fault   = 1'b1;
+    pm_power_good       = 1'b0;
+    model.fault         = 1'b1;
+    responses_lost_from = core_cycle + 4;
     loss_event();
   endtask
 
@@ -832,8 +851,83 @@ module ase_tb;
     drain(what);
   endtask
 
+  // Inserts into x and y of every slice whose windows are full for them,
+  // y's in lane 1 of x's beat or four beats later, so that it resolves
+  // while x's rehash runs. Operations on y follow its insert.
+  task automatic rehash_pair(input logic [10:0] x [SLICES], input logic [10:0] y [SLICES],
+                             input logic [9:0] x_hash, input logic [9:0] y_hash, input bit same_beat,
+                             input logic [3:0] y_status, input string what);
+    logic [127:0] x_lane   [SLICES];
+    logic [127:0] y_lane   [SLICES];
+    logic [15:0]  x_tag    [SLICES];
+    logic [15:0]  y_tag    [SLICES];
+    int           x_size   [SLICES];
+    int           y_size   [SLICES];
+    logic [31:0]  y_neighbor;
+    longint       x_answer;
+    longint       y_answer;
+    op_lane_t     fields;
+
+    // Each neighbor differs from the filled window in the hash bit that the
+    // doubled table adds
+    for (int s = 0; s < SLICES; s++) begin
+      x_size[s] = model.table_buckets(x[s]);
+      y_size[s] = model.table_buckets(y[s]);
+      x_lane[s] = stim.lane_op(OP_INSERT, x[s], neighbor_with_hash(x_hash ^ 10'(x_size[s]), 100));
+      y_lane[s] = stim.lane_op(OP_INSERT, y[s], neighbor_with_hash(y_hash ^ 10'(y_size[s]), 100));
+      fields    = x_lane[s];
+      x_tag[s]  = fields.tag;
+      fields    = y_lane[s];
+      y_tag[s]  = fields.tag;
+      board.track[x_tag[s]] = 1'b1;
+      board.track[y_tag[s]] = 1'b1;
+      board.watch[x_tag[s]] = 1'b1;
+      board.watch[y_tag[s]] = 1'b1;
+    end
+
+    // Inserts
+    if (same_beat) begin
+      for (int s = 0; s < SLICES; s++) stim.send(x_lane[s], y_lane[s]);
+    end else begin
+      for (int s = 0; s < SLICES; s += 2) stim.send(x_lane[s], x_lane[s + 1]);
+      for (int s = 0; s < SLICES; s += 2) stim.send(y_lane[s], y_lane[s + 1]);
+    end
+
+    // Operations on y behind its insert
+    for (int s = 0; s < SLICES; s++) begin
+      y_neighbor = neighbor_with_hash(y_hash ^ 10'(y_size[s]), 100);
+      batch(stim.lane_op(OP_PROBE, y[s], y_neighbor));
+      batch(stim.lane_op(OP_INSERT, y[s], y_neighbor));
+      batch(stim.lane_op(OP_DELETE, y[s], neighbor_with_hash(y_hash, 0)));
+      batch(stim.lane_op(OP_PROBE, y[s], neighbor_with_hash(y_hash, 0)));
+      batch(stim.lane_op(OP_INSERT, y[s], neighbor_with_hash(y_hash, 0)));
+    end
+    batch_end();
+    drain(what);
+
+    for (int s = 0; s < SLICES; s++) begin
+      expect_true(given(x_tag[s]) == ST_ADDED && model.table_buckets(x[s]) == 2 * x_size[s], {what, ": x doubled"});
+      expect_true(given(y_tag[s]) == y_status &&
+                  model.table_buckets(y[s]) == (y_status == ST_ADDED ? 2 * y_size[s] : y_size[s]),
+                  {what, ": y doubled or refused"});
+      x_answer = board.sent_cycle[x_tag[s]] + board.latency[x_tag[s]];
+      y_answer = board.sent_cycle[y_tag[s]] + board.latency[y_tag[s]];
+
+      // y resolves at edge 5 and x's run on the doubled table four edges
+      // before its answer
+      expect_true(board.sent_cycle[y_tag[s]] + HIT_LATENCY < x_answer, {what, ": y resolved during the rehash of x"});
+
+      // One rehash at a time in a slice
+      if (y_status == ST_ADDED && y_answer <= x_answer) begin
+        bench_fail($sformatf("%s: slice %0d answered the rehash of y at cycle %0d, before that of x at cycle %0d", what,
+                             s, y_answer, x_answer));
+      end
+    end
+  endtask
+
   task automatic run_growth();
     logic [10:0] grower [SLICES];
+    logic [10:0] pair   [4][SLICES];
     logic [10:0] first  [SLICES];
     logic [10:0] second [SLICES];
     logic [10:0] late   [SLICES];
@@ -970,37 +1064,55 @@ module ase_tb;
     batch_end();
     drain("buddy taken");
 
-    // A second rehash in a slice while the first runs answers SPILL, and the
-    // second vertex grows once the first rehash has ended
-    clear_sets("CLEAR before the rehash pair");
+    // Rehash pairs. An insert that needs a rehash while another vertex of its
+    // slice rehashes waits for the engine and then doubles its own table.
+    // Indexes 7 to 10 take runs 0, 128, 64 and 192, and each is filled in
+    // one window.
+    clear_sets("CLEAR before the rehash pairs");
+    for (int v = 0; v < 4; v++) begin
+      for (int s = 0; s < SLICES; s++) pair[v][s] = vertex_of(3'(s), 8'(7 + v));
+      for (int j = 0; j < 16; j++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          batch(stim.lane_op(OP_INSERT, pair[v][s], neighbor_with_hash(PAIR_HASH[v], j)));
+        end
+      end
+      batch_end();
+      drain("rehash pair tables");
+    end
     for (int s = 0; s < SLICES; s++) begin
-      first[s]  = vertex_of(3'(s), 8'd7);
-      second[s] = vertex_of(3'(s), 8'd8);
+      expect_true(model.table_first_bucket(pair[0][s]) == 0 && model.table_first_bucket(pair[1][s]) == 512 &&
+                  model.table_first_bucket(pair[2][s]) == 256 && model.table_first_bucket(pair[3][s]) == 768,
+                  "rehash pair tables at runs 0, 128, 64 and 192");
     end
-    for (int j = 0; j < 16; j++) begin
-      for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, first[s], neighbor_with_hash(10'h0F1, j)));
+    rehash_pair(pair[0], pair[1], PAIR_HASH[0], PAIR_HASH[1], 1'b1, ST_ADDED, "rehash pair in one beat, 4 buckets");
+    rehash_pair(pair[2], pair[3], PAIR_HASH[2], PAIR_HASH[3], 1'b0, ST_ADDED, "rehash pair in two beats, 4 buckets");
+
+    // Each table grown alone from 8 to 32 buckets
+    for (int v = 0; v < 4; v++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        batch(stim.lane_op(OP_INSERT, pair[v][s], neighbor_with_hash(PAIR_HASH[v] ^ 10'h010, 100)));
+      end
+      batch_end();
+      drain("rehash pair tables grown to 32 buckets");
     end
-    batch_end();
-    drain("rehash pair, first vertex");
-    for (int j = 0; j < 16; j++) begin
-      for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, second[s], neighbor_with_hash(10'h10E, j)));
-    end
-    batch_end();
-    drain("rehash pair, second vertex");
-    for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, first[s], neighbor_with_hash(10'h0F1, 16)));
-    batch_end();
-    cycles(4);
-    for (int s = 0; s < SLICES; s++) tag[s] = watched(stim.lane_op(OP_INSERT, second[s], neighbor_with_hash(10'h10E, 16)));
-    batch_end();
-    wait_sent("rehash pair");
+    rehash_pair(pair[0], pair[1], PAIR_HASH[0], PAIR_HASH[1], 1'b1, ST_ADDED, "rehash pair in one beat, 32 buckets");
+    rehash_pair(pair[2], pair[3], PAIR_HASH[2], PAIR_HASH[3], 1'b0, ST_ADDED, "rehash pair in two beats, 32 buckets");
+
+    // Index 8 grows alone until the table of index 10 at bucket 768 stops it
+    // at 256 buckets. Its next rehash then answers SPILL beside a rehash of
+    // index 7.
+    grow_until_spill(pair[1], PAIR_HASH[1], 16, "index 8 grown into index 10");
     for (int s = 0; s < SLICES; s++) begin
-      expect_true(given(tag[s]) == ST_SPILL && model.table_buckets(second[s]) == 4, "second rehash refused");
+      expect_true(model.table_buckets(pair[1][s]) == 256, "index 8 stops at 256 buckets");
     end
-    drain("rehash pair");
-    grow_until_spill(second, 10'h10E, 17, "second vertex after the first rehash");
-    for (int s = 0; s < SLICES; s++) begin
-      expect_true(model.table_buckets(second[s]) == 512, "second vertex grows after the first rehash");
-      for (int j = 0; j < 18; j++) batch(stim.lane_op(OP_PROBE, first[s], neighbor_with_hash(10'h0F1, j)));
+    rehash_pair(pair[0], pair[1], PAIR_HASH[0], PAIR_HASH[1], 1'b1, ST_SPILL, "rehash pair with a taken buddy");
+    for (int v = 0; v < 4; v++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int j = 0; j < 17; j++) batch(stim.lane_op(OP_PROBE, pair[v][s], neighbor_with_hash(PAIR_HASH[v], j)));
+        for (int k = 2; k <= 8; k++) begin
+          batch(stim.lane_op(OP_PROBE, pair[v][s], neighbor_with_hash(PAIR_HASH[v] ^ 10'(1 << k), 100)));
+        end
+      end
     end
     batch_end();
     drain("rehash pair end");
@@ -1452,6 +1564,48 @@ module ase_tb;
   // ==========================================================================
   // Run: power
   // ==========================================================================
+  // Answers wait in the output register, the output skid register and the
+  // slices' response buffers under rsp_ready at 0 when a power fault or a
+  // core reset drops them. The sets are empty after the wake.
+  task automatic held_responses_lost(input bit fault, input string what);
+    logic [10:0] vertex   [24];
+    logic [31:0] neighbor [24];
+
+    for (int j = 0; j < 24; j++) begin
+      vertex[j]   = vertex_of(3'(j % 8), 8'(150 + j / 8));
+      neighbor[j] = 32'h0000_4000 + 7 * j;
+    end
+
+    // Beats held
+    rsp_ready_percent = 0;
+    for (int j = 0; j < 24; j++) begin
+      stim.send(stim.lane_op(OP_INSERT, vertex[j], neighbor[j]), stim.lane_op(OP_PROBE, vertex[j], neighbor[j]));
+    end
+    wait_sent(what);
+    cycles(40);
+    expect_true(rsp_valid && board.outstanding() == 48, {what, ": every answer held"});
+
+    // Loss and wake, rsp_ready at 0 until op_ready is back
+    if (fault) begin
+      power_fault();
+      cycles(4);
+      set_power_good(1'b1);
+      ready_hold_until = core_cycle + WAKE_TO_ON_MIN;
+    end else begin
+      core_reset(CORE_RESET_MIN, 0.35);
+    end
+    wait_ready(what, 2000);
+    rsp_ready_percent = 100;
+
+    // New operations on the same vertices
+    stim.send1(stim.lane_config(1'b0, REG_STATUS, 32'h0));
+    for (int j = 0; j < 24; j++) begin
+      stim.send(stim.lane_op(OP_PROBE, vertex[j], neighbor[j]), stim.lane_op(OP_INSERT, vertex[j], neighbor[j]));
+    end
+    stim.send1(stim.lane_config(1'b1, REG_STATUS, 32'h1));
+    drain(what);
+  endtask
+
   task automatic run_power();
     logic [10:0] vertex;
     stim.make_pool(32);
@@ -1486,6 +1640,10 @@ module ase_tb;
     stim.send1(stim.lane_config(1'b1, REG_STATUS, 32'h1));
     stim.send1(stim.lane_config(1'b0, REG_STATUS, 32'h0));
     drain("after the power fault");
+
+    // Power fault and core reset with answers held in the top
+    held_responses_lost(1'b1, "power fault with answers held");
+    held_responses_lost(1'b0, "core reset with answers held");
 
     // pm_off_req falls during DRAIN, which a held response keeps open
     vertex = vertex_of(3'd0, 8'd90);
@@ -1611,7 +1769,7 @@ module ase_tb;
       bit chain_done;
       chain_done = 1'b0;
       for (int s = 0; s < 8; s++) begin
-        if (model.rehash_index[s] < 0) chain_done = 1'b1;
+        if (board.rehashes_open(s) == 0) chain_done = 1'b1;
       end
       if (chain_done) break;
       @(posedge clk_core);
@@ -1734,7 +1892,7 @@ module ase_tb;
     end
     drain("random traffic");
     for (int s = 0; s < 8; s++) begin
-      expect_true(model.rehash_index[s] < 0, "random traffic left no rehash");
+      expect_true(board.rehashes_open(s) == 0, "random traffic left no rehash");
     end
   endtask
 
