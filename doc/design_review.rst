@@ -78,8 +78,9 @@ and flow and sign-off runs by their run records.
      - serious
      - None. Operations on a rehashing vertex must wait until the rehash
        ends, so the behaviour stays. The interface specification (section
-       4.4) states the rate above which the stream stalls, and the
-       throughput target is for distinct vertices.
+       4.4) and the design specification (section 4.5) state the rate at
+       which the stream stalls, and the throughput target is for distinct
+       vertices.
      - ``hazard``, hot vertex under rehash
    * - R7
      - A beat offered in the first cycle of a core reset was counted as
@@ -172,6 +173,39 @@ and flow and sign-off runs by their run records.
        (interface specification, section 5).
      - ``reset``, with an assertion that these outputs change only after a
        clock edge
+   * - F1
+     - With answers held under ``rsp_ready`` at 0, a power fault reset the
+       merge at the edge after the fault was reported and the response
+       buffers one edge later. In between the merge loaded a beat of two
+       answers to operations accepted before the fault and held it through
+       OFF, WAKE, RELEASE and INIT, so it was transferred after the host's
+       discard window.
+     - serious
+     - The response buffers and the configuration barrier are emptied by
+       the fault as well, so every store of the top that holds responses is
+       emptied at one edge (design specification, section 3.4).
+     - ``power``, a power fault and a core reset with responses held under
+       ``rsp_ready`` at 0, ``rsp_valid`` checked in every cycle from the
+       fault until a new operation is answered
+   * - F2
+     - Two vertices of one slice whose windows were full, in one beat or
+       while the first one's rehash ran. The second answered SPILL although
+       its buddy run was free.
+     - serious
+     - The second insert keeps its in-flight entry and runs again once the
+       rehash engine is free, and checks its buddy then (design
+       specification, section 4.5).
+     - ``growth``, rehash pairs at 4 and 32 buckets, in one beat and four
+       beats apart
+   * - F3
+     - Timing-driven placement put buffers on VDD between slice output pins
+       and their clamp gates. With VDDS cut their inputs float.
+     - serious
+     - Slice output nets are do-not-touch from global placement on, so
+       each clamp gate is the only load of its slice output (design
+       specification, section 5.2).
+     - The floorplan check of the top, which fails when any cell other
+       than a clamp gate reads a slice output pin
 
 2 Method
 ========
@@ -181,7 +215,8 @@ The cases covered area and pin counts against the floorplan, timing
 budgets across the boundaries and corners, the clock and power plans, and
 the design's hazards. A fault was recorded only with a case that fails.
 The first pass gave R1 to R12, and the second, of the revised
-architecture, gave S1 to S4.
+architecture, gave S1 to S4. F1 to F3 are faults of the laid-out design,
+each shown by its failing case, and their fixes changed the architecture.
 
 The first pass also recomputed the following figures:
 

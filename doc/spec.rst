@@ -1304,8 +1304,9 @@ hash, windows, run allocation and rehash rules of section 4, and keeps the
 configuration registers, so it predicts the status and counts of each
 response. The only status that depends on timing is that of an insert that
 waits for another vertex's rehash in its slice, which answers SPILL if its
-buddy has been taken before it runs again, and the testbench tells the
-model the order of those runs from the responses it has seen.
+buddy has been taken before it runs again. The model cannot order that run
+against a later allocation in the slice, so the testbench fails a test that
+sends one while such an insert waits.
 
 8.2 Testbench
 -------------
@@ -1332,8 +1333,9 @@ each selected by the plusarg ``+test=NAME``.
      - --
    * - growth
      - In every slice: one vertex grown to 1,024 buckets, SPILL with a
-       taken buddy, an insert that needs a second rehash while the first
-       runs, absent probes and deletes on
+       taken buddy, inserts that need a second rehash while the first runs
+       (same beat and later, at 4 and 32 buckets) and double their tables
+       after it, absent probes and deletes on
        full inline vertices, 253 conversions that fill the runs in
        bit-reversed order, a first free run (56) at the front of that order
        behind a taken run, and a growth whose buddy holds only run 252
@@ -1359,7 +1361,9 @@ each selected by the plusarg ``+test=NAME``.
      - --
    * - power
      - Off request in a full-rate burst, power faults in traffic and in
-       DRAIN, core reset and a falling off request in DRAIN
+       DRAIN, core reset and a falling off request in DRAIN, a power fault
+       and a core reset with responses held under ``rsp_ready`` at 0 and
+       ``rsp_valid`` low from the fault until a new operation is answered
      - --
    * - workload
      - Two operations every cycle on distinct vertices while all slices
