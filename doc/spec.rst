@@ -1362,8 +1362,9 @@ each selected by the plusarg ``+test=NAME``.
    * - power
      - Off request in a full-rate burst, power faults in traffic and in
        DRAIN, core reset and a falling off request in DRAIN, a power fault
-       and a core reset with responses held under ``rsp_ready`` at 0 and
-       ``rsp_valid`` low from the fault until a new operation is answered
+       and a core reset with responses held under ``rsp_ready`` at 0, and
+       a power fault while a CFG_READ waits for them, with ``rsp_valid``
+       low from the fault until a new operation is answered
      - --
    * - workload
      - Two operations every cycle on distinct vertices while all slices

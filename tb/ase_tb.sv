@@ -73,6 +73,11 @@ module ase_tb;
   localparam int  FILL_HASH       = 'h2C6;
   localparam logic [9:0] PAIR_HASH [4] = '{10'h0F1, 10'h10E, 10'h2B5, 10'h34A};
 
+  // Edges from a waiting CFG_READ to the power fault. At offset 4 the slices
+  // are still busy at the edge that empties the top, and from offset 6 on
+  // only held answers remain.
+  localparam int  BARRIER_FAULT_OFFSETS [3] = '{4, 6, 12};
+
   typedef enum int {
     DMA_IDLE,
     DMA_RANDOM,
@@ -1606,6 +1611,57 @@ module ase_tb;
     drain(what);
   endtask
 
+  // A CFG_READ of ID waits in the barrier for answers held under rsp_ready
+  // at 0 when the fault empties the top, so its CFG_ACK must never appear.
+  // The first edge to sample pm_power_good low is set offset edges after
+  // the read's transfer edge.
+  task automatic barrier_lost_at_fault(input int offset, input string what);
+    logic [10:0]  vertex [12];
+    logic [127:0] read;
+    op_lane_t     fields;
+    longint       read_cycle;
+    longint       now;
+
+    for (int j = 0; j < 12; j++) vertex[j] = vertex_of(3'(j % 8), 8'(170 + j / 8));
+
+    // Answers held ahead of the read
+    rsp_ready_percent = 0;
+    for (int j = 0; j < 12; j += 2) begin
+      stim.send(stim.lane_op(OP_INSERT, vertex[j], 32'h0000_5000 + j),
+                stim.lane_op(OP_PROBE, vertex[j + 1], 32'h0000_5000 + j));
+    end
+    read   = stim.lane_config(1'b0, REG_ID, 32'h0);
+    fields = read;
+    stim.send1(read);
+    wait_sent(what);
+    #(period_ns * 0.2);
+    expect_true(board.pending.exists(fields.tag) && board.outstanding() == 13,
+                {what, ": read waits behind 12 answers"});
+    read_cycle = board.pending[fields.tag].cycle;
+    now        = core_cycle;
+    expect_true(read_cycle + offset >= now + 2, {what, ": fault offset reachable"});
+
+    // Fault, and pm_power_good back 5 cycles later
+    cycles(int'(read_cycle + offset - now - 2));
+    power_fault();
+    expect_true(responses_lost_from - 3 == read_cycle + offset, {what, ": fault sampled at the set edge"});
+    expect_true(rsp_valid, {what, ": answers held at the fault"});
+    cycles(4);
+    set_power_good(1'b1);
+    ready_hold_until = core_cycle + WAKE_TO_ON_MIN;
+    wait_ready(what, 2000);
+    rsp_ready_percent = 100;
+
+    // FAULT set, and the vertices empty
+    expect_true(model.fault, {what, ": model has FAULT set"});
+    stim.send1(stim.lane_config(1'b0, REG_STATUS, 32'h0));
+    for (int j = 0; j < 12; j += 2) begin
+      stim.send(stim.lane_op(OP_PROBE, vertex[j], 32'h0000_5000 + j),
+                stim.lane_op(OP_PROBE, vertex[j + 1], 32'h0000_5000 + j));
+    end
+    drain(what);
+  endtask
+
   task automatic run_power();
     logic [10:0] vertex;
     stim.make_pool(32);
@@ -1644,6 +1700,12 @@ module ase_tb;
     // Power fault and core reset with answers held in the top
     held_responses_lost(1'b1, "power fault with answers held");
     held_responses_lost(1'b0, "core reset with answers held");
+
+    // Power fault with a CFG_READ in the barrier, before and after the slices go idle
+    foreach (BARRIER_FAULT_OFFSETS[k]) begin
+      barrier_lost_at_fault(BARRIER_FAULT_OFFSETS[k], $sformatf("power fault %0d edges after a waiting CFG_READ",
+                                                               BARRIER_FAULT_OFFSETS[k]));
+    end
 
     // pm_off_req falls during DRAIN, which a held response keeps open
     vertex = vertex_of(3'd0, 8'd90);
