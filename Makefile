@@ -89,7 +89,7 @@ FOURSTATE_TARGETS  ?= fourstate-reset fourstate-power fourstate-netlist-reset fo
 SIGNOFF_FLAGS      ?=
 SIGNOFF_STEPS := slice-abstract slice-gds top-scan-chains slice-views top-gds signoff-slice bump-sources-check signoff-top \
                  $(SCAN_SHIFT_TARGETS) $(FOURSTATE_TARGETS) \
-                 check-slvt check-outline flat-timing upf-check
+                 check-slvt check-outline top-finish-check flat-timing upf-check
 
 signoff-slice: sram-views
 	@mkdir -p $(BUILD)/signoff
@@ -141,6 +141,7 @@ step_settings.bump-sources-check      := $(step_side)
 step_settings.scan-shift-top          := $(step_side)
 step_settings.check-slvt              := $(step_side)
 step_settings.check-outline           := $(step_side)
+step_settings.top-finish-check        := $(step_side)
 step_settings.fourstate-netlist-reset := $(step_side)
 step_settings.fourstate-netlist-power := $(step_side)
 step_settings.flat-timing             := $(step_side)
@@ -171,6 +172,7 @@ $(call step,bump-sources-check):      | $(call step,top-gds)
 $(call step,scan-shift-top):          | $(call step,top-gds) $(call step,scan-shift-slice)
 $(call step,check-slvt):              | $(call step,top-gds)
 $(call step,check-outline):           | $(call step,top-gds)
+$(call step,top-finish-check):        | $(call step,top-gds)
 $(call step,fourstate-netlist-reset): | $(call step,top-gds) $(call step,fourstate-power)
 $(call step,fourstate-netlist-power): | $(call step,fourstate-netlist-reset)
 $(call step,signoff-top):             | $(call step,top-gds) $(call step,signoff-slice)

@@ -260,6 +260,7 @@ if {$violators_vt > 0} {
   repair_design -slew_margin 12 -cap_margin 10
 }
 repair_hold -hold_margin $eco_hold_margin -setup_margin 15 -max_buffer_percent 2
+check_slice_outputs 10_eco
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells

@@ -10,6 +10,62 @@ load_stage 4_scan.odb
 set density [dict get {ase_slice 0.60 ase_top 0.50} $level]
 
 # ----------------------------------------------------------------------------
+# Slice outputs
+# ----------------------------------------------------------------------------
+# Every slice output of the top must reach its clamp gate with no cell in
+# between (check_slice_outputs). Buffers that synthesis left on these nets
+# are taken out, and the nets are marked do-not-touch, which the database
+# keeps for the placer and for every repair of the later stages. Each
+# buffer's loads are moved onto the slice net by hand, because
+# remove_buffers takes every buffer of the design when it finds none of
+# the instances that it is given.
+if {$level eq "ase_top"} {
+  set removed 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set buffers {}
+    foreach pin [slice_output_pins] {
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend buffers $iterm
+        }
+      }
+    }
+    if {[llength $buffers] == 0} {
+      break
+    }
+    foreach input $buffers {
+      set buffer [$input getInst]
+      set output ""
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+        error "place: buffer [$buffer getName] on a slice output cannot be taken out"
+      }
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $buffer} {
+          $load disconnect
+          $load connect [$input getNet]
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+
+  set kept 0
+  foreach pin [slice_output_pins] {
+    [$pin getNet] setDoNotTouch 1
+    incr kept
+  }
+  puts "flow: 5_global_place $removed buffers removed from slice outputs, $kept slice output nets kept as they are"
+  check_slice_outputs 5_global_place_start
+}
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
@@ -125,5 +181,6 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 estimate_parasitics -placement
 
 report_stage_timing 5_global_place
+check_slice_outputs 5_global_place
 
 save_stage 5_global_place.odb

@@ -28,6 +28,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_slice_outputs 6_detail_place
 
 # ----------------------------------------------------------------------------
 # Timing at SS

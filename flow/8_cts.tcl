@@ -167,6 +167,7 @@ repair_hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_slice_outputs 8_cts
 
 # ----------------------------------------------------------------------------
 # Timing at SS and FF

@@ -426,6 +426,7 @@ foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+check_slice_outputs 9_global_route
 
 # ----------------------------------------------------------------------------
 # Timing at SS and FF

@@ -133,6 +133,68 @@ proc save_stage {database} {
 }
 
 # ----------------------------------------------------------------------------
+# Slice outputs at the top
+# ----------------------------------------------------------------------------
+# Output pins of the block instances that drive a net
+proc slice_output_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# The UPF isolates every slice output at a gate of the slice's own clamp,
+# and a cell that read the pin ahead of that gate would float while VDDS
+# is cut. Each slice output net must therefore end at one clamp gate, and
+# the stage stops on anything else. Buffers that the placer puts on these
+# nets take the clamp's name (u_clamp/place*), so a clamp gate is a cell
+# of the clamp with more than one input.
+proc check_slice_outputs {stage} {
+  global level
+  if {$level ne "ase_top"} {
+    return
+  }
+  set pins   [slice_output_pins]
+  set others 0
+  foreach pin $pins {
+    set net    [$pin getNet]
+    set prefix [regsub {u_slice$} [[$pin getInst] getName] u_clamp/]
+    set gates  0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $pin} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set inputs 0
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+      if {$gates == 0 && $inputs > 1
+          && [string equal -length [string length $prefix] $prefix [$inst getName]]} {
+        incr gates
+      } else {
+        incr others
+      }
+    }
+    incr others [llength [$net getBTerms]]
+  }
+  puts "flow: $stage slice outputs [llength $pins] nets, $others other loads"
+  if {[llength $pins] == 0 || $others > 0} {
+    error "clamps: $others loads other than a clamp gate on the [llength $pins] slice output nets at $stage"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 # find_timing_paths returns one path for each path group, so the worst of

@@ -435,7 +435,7 @@ TOP_SPINE_WINDOW := 235$(flow_comma)138$(flow_comma)475$(flow_comma)218
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-scan-chains slice-abstract slice-check slice-chain-check slice-image slice-routed-image
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-scan-chains top-check top-chain-check top-image top-routed-image
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-scan-chains top-check top-chain-check top-finish-check top-image top-routed-image
 .PHONY: scan-shift-slice scan-shift-top
 .PHONY: slice-cts slice-route slice-eco slice-gds slice-views top-cts top-route top-eco top-gds handoff
 
@@ -467,6 +467,8 @@ top-check:       $(TOP_BUILD)/6_detail_place.odb
 	$(call floorplan_check,ase_top,$(TOP_BUILD))
 top-chain-check: $(TOP_BUILD)/7_scan_chains.odb
 	$(call floorplan_check,ase_top,$(TOP_BUILD),7_scan_chains)
+top-finish-check: $(TOP_BUILD)/11_finish.odb
+	$(call floorplan_check,ase_top,$(TOP_BUILD),11_finish)
 top-image:       $(TOP_BUILD)/6_detail_place.odb
 	$(call layout_image,$(TOP_BUILD)/6_detail_place.def,$(KIT_LEFS) $(SLICE_BUILD)/ase_slice.lef,$(PROJECT_DIR)/runs/ase_top_placed.png)
 

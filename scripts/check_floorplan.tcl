@@ -469,24 +469,75 @@ if {[catch {
     check_side {dma_o_*} east $spine_low $spine_high
     check_side {scan_*} south
 
-    # Clamps at their slice's port edge
-    # The clamps have no fence. Each clamp gate, a cell of the clamp that
-    # reads a slice output directly or through buffers, must sit in the half
-    # of the spine next to its own slice and within the slice's width plus
-    # one channel. Repair buffers on the clamp enable are not clamp gates.
-    proc reads_slice_output {net depth} {
-      foreach pin [$net getITerms] {
-        if {![$pin isOutputSignal]} {
+    # Clamp gates alone on the slice outputs
+    # The UPF isolates every slice output at a gate of the slice's own clamp.
+    # Any other load on a slice output net, or a second one, reads the pin
+    # ahead of its isolation and floats while the slice is off. Buffers that
+    # the placer puts on these nets take the clamp's name, so a clamp gate is
+    # a cell of the slice's u_clamp with more than one input.
+    proc input_count {inst} {
+      set inputs 0
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+      return $inputs
+    }
+
+    set slice_outputs 0
+    set kept_outputs  0
+    set other_loads   0
+    set other_masters [dict create]
+    foreach macro $macros {
+      set prefix [regsub {u_slice$} [$macro getName] u_clamp/]
+      foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {![$pin isOutputSignal] || $net eq "NULL"} {
           continue
         }
-        set driver [$pin getInst]
-        if {[[$driver getMaster] isBlock]} {
-          return 1
+        incr slice_outputs
+        if {[$net isDoNotTouch]} {
+          incr kept_outputs
         }
-        set input [$driver findITerm A]
-        if {$depth < 4 && [string match BUF* [[$driver getMaster] getName]]
-            && $input ne "NULL" && [$input getNet] ne "NULL"} {
-          return [reads_slice_output [$input getNet] [expr {$depth + 1}]]
+        set gates 0
+        foreach iterm [$net getITerms] {
+          if {$iterm eq $pin} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {$gates == 0 && [input_count $inst] > 1
+              && [string equal -length [string length $prefix] $prefix [$inst getName]]} {
+            incr gates
+          } else {
+            incr other_loads
+            dict incr other_masters [[$inst getMaster] getName]
+          }
+        }
+        set ports [llength [$net getBTerms]]
+        if {$ports > 0} {
+          incr other_loads $ports
+          dict incr other_masters port $ports
+        }
+      }
+    }
+    if {$other_loads > 0} {
+      puts "info  other loads on slice outputs by cell: $other_masters"
+    }
+    check [expr {$slice_outputs > 0 && $other_loads == 0}] \
+      "slice outputs read by their clamp gates alone ($slice_outputs nets, $other_loads other loads)"
+    check [expr {$slice_outputs > 0 && $kept_outputs == $slice_outputs}] \
+      "slice output nets marked do-not-touch ($kept_outputs of $slice_outputs)"
+
+    # Clamps at their slice's port edge
+    # The clamps have no fence. Each clamp gate, a cell of the clamp that
+    # reads a slice output, must sit in the half of the spine next to its
+    # own slice and within the slice's width plus one channel. Repair
+    # buffers on the clamp enable are not clamp gates.
+    proc reads_slice_output {net} {
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] isBlock]} {
+          return 1
         }
       }
       return 0
@@ -513,7 +564,7 @@ if {[catch {
         set is_gate 0
         foreach iterm [$cell getITerms] {
           if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-              && [reads_slice_output [$iterm getNet] 0]} {
+              && [reads_slice_output [$iterm getNet]]} {
             set is_gate 1
           }
         }

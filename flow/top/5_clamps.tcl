@@ -12,63 +12,35 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set gap   [expr {round(2.0 * $dbu)}]
+
+# Gates at the slice pins
+foreach pin [slice_output_pins] {
+  set slice     [$pin getInst]
+  set slice_box [$slice getBBox]
+  lassign [$pin getAvgXY] found x y
+  foreach iterm [[$pin getNet] getITerms] {
+    if {$iterm eq $pin} {
+      continue
+    }
+    set gate [$iterm getInst]
+    if {[$slice getOrient] eq "MX"} {
+      set y [expr {[$slice_box yMax] + $gap}]
+    } else {
+      set y [expr {[$slice_box yMin] - $gap - [[$gate getMaster] getHeight]}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set placed($gate) 1
+  }
+}
+
+# Enable buffers among their gates
 set clamp_cells {}
 foreach inst [$block getInsts] {
   if {[string match {*u_clamp/*} [$inst getName]]} {
     lappend clamp_cells $inst
   }
 }
-
-# Timing-driven placement keeps the buffers that it inserts, so a clamp gate
-# can read its slice output through a few buffers. Those buffers move with
-# the gate.
-proc slice_output {net depth} {
-  global path_buffers
-  foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal]} {
-      continue
-    }
-    set driver [$pin getInst]
-    if {[[$driver getMaster] isBlock]} {
-      return $pin
-    }
-    set input [$driver findITerm A]
-    if {$depth < 4 && [string match BUF* [[$driver getMaster] getName]]
-        && $input ne "NULL" && [$input getNet] ne "NULL"} {
-      lappend path_buffers $driver
-      return [slice_output [$input getNet] [expr {$depth + 1}]]
-    }
-  }
-  return ""
-}
-
-foreach inst $clamp_cells {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set path_buffers {}
-    set pin [slice_output [$iterm getNet] 0]
-    if {$pin eq ""} {
-      continue
-    }
-    set slice [$pin getInst]
-    lassign [$pin getAvgXY] found x y
-    set slice_box [$slice getBBox]
-    if {[$slice getOrient] eq "MX"} {
-      set y [expr {[$slice_box yMax] + $gap}]
-    } else {
-      set y [expr {[$slice_box yMin] - $gap - [[$inst getMaster] getHeight]}]
-    }
-    foreach cell [concat [list $inst] $path_buffers] {
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      set placed($cell) 1
-    }
-    break
-  }
-}
-
 set moved [array size placed]
 foreach inst $clamp_cells {
   if {[info exists placed($inst)]} {
