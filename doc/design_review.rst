@@ -185,8 +185,9 @@ and flow and sign-off runs by their run records.
        the fault as well, so every store of the top that holds responses is
        emptied at one edge (design specification, section 3.4).
      - ``power``, a power fault and a core reset with responses held under
-       ``rsp_ready`` at 0, ``rsp_valid`` checked in every cycle from the
-       fault until a new operation is answered
+       ``rsp_ready`` at 0 and with a CFG_READ waiting for them,
+       ``rsp_valid`` checked in every cycle from the fault until a new
+       operation is answered. Fails before the fix (bench-01)
    * - F2
      - Two vertices of one slice whose windows were full, in one beat or
        while the first one's rehash ran. The second answered SPILL although
@@ -196,7 +197,7 @@ and flow and sign-off runs by their run records.
        rehash engine is free, and checks its buddy then (design
        specification, section 4.5).
      - ``growth``, rehash pairs at 4 and 32 buckets, in one beat and four
-       beats apart
+       beats apart. Fails before the fix (bench-01)
    * - F3
      - Timing-driven placement put buffers on VDD between slice output pins
        and their clamp gates. With VDDS cut their inputs float.
@@ -205,7 +206,8 @@ and flow and sign-off runs by their run records.
        each clamp gate is the only load of its slice output (design
        specification, section 5.2).
      - The floorplan check of the top, which fails when any cell other
-       than a clamp gate reads a slice output pin
+       than a clamp gate reads a slice output pin. It found 230 buffers on
+       the placed top before the fix and none after (top-23)
 
 2 Method
 ========
