@@ -9,13 +9,21 @@ slice hash and dispatch, the response merge, the power sequencer with its
 clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
-**Signed off at both levels.** One `make signoff` from a clean clone of
-commit f157c1c with an empty build (the closing run signoff-11) gave
-SIGNOFF PASS at `ase_slice` and at `ase_top`, and every project check
-passed on the same build. The whole build took 336 minutes. The release run
-(`signoff run --release`) passes at both levels on the same build, and
-commit f157c1c, the commit of that run, is tagged `v1.0`.
-The RTL is frozen at commit 7fc9488.
+**Signed off at both levels at `v1.0`; the mended design is not yet
+signed off at the top.** One `make signoff` from a clean clone of commit
+f157c1c with an empty build (the closing run signoff-11) gave SIGNOFF PASS
+at `ase_slice` and at `ase_top`, and every project check passed on the
+same build. The release run (`signoff run --release`) passes at both
+levels on that build, and commit f157c1c is tagged `v1.0`. Three faults
+of that design have since been mended (design review, F1 to F3): a power
+fault now empties every response store of the top at one edge (7d69101),
+an insert that needs the busy rehash engine waits for it instead of
+answering SPILL (2fa987b), and no cell stands between a slice output pin
+and its clamp gate (288b8a8). The slice passes its sign-off on the
+mended RTL (slice-16). The figures below are those of signoff-11 on
+f157c1c unless a row names a later run.
+The RTL is frozen at commit 7fc9488 and has changed since only in
+7d69101 and 2fa987b, each for one of those faults.
 
 ![Finished top level of the closing run signoff-11 (commit f157c1c), from an empty build](runs/ase_top_routed.png)
 
@@ -99,7 +107,19 @@ runs passed). These are left:
   top is still in reset at the edge it changes. The run is a bench on the
   RTL alone, so at a release the mutant is not killed (mutant-01).
 - The protocol models of `make model` have no run record (Protocol
-  Models, section 1).
+  Models, section 1). The pipeline model still answers SPILL for an
+  insert that needs a rehash while another runs, where the slice holds
+  it (Protocol Models, section 3.4).
+- An insert that waits for the rehash engine while a conversion of
+  another vertex takes its buddy answers SPILL when it runs again. No test
+  sends this case, because the reference model applies lanes in transfer
+  order and cannot order the two (bench-01).
+- The power run's case of a CFG_READ waiting in the barrier at a power
+  fault catches a late barrier flush at fault offsets of 6 and 12 edges,
+  which depend on the slice pipeline's timing (bench-01).
+- The number of buffers between slice outputs and clamp gates on
+  signoff-11's finished top is not known, because that top was not
+  rebuilt. Its flow put 230 on the placed top (top-23).
 
 ## Closed
 
