@@ -409,6 +409,11 @@ if {[catch {
 
     check_side {disp_* resp_* ctl_* clk_core rst_n scan_*} south
     set width [microns [$die dx]]
+
+    # Whole M5 pitches and sites, so that the pins meet the top's M5 tracks
+    set width_steps [expr {[$die dx] / double(round(0.432 * $dbu))}]
+    check [expr {$width_steps == round($width_steps)}] \
+      [format "die width %.3f um, a whole multiple of 0.432 um (48 nm M5 pitch and 54 nm site)" $width]
     check_side {disp_*} south 0 [expr {0.5 * $width}]
     check_side {resp_*} south [expr {0.5 * $width}] $width
   }

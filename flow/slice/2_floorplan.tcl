@@ -53,7 +53,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set tap_count   [expr {($core_height / $row_height) * ($core_width / (2 * $tap_pitch) + 4)}]
   set core_area   [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $utilization}]
 }
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
+# The top abuts the slices' M5 pins to its own M5 tracks only if the slice
+# width is a whole number of M5 pitches (48 nm) as well as of sites, so the
+# core width is rounded to 0.432 um, which both divide, and so is the die
+# with its two margins. A width of 164.970 um left the clk_core pins of six
+# slices off the top's tracks, with no access point for the router.
+set width_step  0.432
+set core_width  [expr {round($core_width / $width_step) * $width_step}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
 puts [format "floorplan: cells %.1f um2 (%d flops as scan flops), macros %.1f um2, taps %.0f x %.4f um2" \
