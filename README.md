@@ -19,9 +19,15 @@ of that design have since been mended (design review, F1 to F3): a power
 fault now empties every response store of the top at one edge (7d69101),
 an insert that needs the busy rehash engine waits for it instead of
 answering SPILL (2fa987b), and no cell stands between a slice output pin
-and its clamp gate (288b8a8). The slice passes its sign-off on the
-mended RTL (slice-16). The figures below are those of signoff-11 on
-f157c1c unless a row names a later run.
+and its clamp gate (288b8a8). The first closing run of the mended
+design (signoff-12) stopped at the top's pin access, because the smaller
+slice was no longer a whole number of M5 pitches wide, and 291e690 rounds
+its width. The second (signoff-13, commit 291e690, from an empty build)
+signed off the slice and routed the top with no marker, and was in the
+top's routed ECO when this commit was written, so the mended top is not
+yet signed off. The figures below are those of
+signoff-11 on f157c1c unless a row names a later run. Table 1 gives
+those of the mended design so far.
 The RTL is frozen at commit 7fc9488 and has changed since only in
 7d69101 and 2fa987b, each for one of those faults.
 
@@ -73,9 +79,28 @@ estimates.
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-11 | f157c1c |
 | Whole build from an empty checkout | within 6 hours | 336 min: slice views after 62.9 min, top GDS after 3 h 19 min | signoff-11 | f157c1c |
 
+Table 1 gives the figures of the mended design from signoff-13 (commit
+291e690). The top's sign-off, flat timing and the checks on the finished
+top had not run when this commit was written.
+
+| Figure | Specification | signoff-13 |
+|---|---|---|
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks |
+| Slice setup slack, SS / hold slack, FF | 0 ps | +10.2 ps / +6.2 ps |
+| Slice IR drop, cells, outline | 0.4%, 46,000, 22,200 to 22,500 um2 | 0.33%, 31,358, 22,323 um2 (165.024 x 135.270 um) |
+| Top setup slack at global route, flow estimate | 0 ps | +9.2 ps, TNS 0, overflow 0, 453 wire repeaters |
+| Top slice output nets with a load other than their clamp gate | 0 | 0 of 488 at every stage to the routed ECO's repair |
+| Top detailed route | 0 router markers | 0 markers after 3,083 s at 14 threads |
+| Top routed ECO, before and after its swaps (flow extraction) | 0 ps, 320 ps | setup -15.0 ps to +10.3 ps, hold +6.8 ps, 2 slew pins at 339.8 ps left for its repair and reroute of 14 nets, which were still running |
 ## Open misses and weaknesses
 
-No item of the sign-off command is open. The misses and weaknesses below
+- The mended design (commit 291e690) is not signed off at the top. Its
+  closing run signoff-13 was stopped in the top's routed ECO, before the
+  GDS, the top's sign-off and the checks on the finished top. The count
+  of cells on slice output nets of the finished top is therefore not yet
+  recorded (0 at every stage to the routed ECO's repair).
+
+On signoff-11's build no item of the sign-off command was open. The misses and weaknesses below
 are the project's own, each a row of `signoff/pending` outside the
 command's checks (rows of this kind stood in the list when the release
 runs passed). These are left:
@@ -123,6 +148,11 @@ runs passed). These are left:
 
 ## Closed
 
+- Three faults of the signed-off design are mended, each with a test that
+  fails before its fix and passes after it (design review, F1 to F3):
+  responses held at a power fault are dropped at one edge (bench-01), an
+  insert that needs the busy rehash engine waits for it (bench-01), and no
+  cell stands between a slice output pin and its clamp gate (top-23).
 - The design specification, the interface specification, the
   integration notes, the design review table and the protocol models, all
   in `doc/`.
