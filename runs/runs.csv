@@ -61,3 +61,4 @@ signoff-11,both,top sign-off (SIGNOFF PASS),10.9,65.9,0.0,6.1,0,0,4102.6,98.0,26
 top-23,ase_top,7_scan_chains,-2.9,,-6.2,6.5,n/r,not routed,,,,,"placed top of 288b8a8 against that of 7ebd03d (4 threads each, placement abstract): slice output nets do-not-touch from global placement on; other loads on the 488 slice output nets 0 against 230 BUFx3; clk_core setup +11.6 ps at 6_detail_place (+16.9 old), -2.9 ps at 7_scan_chains (+24.4 old), within placement variation at 6_detail_place"
 slice-16,ase_slice,11_finish,31.5,,0.0,6.1,0,0,4022.7,54.6,31369,0.5,"slice from an empty build on 2fa987b (deferred rehash, 6 threads): detailed route 2,175 s, routed ECO 18 hold swaps; slice sign-off with the testbench of b854e37: SIGNOFF PASS (28 checks, IR 0.29%)"
 signoff-12,both,top 10_detail_route (failed),-17.5,50.2,-78.3,10.0,0,not routed,4077.5,73.4,26410,0.1,"make signoff from an empty build on 288b8a8 with --record: slice rebuilt at 12 threads with slice-16's figures (+31.5 ps, +6.1 ps), slice SIGNOFF PASS (27 checks); top slice output nets 0 other loads at every stage; top clock tree +1.3 ps, global route -17.5 ps (flow func mode, isolate to scan_out), overflow 0, 463 repeaters; detailed route stopped on DRT-0073 at the clk_core pins of six slices, the slice being 164.970 um wide (not whole M5 pitches); mended in 291e690"
+signoff-13,both,top 10_eco (stopped),10.3,,0.0,6.8,0,0,,,,,"make signoff from an empty build on 291e690 with --record: slice 165.024 x 135.270 um, SIGNOFF PASS (27 checks, setup +10.2 ps, hold +6.2 ps, IR 0.33%); top pin access found for every slice clk_core; global route +9.2 ps, overflow 0; detailed route 3,083 s at 14 threads, 0 markers; routed ECO -15.0 ps to +10.3 ps by swaps, 2 slew pins (339.8 ps) in repair with 14 nets rerouting when the run was stopped at the session end; no cell on slice output nets at any stage"

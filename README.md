@@ -157,7 +157,7 @@ runs passed). These are left:
   integration notes, the design review table and the protocol models, all
   in `doc/`.
 - RTL of both levels at full size, frozen at commit 7fc9488 (specification,
-  section 8.5). `IN_FLIGHT` is 8 after the first synthesis.
+  section 8.5), and changed since only for the faults F1 and F2. `IN_FLIGHT` is 8 after the first synthesis.
 - The testbench passes every run at both levels (bench, gatesim and rtl
   checks of signoff-11 at both levels), and the mutant check kills
   every drawn mutant that is not proved equivalent (mutant-01, mutant-02,
