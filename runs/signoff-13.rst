@@ -51,8 +51,10 @@ ended with no marker after 3,083 s at 14 threads (5,223 s in signoff-11).
 
 "Other loads" counts the loads of the 488 slice output nets other than
 their clamp gates. After its swaps the routed ECO added 7 cells for the two
-slew pins (``place16953/A``) and was rerouting 14 nets, with 847 markers
-left at 90% of its first pass, when the run was stopped.
+slew pins (``place16953/A``) and was rerouting 14 nets when the run was
+stopped at 16:04. The router's marker counts after its passes were 1,203,
+758 and 756, with 556 at 30% of the next. signoff-10's routed ECO, with 20
+nets rerouted, took 63.9 minutes in the same way.
 
 3 Not run
 =========
