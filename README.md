@@ -80,7 +80,8 @@ estimates.
 | Whole build from an empty checkout | within 6 hours | 336 min: slice views after 62.9 min, top GDS after 3 h 19 min | signoff-11 | f157c1c |
 
 Table 1 gives the figures of the mended design from signoff-13 (commit
-291e690). The top's sign-off, flat timing and the checks on the finished
+291e690). Its finished slice is in `runs/ase_slice_routed_signoff13.png`
+and its placed top in `runs/ase_top_placed_signoff13.png`. The top's sign-off, flat timing and the checks on the finished
 top had not run when this commit was written.
 
 | Figure | Specification | signoff-13 |
@@ -94,7 +95,8 @@ top had not run when this commit was written.
 | Top routed ECO, before and after its swaps (flow extraction) | 0 ps, 320 ps | setup -15.0 ps to +10.3 ps, hold +6.8 ps, 2 slew pins at 339.8 ps left for its repair and reroute of 14 nets, which were still running |
 ## Open misses and weaknesses
 
-- The mended design (commit 291e690) is not signed off at the top. Its
+- The mended design (commit 291e690) is not signed off at the top
+  (`signoff/pending`, top-mended-signoff). Its
   closing run signoff-13 was stopped in the top's routed ECO, before the
   GDS, the top's sign-off and the checks on the finished top. The count
   of cells on slice output nets of the finished top is therefore not yet
