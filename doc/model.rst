@@ -18,13 +18,13 @@ requests collide. Table 1.1 lists them.
    ================== ====================== ============ ============ ========
    Model              Source                 States       Time         Result
    ================== ====================== ============ ============ ========
-   Messages           model/ase_messages.m   1,149,116    28 to 35 s   pass
-   Slice pipeline     model/ase_pipeline.m   1,007,012    32 to 39 s   pass
+   Messages           model/ase_messages.m   1,149,116    40 s         pass
+   Slice pipeline     model/ase_pipeline.m   2,329,980    117 s        pass
    ================== ====================== ============ ============ ========
 
-The times are those reported by the verifiers in two runs of ``make
-model`` on 4 threads on the build machine, which have no run record. Both
-models stay well inside the limit of five minutes.
+The times are those reported by the verifiers in the runs of ``make
+model`` on 2 threads of run record model-01. Both models stay well inside
+the limit of five minutes.
 
 2 Message model
 ===============
@@ -237,6 +237,10 @@ the registers before the edge:
   it writes no bank.
 - One rehash runs at a time. Every operation on its vertex waits, and the
   insert that started it runs again after the final directory write.
+- The engine stays held from the start of a rehash until the rerun of its
+  insert resolves. An insert of another vertex that needs a rehash in that
+  time is deferred without an answer. It runs again as a first pass from
+  the second edge after the rerun resolves.
 - A rehash group takes a slot that no operation uses, when the two slots
   that carry its bank writes are not reserved. The final step takes the
   first free slot after the last group's writes.
@@ -244,7 +248,8 @@ the registers before the edge:
   slots empty until a group has run.
 
 The outcome of an insert is chosen freely at its resolve edge. It is
-applied, answers SPILL, or starts a rehash when none runs. Each vertex holds
+applied, answers SPILL, or needs a rehash, which starts when the engine is
+free and defers the insert otherwise. Each vertex holds
 an abstract value in its directory word and in its bank row, and a
 reference count of the updates applied in transfer order.
 
@@ -288,6 +293,7 @@ operation.
    ahead of the operation
    No read of a vertex under rehash                       assertion at each read
    One rehash at a time, with its insert parked           invariant
+   Engine held only while its insert runs again           invariant
    No rehash step waits more than ``WAIT_LIMIT + 4``      assertion each edge
    cycles
    Every operation is answered once lanes stop            stuttering deadlock check
@@ -295,7 +301,9 @@ operation.
 
 Covers confirm a probe issued behind a probe in flight, an operation
 waiting behind a rehash, a full in-flight table and ingress queue during a
-rehash, and a rehash held until the wait limit.
+rehash, a rehash held until the wait limit, an insert deferred behind a
+rehash of another vertex, an insert deferred a second time, and a deferred
+insert at the edge of its wake-up.
 
 3.4 Left out
 ------------
@@ -307,9 +315,6 @@ The model does not contain the following:
   a table. SPILL and rehash are chosen freely.
 - A second rehash started by the rerun of an insert. It would repeat the
   same steps.
-- An insert that needs a rehash while another runs. The model answers it
-  SPILL, where the slice holds it until the engine is free (design
-  specification, section 4.5).
 - Two lanes of one beat for two different vertices. They arrive on two
   edges instead, which adds no new conflict.
 - The sweep and slice reset.
@@ -342,6 +347,12 @@ Table 3.4 gives the rules that the pipeline model had to fix.
         hazards.
    P6   The slot four edges after an update stays empty. Switch
         ``NO_EMPTY_SLOT_AFTER_UPDATE``.
+   P7   A deferred insert is woken by a registered release, one edge after
+        the rerun of the rehash's own insert resolves, and issues one edge
+        later as a first pass. It may then start a rehash, answer SPILL or
+        be deferred again, when an insert of another vertex issued before
+        it has started a rehash first. This follows the slice's hazard
+        tracker and rehash engine (design specification, section 4.5).
    ==== =========================================================================
 
 3.6 Rehash wait
@@ -368,17 +379,16 @@ later than needed.
 4 Results
 =========
 
-Table 4.1 gives the runs of ``make model``. Both models pass every check
-and hit every cover. These runs, like those of Table 4.2, have no run
-record.
+Table 4.1 gives the runs of ``make model`` with ``THREADS=2`` (run record
+model-01). Both models pass every check and hit every cover.
 
 .. table:: Table 4.1. Runs
 
    ================ ============ ============== ============ ============
    Model            States       Rules fired    Time         Deadlock
    ================ ============ ============== ============ ============
-   Messages         1,149,116    5,549,340      28 to 35 s   stuck
-   Slice pipeline   1,007,012    5,553,154      32 to 39 s   stuttering
+   Messages         1,149,116    5,549,340      40 s         stuck
+   Slice pipeline   2,329,980    12,513,582     117 s        stuttering
    ================ ============ ============== ============ ============
 
 The message model reached 12.1 million states in 409 s in its first form,
@@ -388,8 +398,8 @@ returns brought it to the size above. The pipeline model took 260 s while
 it checked progress with a liveness property, and the traffic-stop rule
 took its place.
 
-Table 4.2 gives the runs with each switch at true, on one thread. Every one
-stops at its counterexample within 20 s.
+Table 4.2 gives the runs with each switch at true, on one thread (run
+record model-01). Every one stops at its counterexample within 20 s.
 
 .. table:: Table 4.2. Runs with a rule removed
 
@@ -402,8 +412,13 @@ stops at its counterexample within 20 s.
    ``DISCARD_UNTIL_READY``         corrupt response accepted by the host            5,286
    ``STRICT_ERROR_ORDER``          response overtook an earlier ERROR               7,681
    ``NO_EMPTY_SLOT_AFTER_UPDATE``  two accesses to the directory in one edge        7,388
-   ``NO_REHASH_WAIT_LIMIT``        rehash starved by operations on other vertices   166,348
+   ``NO_REHASH_WAIT_LIMIT``        rehash starved by operations on other vertices   178,096
    =============================== ================================================ ==========
+
+A copy of the pipeline model in which the rerun of a rehash's insert
+releases no deferred insert stops with a deadlock after 1,003,908 states,
+which shows that the stuttering check sees an insert that is never woken.
+A cover that is never hit also fails the run.
 
 5 Counterexamples
 =================

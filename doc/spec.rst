@@ -407,8 +407,14 @@ of the insert that starts the rehash to its issue on the doubled table. Its
 response leaves ``T`` cycles later than that of an insert that needs no
 rehash, so after ``9 + T`` cycles at the ports. A further rehash adds its own
 time. An insert that waits for the engine answers after the rest of the
-running rehash and then its own, each within the bound of Table 4.4. The
-bound assumes that the top keeps returning response credits.
+running rehash and then its own, each within the bound of Table 4.4,
+unless an insert of another vertex that issued before its run starts a
+rehash first. It is then deferred again and waits for that rehash as well.
+Every rehash doubles a table of at least 4 buckets into buckets that no
+table held, so between two CLEARs the 1,024 buckets of a slice allow at
+most 256 rehashes with at most 1,024 old buckets in all. No wait exceeds
+the sum of their bounds, 4 x 1,024 + 8 x 256 = 6,144 cycles. The bounds assume that the top keeps returning response
+credits.
 
 .. table:: Table 4.4. Rehash time of a table of N buckets
 

@@ -33,7 +33,7 @@ type
   vertex_t   : scalarset(VERTICES);
   value_t    : 0 .. VALUES - 1;
   kind_t     : enum { KIND_PROBE, KIND_INSERT };
-  state_t    : enum { WAITING, ISSUED, REHASHING };
+  state_t    : enum { WAITING, ISSUED, REHASHING, DEFERRED };
   outcome_t  : enum { APPLIED, SPILLED, NEEDS_REHASH };
   stage_t    : 0 .. 5;
   ahead_t    : 0 .. QUEUE_DEPTH + IN_FLIGHT;
@@ -54,6 +54,7 @@ type
     dir_seen  : value_t;
     bank_seen : value_t;
     result    : value_t;
+    deferred  : boolean;
   end;
 
 var
@@ -79,6 +80,10 @@ var
   writes_landing  : 0 .. 4;
   wait_count      : 0 .. WAIT_LIMIT;
   rehash_idle     : 0 .. REHASH_WAIT;
+
+  -- engine held from the final step until its insert has run again
+  rehash_held     : boolean;
+  released        : boolean;
 
   -- stored words, one abstract value per vertex
   dir_value   : array [vertex_t] of value_t;
@@ -210,8 +215,9 @@ begin
   read_directory(e);
 end;
 
--- An insert that answers SPILL or starts a rehash at its resolve edge gives
--- back the directory and bank edges that its writes had booked.
+-- An insert that answers SPILL, starts a rehash or is deferred at its
+-- resolve edge gives back the directory and bank edges that its writes had
+-- booked.
 procedure cancel_writes();
 begin
   dir_busy[1] := false;
@@ -225,13 +231,22 @@ begin
   assert e.op.ahead = 0 "operation overtook an earlier one on its vertex";
   assert e.dir_seen = applied[v] & e.bank_seen = applied[v]
          "operation missed an update ahead of it";
-  if e.op.kind = KIND_INSERT & outcome = NEEDS_REHASH & !e.rerun & !rehash_on then
+  if e.op.kind = KIND_INSERT & outcome = NEEDS_REHASH & !e.rerun then
     cancel_writes();
-    e.state := REHASHING;
     e.writes := false;
     undefine e.stage;
     undefine e.dir_seen;
     undefine e.bank_seen;
+
+    -- Deferred while the engine serves another vertex, without an answer
+    if rehash_on | rehash_held then
+      cover "insert deferred a second time" e.deferred;
+      e.deferred := true;
+      e.state := DEFERRED;
+      return;
+    end;
+
+    e.state := REHASHING;
     rehash_on := true;
     rehash_vertex := v;
     groups_left := GROUPS;
@@ -247,6 +262,10 @@ begin
   if e.writes then
     applied[v] := next_value(applied[v]);
     e.result := applied[v];
+  end;
+  if e.rerun then
+    rehash_held := false;
+    released := true;
   end;
   for i := 0 to QUEUE_DEPTH - 1 do
     if i < queue_count then
@@ -313,6 +332,8 @@ begin
   writes_landing := 0;
   wait_count := 0;
   rehash_idle := 0;
+  rehash_held := false;
+  released := false;
   for v : vertex_t do
     dir_value[v] := 0;
     bank_value[v] := 0;
@@ -367,6 +388,20 @@ ruleset lanes : 0 .. 2; k0 : kind_t; v0 : vertex_t; k1 : kind_t; v1 : vertex_t;
     end;
     group_take := rehash_on & groups_left > 0 & slot_free & !reserved[2] & !reserved[3]
                   & !issue_ready & !issue_head & !final_take;
+
+    -- ------------------------------------------------------------------
+    -- Deferred inserts, woken by the release at the last edge
+    -- ------------------------------------------------------------------
+    if released then
+      for i := 0 to IN_FLIGHT - 1 do
+        if i < table_count then
+          if table[i].state = DEFERRED then
+            table[i].state := WAITING;
+          end;
+        end;
+      end;
+      released := false;
+    end;
 
     -- ------------------------------------------------------------------
     -- Stages of the operations in flight
@@ -434,6 +469,7 @@ ruleset lanes : 0 .. 2; k0 : kind_t; v0 : vertex_t; k1 : kind_t; v1 : vertex_t;
         end;
       end;
       rehash_on := false;
+      rehash_held := true;
       undefine rehash_vertex;
     end;
     if !rehash_on | groups_left = 0 | group_take then
@@ -460,6 +496,7 @@ ruleset lanes : 0 .. 2; k0 : kind_t; v0 : vertex_t; k1 : kind_t; v1 : vertex_t;
       undefine e;
       e.op := queue[0];
       e.rerun := false;
+      e.deferred := false;
       e.writes := false;
       if issue_head then
         issue(e);
@@ -514,6 +551,11 @@ invariant "one rehash, on a vertex with its insert parked"
     i < table_count & table[i].state = REHASHING & table[i].op.vertex = rehash_vertex
   end;
 
+invariant "engine held only while its insert runs again"
+  rehash_held -> exists i : 0 .. IN_FLIGHT - 1 do
+    i < table_count & table[i].rerun
+  end;
+
 cover "probe issued behind a probe in flight"
   exists i : 0 .. IN_FLIGHT - 1 do exists j : 0 .. IN_FLIGHT - 1 do
     i < j & j < table_count & table[i].op.kind = KIND_PROBE & table[j].op.kind = KIND_PROBE
@@ -530,3 +572,13 @@ cover "in-flight table full during a rehash"
 
 cover "rehash held out until the wait limit"
   rehash_on & groups_left > 0 & wait_count = WAIT_LIMIT;
+
+cover "insert deferred behind a rehash of another vertex"
+  exists i : 0 .. IN_FLIGHT - 1 do
+    i < table_count & table[i].state = DEFERRED
+  end;
+
+cover "deferred insert woken by the release"
+  released & exists i : 0 .. IN_FLIGHT - 1 do
+    i < table_count & table[i].state = DEFERRED
+  end;

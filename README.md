@@ -133,10 +133,8 @@ runs passed). These are left:
   reset of the minimum length the run passes on the mutant, because the
   top is still in reset at the edge it changes. The run is a bench on the
   RTL alone, so at a release the mutant is not killed (mutant-01).
-- The protocol models of `make model` have no run record (Protocol
-  Models, section 1). The pipeline model still answers SPILL for an
-  insert that needs a rehash while another runs, where the slice holds
-  it (Protocol Models, section 3.4).
+- The pipeline model checks that a deferred insert is answered only once
+  lanes stop, not while traffic goes on (model-01).
 - An insert that waits for the rehash engine while a conversion of
   another vertex takes its buddy answers SPILL when it runs again. No test
   sends this case, because the reference model applies lanes in transfer
