@@ -351,8 +351,9 @@ Table 3.4 gives the rules that the pipeline model had to fix.
         the rerun of the rehash's own insert resolves, and issues one edge
         later as a first pass. It may then start a rehash, answer SPILL or
         be deferred again, when an insert of another vertex issued before
-        it has started a rehash first. This follows the slice's hazard
-        tracker and rehash engine (design specification, section 4.5).
+        it has started a rehash first (section 5.8). This follows the
+        slice's hazard tracker and rehash engine (design specification,
+        section 4.5).
    ==== =========================================================================
 
 3.6 Rehash wait
@@ -511,6 +512,20 @@ window, sends the insert, then offers PROBEs of other vertices of the slice
 in every cycle for 2,000 cycles. It checks that the insert answers ADDED
 within the rehash time of the design specification, with every group
 waiting no more than ``WAIT_LIMIT + 4`` cycles.
+
+5.8 Insert deferred a second time
+---------------------------------
+
+Run ``growth``. Vertices X, Y and Z of one slice each hold a table of 4
+buckets whose window is full for the next neighbor, with a free buddy.
+INSERTs on X and Y share a beat, so Y is deferred during the rehash of X.
+An INSERT on Z that issues just before the rerun of Y resolves first,
+finds the engine free and starts its own rehash, and Y is deferred again.
+The test sends the beat of Z 8 to 18 cycles after that of X and Y. At every
+offset it checks that X, Y and Z answer ADDED with doubled tables, that
+the rehash answers come one at a time with X first, and that Y answers
+within the bounds of the rehashes that it waits for. It fails unless some
+offset answers Z before Y.
 
 6 Running the models
 ====================

@@ -78,6 +78,10 @@ module ase_tb;
   // only held answers remain.
   localparam int  BARRIER_FAULT_OFFSETS [3] = '{4, 6, 12};
 
+  // Cycles from the beat of x and y to that of z in the second deferral
+  localparam int  DEFER_OFFSET_FIRST = 8;
+  localparam int  DEFER_OFFSET_LAST  = 18;
+
   typedef enum int {
     DMA_IDLE,
     DMA_RANDOM,
@@ -930,6 +934,113 @@ module ase_tb;
     end
   endtask
 
+  // Inserts into x, y and z (vertex[0] to vertex[2]) of every slice, whose
+  // windows are full for them. x and y share beat s, so that y is deferred
+  // during the rehash of x, and z follows in beat s + offset. Operations on
+  // y follow their insert. hit marks the slices that answered z before y,
+  // where z took the engine between the rehash of x and the rerun of y.
+  task automatic deferred_twice(input logic [10:0] vertex [3][SLICES], input int offset, output bit hit [SLICES],
+                                output int sent_offset [SLICES]);
+    logic [127:0] lane   [3][SLICES];
+    logic [15:0]  tag    [3][SLICES];
+    int           size   [3][SLICES];
+    longint       answer [3][SLICES];
+    bit           lifted [SLICES];
+    int           left;
+    int           first;
+    int           second;
+    int           waits;
+    logic [31:0]  y_neighbor;
+    string        what;
+    op_lane_t     fields;
+
+    what = $sformatf("second deferral at offset %0d", offset);
+    for (int v = 0; v < 3; v++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        size[v][s] = model.table_buckets(vertex[v][s]);
+        lane[v][s] = stim.lane_op(OP_INSERT, vertex[v][s], neighbor_with_hash(PAIR_HASH[v] ^ 10'(size[v][s]), 100));
+        fields     = lane[v][s];
+        tag[v][s]  = fields.tag;
+        board.track[tag[v][s]] = 1'b1;
+        board.watch[tag[v][s]] = 1'b1;
+      end
+    end
+
+    // Inserts, with empty beats ahead of those of z
+    for (int s = 0; s < SLICES; s++) stim.send(lane[0][s], lane[1][s]);
+    for (int beat = SLICES; beat < offset; beat++) stim.send(stim.lane_nop(), stim.lane_nop());
+    for (int s = 0; s < SLICES; s++) stim.send1(lane[2][s]);
+
+    // Operations on y behind its insert
+    for (int s = 0; s < SLICES; s++) begin
+      y_neighbor = neighbor_with_hash(PAIR_HASH[1] ^ 10'(size[1][s]), 100);
+      batch(stim.lane_op(OP_PROBE, vertex[1][s], y_neighbor));
+      batch(stim.lane_op(OP_INSERT, vertex[1][s], y_neighbor));
+      batch(stim.lane_op(OP_DELETE, vertex[1][s], neighbor_with_hash(PAIR_HASH[1], 0)));
+      batch(stim.lane_op(OP_PROBE, vertex[1][s], neighbor_with_hash(PAIR_HASH[1], 0)));
+      batch(stim.lane_op(OP_INSERT, vertex[1][s], neighbor_with_hash(PAIR_HASH[1], 0)));
+    end
+    batch_end();
+
+    // The scoreboard refuses an insert that needs runs while another waits
+    // for the engine, because either may take a buddy that both need. The
+    // buddies of tables of one size are distinct, so the mark of y is
+    // removed once y is transferred, ahead of z.
+    foreach (lifted[s]) lifted[s] = 1'b0;
+    left = SLICES;
+    for (int waited = 0; left > 0; waited++) begin
+      if (waited > WAIT_LIMIT) bench_fail($sformatf("%s: inserts not accepted within %0d cycles", what, WAIT_LIMIT));
+      @(posedge clk_core);
+      for (int s = 0; s < SLICES; s++) begin
+        if (!lifted[s] && board.pending.exists(tag[1][s])) begin
+          expect_true(!board.pending.exists(tag[2][s]) && board.rehash_waiting[s].exists(tag[1][s]),
+                      {what, ": y waits for the engine before z is sent"});
+          board.rehash_waiting[s].delete(tag[1][s]);
+          lifted[s] = 1'b1;
+          left--;
+        end
+      end
+    end
+    drain(what);
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int v = 0; v < 3; v++) begin
+        expect_true(given(tag[v][s]) == ST_ADDED && model.table_buckets(vertex[v][s]) == 2 * size[v][s],
+                    {what, ": x, y and z doubled"});
+        answer[v][s] = board.sent_cycle[tag[v][s]] + board.latency[tag[v][s]];
+      end
+      expect_true(board.sent_cycle[tag[1][s]] + HIT_LATENCY < answer[0][s], {what, ": y resolved during the rehash of x"});
+      sent_offset[s] = int'(board.sent_cycle[tag[2][s]] - board.sent_cycle[tag[0][s]]);
+      hit[s]         = (answer[2][s] < answer[1][s]);
+
+      // One rehash at a time in a slice, that of x first. Each later one
+      // takes an issue cycle for every old bucket after the answer before it.
+      first  = hit[s] ? 2 : 1;
+      second = hit[s] ? 1 : 2;
+      if (answer[first][s] <= answer[0][s] + size[first][s] ||
+          answer[second][s] <= answer[first][s] + size[second][s]) begin
+        bench_fail($sformatf("%s: slice %0d answered the rehashes of x, y and z at cycles %0d, %0d and %0d", what, s,
+                             answer[0][s], answer[1][s], answer[2][s]));
+      end
+
+      // y waits for the rest of the rehash of x, for that of z when it is
+      // deferred again, and for its own, each within 4N + 8 cycles
+      waits = hit[s] ? 3 : 2;
+      if (board.latency[tag[1][s]] > HIT_LATENCY + waits * (4 * size[1][s] + 8)) begin
+        bench_fail($sformatf("%s: slice %0d answered y after %0d cycles, beyond %0d rehash bounds", what, s,
+                             board.latency[tag[1][s]], waits));
+      end
+
+      // Doubled tables of x and z
+      for (int v = 0; v < 3; v += 2) begin
+        batch(stim.lane_op(OP_PROBE, vertex[v][s], neighbor_with_hash(PAIR_HASH[v] ^ 10'(size[v][s]), 100)));
+        batch(stim.lane_op(OP_PROBE, vertex[v][s], neighbor_with_hash(PAIR_HASH[v], 15)));
+      end
+    end
+    batch_end();
+    drain(what);
+  endtask
+
   task automatic run_growth();
     logic [10:0] grower [SLICES];
     logic [10:0] pair   [4][SLICES];
@@ -939,6 +1050,11 @@ module ase_tb;
     logic [15:0] tag    [SLICES];
     logic [31:0] stored [SLICES][$];
     logic [31:0] value;
+    logic [10:0] triple [3][SLICES];
+    bit          hit    [SLICES];
+    int          sent   [SLICES];
+    string       hits   [SLICES];
+    string       summary;
 
     rsp_ready_percent = 90;
     wait_ready("start", 1000);
@@ -1121,6 +1237,39 @@ module ase_tb;
     end
     batch_end();
     drain("rehash pair end");
+
+    // Second deferral. z takes the engine between the rehash of x and the
+    // rerun of y, so y waits for that rehash as well. The issue cycle of z
+    // follows from the slice's pipeline, so its beat is swept over offsets
+    // that reach past the rerun of y. Each offset takes three fresh tables of
+    // 4 buckets in even runs, whose odd buddies no conversion takes.
+    clear_sets("CLEAR before the second deferral");
+    foreach (hits[s]) hits[s] = "";
+    for (int offset = DEFER_OFFSET_FIRST; offset <= DEFER_OFFSET_LAST; offset++) begin
+      for (int v = 0; v < 3; v++) begin
+        for (int s = 0; s < SLICES; s++) triple[v][s] = vertex_of(3'(s), 8'(3 * (offset - DEFER_OFFSET_FIRST) + v));
+      end
+      for (int j = 0; j < 16; j++) begin
+        for (int v = 0; v < 3; v++) begin
+          for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, triple[v][s], neighbor_with_hash(PAIR_HASH[v], j)));
+        end
+      end
+      batch_end();
+      drain("second deferral tables");
+      deferred_twice(triple, offset, hit, sent);
+      for (int s = 0; s < SLICES; s++) begin
+        if (hit[s]) hits[s] = {hits[s], $sformatf(" %0d", sent[s])};
+      end
+    end
+    summary = "";
+    foreach (hits[s]) begin
+      if (hits[s] != "") summary = {summary, $sformatf(", slice %0d at%s", s, hits[s])};
+    end
+    if (summary == "") begin
+      bench_fail($sformatf("second deferral: no offset from %0d to %0d answered z before y in any slice",
+                           DEFER_OFFSET_FIRST, DEFER_OFFSET_LAST));
+    end
+    $display("second deferral: z answered before y%s", summary);
 
     // Every run of every slice taken by conversions. The vertex at index 2
     // gets run 64 and grows to 16 buckets, where run 68 of index 34 stops it.

@@ -134,7 +134,13 @@ runs passed). These are left:
   top is still in reset at the edge it changes. The run is a bench on the
   RTL alone, so at a release the mutant is not killed (mutant-01).
 - The pipeline model checks that a deferred insert is answered only once
-  lanes stop, not while traffic goes on (model-01).
+  lanes stop, not while traffic goes on, and the bound of 6,144 cycles on
+  its wait (design specification, section 4.5) is derived, not checked
+  (model-01).
+- The growth run's second deferral reaches the end of the window before
+  the waiting insert's rerun but not its start, and lifts a scoreboard
+  mark to send the third insert. It has not run on the netlists
+  (bench-02).
 - An insert that waits for the rehash engine while a conversion of
   another vertex takes its buddy answers SPILL when it runs again. No test
   sends this case, because the reference model applies lanes in transfer
