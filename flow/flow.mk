@@ -408,16 +408,18 @@ endef
 # ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
-# Each chain of the stitched netlist is shifted in Verilator and its measured
-# length compared with reports/scan_chains.rpt. The top runs with the
-# slice's stitched netlist in every slice.
+# Each chain is shifted in Verilator and its measured length compared with
+# reports/scan_chains.rpt. The slice runs on its stitched netlist, as CI
+# stops there. The top runs on the finished netlists of both levels, with
+# the slice's in every slice, so that every repair and ECO cell on a chain
+# is shifted through.
 SCAN_BUILD ?= $(FLOW_BUILD)/../scan
 
 scan-shift-slice: $(SLICE_BUILD)/7_scan_chains.odb
 	THREADS=$(FLOW_THREADS) $(PROJECT_DIR)/tests/scan/scan_shift.sh slice $(SCAN_BUILD)/slice $(SLICE_BUILD)
 
-scan-shift-top: $(TOP_BUILD)/7_scan_chains.odb $(SLICE_BUILD)/7_scan_chains.odb
-	THREADS=$(FLOW_THREADS) $(PROJECT_DIR)/tests/scan/scan_shift.sh top $(SCAN_BUILD)/top $(TOP_BUILD) $(SLICE_BUILD)
+scan-shift-top: $(TOP_BUILD)/11_finish.odb $(SLICE_BUILD)/11_finish.odb
+	THREADS=$(FLOW_THREADS) SCAN_STAGE=11_finish $(PROJECT_DIR)/tests/scan/scan_shift.sh top $(SCAN_BUILD)/top $(TOP_BUILD) $(SLICE_BUILD)
 
 # ----------------------------------------------------------------------------
 # Layout pictures

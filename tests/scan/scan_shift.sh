@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # scan_shift.sh
-# Scan shift simulation of a stitched netlist in Verilator
+# Scan shift simulation of a netlist in Verilator
 # ============================================================================
 set -euo pipefail
 
@@ -17,19 +17,20 @@ work=$2
 project=$(cd "$(dirname "$0")/../.." && pwd)
 threads=${THREADS:-4}
 time_limit=${SCAN_TIME_LIMIT:-1200}
+stage=${SCAN_STAGE:-7_scan_chains}
 
 case $level in
   slice)
     [ $# -eq 3 ] || usage
     slice_build=$3
-    netlists=("$slice_build/7_scan_chains.v")
+    netlists=("$slice_build/$stage.v")
     reports=("$slice_build/reports/scan_chains.rpt")
     defines=()
     ;;
   top)
     [ $# -eq 4 ] || usage
     slice_build=$4
-    netlists=("$3/7_scan_chains.v" "$slice_build/7_scan_chains.v")
+    netlists=("$3/$stage.v" "$slice_build/$stage.v")
     reports=("$3/reports/scan_chains.rpt" "$slice_build/reports/scan_chains.rpt")
     defines=(-DSCAN_TOP)
     ;;
@@ -106,5 +107,5 @@ timeout "$time_limit" "$work/obj/scan_shift" +cycles=$cycles +record="$work/shif
   || { tail -n 30 "$work/run.log"; echo "scan: FAIL simulation failed or timed out, see $work/run.log"; exit 1; }
 finished=$(date +%s)
 
-echo "scan: $level, $cycles cycles, build $((built - start)) s, shift $((finished - built)) s"
+echo "scan: $level, $stage netlists, $cycles cycles, build $((built - start)) s, shift $((finished - built)) s"
 python3 "$project/tests/scan/scan_check.py" "$level" "$work/shift.rec" "${reports[@]}" | tee "$work/check.log"

@@ -203,7 +203,7 @@ synthesis, and the early constraint checks at both levels. Other targets:
 | `make slice-place`, `make top-place` | synthesis, floorplan, power grid, scan flop swap and placement of each level |
 | `make slice-check`, `make top-check` | the floorplan and scan check of a placed level |
 | `make slice-scan-chains`, `make top-scan-chains` | scan stitching by location; `make slice-chain-check`, `make top-chain-check` add the chain items to the check |
-| `make scan-shift-slice`, `make scan-shift-top` | Verilator shift through every chain of the stitched netlists |
+| `make scan-shift-slice`, `make scan-shift-top` | Verilator shift through every chain of the slice's stitched netlist, and of the finished netlists of both levels at the top |
 | `make slice-cts`, `make slice-route`, `make slice-gds`, `make slice-views` | the slice's clock tree, routing, GDS and the views that the top reads |
 | `make slice-eco`, `make top-eco` | the ECO stage on each level's routed database |
 | `make top-cts`, `make top-route`, `make top-gds`, `make handoff` | the same for the top, and the hand-off views of both levels |
