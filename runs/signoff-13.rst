@@ -56,9 +56,10 @@ stopped at 16:04. The router's marker counts after its passes were 1,203,
 758 and 756, with 556 at 30% of the next. signoff-10's routed ECO, with 20
 nets rerouted, took 63.9 minutes in the same way.
 
-The finished slice is shown in ``runs/ase_slice_routed_signoff13.png`` and
-the placed top in ``runs/ase_top_placed_signoff13.png``, both drawn from
-this run's databases with ``flow/layout_image.py``.
+The finished slice is shown in ``runs/ase_slice_routed.png``, which
+signoff-14's identical slice also gives, and the placed top in
+``runs/ase_top_placed_signoff13.png``, both drawn with
+``flow/layout_image.py``.
 
 3 Not run
 =========

@@ -9,33 +9,33 @@ slice hash and dispatch, the response merge, the power sequencer with its
 clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
-**Signed off at both levels at `v1.0`; the mended design is not yet
-signed off at the top.** One `make signoff` from a clean clone of commit
-f157c1c with an empty build (the closing run signoff-11) gave SIGNOFF PASS
-at `ase_slice` and at `ase_top`, and every project check passed on the
-same build. The release run (`signoff run --release`) passes at both
-levels on that build, and commit f157c1c is tagged `v1.0`. Three faults
-of that design have since been mended (design review, F1 to F3): a power
-fault now empties every response store of the top at one edge (7d69101),
-an insert that needs the busy rehash engine waits for it instead of
-answering SPILL (2fa987b), and no cell stands between a slice output pin
-and its clamp gate (288b8a8). The first closing run of the mended
-design (signoff-12) stopped at the top's pin access, because the smaller
-slice was no longer a whole number of M5 pitches wide, and 291e690 rounds
-its width. The second (signoff-13, commit 291e690, from an empty build)
-signed off the slice and routed the top with no marker, and was in the
-top's routed ECO when this commit was written, so the mended top is not
-yet signed off. The figures below are those of
-signoff-11 on f157c1c unless a row names a later run. Table 1 gives
-those of the mended design so far.
-The RTL is frozen at commit 7fc9488 and has changed since only in
-7d69101 and 2fa987b, each for one of those faults.
+**Signed off at both levels at `v1.0`; the mended design is signed off
+at the slice and misses the top's sign-off on one clock pin.** One `make
+signoff` from a clean clone of commit f157c1c with an empty build (the
+closing run signoff-11) gave SIGNOFF PASS at `ase_slice` and at
+`ase_top`, and every project check passed on the same build. The release
+run (`signoff run --release`) passes at both levels on that build, and
+commit f157c1c is tagged `v1.0`. Three faults of that design have since
+been mended (design review, F1 to F3): a power fault now empties every
+response store of the top at one edge (7d69101), an insert that needs the
+busy rehash engine waits for it instead of answering SPILL (2fa987b), and
+no cell stands between a slice output pin and its clamp gate (288b8a8).
+The closing run of the mended design, signoff-14, started from an empty
+build of 90cab5b, and after its routed ECO left two slew pins it was
+continued on the same build at 778d5b3, which adds a repeater session to
+the top's routed ECO. It gave SIGNOFF PASS at the slice and SIGNOFF FAIL
+at the top, where 27 checks passed and one clock pin read 64.9 ps at TT
+against the specification's 60 ps. Every project check passed on that
+build. Table 1 gives its figures. The rows of the table below are those
+of signoff-11 on f157c1c unless a row names a later run. The RTL is frozen
+at commit 7fc9488 and has changed since only in 7d69101 and 2fa987b, each
+for one of those faults.
 
-![Finished top level of the closing run signoff-11 (commit f157c1c), from an empty build](runs/ase_top_routed.png)
+![Finished top level of the mended design, signoff-14 (commits 90cab5b and 778d5b3)](runs/ase_top_routed.png)
 
 The middle of the spine at a larger scale, from the same database, is in
-`runs/ase_top_spine.png`, and the finished slice in
-`runs/ase_slice_routed.png`. The stream and scan wire repeaters stand in
+`runs/ase_top_spine.png`, and the finished slice of signoff-13 and
+signoff-14 in `runs/ase_slice_routed.png`. The stream and scan wire repeaters stand in
 the channels between the slice columns, half way up each slice row.
 
 ## Targets and results
@@ -79,28 +79,40 @@ estimates.
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-11 | f157c1c |
 | Whole build from an empty checkout | within 6 hours | 336 min: slice views after 62.9 min, top GDS after 3 h 19 min | signoff-11 | f157c1c |
 
-Table 1 gives the figures of the mended design from signoff-13 (commit
-291e690). Its finished slice is in `runs/ase_slice_routed_signoff13.png`
-and its placed top in `runs/ase_top_placed_signoff13.png`. The top's sign-off, flat timing and the checks on the finished
-top had not run when this commit was written.
+Table 1 gives the figures of the mended design from signoff-14. Its
+placed top, the same as signoff-13's, is in
+`runs/ase_top_placed_signoff13.png`.
 
-| Figure | Specification | signoff-13 |
+| Figure | Specification | signoff-14 |
 |---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks |
 | Slice setup slack, SS / hold slack, FF | 0 ps | +10.2 ps / +6.2 ps |
 | Slice IR drop, cells, outline | 0.4%, 46,000, 22,200 to 22,500 um2 | 0.33%, 31,358, 22,323 um2 (165.024 x 135.270 um) |
-| Top setup slack at global route, flow estimate | 0 ps | +9.2 ps, TNS 0, overflow 0, 453 wire repeaters |
-| Top slice output nets with a load other than their clamp gate | 0 | 0 of 488 at every stage to the routed ECO's repair |
-| Top detailed route | 0 router markers | 0 markers after 3,083 s at 14 threads |
-| Top routed ECO, before and after its swaps (flow extraction) | 0 ps, 320 ps | setup -15.0 ps to +10.3 ps, hold +6.8 ps, 2 slew pins at 339.8 ps left for its repair and reroute of 14 nets, which were still running |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, clocks failed |
+| Top clock-pin slew at TT | at most 60 ps | 64.9 ps at `u_merge/skid_valid` (1 of 4,775 pins over) |
+| Top setup slack, SS / hold slack, FF | 0 ps | +6.5 ps / +5.8 ps in every mode |
+| Top slew | at most 320 ps | no pin over, worst 292.5 ps at SS, after 2 repeaters of the routed ECO |
+| Top port register skew, SS | 62.5 ps on `clk_core`, 50 ps on `clk_dma` | 49.8 ps, 21.0 ps |
+| Top static IR drop | at most 2.0% | VDD 1.59%, VDDS 1.20%, VSS 1.67% at 171.8 mW |
+| Top DRC, LVS, router markers | no class beyond a stock block's, 0 | pass (DRC in 512 of 2,556 windows), pass, 0 |
+| Top cells, outline | 28,000, 255,600 um2 | 26,369, 251,623 um2 |
+| Top slice output nets with a load other than their clamp gate | 0 | 0 of 488 on the finished top |
+| Flat timing | 0 ps in every mode at SS and FF | passes (func setup +6.5 ps, hold +5.8 ps at FF), no slew pin over |
+| Four-state netlist reset and power cycle, scan shift | pass | pass; 38 chains shift on the finished netlists of both levels (the shift of 2f4eb17, run on this build after the run) |
+| Build | within 6 hours | first part to the top's GDS 2 h 10 min; second part 94 min |
+
 ## Open misses and weaknesses
 
-- The mended design (commit 291e690) is not signed off at the top
-  (`signoff/pending`, top-mended-signoff). Its
-  closing run signoff-13 was stopped in the top's routed ECO, before the
-  GDS, the top's sign-off and the checks on the finished top. The count
-  of cells on slice output nets of the finished top is therefore not yet
-  recorded (0 at every stage to the routed ECO's repair).
+- The mended design is not signed off at the top (`signoff/pending`,
+  `ase_top:clocks:slew/func/TT` and top-mended-signoff). The clock of
+  `u_merge/skid_valid`, a port register, ends a 13-register leaf 48 um
+  from its buffer and reads 64.9 ps at TT. The same register is the
+  latest `clk_core` port register (49.8 ps of 62.5 ps at SS). An SLVT
+  leaf buffer gave 60.9 ps on the flow's extraction, so the register
+  needs a leaf near it. The flow checks no clock pin slew at TT.
+- signoff-14 rests on one build from empty but on two commits: the top
+  was rebuilt from its routed ECO at 778d5b3. No `make signoff` of a
+  single commit has run from an empty build on the mended design.
 
 On signoff-11's build no item of the sign-off command was open. The misses and weaknesses below
 are the project's own, each a row of `signoff/pending` outside the
@@ -108,14 +120,14 @@ command's checks (rows of this kind stood in the list when the release
 runs passed). These are left:
 
 - DRC runs in the sign-off command's 512 of the top's 2,556 windows, and
-  the other windows are unchecked (signoff-11).
+  the other windows are unchecked (signoff-14).
 - Top hold cells: 2,961 after the clock tree stage (signoff-07), mostly on
   the DMA and scan inputs, whose budgets take the full 5% OCV on about
   650 ps of clock latency at both ends of the path.
 - Global-route figures of the top depend on the thread count: setup
   +0.2 ps at 12 threads in signoff-11 against +1.7 ps at 8 threads on the
   same clock tree in top-22 (top-15).
-- Flat timing's `func` hold at FF is +3.6 ps on signoff-11's levels, so
+- Flat timing's `func` hold at FF is +5.8 ps on signoff-14's levels, so
   the slice's own +6.2 ps FF hold margin is not kept across the boundary.
   Flat timing passes, with the smallest margin of any mode there.
 - Icarus 13 does not compile the RTL source itself, so the RTL four-state
@@ -158,7 +170,16 @@ runs passed). These are left:
   fails before its fix and passes after it (design review, F1 to F3):
   responses held at a power fault are dropped at one edge (bench-01), an
   insert that needs the busy rehash engine waits for it (bench-01), and no
-  cell stands between a slice output pin and its clamp gate (top-23).
+  cell stands between a slice output pin and its clamp gate (top-23). The
+  finished top of signoff-14 has no such cell on any of the 488 nets.
+- The pipeline model defers an insert that needs the busy engine, as the
+  slice does, and showed that such an insert can be deferred twice. The
+  design specification states it, and the growth run tests it (model-01,
+  bench-02).
+- The top's routed ECO puts a repeater on each long wire to one load that
+  it leaves over the slew limit (778d5b3, signoff-14).
+- The scan shift of the top runs on the finished netlists of both levels
+  (2f4eb17).
 - The design specification, the interface specification, the
   integration notes, the design review table and the protocol models, all
   in `doc/`.
