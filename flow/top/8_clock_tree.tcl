@@ -256,8 +256,12 @@ foreach iterm $dma_pins {
 # In signoff-08 the tree builder hung a lone register 80 um from its leaf
 # buffer, and its clock pin read 71.3 ps at TT against 60. A register more
 # than 40 um from its leaf buffer moves to the nearest leaf buffer of the
-# same tree, which sits as many buffers down. Load cells stay where the
-# tree builder put them.
+# same tree, which sits as many buffers down. Where no leaf buffer of the
+# tree is nearer, the register gets a leaf buffer of its own beside it,
+# driven by the net that drives its old leaf buffer. In signoff-14 such a
+# register (u_merge/skid_valid) read 64.9 ps at TT 68 um from its leaf
+# buffer and was the latest port register by 49.8 ps. Load cells stay
+# where the tree builder put them.
 set leaves {}
 foreach net [$block getNets] {
   if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
@@ -271,6 +275,7 @@ foreach net [$block getNets] {
 }
 set far_limit [expr {40 * $dbu}]
 set moved 0
+set own   0
 foreach leaf $leaves {
   lassign $leaf tree net leaf_x leaf_y
   foreach iterm [$net getITerms] {
@@ -299,10 +304,22 @@ foreach leaf $leaves {
       incr moved
       puts [format "flow: 8_cts %s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] \
         [$net getName] [expr {$distance / double($dbu)}] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+      continue
     }
+
+    # Own leaf buffer, a sibling of the old one
+    set leaf_buffer [[lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0] getInst]
+    set parent [[lindex [lmap other [$leaf_buffer getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}] 0] getNet]
+    set input [drive_loads [$leaf_buffer getName]_far_$own [list $iterm] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [[$leaf_buffer getMaster] getName]]
+    $input disconnect
+    $input connect $parent
+    incr own
+    puts [format "flow: 8_cts %s given a leaf buffer of its own, %.1f um from %s" [$inst getName] \
+      [expr {$distance / double($dbu)}] [$leaf_buffer getName]]
   }
 }
-puts "flow: 8_cts $moved far registers moved to a nearer leaf buffer"
+puts "flow: 8_cts $moved far registers moved to a nearer leaf buffer, $own given a leaf buffer of their own"
 
 # ----------------------------------------------------------------------------
 # Slice clocks

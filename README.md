@@ -109,7 +109,12 @@ placed top, the same as signoff-13's, is in
   from its buffer and reads 64.9 ps at TT. The same register is the
   latest `clk_core` port register (49.8 ps of 62.5 ps at SS). An SLVT
   leaf buffer gave 60.9 ps on the flow's extraction, so the register
-  needs a leaf near it. The flow checks no clock pin slew at TT.
+  needs a leaf near it. The top's clock tree stage now gives a register
+  that no leaf of its tree reaches within 40 um a leaf buffer of its own.
+  On signoff-14's placed top this read 9.6 ps at TT at global route
+  (estimate), with setup +2.3 ps there against +9.2 ps before. It has
+  not been routed or signed off. The flow checks no clock pin slew at
+  TT.
 - signoff-14 rests on one build from empty but on two commits: the top
   was rebuilt from its routed ECO at 778d5b3. No `make signoff` of a
   single commit has run from an empty build on the mended design.
