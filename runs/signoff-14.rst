@@ -171,7 +171,32 @@ database outside the flow, gave 60.88 ps at that pin on the flow's
 extraction, 18.8 ps at the buffer's output, so the wire sets the slew and
 a swap does not mend it. The register needs a leaf of its own near it, or
 a place nearer its leaf, which also brings its clock closer to the mean.
-No such change was made in this run.
+
+Commit 2f2f4d7, after this run, gives a register that no leaf of its tree
+reaches within 40 um a leaf buffer of the same master beside it, driven by
+the net that drives its old leaf buffer. Its clock tree and global route
+stages were run on this build's stitched top at 12 threads, outside the
+build. The rule fired for ``u_merge/skid_valid`` alone (54.8 um at the
+tree stage), and Table 5.1 gives the result against this run's stages.
+
+.. table:: Table 5.1. Own leaf buffer, judged at global route
+
+   ================================== ============= =============
+   Figure                             signoff-14    2f2f4d7
+   ================================== ============= =============
+   Setup, 8_cts                       -0.3 ps       -0.2 ps
+   Setup, 9_global_route              +9.2 ps       +2.3 ps
+   Hold, 9_global_route               +10.0 ps      +10.0 ps
+   skid_valid clock slew, TT          64.9 ps (1)   9.6 ps (2)
+   Cells at global route              26,360        26,317
+   ================================== ============= =============
+
+(1) sign-off on the finished top. (2) global route estimate.
+
+The worst setup paths at global route end at ``u_dispatch/grant1_q``, far
+from the register. Whether the 6.9 ps lost there comes from the new buffer
+or only from a different repair outcome of that stage was not examined.
+The change has not been routed or signed off.
 
 6 Not run
 =========
