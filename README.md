@@ -26,7 +26,9 @@ continued on the same build at 778d5b3, which adds a repeater session to
 the top's routed ECO. It gave SIGNOFF PASS at the slice and SIGNOFF FAIL
 at the top, where 27 checks passed and one clock pin read 64.9 ps at TT
 against the specification's 60 ps. Every project check passed on that
-build. Table 1 gives its figures. The rows of the table below are those
+build. Table 1 gives its figures. Two later commits change the top's scan
+shift target (2f4eb17) and its clock tree stage (2f2f4d7, for that clock
+pin), and no closing run has included them yet. The rows of the table below are those
 of signoff-11 on f157c1c unless a row names a later run. The RTL is frozen
 at commit 7fc9488 and has changed since only in 7d69101 and 2fa987b, each
 for one of those faults.
@@ -35,14 +37,16 @@ for one of those faults.
 
 The middle of the spine at a larger scale, from the same database, is in
 `runs/ase_top_spine.png`, and the finished slice of signoff-13 and
-signoff-14 in `runs/ase_slice_routed.png`. The stream and scan wire repeaters stand in
-the channels between the slice columns, half way up each slice row.
+signoff-14 in `runs/ase_slice_routed.png`. The stream and scan wire
+repeaters stand in the channels between the slice columns, half way up
+each slice row.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure, with the run and the commit of its scripts. Sign-off figures are
-those of `runs/signoff.csv`, which signoff-11 wrote. `runs/runs.csv` lists
+figure, with the run and the commit of its scripts. Its sign-off figures
+are those that signoff-11 wrote to `runs/signoff.csv`, which now holds
+those of signoff-14. `runs/runs.csv` lists
 every run with its figures, and `runs/*.rst` records each run that decided
 something. Figures that rest on the SRAMs' typical-only Liberty are
 estimates.
