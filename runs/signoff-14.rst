@@ -176,8 +176,11 @@ Commit 2f2f4d7, after this run, gives a register that no leaf of its tree
 reaches within 40 um a leaf buffer of the same master beside it, driven by
 the net that drives its old leaf buffer. Its clock tree and global route
 stages were run on this build's stitched top at 12 threads, outside the
-build. The rule fired for ``u_merge/skid_valid`` alone (54.8 um at the
-tree stage), and Table 5.1 gives the result against this run's stages.
+build, and then ``make top-gds`` of commit c82a566 on a copy of this
+build (run top-24), which was stopped in its routed ECO at the end of the
+working session. The rule fired for ``u_merge/skid_valid`` alone (54.8 um
+at the tree stage), and Table 5.1 gives the result against this run's
+stages.
 
 .. table:: Table 5.1. Own leaf buffer, judged at global route
 
@@ -189,6 +192,11 @@ tree stage), and Table 5.1 gives the result against this run's stages.
    Hold, 9_global_route               +10.0 ps      +10.0 ps
    skid_valid clock slew, TT          64.9 ps (1)   9.6 ps (2)
    Cells at global route              26,360        26,317
+   Detailed route, 14 threads         2,981 s, 0    2,879 s, 0
+   Setup, 10_eco before its swaps     -15.0 ps      -3.9 ps
+   Setup, 10_eco after its swaps      +10.3 ps      +11.8 ps
+   Hold, 10_eco after its swaps       +6.8 ps       +6.5 ps
+   Slew pins after the swaps          2, 339.8 ps   2, 340.1 ps
    ================================== ============= =============
 
 (1) sign-off on the finished top. (2) global route estimate.
@@ -196,7 +204,8 @@ tree stage), and Table 5.1 gives the result against this run's stages.
 The worst setup paths at global route end at ``u_dispatch/grant1_q``, far
 from the register. Whether the 6.9 ps lost there comes from the new buffer
 or only from a different repair outcome of that stage was not examined.
-The change has not been routed or signed off.
+The same two scan input pins of slice 4 remain for the repeater
+session. The change has been routed but not finished or signed off.
 
 6 Not run
 =========

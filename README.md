@@ -116,8 +116,9 @@ placed top, the same as signoff-13's, is in
   needs a leaf near it. The top's clock tree stage now gives a register
   that no leaf of its tree reaches within 40 um a leaf buffer of its own.
   On signoff-14's placed top this read 9.6 ps at TT at global route
-  (estimate), with setup +2.3 ps there against +9.2 ps before. It has
-  not been routed or signed off. The flow checks no clock pin slew at
+  (estimate), with setup +2.3 ps there against +9.2 ps before. Routed in
+  top-24, the top had 0 markers and setup +11.8 ps and hold +6.5 ps after
+  the routed ECO's swaps. It has not been finished or signed off. The flow checks no clock pin slew at
   TT.
 - signoff-14 rests on one build from empty but on two commits: the top
   was rebuilt from its routed ECO at 778d5b3. No `make signoff` of a
