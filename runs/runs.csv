@@ -63,4 +63,4 @@ slice-16,ase_slice,11_finish,31.5,,0.0,6.1,0,0,4022.7,54.6,31369,0.5,"slice from
 signoff-12,both,top 10_detail_route (failed),-17.5,50.2,-78.3,10.0,0,not routed,4077.5,73.4,26410,0.1,"make signoff from an empty build on 288b8a8 with --record: slice rebuilt at 12 threads with slice-16's figures (+31.5 ps, +6.1 ps), slice SIGNOFF PASS (27 checks); top slice output nets 0 other loads at every stage; top clock tree +1.3 ps, global route -17.5 ps (flow func mode, isolate to scan_out), overflow 0, 463 repeaters; detailed route stopped on DRT-0073 at the clk_core pins of six slices, the slice being 164.970 um wide (not whole M5 pitches); mended in 291e690"
 signoff-13,both,top 10_eco (stopped),10.3,,0.0,6.8,0,0,,,,,"make signoff from an empty build on 291e690 with --record: slice 165.024 x 135.270 um, SIGNOFF PASS (27 checks, setup +10.2 ps, hold +6.2 ps, IR 0.33%); top pin access found for every slice clk_core; global route +9.2 ps, overflow 0; detailed route 3,083 s at 14 threads, 0 markers; routed ECO -15.0 ps to +10.3 ps by swaps, 2 slew pins (339.8 ps) in repair with 14 nets rerouting when the run was stopped at the session end; no cell on slice output nets at any stage"
 signoff-14,both,top sign-off (SIGNOFF FAIL),6.5,,0.0,5.8,0,0,4074.6,98.0,26369,0.3,"make signoff from an empty build on 90cab5b with --record, continued on the same build at 778d5b3: slice SIGNOFF PASS (27 checks, +10.2 ps, +6.2 ps), views after 27.2 min; top detailed route 2,981 s, 0 markers; routed ECO left 2 slew pins at 339.8 ps (scan inputs of slice 4, 148 um of M3 west of the slice); repeater session of 778d5b3 put 2 BUFx6f in that strip, 0 slew pins; top sign-off 27 passed, failed clocks: clock pin slew at TT 64.9 ps (limit 60) at u_merge/skid_valid CLK, also the latest port register (49.8 ps of 62.5); setup +6.5 ps, hold +5.8 ps, IR 1.67%, DRC and LVS pass; flat timing, four-state netlist, scan shift, SLVT, outline, bump sources and clamp checks pass"
-top-24,ase_top,10_eco (stopped),11.8,,0.0,6.5,0,0,,,,,"make top-gds of c82a566 on a copy of signoff-14's build (top rebuilt from the clock tree): own leaf buffer for u_merge/skid_valid (54.8 um from its leaf); global route +2.3 ps, hold +10.0 ps, 26,317 cells; detailed route 2,879 s at 14 threads, 0 markers; routed ECO -3.9 ps before its swaps, +11.8 ps and hold +6.5 ps after, 2 slew pins (340.1 ps, scan inputs of slice 4) left for the repeater session; stopped at the session end"
+top-24,ase_top,10_eco (stopped),11.8,,0.0,6.5,0,0,,,,,"make top-gds of c82a566 on a copy of signoff-14's build (top rebuilt from the clock tree): own leaf buffer for u_merge/skid_valid (54.8 um from its leaf); global route +2.3 ps, hold +10.0 ps, 26,317 cells; detailed route 2,879 s at 14 threads, 0 markers; routed ECO -3.9 ps before its swaps, +11.8 ps and hold +6.5 ps after, 2 slew pins (340.1 ps, scan inputs of slice 4) left for the repeater session; stopped at the session end; recorded in signoff-14, section 5"

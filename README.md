@@ -83,7 +83,8 @@ estimates.
 | Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-11 | f157c1c |
 | Whole build from an empty checkout | within 6 hours | 336 min: slice views after 62.9 min, top GDS after 3 h 19 min | signoff-11 | f157c1c |
 
-Table 1 gives the figures of the mended design from signoff-14. Its
+Table 1 gives the figures of the mended design from signoff-14 (commits
+90cab5b and 778d5b3, scan shift of 2f4eb17). Its
 placed top, the same as signoff-13's, is in
 `runs/ase_top_placed_signoff13.png`.
 
@@ -120,6 +121,10 @@ placed top, the same as signoff-13's, is in
   top-24, the top had 0 markers and setup +11.8 ps and hold +6.5 ps after
   the routed ECO's swaps. It has not been finished or signed off. The flow checks no clock pin slew at
   TT.
+- The routed ECO's repeater session (778d5b3) repeats about 20 lines of
+  the incremental routing and overflow reading of the routed ECO and the
+  global route stage, because a shared procedure would have changed the
+  slice's stages in the middle of signoff-14.
 - signoff-14 rests on one build from empty but on two commits: the top
   was rebuilt from its routed ECO at 778d5b3. No `make signoff` of a
   single commit has run from an empty build on the mended design.
