@@ -132,6 +132,7 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 # port registers.
 if {$level eq "ase_top"} {
   source [file join [file dirname [info script]] top clock_trim.tcl]
+  source [file join [file dirname [info script]] top long_wires.tcl]
   clock_trim::trim [dict get [load_clock_groups] clk_dma] 20.0 100
 }
 
@@ -255,8 +256,27 @@ estimate_parasitics -placement
 read_extracted $input_spef
 
 # The resizer's margin would also take pins that the swaps left under the
-# limit, so it runs only while a violator is left.
-if {$violators_vt > 0} {
+# limit, so it runs only while a violator is left. At the top, a load over
+# 100 um from the one buffer that drives it is left to the repeater session
+# that follows. No swap or resizer buffer of this stage mended such a pin
+# in signoff-14 or signoff-15, and with no other violator no net changes
+# here, so the routed top is not routed again.
+set dbu [$block getDbUnitsPerMicron]
+set resizer_pins 0
+foreach scene {slow fast} {
+  foreach row [read_check_lines $report_dir/10_eco_vt.$scene.electrical.rpt] {
+    lassign $row section pin limit value verdict
+    if {$verdict ne "VIOLATED"} {
+      continue
+    }
+    if {$level eq "ase_top" && $section eq "max slew" && [long_wire_span $pin] > 100 * $dbu} {
+      puts "flow: 10_eco $pin left to the repeater session"
+      continue
+    }
+    incr resizer_pins
+  }
+}
+if {$resizer_pins > 0} {
   repair_design -slew_margin 12 -cap_margin 10
 }
 repair_hold -hold_margin $eco_hold_margin -setup_margin 15 -max_buffer_percent 2

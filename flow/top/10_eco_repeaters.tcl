@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. post_cts.tcl]
+source [file join [file dirname [info script]] long_wires.tcl]
 
 set repeater_cell BUFx6f_ASAP7_75t_L
 set spef          $build_dir/10_eco_repeaters.spef
@@ -84,29 +85,16 @@ global_route -start_incremental
 
 set repeated [dict create]
 foreach pin $violators {
-  set sta_pin [get_pins -quiet $pin]
-  if {$sta_pin eq ""} {
-    error "eco: slew pin $pin not found by the timer"
-  }
-  set load [sta::sta_to_db_pin $sta_pin]
-  set net  [$load getNet]
-  set driver ""
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]] > 0
-      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set span [long_wire_span $pin]
+  if {$span == 0} {
     puts "flow: 10_eco_repeaters $pin left, not a buffered wire to one load"
     continue
   }
+  set load   [sta::sta_to_db_pin [get_pins $pin]]
+  set net    [$load getNet]
+  set driver [$net getFirstOutput]
   lassign [[$driver getInst] getLocation] driver_x driver_y
   lassign [[$load getInst] getLocation] load_x load_y
-  set span [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
   if {$span <= 100 * $dbu || [dict exists $repeated [$net getName]]} {
     puts "flow: 10_eco_repeaters $pin left, [format %.1f [expr {double($span) / $dbu}]] um from its driver"
     continue
