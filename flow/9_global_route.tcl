@@ -203,8 +203,11 @@ if {$level eq "ase_top"} {
 # stream wire whose ends are more than 100 um apart gets a repeater half way
 # up the north slice row, in the channel between north slice columns that
 # is nearest to its ends, unless its two ends lie more than 100 um in all
-# to the side of that channel. Each part is then at most about 130 um long,
-# and a wire far from every channel keeps its straight way over a slice.
+# to the side of that channel. Each part is then at most about 130 um long.
+# A wire far from every channel gets its repeater half way between its
+# ends, and the legalizer moves one that lands on a slice to the nearest
+# free site. Without it the scan input wires of slice 4, 148 um of M3 in
+# the strip west of the slice, read 340 ps in signoff-14 and signoff-15.
 #
 # The scan inputs and outputs on the south edge cross the south slice row
 # in the same way. In signoff-09 the wires from their pin buffers to the
@@ -285,9 +288,10 @@ if {$level eq "ase_top"} {
       if {$distance > $span} {
         set span  $distance
         set far_x $x
+        set far_y $y
       }
     }
-    return [list $driver $loads $span $driver_x $far_x]
+    return [list $driver $loads $span $driver_x $far_x $driver_y $far_y]
   }
 
   # A repair buffer beside the pin buffer can take the long wire over, so a
@@ -310,7 +314,7 @@ if {$level eq "ase_top"} {
   foreach stream $stream_wires {
     lassign $stream wire pin_buffer
     for {set step 0} {$step < 4} {incr step} {
-      lassign [wire_ends $wire] driver loads span driver_x far_x
+      lassign [wire_ends $wire] driver loads span driver_x far_x driver_y far_y
       if {$span > 100 * $dbu} {
         break
       }
@@ -347,15 +351,18 @@ if {$level eq "ase_top"} {
         set best_detour $detour
       }
     }
+    set repeater_x [expr {$channel_x - $repeater_width / 2}]
     if {$best_detour > 100 * $dbu} {
-      continue
+      set repeater_x [expr {($driver_x + $far_x) / 2}]
+      set repeater_y [expr {($driver_y + $far_y) / 2}]
+      puts [format "flow: 9_global_route repeater half way on %s, %.1f um" [$wire getName] [expr {double($span) / $dbu}]]
     }
     set sta_net [get_nets -quiet [$wire getName]]
     if {$sta_net eq ""} {
       error "global route: stream wire [$wire getName] not found by the timer"
     }
     insert_buffer -net $sta_net -buffer_cell $repeater_cell \
-      -location [list [expr {($channel_x - $repeater_width / 2) / double($dbu)}] [expr {$repeater_y / double($dbu)}]] \
+      -location [list [expr {$repeater_x / double($dbu)}] [expr {$repeater_y / double($dbu)}]] \
       -buffer_name stream_repeater -net_name stream_repeater_net
     incr repeaters
   }
