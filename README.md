@@ -26,9 +26,16 @@ continued on the same build at 778d5b3, which adds a repeater session to
 the top's routed ECO. It gave SIGNOFF PASS at the slice and SIGNOFF FAIL
 at the top, where 27 checks passed and one clock pin read 64.9 ps at TT
 against the specification's 60 ps. Every project check passed on that
-build. Table 1 gives its figures. Two later commits change the top's scan
-shift target (2f4eb17) and its clock tree stage (2f2f4d7, for that clock
-pin), and no closing run has included them yet. The rows of the table below are those
+build. Table 1 gives its figures. The closing run signoff-15, an empty
+build of da426e1 with the top's own leaf buffer for that clock pin
+(2f2f4d7), gave SIGNOFF PASS at the slice with signoff-14's figures, and
+its top stopped in the routed ECO's detailed route on a router error
+(DRT-1231), so the top was not signed off. Two later commits leave long
+wires to the repeater session instead of the routed ECO's resizer
+(cb4c2ec) and give the scan input wires of slice 4 their repeaters at
+global route (f12da01). Run by hand on signoff-15's clock tree (top-26),
+the top then routed with 0 markers and no slew pin, and neither ECO
+session routed again. No closing run has included these two commits. The rows of the table below are those
 of signoff-11 on f157c1c unless a row names a later run. The RTL is frozen
 at commit 7fc9488 and has changed since only in 7d69101 and 2fa987b, each
 for one of those faults.
@@ -121,6 +128,14 @@ placed top, the same as signoff-13's, is in
   top-24, the top had 0 markers and setup +11.8 ps and hold +6.5 ps after
   the routed ECO's swaps. It has not been finished or signed off. The flow checks no clock pin slew at
   TT.
+- A router session on the top's saved detailed route finds 938 M1 and M2
+  spacing markers before it changes anything, so every routed ECO that
+  changes a net repairs them over the whole die. On signoff-15's routed
+  top both ECO sessions stopped in their third pass on DRT-1231 (no access
+  point at the SI pin of one register that neither had changed). The cause
+  inside the router is not known. The top's flow avoids any such session
+  only while the swaps of its routed ECO leave no violator for the
+  resizer or the repeater session (`signoff/pending`, top-route-reload).
 - The routed ECO's repeater session (778d5b3) repeats about 20 lines of
   the incremental routing and overflow reading of the routed ECO and the
   global route stage, because a shared procedure would have changed the
