@@ -66,4 +66,4 @@ signoff-14,both,top sign-off (SIGNOFF FAIL),6.5,,0.0,5.8,0,0,4074.6,98.0,26369,0
 top-24,ase_top,10_eco (stopped),11.8,,0.0,6.5,0,0,,,,,"make top-gds of c82a566 on a copy of signoff-14's build (top rebuilt from the clock tree): own leaf buffer for u_merge/skid_valid (54.8 um from its leaf); global route +2.3 ps, hold +10.0 ps, 26,317 cells; detailed route 2,879 s at 14 threads, 0 markers; routed ECO -3.9 ps before its swaps, +11.8 ps and hold +6.5 ps after, 2 slew pins (340.1 ps, scan inputs of slice 4) left for the repeater session; stopped at the session end; recorded in signoff-14, section 5"
 signoff-15,both,top 10_eco (failed),11.8,,0.0,6.5,0,787 at the stop,4067.7,73.4,26317,0.2,"make signoff from an empty build on da426e1 with --record: slice SIGNOFF PASS (27 checks), figures of signoff-14 digit for digit, views after 25.4 min; top global route +2.3 ps and hold +10.0 ps as in top-24 (own leaf buffer for u_merge/skid_valid); detailed route 2,945 s at 14 threads, 0 markers; routed ECO swaps -3.9 ps to +11.8 ps, resizer 10 buffers on 16 other nets, none on the 2 slew pins (340.1 ps); whole-die detailed route of 20 nets stopped in its third pass on DRT-1231 (no access point, SI of an untouched register of g_slice[4].u_response_buffer); every later step failed; a router session on the clean 10_detail_route.odb finds 938 M1/M2 spacing markers in its first pass"
 top-25,ase_top,10_eco_repeaters (failed),11.8,,0.0,6.5,0,782 at the stop,4067.7,73.4,26317,0.2,"routed ECO and repeater session of cb4c2ec by hand on a copy of signoff-15's routed top, 14 threads: ECO left the 2 slew pins to the repeater session and changed no net (3 min, setup +11.8 ps, hold +6.5 ps); repeater session put 2 BUFx6f west of slice 4 and routed 4 nets; its detailed route stopped in the third pass (787, 782) on the DRT-1231 of signoff-15 at the same pin"
-top-26,ase_top,10_eco_repeaters,10.1,70.3,0.0,7.5,0,0,4070.3,73.4,26339,0.2,"global route, detailed route and both ECO sessions of f12da01 by hand on signoff-15's clock tree at the flow's thread counts: 7 half-way repeaters on wires far from every channel (4 on slice 4's scan inputs in the west strip); global route +0.9 ps, hold +10.0 ps, overflow 0; detailed route 2,513 s, 0 markers; no slew pin after routing (312.5 ps worst); ECO swaps 0.0 ps to +10.1 ps, hold +7.5 ps, no net changed, repeater session 0 repeaters"
+top-26,ase_top,10_eco_repeaters,10.1,70.3,0.0,7.5,0,0,4070.3,73.4,26339,0.2,"global route, detailed route and both ECO sessions of f12da01 by hand on signoff-15's clock tree at the flow's thread counts: 7 half-way repeaters on wires far from every channel (4 on slice 4's scan inputs in the west strip); global route +0.9 ps, hold +10.0 ps, overflow 0; detailed route 2,513 s, 0 markers; no slew pin after routing (312.5 ps worst); ECO swaps 0.0 ps to +10.1 ps, hold +7.5 ps, no net changed, repeater session 0 repeaters; finished and signed off on signoff-15's build (slice of da426e1): SIGNOFF FAIL, 27 passed, failed slack (hold at FF -1.7 ps, 17 DMA inputs to u_dma_stage1, every mode) and clocks (only the stale pending row of the clock pin slew, which now passes); setup +10.2 ps, 171.8 mW; flat timing fails the same hold; scan shift, four-state netlist, SLVT, outline, finish and bump checks pass"

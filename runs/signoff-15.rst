@@ -153,3 +153,52 @@ and the top reached the finish without a second router session::
    flow: 10_eco no net changed, every route kept
    flow: 10_eco_repeaters before 0 slew pins:
    flow: 10_eco_repeaters 0 repeaters
+
+7 Sign-off of top-26
+====================
+
+The top of top-26 was finished, written to GDS and signed off on this
+build after the clone was brought to f12da01. The slice's stages were held
+at their signoff-15 results with ``make -o`` on the two slice hash files
+that the new scripts change (``9_global_route.hash`` and ``10_eco.hash``),
+because the slice runs neither changed branch. Its finish ran at the
+make's default of 4 threads. This is not a closing run: the slice is that
+of da426e1, and the top's routing stages ran by hand.
+
+The top's sign-off and flat timing both failed hold at FF, in every mode,
+on 17 DMA inputs::
+
+   FAIL  slack        32 of 35 items passed, 1450 s
+           fail hold/func/FF: -0.001702 ns (at least 0), dma_i_data[42] to u_dma_stage1/out_data[42]$_DFF_P_/D; 17 of 10581 endpoints miss, by 0.01035 ns in all
+   flat: FAIL func FF hold wns -1.7 ps tns -10.4 ps
+
+The input delays of the DMA bus are set from the mean clock arrival of its
+port registers. The routed ECO trims the clk_dma groups to 20 ps of that
+mean, and it left stage 1, which captures the inputs, 16.5 ps after it
+(-6.1 ps in signoff-15). The hold buffers on these inputs were sized for
+the earlier clock, and the ECO's own estimate read +7.5 ps at FF, above
+its 6 ps hold margin, so it repaired nothing. Why the estimate and the
+extracted sign-off differ by 9 ps on these paths was not examined.
+
+The run ended with 27 checks passed, setup +10.2 ps at SS and 171.8 mW::
+
+   SIGNOFF FAIL ase_top (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clocks item failed only because the pending row of signoff-14's clock
+pin slew no longer matched a failure. The own leaf buffer of 2f2f4d7
+therefore brings ``u_merge/skid_valid`` under the 60 ps at TT, and the row
+was removed::
+
+   FAIL  clocks       18 of 19 items passed, 2279 s
+           fail pending/slew/func/TT: nothing fails under the pending row ase_top:clocks:slew/func/TT: remove the row
+
+Scan shift (38 chains), the four-state netlist benches, the SLVT and
+outline checks, the floorplan check of the finished top (488 slice output
+nets with no other load) and the bump sources check passed on this top.
+
+8 Not run
+=========
+
+The release run, the hand-off views and new layout pictures were not
+run, since neither top signed off. The pictures in ``runs/`` remain those
+of signoff-14. No closing run of f12da01 from an empty build has run.

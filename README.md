@@ -35,7 +35,11 @@ wires to the repeater session instead of the routed ECO's resizer
 (cb4c2ec) and give the scan input wires of slice 4 their repeaters at
 global route (f12da01). Run by hand on signoff-15's clock tree (top-26),
 the top then routed with 0 markers and no slew pin, and neither ECO
-session routed again. No closing run has included these two commits. The rows of the table below are those
+session routed again. Its top, finished and signed off on signoff-15's
+build beside the slice of da426e1, passed the clock pin slew at TT that
+failed in signoff-14, and failed hold at FF on 17 DMA inputs by up to
+1.7 ps, which flat timing also shows (signoff-15, section 7). No closing
+run has included these two commits. The rows of the table below are those
 of signoff-11 on f157c1c unless a row names a later run. The RTL is frozen
 at commit 7fc9488 and has changed since only in 7d69101 and 2fa987b, each
 for one of those faults.
@@ -115,19 +119,22 @@ placed top, the same as signoff-13's, is in
 
 ## Open misses and weaknesses
 
+- The top of the current flow misses hold at FF on 17 DMA inputs
+  (`dma_i_data` to `u_dma_stage1`), -1.7 ps in every mode at sign-off
+  and in flat timing, on top-26's top (`signoff/pending`,
+  `ase_top:slack:hold/func/FF` and its sleep and shift rows). The routed
+  ECO's clk_dma trim left stage 1 16.5 ps after the mean arrival that
+  sets the DMA input delays, and the ECO's own hold estimate (+7.5 ps)
+  saw nothing to repair.
 - The mended design is not signed off at the top (`signoff/pending`,
-  `ase_top:clocks:slew/func/TT` and top-mended-signoff). The clock of
+  top-mended-signoff). In signoff-14 the clock of
   `u_merge/skid_valid`, a port register, ends a 13-register leaf 48 um
-  from its buffer and reads 64.9 ps at TT. The same register is the
-  latest `clk_core` port register (49.8 ps of 62.5 ps at SS). An SLVT
-  leaf buffer gave 60.9 ps on the flow's extraction, so the register
-  needs a leaf near it. The top's clock tree stage now gives a register
-  that no leaf of its tree reaches within 40 um a leaf buffer of its own.
-  On signoff-14's placed top this read 9.6 ps at TT at global route
-  (estimate), with setup +2.3 ps there against +9.2 ps before. Routed in
-  top-24, the top had 0 markers and setup +11.8 ps and hold +6.5 ps after
-  the routed ECO's swaps. It has not been finished or signed off. The flow checks no clock pin slew at
-  TT.
+  from its buffer and reads 64.9 ps at TT. The top's clock tree stage
+  now gives a register that no leaf of its tree reaches within 40 um a
+  leaf buffer of its own (2f2f4d7), and the sign-off of top-26's top
+  passed the clock pin slew at TT with it. signoff-15, the only closing
+  run with this change, stopped before the top's sign-off. The flow
+  itself checks no clock pin slew at TT.
 - A router session on the top's saved detailed route finds 938 M1 and M2
   spacing markers before it changes anything, so every routed ECO that
   changes a net repairs them over the whole die. On signoff-15's routed
@@ -159,7 +166,8 @@ runs passed). These are left:
   same clock tree in top-22 (top-15).
 - Flat timing's `func` hold at FF is +5.8 ps on signoff-14's levels, so
   the slice's own +6.2 ps FF hold margin is not kept across the boundary.
-  Flat timing passes, with the smallest margin of any mode there.
+  Flat timing passes there, with the smallest margin of any mode. On
+  top-26's top it fails at the 17 DMA inputs above (-1.7 ps).
 - Icarus 13 does not compile the RTL source itself, so the RTL four-state
   benches run on the Verilog that Yosys writes from it.
 - The UPF is read by OpenROAD only for the subset it supports. The supply,
