@@ -9,8 +9,8 @@ slice hash and dispatch, the response merge, the power sequencer with its
 clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
-**Signed off at both levels at `v1.0`; the mended design is signed off
-at the slice and misses the top's sign-off on one clock pin.** One `make
+**Signed off at both levels at `v1.0`. The mended design is signed off
+at the slice but not at the top.** One `make
 signoff` from a clean clone of commit f157c1c with an empty build (the
 closing run signoff-11) gave SIGNOFF PASS at `ase_slice` and at
 `ase_top`, and every project check passed on the same build. The release
