@@ -199,6 +199,8 @@ nets with no other load) and the bump sources check passed on this top.
 8 Not run
 =========
 
-The release run, the hand-off views and new layout pictures were not
-run, since neither top signed off. The pictures in ``runs/`` remain those
-of signoff-14. No closing run of f12da01 from an empty build has run.
+The release run and the hand-off views were not run, since neither top
+signed off. The finished top of top-26 is drawn in
+``runs/ase_top_routed_top26.png`` by the flow's ``layout_image.py`` from
+its ``11_finish.def``. The other pictures in ``runs/`` remain those of
+signoff-14. No closing run of f12da01 from an empty build has run.

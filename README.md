@@ -50,7 +50,8 @@ The middle of the spine at a larger scale, from the same database, is in
 `runs/ase_top_spine.png`, and the finished slice of signoff-13 and
 signoff-14 in `runs/ase_slice_routed.png`. The stream and scan wire
 repeaters stand in the channels between the slice columns, half way up
-each slice row.
+each slice row. The finished top of top-26 (commit f12da01, routing stages by hand, not
+a closing run) is in `runs/ase_top_routed_top26.png`.
 
 ## Targets and results
 
@@ -121,7 +122,7 @@ placed top, the same as signoff-13's, is in
 
 - The top of the current flow misses hold at FF on 17 DMA inputs
   (`dma_i_data` to `u_dma_stage1`), -1.7 ps in every mode at sign-off
-  and in flat timing, on top-26's top (`signoff/pending`,
+  and in flat timing, on top-26's top (commit f12da01, `signoff/pending`,
   `ase_top:slack:hold/func/FF` and its sleep and shift rows). The routed
   ECO's clk_dma trim left stage 1 16.5 ps after the mean arrival that
   sets the DMA input delays, and the ECO's own hold estimate (+7.5 ps)
