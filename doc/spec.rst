@@ -903,6 +903,19 @@ the top has 700 ps to reach the slices' 800 ps budget for ``scan_en`` and
 asynchronous. Each is bounded by a maximum delay of 1.0 ns to its first
 synchronizer flop, and has no hold check.
 
+The constraints refer each port delay to the register whose clock arrival
+is nearest the mean (``at_mean_arrival``). Sign-off times one corner a
+session and so takes the register nearest that corner's mean. A flow
+session with SS and FF loaded takes one register for both, and on
+``clk_core`` its arrival lies within 0.1 ps of sign-off's at each corner.
+On ``clk_dma`` the three stages have different mixes of LVT and SLVT
+clock buffers, and the register taken for both corners stood 11.9 ps
+(early arrival) after sign-off's on top-26's finished top, so the DMA
+input hold read 11.7 ps better in the flow than in sign-off. From the
+routed ECO on, the top's flow widens every port delay by its reference's
+worst offset at either corner. With that, the flow read -2.0 ps at
+``dma_i_data[42]`` where sign-off read -1.7 ps.
+
 6.3 Slice boundary
 ------------------
 
@@ -1101,7 +1114,8 @@ worst setup and hold unchanged (top-19). Table 6.6 lists the groups.
 ---------------
 
 Hold is repaired with 10 ps of margin in the clock tree and global route
-stages, and with 6 ps in the routed ECO (section 6.8). The inputs need most of it,
+stages. The routed ECO's swaps take hold to 6 ps, and its resizer adds hold
+cells only where less than 2 ps is left (section 6.8). The inputs need most of it,
 because their hold budget is an input delay of 0 and takes the full 5% OCV
 on both clock paths (section 6.5). Each of the 513 DMA inputs needed about
 four BUFx2 cells, and the 2,305 hold buffers of the DMA inputs filled the
@@ -1260,9 +1274,9 @@ register of a path is never swapped. Table 6.9 gives the targets.
    Setup at SS          10 ps                     Extraction differences
    ==================== ========================= ==========================
 
-What the swaps leave goes to the resizer (cloned drivers, buffers and hold
-cells) and then to an incremental detailed route, which walks every tile
-of the die however few nets changed. On the routed top of signoff-06 the
+What the swaps leave goes to the resizer (cloned drivers, buffers, and hold
+cells where less than 2 ps of hold is left) and then to an incremental
+detailed route, which walks every tile of the die however few nets changed. On the routed top of signoff-06 the
 swaps took hold from -6.9 to +6.0 ps with 24 cells and setup from -55.9 to
 -13.3 ps with 37 cells, in 46 s (top-18).
 

@@ -129,11 +129,15 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 # The clk_dma groups are trimmed to 20 ps of their clock's mean first, so
 # that the swaps below see the final clock. Each register's own spread in
 # its group (up to 20 ps in stage 2) stays within the 50 ps allowed at the
-# port registers.
+# port registers. The port delays are then widened to sign-off's reference
+# register at each corner (port_budgets.tcl).
 if {$level eq "ase_top"} {
   source [file join [file dirname [info script]] top clock_trim.tcl]
   source [file join [file dirname [info script]] top long_wires.tcl]
+  source [file join [file dirname [info script]] top port_budgets.tcl]
   clock_trim::trim [dict get [load_clock_groups] clk_dma] 20.0 100
+  port_budgets::widen $report_dir/10_eco.session.sdc
+  puts "flow: 10_eco widened budgets setup [worst_slack -path_delay max -scenes slow] ps, hold [worst_slack -path_delay min -scenes fast] ps"
 }
 
 set eco_hold_margin  6.0
@@ -279,7 +283,15 @@ foreach scene {slow fast} {
 if {$resizer_pins > 0} {
   repair_design -slew_margin 12 -cap_margin 10
 }
-repair_hold -hold_margin $eco_hold_margin -setup_margin 15 -max_buffer_percent 2
+
+# A hold buffer needs its nets routed again, and on the reloaded top the
+# router's incremental passes walk the whole die. The resizer therefore
+# takes only hold paths that the swaps leave under 2 ps. With the port
+# budgets widened, this session's FF hold read within 0.3 ps of sign-off's
+# on top-26's top, and its DMA valid input stopped at 4.5 ps with every
+# cell of the path already RVT.
+set resizer_hold_margin 2.0
+repair_hold -hold_margin $resizer_hold_margin -setup_margin 15 -max_buffer_percent 2
 check_slice_outputs 10_eco
 
 # ----------------------------------------------------------------------------

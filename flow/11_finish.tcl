@@ -71,13 +71,20 @@ proc read_extracted {} {
 read_extracted
 read_clocked_constraints
 read_extracted
+write_sdc -no_timestamp $build_dir/11_finish.sdc
 
 # ----------------------------------------------------------------------------
 # Timing at SS and FF
 # ----------------------------------------------------------------------------
+# The top's figures are read with its port delays widened to sign-off's
+# reference register at each corner. The SDC above keeps the constraints'
+# own delays.
+if {$level eq "ase_top"} {
+  source [file join [file dirname [info script]] top port_budgets.tcl]
+  port_budgets::widen $report_dir/11_finish.session.sdc
+}
 report_stage_timing 11_finish
 report_stage_clocks 11_finish
 report_stage_cells 11_finish
-write_sdc -no_timestamp $build_dir/11_finish.sdc
 
 file rename -force $build_dir/11_finish.partial.odb $build_dir/11_finish.odb

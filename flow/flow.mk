@@ -319,7 +319,7 @@ $(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/10_detail_route.hash | $(TOP_BUIL
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/10_detail_route.tcl,,$(TOP_ROUTED_VIEWS))
 
 $(TOP_BUILD)/10_eco.hash: FORCE $(TOP_BUILD)/10_detail_route.hash
-	$(call content_hash,$(TOP_BUILD)/10_detail_route.hash $(FLOW_DIR)/10_eco.tcl $(FLOW_DIR)/vt_swap.tcl $(FLOW_DIR)/top/clock_trim.tcl $(FLOW_DIR)/top/clock_balance.tcl $(FLOW_DIR)/top/long_wires.tcl)
+	$(call content_hash,$(TOP_BUILD)/10_detail_route.hash $(FLOW_DIR)/10_eco.tcl $(FLOW_DIR)/vt_swap.tcl $(FLOW_DIR)/top/clock_trim.tcl $(FLOW_DIR)/top/clock_balance.tcl $(FLOW_DIR)/top/long_wires.tcl $(FLOW_DIR)/top/port_budgets.tcl)
 $(TOP_BUILD)/10_eco_repair.odb: $(TOP_BUILD)/10_eco.hash | $(TOP_BUILD)/10_detail_route.odb
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/10_eco.tcl,10_eco_extract,$(TOP_ROUTED_VIEWS) FLOW_ECO_STEP=extract)
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/10_eco.tcl,10_eco,$(TOP_ROUTED_VIEWS) FLOW_ECO_STEP=repair)
@@ -329,12 +329,12 @@ $(TOP_BUILD)/10_eco_repair.odb: $(TOP_BUILD)/10_eco.hash | $(TOP_BUILD)/10_detai
 # session of their own, on the ECO's extraction. Only the top has such
 # wires, which cross the slice rows.
 $(TOP_BUILD)/10_eco_repeaters.hash: FORCE $(TOP_BUILD)/10_eco.hash
-	$(call content_hash,$(TOP_BUILD)/10_eco.hash $(FLOW_DIR)/top/10_eco_repeaters.tcl $(FLOW_DIR)/top/long_wires.tcl)
+	$(call content_hash,$(TOP_BUILD)/10_eco.hash $(FLOW_DIR)/top/10_eco_repeaters.tcl $(FLOW_DIR)/top/long_wires.tcl $(FLOW_DIR)/top/port_budgets.tcl)
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_eco_repeaters.hash | $(TOP_BUILD)/10_eco_repair.odb
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/top/10_eco_repeaters.tcl,10_eco_repeaters,$(TOP_ROUTED_VIEWS))
 
 $(TOP_BUILD)/11_finish.hash: FORCE $(TOP_BUILD)/10_eco_repeaters.hash
-	$(call content_hash,$(TOP_BUILD)/10_eco_repeaters.hash $(FLOW_DIR)/11_finish.tcl)
+	$(call content_hash,$(TOP_BUILD)/10_eco_repeaters.hash $(FLOW_DIR)/11_finish.tcl $(FLOW_DIR)/top/port_budgets.tcl)
 $(TOP_BUILD)/11_finish.odb: $(TOP_BUILD)/11_finish.hash | $(TOP_BUILD)/10_eco.odb
 	$(call openroad_stage,ase_top,$(TOP_BUILD),$(TOP_SDC),$(FLOW_DIR)/11_finish.tcl,,$(TOP_ROUTED_VIEWS))
 

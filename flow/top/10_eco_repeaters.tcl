@@ -61,6 +61,8 @@ read_clocked_constraints
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/10_eco.spef
 }
+source [file join [file dirname [info script]] port_budgets.tcl]
+port_budgets::widen $report_dir/10_eco_repeaters.session.sdc
 set violators [report_slew 10_eco_repeaters_before]
 puts "flow: 10_eco_repeaters before [llength $violators] slew pins: $violators"
 
