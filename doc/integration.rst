@@ -456,9 +456,9 @@ holds it constant, and the flow times its setup at the shift period only.
 The testbench fails every run other than scan_reset in which ``scan_en``
 is not 0 at an edge of either clock.
 
-On the finished top of signoff-14 the ``shift`` mode passes setup and hold
+On the finished top of signoff-16 the ``shift`` mode passes setup and hold
 at SS and FF in the sign-off command, and the scan shift simulation
-shifts all 38 chains of the finished netlists of both levels (signoff-14).
+shifts all 38 chains of the finished netlists of both levels (signoff-16).
 
 9 Power and IR drop
 ===================
@@ -518,32 +518,23 @@ slice reads 0.32% from its pins (signoff-10).
 10 Open items
 =============
 
-The design of commit f157c1c is signed off, and the mended design is not
-yet signed off at the top. signoff-11 (commit f157c1c), a ``make signoff``
-from an empty build, gave SIGNOFF PASS at both levels, with setup and hold
-in every mode at every corner, no slew pin over 320 ps, the clock pin slew
-and the port register skew, LVS, DRC in the command's 512 windows, power
-(171.6 mW), static IR drop (VDD 1.72%, VDDS 1.20%, VSS 1.59%), the power
+Both levels are signed off. signoff-16 (commit a95f84b, tagged ``v1.1``),
+a ``make signoff`` from an empty build, gave SIGNOFF PASS at both levels,
+with setup (+10.2 ps) and hold (+4.7 ps at FF) in every mode at every
+corner, no slew pin over 320 ps, the clock pin slew (48.1 ps at TT) and
+the port register skew, LVS, DRC in the command's windows, power
+(171.7 mW), static IR drop (VDD 1.59%, VDDS 1.20%, VSS 1.67%), the power
 grid, routing, placement and the design, function and constraint checks.
-Flat timing and the four-state benches pass on its final netlists, the
-scan shift on its stitched netlists, and the whole build took 336 minutes
-(signoff-11). The release run passes at both levels on the same build,
-and its commit, f157c1c, is tagged ``v1.0``. The following items are
-left, each with its best figure and the run that measured it:
+Flat timing, the four-state benches and the scan shift pass on its final
+netlists, and the whole build took 141 minutes (signoff-16). The design
+signed off before the mends of the design review is that of commit
+f157c1c (signoff-11, tagged ``v1.0``). The following items are left,
+each with its best figure and the run that measured it:
 
-- The mended design's top fails one item of the sign-off command in
-  signoff-14, the clock pin slew at TT: 64.9 ps against 60 ps at the
-  clock of ``u_merge/skid_valid``, a port register at the end of its
-  leaf's wire, which is also the latest ``clk_core`` port register (49.8
-  ps of 62.5 ps at SS). Every other check passes, with setup +6.5 ps and
-  hold +5.8 ps. signoff-14 was continued at commit 778d5b3 from the top's
-  routed ECO on a build that started empty at 90cab5b.
-- DRC ran on 512 of the die's 2,556 windows, and the other windows are
-  unchecked (signoff-14).
+- DRC ran on 512 of the top's 2,556 windows and 48 of the slice's 238
+  windows, and the other windows are unchecked (signoff-16).
 - No ``clk_core`` arrival at the stream port registers of a finished top,
   and no arrival at TT or FF, is recorded (section 3.2).
-- Flat timing's ``func`` hold at FF is +5.8 ps on signoff-14's levels,
-  less than the slice's own +6.2 ps (signoff-14).
 - Hold repair at the top's clock tree stage inserts 2,961 hold cells
   (signoff-07), for which the plan made no allowance. The scan paths and
   the 512 DMA inputs need them against the block's late clock arrival

@@ -23,16 +23,16 @@ ase_top,bench_hot_vertex_stall_cycles,2048
 ase_top,bench_ops_per_cycle,2
 ase_top,bench_rehash_cycles_under_probes,794
 ase_top,bench_rehash_cycles_under_updates,818
-ase_top,cell_area_um2,4074.59
+ase_top,cell_area_um2,4070.33
 ase_top,core_area_um2,249328
 ase_top,die_area_um2,251623
 ase_top,excepted_endpoints,24
 ase_top,exceptions,11
-ase_top,hold_slack_ns,0.005834
+ase_top,hold_slack_ns,0.004712
 ase_top,max_delays_ns,1
 ase_top,period_ns,1.25
-ase_top,power_mw,171.775
-ase_top,setup_slack_ns,0.006521
+ase_top,power_mw,171.691
+ase_top,setup_slack_ns,0.010216
 ase_top,synth_cells,15981
 ase_top,timed_endpoints,34109
-ase_top,wire_length_um,819167
+ase_top,wire_length_um,819315

@@ -9,166 +9,120 @@ slice hash and dispatch, the response merge, the power sequencer with its
 clamps and a 512-bit DMA feed-through, and eight copies of the slice
 `ase_slice` (switched supply VDDS), each with six SRAM macros.
 
-**Signed off at both levels at `v1.0`. The mended design is signed off
-at the slice but not at the top.** One `make
-signoff` from a clean clone of commit f157c1c with an empty build (the
-closing run signoff-11) gave SIGNOFF PASS at `ase_slice` and at
-`ase_top`, and every project check passed on the same build. The release
-run (`signoff run --release`) passes at both levels on that build, and
-commit f157c1c is tagged `v1.0`. Three faults of that design have since
-been mended (design review, F1 to F3): a power fault now empties every
-response store of the top at one edge (7d69101), an insert that needs the
-busy rehash engine waits for it instead of answering SPILL (2fa987b), and
-no cell stands between a slice output pin and its clamp gate (288b8a8).
-The closing run of the mended design, signoff-14, started from an empty
-build of 90cab5b, and after its routed ECO left two slew pins it was
-continued on the same build at 778d5b3, which adds a repeater session to
-the top's routed ECO. It gave SIGNOFF PASS at the slice and SIGNOFF FAIL
-at the top, where 27 checks passed and one clock pin read 64.9 ps at TT
-against the specification's 60 ps. Every project check passed on that
-build. Table 1 gives its figures. The closing run signoff-15, an empty
-build of da426e1 with the top's own leaf buffer for that clock pin
-(2f2f4d7), gave SIGNOFF PASS at the slice with signoff-14's figures, and
-its top stopped in the routed ECO's detailed route on a router error
-(DRT-1231), so the top was not signed off. Two later commits leave long
-wires to the repeater session instead of the routed ECO's resizer
-(cb4c2ec) and give the scan input wires of slice 4 their repeaters at
-global route (f12da01). Run by hand on signoff-15's clock tree (top-26),
-the top then routed with 0 markers and no slew pin, and neither ECO
-session routed again. Its top, finished and signed off on signoff-15's
-build beside the slice of da426e1, passed the clock pin slew at TT that
-failed in signoff-14, and failed hold at FF on 17 DMA inputs by up to
-1.7 ps, which flat timing also shows (signoff-15, section 7). No closing
-run has included these two commits. The rows of the table below are those
-of signoff-11 on f157c1c unless a row names a later run. The RTL is frozen
-at commit 7fc9488 and has changed since only in 7d69101 and 2fa987b, each
-for one of those faults.
+**Signed off at both levels at `v1.1`, the mended design.** One `make
+signoff` from a clean clone of commit a95f84b with an empty build (the
+closing run signoff-16) gave SIGNOFF PASS at `ase_slice` and at
+`ase_top`, and every project check passed on the same build. Commit
+a95f84b is tagged `v1.1`. It mends three faults of the design signed off
+at `v1.0` (commit f157c1c, signoff-11; design review, F1 to F3): a power
+fault empties every response store of the top at one edge (7d69101), an
+insert that needs the busy rehash engine waits for it instead of
+answering SPILL (2fa987b), and no cell stands between a slice output pin
+and its clamp gate (288b8a8). The top's flow since `v1.0` adds its own
+leaf buffer for a register far from every leaf (2f2f4d7), repeaters at
+global route for wires far from every channel (f12da01), and routed ECO
+sessions that change no net while the swaps leave nothing for the
+resizer (cb4c2ec, ceca0bd). The routed ECO also widens the top's port
+delays to the register that sign-off takes at each corner (ceca0bd),
+which brought the DMA input hold at FF from -1.7 ps to +4.7 ps
+(signoff-16, section 2). The RTL is frozen at commit 7fc9488 and has
+changed since only in 7d69101 and 2fa987b, each for one of those faults.
 
-![Finished top level of the mended design, signoff-14 (commits 90cab5b and 778d5b3)](runs/ase_top_routed.png)
+![Finished top level, signoff-16 (commit a95f84b)](runs/ase_top_routed.png)
 
 The middle of the spine at a larger scale, from the same database, is in
-`runs/ase_top_spine.png`, and the finished slice of signoff-13 and
-signoff-14 in `runs/ase_slice_routed.png`. The stream and scan wire
-repeaters stand in the channels between the slice columns, half way up
-each slice row. The finished top of top-26 (commit f12da01, routing stages by hand, not
-a closing run) is in `runs/ase_top_routed_top26.png`.
+`runs/ase_top_spine.png`, and the finished slice of signoff-16 in
+`runs/ase_slice_routed.png`. The stream and scan wire repeaters stand in
+the channels between the slice columns, half way up each slice row.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
 figure, with the run and the commit of its scripts. Its sign-off figures
-are those that signoff-11 wrote to `runs/signoff.csv`, which now holds
-those of signoff-14. `runs/runs.csv` lists
-every run with its figures, and `runs/*.rst` records each run that decided
-something. Figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+are those that signoff-16 wrote to `runs/signoff.csv`. `runs/runs.csv`
+lists every run with its figures, and `runs/*.rst` records each run that
+decided something. Figures that rest on the SRAMs' typical-only Liberty
+are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained throughput | at least 2.0 operations per cycle | 2.0 | signoff-11 (bench) | f157c1c |
-| Hit latency, port to port, with the slice's ingress queue empty and no rehash step waiting | at most 11 cycles | 10 for the second lane of a same-slice pair, and more behind queued operations or a waiting rehash step | signoff-11 (bench) | f157c1c |
-| DMA latency | exactly 3 `clk_dma` cycles | 3 | signoff-11 (bench) | f157c1c |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels, with the power sequencer's unreachable default arm excluded at the top | coverage-01 | bda38df |
+| Sustained throughput | at least 2.0 operations per cycle | 2.0 | signoff-16 (bench) | a95f84b |
+| Hit latency, port to port, with the slice's ingress queue empty and no rehash step waiting | at most 11 cycles | 10 for the second lane of a same-slice pair, and more behind queued operations or a waiting rehash step | signoff-16 (bench) | a95f84b |
+| DMA latency | exactly 3 `clk_dma` cycles | 3 | signoff-16 (bench) | a95f84b |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels, with the power sequencer's unreachable default arm excluded at the top | signoff-16 | a95f84b |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from an empty build in every closing run from signoff-04 on; the release run passes on signoff-11's build (29 checks) | signoff-11 | f157c1c |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; the release run passes on the same build (30 checks) | signoff-11 | f157c1c |
-| Slice setup slack, SS, extracted | 0 ps | +35.5 ps | signoff-11 | f157c1c |
-| Slice hold slack, FF, extracted | 0 ps | +6.2 ps | signoff-11 | f157c1c |
-| Slice slew, router markers, DRC, LVS, IR drop | 320 ps, 0, no class beyond a stock block's, 0.4% | every item passes, IR drop 0.32% | signoff-11 | f157c1c |
-| Slice outline | 22,200 to 22,500 um2 | 22,367 um2 (165.024 x 135.540 um) | signoff-11 | f157c1c |
-| Slice cells | 46,000 limit | 31,543 | signoff-11 | f157c1c |
-| SLVT share | at most 28% of cells | slice 0.5% (167), top 0.3% (76) | signoff-11 | f157c1c |
-| Top setup slack, SS, extracted | 0 ps | +10.9 ps, passes in every mode at every corner (slack 35 of 35) | signoff-11 | f157c1c |
-| Top hold slack, SS and FF, extracted | 0 ps | +6.1 ps at FF, +18.8 ps at SS | signoff-11 | f157c1c |
-| Top slew | at most 320 ps | no pin over, worst 302.1 ps at SS | signoff-11 | f157c1c |
-| Top clock-pin slew at TT | at most 60 ps | 42.1 ps | signoff-11 | f157c1c |
-| Top port register skew | at most 50 ps from the mean | 37.4 ps (`clk_core`), 23.9 ps (`clk_dma`) at SS | signoff-11 | f157c1c |
-| Top own cells | 28,000 limit | 26,618, with 470 stream and scan wire repeaters | signoff-11 | f157c1c |
-| Top router markers | 0 | 0, detailed route 87.1 min at 14 threads, routed ECO 6.1 min with no net rerouted | signoff-11 | f157c1c |
-| Top static IR drop | at most 2.0% | VDD 1.72%, VDDS 1.20%, VSS 1.59% at 171.6 mW | signoff-11 | f157c1c |
-| Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-11 | f157c1c |
-| Top outline | at most 255,600 um2 | 252,006 um2 (the goal passes) | signoff-11 | f157c1c |
-| Top channels | at most 12 um | every channel passes, 9.99 um widest | signoff-11 | f157c1c |
-| Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished top shift | scan-01, signoff-11 | b482705, f157c1c |
-| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | passes in every mode (func: setup +10.9 ps, hold +18.8 ps at SS and +3.6 ps at FF), no slew pin over 320 ps | signoff-11 | f157c1c |
-| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-11 | f157c1c |
-| Whole build from an empty checkout | within 6 hours | 336 min: slice views after 62.9 min, top GDS after 3 h 19 min | signoff-11 | f157c1c |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, from an empty build in every closing run from signoff-04 on | signoff-16 | a95f84b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-16 | a95f84b |
+| Slice setup slack, SS, extracted | 0 ps | +10.2 ps | signoff-16 | a95f84b |
+| Slice hold slack, FF, extracted | 0 ps | +6.2 ps | signoff-16 | a95f84b |
+| Slice slew, router markers, DRC, LVS, IR drop | 320 ps, 0, no class beyond a stock block's, 0.4% | every item passes (DRC in the command's 48 of 238 windows), IR drop 0.33% | signoff-16 | a95f84b |
+| Slice outline | 22,200 to 22,500 um2 | 22,323 um2 (165.024 x 135.270 um) | signoff-16 | a95f84b |
+| Slice cells | 46,000 limit | 31,358 | signoff-16 | a95f84b |
+| SLVT share | at most 28% of cells | slice 0.7% (206), top 0.2% (62) | signoff-16 | a95f84b |
+| Top setup slack, SS, extracted | 0 ps | +10.2 ps, passes in every mode at every corner (slack 35 of 35) | signoff-16 | a95f84b |
+| Top hold slack, SS and FF, extracted | 0 ps | +4.7 ps at FF (`dma_i_valid`), +7.7 ps at SS | signoff-16 | a95f84b |
+| Top slew | at most 320 ps | no pin over, worst 312.5 ps at SS | signoff-16 | a95f84b |
+| Top clock-pin slew at TT | at most 60 ps | 48.1 ps | signoff-16 | a95f84b |
+| Top port register skew | at most 62.5 ps (`clk_core`) and 50 ps (`clk_dma`) from the mean | 30.6 ps and 21.2 ps at SS | signoff-16 | a95f84b |
+| Top own cells | 28,000 limit | 26,339 | signoff-16 | a95f84b |
+| Top router markers | 0 | 0, detailed route 42.7 min at 14 threads, routed ECO 2.0 min with no net rerouted | signoff-16 | a95f84b |
+| Top static IR drop | at most 2.0% | VDD 1.59%, VDDS 1.20%, VSS 1.67% at 171.7 mW | signoff-16 | a95f84b |
+| Top DRC, LVS | no class beyond a stock block's | both pass (DRC in the command's 512 of 2,556 windows) | signoff-16 | a95f84b |
+| Top outline | at most 255,600 um2 | 251,623 um2 (709.776 x 354.510 um, the goal passes) | signoff-16 | a95f84b |
+| Top channels | at most 12 um | every channel passes, 9.99 um widest | signoff-16 | a95f84b |
+| Top slice output nets with a load other than their clamp gate | 0 | 0 of 488 on the finished top | signoff-16 | a95f84b |
+| Scan chains | every flop but synchronizers, about 1,300 a chain at most | slice 4 x 916, top 4 x 807 on `clk_core`, 769 and 770 on `clk_dma`, all 38 chains of the finished netlists shift | scan-01, signoff-16 | b482705, a95f84b |
+| Flat timing across the hierarchy | 0 ps in every mode at SS and FF | passes in every mode (func: setup +10.2 ps, hold +7.7 ps at SS and +4.7 ps at FF), no slew pin over 320 ps | signoff-16 | a95f84b |
+| Four-state reset and power cycle on the final netlists | no unknown in the top, no DMA beat lost | pass, 1,182 DMA beats checked | signoff-16 | a95f84b |
+| Whole build from an empty checkout | within 6 hours | 141 min: slice views after 25.0 min, top GDS after 87 min | signoff-16 | a95f84b |
 
-Table 1 gives the figures of the mended design from signoff-14 (commits
-90cab5b and 778d5b3, scan shift of 2f4eb17). Its
-placed top, the same as signoff-13's, is in
-`runs/ase_top_placed_signoff13.png`.
-
-| Figure | Specification | signoff-14 |
-|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks |
-| Slice setup slack, SS / hold slack, FF | 0 ps | +10.2 ps / +6.2 ps |
-| Slice IR drop, cells, outline | 0.4%, 46,000, 22,200 to 22,500 um2 | 0.33%, 31,358, 22,323 um2 (165.024 x 135.270 um) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, clocks failed |
-| Top clock-pin slew at TT | at most 60 ps | 64.9 ps at `u_merge/skid_valid` (1 of 4,775 pins over) |
-| Top setup slack, SS / hold slack, FF | 0 ps | +6.5 ps / +5.8 ps in every mode |
-| Top slew | at most 320 ps | no pin over, worst 292.5 ps at SS, after 2 repeaters of the routed ECO |
-| Top port register skew, SS | 62.5 ps on `clk_core`, 50 ps on `clk_dma` | 49.8 ps, 21.0 ps |
-| Top static IR drop | at most 2.0% | VDD 1.59%, VDDS 1.20%, VSS 1.67% at 171.8 mW |
-| Top DRC, LVS, router markers | no class beyond a stock block's, 0 | pass (DRC in 512 of 2,556 windows), pass, 0 |
-| Top cells, outline | 28,000, 255,600 um2 | 26,369, 251,623 um2 |
-| Top slice output nets with a load other than their clamp gate | 0 | 0 of 488 on the finished top |
-| Flat timing | 0 ps in every mode at SS and FF | passes (func setup +6.5 ps, hold +5.8 ps at FF), no slew pin over |
-| Four-state netlist reset and power cycle, scan shift | pass | pass; 38 chains shift on the finished netlists of both levels (the shift of 2f4eb17, run on this build after the run) |
-| Build | within 6 hours | first part to the top's GDS 2 h 10 min; second part 94 min |
+The design signed off at `v1.0` (signoff-11, commit f157c1c) is recorded
+in `runs/signoff-11.rst`.
 
 ## Open misses and weaknesses
 
-- The top of the current flow misses hold at FF on 17 DMA inputs
-  (`dma_i_data` to `u_dma_stage1`), -1.7 ps in every mode at sign-off
-  and in flat timing, on top-26's top (commit f12da01, `signoff/pending`,
-  `ase_top:slack:hold/func/FF` and its sleep and shift rows). The routed
-  ECO's clk_dma trim left stage 1 16.5 ps after the mean arrival that
-  sets the DMA input delays, and the ECO's own hold estimate (+7.5 ps)
-  saw nothing to repair.
-- The mended design is not signed off at the top (`signoff/pending`,
-  top-mended-signoff). In signoff-14 the clock of
-  `u_merge/skid_valid`, a port register, ends a 13-register leaf 48 um
-  from its buffer and reads 64.9 ps at TT. The top's clock tree stage
-  now gives a register that no leaf of its tree reaches within 40 um a
-  leaf buffer of its own (2f2f4d7), and the sign-off of top-26's top
-  passed the clock pin slew at TT with it. signoff-15, the only closing
-  run with this change, stopped before the top's sign-off. The flow
-  itself checks no clock pin slew at TT.
+On signoff-16's build no item of the sign-off command is open. The
+misses and weaknesses below are the project's own, each a row of
+`signoff/pending` outside the command's checks unless it says otherwise.
+
 - A router session on the top's saved detailed route finds 938 M1 and M2
   spacing markers before it changes anything, so every routed ECO that
   changes a net repairs them over the whole die. On signoff-15's routed
   top both ECO sessions stopped in their third pass on DRT-1231 (no access
-  point at the SI pin of one register that neither had changed). The cause
-  inside the router is not known. The top's flow avoids any such session
-  only while the swaps of its routed ECO leave no violator for the
-  resizer or the repeater session (`signoff/pending`, top-route-reload).
+  point at the SI pin of one register that neither had changed), and on
+  top-26's routed top the reroute for one hold cell stood at 696 markers
+  at 90% of its first pass (top-27). The cause inside the router is not
+  known. The top's flow avoids any such session only while the swaps of
+  its routed ECO leave no slew violator and no hold path under 2 ps, as
+  in signoff-16 (top-route-reload).
+- The routed ECO leaves hold paths between 2 and 6 ps after its swaps
+  unrepaired, because a hold cell would send the top to the router again.
+  The top's sign-off hold of +4.7 ps is such a path
+  (`u_dma_stage1/out_valid`, every cell of it RVT). Not a pending row.
+- Only the routed ECO and the later sessions widen the top's port delays
+  to sign-off's reference register. The clock tree and global route
+  stages time the DMA inputs about 12 ps better than sign-off, so their
+  hold repair falls short there, and the routed ECO of signoff-16 made up
+  the difference with 628 swaps. `flow/top/port_budgets.tcl` reads
+  arrival procedures of the sign-off command's SDC library
+  (`clock_arrival::measure`, `at_vertex`, `edges`), which are not a
+  documented interface. A change there stops the top's ECO stage with an
+  error. Not a pending row.
 - The routed ECO's repeater session (778d5b3) repeats about 20 lines of
   the incremental routing and overflow reading of the routed ECO and the
   global route stage, because a shared procedure would have changed the
-  slice's stages in the middle of signoff-14.
-- signoff-14 rests on one build from empty but on two commits: the top
-  was rebuilt from its routed ECO at 778d5b3. No `make signoff` of a
-  single commit has run from an empty build on the mended design.
-
-On signoff-11's build no item of the sign-off command was open. The misses and weaknesses below
-are the project's own, each a row of `signoff/pending` outside the
-command's checks (rows of this kind stood in the list when the release
-runs passed). These are left:
-
-- DRC runs in the sign-off command's 512 of the top's 2,556 windows, and
-  the other windows are unchecked (signoff-14).
+  slice's stages in the middle of signoff-14. Not a pending row.
+- DRC runs in the sign-off command's 512 of the top's 2,556 windows and
+  48 of the slice's 238 windows, and the other windows are unchecked
+  (top-drc-windows, slice-drc-windows).
 - Top hold cells: 2,961 after the clock tree stage (signoff-07), mostly on
   the DMA and scan inputs, whose budgets take the full 5% OCV on about
   650 ps of clock latency at both ends of the path.
 - Global-route figures of the top depend on the thread count: setup
   +0.2 ps at 12 threads in signoff-11 against +1.7 ps at 8 threads on the
-  same clock tree in top-22 (top-15).
-- Flat timing's `func` hold at FF is +5.8 ps on signoff-14's levels, so
-  the slice's own +6.2 ps FF hold margin is not kept across the boundary.
-  Flat timing passes there, with the smallest margin of any mode. On
-  top-26's top it fails at the 17 DMA inputs above (-1.7 ps).
+  same clock tree in top-22 (top-15). The flow pins its thread counts, and
+  signoff-16 repeated top-26's global route and detailed route figures.
 - Icarus 13 does not compile the RTL source itself, so the RTL four-state
   benches run on the Verilog that Yosys writes from it.
 - The UPF is read by OpenROAD only for the subset it supports. The supply,
@@ -210,13 +164,22 @@ runs passed). These are left:
   responses held at a power fault are dropped at one edge (bench-01), an
   insert that needs the busy rehash engine waits for it (bench-01), and no
   cell stands between a slice output pin and its clamp gate (top-23). The
-  finished top of signoff-14 has no such cell on any of the 488 nets.
+  finished top of signoff-16 has no such cell on any of the 488 nets.
 - The pipeline model defers an insert that needs the busy engine, as the
   slice does, and showed that such an insert can be deferred twice. The
   design specification states it, and the growth run tests it (model-01,
   bench-02).
 - The top's routed ECO puts a repeater on each long wire to one load that
-  it leaves over the slew limit (778d5b3, signoff-14).
+  it leaves over the slew limit (778d5b3, signoff-14). Global route puts a
+  repeater half way on a stream or scan wire far from every channel
+  (f12da01), and in signoff-16 no pin was over the slew limit after
+  routing.
+- The clock pin slew of `u_merge/skid_valid` at TT (64.9 ps in
+  signoff-14) is closed by the top's own leaf buffer for a register far
+  from every leaf (2f2f4d7): 48.1 ps worst in signoff-16.
+- The DMA input hold at FF (-1.7 ps on top-26's top) is closed by the
+  port delays widened to sign-off's reference register in the routed ECO
+  (ceca0bd): +4.7 ps in signoff-16 (signoff-16, section 2).
 - The scan shift of the top runs on the finished netlists of both levels
   (2f4eb17).
 - The design specification, the interface specification, the
@@ -225,21 +188,22 @@ runs passed). These are left:
 - RTL of both levels at full size, frozen at commit 7fc9488 (specification,
   section 8.5), and changed since only for the faults F1 and F2. `IN_FLIGHT` is 8 after the first synthesis.
 - The testbench passes every run at both levels (bench, gatesim and rtl
-  checks of signoff-11 at both levels), and the mutant check kills
+  checks of signoff-16 at both levels), and the mutant check kills
   every drawn mutant that is not proved equivalent (mutant-01, mutant-02,
   with the exception above). Coverage is 100% of lines and branches at both
-  levels (coverage-01). CI runs coverage from the freeze on. Every run but
+  levels (coverage-01, signoff-16). CI runs coverage from the freeze on. Every run but
   scan_reset fails if `scan_en` leaves 0, which covers the flow's relaxed
   `scan_en` timing.
-- Both levels sign off from an empty build (signoff-11), and the slice has
-  signed off in every closing run from signoff-04 on.
+- Both levels sign off from an empty build of one commit, at `v1.0`
+  (signoff-11) and at `v1.1` (signoff-16), and the slice has signed off in
+  every closing run from signoff-04 on.
 - The top's slew at the slice scan inputs (375.1 ps in signoff-10) is
   closed at global route: a load on a slice is measured at its pin, so
   every scan input wire of slices 5, 6 and 7 gets a repeater (commit
   29e1f18, signoff-11).
 - `make handoff` writes the GDS, LEF, Liberty at three corners, netlist,
   SPEF and every mode's SDC of both levels, last from the finished
-  databases of signoff-11 (commit f157c1c), built from empty.
+  databases of signoff-16 (commit a95f84b), built from empty.
 - `make signoff` runs its steps side by side by their inputs and records
   each step's verdict and wall time (signoff-04). The top is synthesized
   and placed on the slice's placement abstract beside the slice's routing
