@@ -526,7 +526,8 @@ the port register skew, LVS, DRC in the command's windows, power
 (171.7 mW), static IR drop (VDD 1.59%, VDDS 1.20%, VSS 1.67%), the power
 grid, routing, placement and the design, function and constraint checks.
 Flat timing, the four-state benches and the scan shift pass on its final
-netlists, and the whole build took 141 minutes (signoff-16). The design
+netlists, and the whole build took 141 minutes (signoff-16). The release
+run passes at both levels on the same build. The design
 signed off before the mends of the design review is that of commit
 f157c1c (signoff-11, tagged ``v1.0``). The following items are left,
 each with its best figure and the run that measured it:

@@ -138,7 +138,19 @@ and power cycle (1,182 DMA beats), the SLVT, outline and bump checks and
 the floorplan check of the finished top (488 slice output nets, each read
 by its clamp gate alone) passed.
 
-5 Not checked
+5 Release and hand-off
+======================
+
+The release runs (``signoff run --release``) on this build passed at both
+levels, and ``make handoff`` wrote the views of both levels from its
+finished databases::
+
+   SIGNOFF PASS ase_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ase_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Commit a95f84b is tagged ``v1.1``.
+
+6 Not checked
 =============
 
 DRC ran in the sign-off command's 512 of the top's 2,556 windows. The

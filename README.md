@@ -12,8 +12,9 @@ clamps and a 512-bit DMA feed-through, and eight copies of the slice
 **Signed off at both levels at `v1.1`, the mended design.** One `make
 signoff` from a clean clone of commit a95f84b with an empty build (the
 closing run signoff-16) gave SIGNOFF PASS at `ase_slice` and at
-`ase_top`, and every project check passed on the same build. Commit
-a95f84b is tagged `v1.1`. It mends three faults of the design signed off
+`ase_top`, and every project check passed on the same build. The
+release run (`signoff run --release`) passes at both levels on that
+build, and commit a95f84b is tagged `v1.1`. It mends three faults of the design signed off
 at `v1.0` (commit f157c1c, signoff-11; design review, F1 to F3): a power
 fault empties every response store of the top at one edge (7d69101), an
 insert that needs the busy rehash engine waits for it instead of
@@ -52,8 +53,8 @@ are estimates.
 | Coverage, lines and branches | 90% | 100% and 100% at both levels, with the power sequencer's unreachable default arm excluded at the top | signoff-16 | a95f84b |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, from an empty build in every closing run from signoff-04 on | signoff-16 | a95f84b |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-16 | a95f84b |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, from an empty build in every closing run from signoff-04 on; the release run passes on the same build (28 checks) | signoff-16 | a95f84b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the release run passes on the same build (29 checks) | signoff-16 | a95f84b |
 | Slice setup slack, SS, extracted | 0 ps | +10.2 ps | signoff-16 | a95f84b |
 | Slice hold slack, FF, extracted | 0 ps | +6.2 ps | signoff-16 | a95f84b |
 | Slice slew, router markers, DRC, LVS, IR drop | 320 ps, 0, no class beyond a stock block's, 0.4% | every item passes (DRC in the command's 48 of 238 windows), IR drop 0.33% | signoff-16 | a95f84b |
