@@ -207,7 +207,8 @@ and flow and sign-off runs by their run records.
        specification, section 5.2).
      - The floorplan check of the top, which fails when any cell other
        than a clamp gate reads a slice output pin. It found 230 buffers on
-       the placed top before the fix and none after (top-23)
+       the placed top before the fix and none after (top-23), and none
+       of the 488 nets on the finished top of signoff-16
 
 2 Method
 ========
