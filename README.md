@@ -99,17 +99,18 @@ misses and weaknesses below are the project's own, each a row of
   in signoff-16 (top-route-reload).
 - The routed ECO leaves hold paths between 2 and 6 ps after its swaps
   unrepaired, because a hold cell would send the top to the router again.
-  The top's sign-off hold of +4.7 ps is such a path
-  (`u_dma_stage1/out_valid`, every cell of it RVT). Not a pending row.
+  The top's sign-off hold of +4.7 ps in signoff-16 (a95f84b) is such a
+  path (`u_dma_stage1/out_valid`, every cell of it RVT)
+  (eco-hold-window).
 - Only the routed ECO and the later sessions widen the top's port delays
   to sign-off's reference register. The clock tree and global route
-  stages time the DMA inputs about 12 ps better than sign-off, so their
-  hold repair falls short there, and the routed ECO of signoff-16 made up
-  the difference with 628 swaps. `flow/top/port_budgets.tcl` reads
+  stages time the DMA inputs about 12 ps better than sign-off (11.9 ps on
+  top-27, ceca0bd), so their hold repair falls short there, and the routed
+  ECO of signoff-16 (a95f84b) made up the difference with 628 swaps. `flow/top/port_budgets.tcl` reads
   arrival procedures of the sign-off command's SDC library
   (`clock_arrival::measure`, `at_vertex`, `edges`), which are not a
   documented interface. A change there stops the top's ECO stage with an
-  error. Not a pending row.
+  error (port-budget-stages).
 - The routed ECO's repeater session (778d5b3) repeats about 20 lines of
   the incremental routing and overflow reading of the routed ECO and the
   global route stage, because a shared procedure would have changed the
