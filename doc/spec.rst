@@ -1348,7 +1348,9 @@ each selected by the plusarg ``+test=NAME``.
      - Content
      - Figures and goals
    * - basic
-     - Registers, inline vertices, conversion to a table, invalid and NOP
+     - Registers, inline vertices, conversion to a table, slot positions
+       kept through a rehash (in every slice, a delete and an insert in a
+       bucket whose slot 0 depends on the inline order), invalid and NOP
        lanes, a short random mix over all slices
      - --
    * - growth

@@ -69,3 +69,4 @@ top-25,ase_top,10_eco_repeaters (failed),11.8,,0.0,6.5,0,782 at the stop,4067.7,
 top-26,ase_top,10_eco_repeaters,10.1,70.3,0.0,7.5,0,0,4070.3,73.4,26339,0.2,"global route, detailed route and both ECO sessions of f12da01 by hand on signoff-15's clock tree at the flow's thread counts: 7 half-way repeaters on wires far from every channel (4 on slice 4's scan inputs in the west strip); global route +0.9 ps, hold +10.0 ps, overflow 0; detailed route 2,513 s, 0 markers; no slew pin after routing (312.5 ps worst); ECO swaps 0.0 ps to +10.1 ps, hold +7.5 ps, no net changed, repeater session 0 repeaters; finished and signed off on signoff-15's build (slice of da426e1): SIGNOFF FAIL, 27 passed, failed slack (hold at FF -1.7 ps, 17 DMA inputs to u_dma_stage1, every mode) and clocks (only the stale pending row of the clock pin slew, which now passes); setup +10.2 ps, 171.8 mW; flat timing fails the same hold; scan shift, four-state netlist, SLVT, outline, finish and bump checks pass"
 top-27,ase_top,11_finish,10.1,70.3,0.0,4.5,0,0,4070.3,73.4,26339,0.2,"routed ECO, repeater session and finish of ceca0bd by hand on a copy of top-26's routed top, 14 threads: the flow's two-corner session had referred the DMA port delays to a clk_dma register 11.9 ps (early arrival) after sign-off's one-corner choice; with the port delays widened, ECO hold -10.5 ps before its swaps, 628 LVT-to-RVT swaps to +4.5 ps (u_dma_stage1/out_valid, every cell RVT); a first try with the resizer's 6 ps hold margin added 1 hold cell and its whole-die detailed route stood at 696 markers at 90% of the first pass when stopped; with the resizer's margin at 2 ps no net changed; FF-alone timing +4.7 ps; sign-off's timing checks pass but for the three stale FF hold rows"
 signoff-16,both,top sign-off (SIGNOFF PASS),10.2,70.3,0.0,4.7,0,0,4070.3,98.0,26339,0.2,"make signoff from an empty build on a95f84b with --record: slice SIGNOFF PASS (27 checks, +10.2 ps, +6.2 ps, figures of signoff-15), views after 25.0 min; top global route +0.9 ps, hold +10.0 ps; detailed route 2,561 s at 14 threads, 0 markers; routed ECO 628 hold swaps, no net changed; repeater session 0 repeaters; top SIGNOFF PASS (28 checks: setup +10.2 ps SS, hold +4.7 ps FF, clock pin slew 48.1 ps at TT, port skew 30.6 and 21.2 ps, worst slew 312.5 ps, IR VDD 1.59%, VDDS 1.20%, VSS 1.67%, 171.7 mW, DRC 512 windows, LVS); flat timing (FF hold +4.7 ps), scan shift, four-state netlist, SLVT, outline, clamp and bump checks pass; whole build 141 min"
+bench-03,both,bench,,,,,n/r,n/r,,,,,"inline insert position inverted (ase_inline_unit stage 2 condition negated) passed every run of fce4473 at the top; the basic run's new slot position case (delete and insert in a bucket after a rehash, every slice) fails on it at both levels with a tombstone count of 1 against 0, and passes on the RTL (top 14 of 14, slice 13 of 13)"

@@ -73,6 +73,10 @@ module ase_tb;
   localparam int  FILL_HASH       = 'h2C6;
   localparam logic [9:0] PAIR_HASH [4] = '{10'h0F1, 10'h10E, 10'h2B5, 10'h34A};
 
+  // Inserts of the slot position case, in order: four inline, the
+  // conversion, eleven that fill the table of 4 buckets and one that doubles it
+  localparam logic [31:0] KEPT_SLOT_INSERTS [17] = '{8, 12, 13, 14, 15, 16, 20, 1, 5, 9, 2, 6, 10, 3, 7, 11, 17};
+
   // Edges from a waiting CFG_READ to the power fault. At offset 4 the slices
   // are still busy at the edge that empties the top, and from offset 6 on
   // only held answers remain.
@@ -659,6 +663,7 @@ module ase_tb;
     logic [10:0] vertex_a;
     logic [10:0] vertex_b;
     logic [10:0] vertex_c;
+    logic [10:0] kept     [SLICES];
 
     vertex_a = vertex_of(3'd0, 8'd5);
     vertex_b = vertex_of(3'd0, 8'd6);
@@ -739,6 +744,27 @@ module ase_tb;
     stim.delete(vertex_b, 6);
     stim.insert(vertex_b, 6);
     drain("basic sets");
+
+    // Slot positions kept through a rehash, in every slice. A neighbor below
+    // 1,024 is its own hash. The sorted inline row puts 8 in slot 0 of bucket
+    // 0 and 12 in slot 1, and the rehash to 8 buckets moves 12 to bucket 4
+    // and keeps 8 in slot 0. After the delete of 8, the insert of 24 takes
+    // that tombstone ahead of the EMPTY slot 1 and answers a count of 0.
+    for (int s = 0; s < SLICES; s++) kept[s] = vertex_of(3'(s), 8'd40);
+    foreach (KEPT_SLOT_INSERTS[j]) begin
+      for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, kept[s], KEPT_SLOT_INSERTS[j]));
+    end
+    for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_DELETE, kept[s], 8));
+    for (int s = 0; s < SLICES; s++) batch(stim.lane_op(OP_INSERT, kept[s], 24));
+    batch_end();
+    drain("slot positions through a rehash");
+    for (int s = 0; s < SLICES; s++) begin
+      int first;
+      first = model.table_first_bucket(kept[s]);
+      expect_true(model.table_buckets(kept[s]) == 8 && model.slot[s][first][0] == 24 &&
+                  model.slot[s][first][1] == SLOT_EMPTY && model.slot[s][first + 4][1] == 12 &&
+                  model.tomb[s][40] == 0, "insert of 24 takes the tombstone of 8 in slot 0 of bucket 0");
+    end
 
     // Invalid lanes mixed with valid ones on one vertex
     stim.send(stim.lane_op(OP_INSERT, vertex_c, 11), stim.lane_raw(4'd6, {21'b0, vertex_c}, 11));

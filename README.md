@@ -133,7 +133,8 @@ misses and weaknesses below are the project's own, each a row of
 - Two slice mutants are killed by tests built for them: mutant 104 needs an
   insert and a held pair in consecutive cycles, which the latency run
   asserts, and mutant 90 needs the update stream to fill every issue slot
-  (mutant-02). The new checks have not run on netlists.
+  (mutant-02). Both runs passed on the netlists of both levels in
+  signoff-16 (gatesim).
 - The mutant of the power sequencer's slice reset term is killed only by
   the scan_reset run, which holds `scan_en` at 1 across a core reset of a
   single cycle, below the specification's 4-cycle minimum. With a core
@@ -146,8 +147,7 @@ misses and weaknesses below are the project's own, each a row of
   (model-01).
 - The growth run's second deferral reaches the end of the window before
   the waiting insert's rerun but not its start, and lifts a scoreboard
-  mark to send the third insert. It has not run on the netlists
-  (bench-02).
+  mark to send the third insert (bench-02).
 - An insert that waits for the rehash engine while a conversion of
   another vertex takes its buddy answers SPILL when it runs again. No test
   sends this case, because the reference model applies lanes in transfer
@@ -167,6 +167,12 @@ misses and weaknesses below are the project's own, each a row of
   insert that needs the busy rehash engine waits for it (bench-01), and no
   cell stands between a slice output pin and its clamp gate (top-23). The
   finished top of signoff-16 has no such cell on any of the 488 nets.
+- The order of an inline row is seen at the ports only after a
+  conversion and a rehash, in the tombstone count of an insert into a
+  bucket whose slot 0 the rehash left EMPTY. The basic run sends such a
+  delete and insert in every slice, and fails at both levels when the
+  inline unit's insert position is inverted, a change that passed every
+  run before (bench-03). The case has not run on the netlists.
 - The pipeline model defers an insert that needs the busy engine, as the
   slice does, and showed that such an insert can be deferred twice. The
   design specification states it, and the growth run tests it (model-01,
