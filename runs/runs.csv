@@ -70,3 +70,4 @@ top-26,ase_top,10_eco_repeaters,10.1,70.3,0.0,7.5,0,0,4070.3,73.4,26339,0.2,"glo
 top-27,ase_top,11_finish,10.1,70.3,0.0,4.5,0,0,4070.3,73.4,26339,0.2,"routed ECO, repeater session and finish of ceca0bd by hand on a copy of top-26's routed top, 14 threads: the flow's two-corner session had referred the DMA port delays to a clk_dma register 11.9 ps (early arrival) after sign-off's one-corner choice; with the port delays widened, ECO hold -10.5 ps before its swaps, 628 LVT-to-RVT swaps to +4.5 ps (u_dma_stage1/out_valid, every cell RVT); a first try with the resizer's 6 ps hold margin added 1 hold cell and its whole-die detailed route stood at 696 markers at 90% of the first pass when stopped; with the resizer's margin at 2 ps no net changed; FF-alone timing +4.7 ps; sign-off's timing checks pass but for the three stale FF hold rows"
 signoff-16,both,top sign-off (SIGNOFF PASS),10.2,70.3,0.0,4.7,0,0,4070.3,98.0,26339,0.2,"make signoff from an empty build on a95f84b with --record: slice SIGNOFF PASS (27 checks, +10.2 ps, +6.2 ps, figures of signoff-15), views after 25.0 min; top global route +0.9 ps, hold +10.0 ps; detailed route 2,561 s at 14 threads, 0 markers; routed ECO 628 hold swaps, no net changed; repeater session 0 repeaters; top SIGNOFF PASS (28 checks: setup +10.2 ps SS, hold +4.7 ps FF, clock pin slew 48.1 ps at TT, port skew 30.6 and 21.2 ps, worst slew 312.5 ps, IR VDD 1.59%, VDDS 1.20%, VSS 1.67%, 171.7 mW, DRC 512 windows, LVS); flat timing (FF hold +4.7 ps), scan shift, four-state netlist, SLVT, outline, clamp and bump checks pass; whole build 141 min"
 bench-03,both,bench,,,,,n/r,n/r,,,,,"inline insert position inverted (ase_inline_unit stage 2 condition negated) passed every run of fce4473 at the top; the basic run's new slot position case (delete and insert in a bucket after a rehash, every slice) fails on it at both levels with a tombstone count of 1 against 0, and passes on the RTL (top 14 of 14, slice 13 of 13)"
+signoff-17,both,top sign-off (SIGNOFF PASS),10.2,70.3,0.0,4.7,0,0,4070.3,98.0,26339,0.2,"make signoff from an empty build on 3fa0438 (testbench case of bench-03 only), without --record: slice SIGNOFF PASS (28 checks, +10.2 ps, +6.2 ps, mutants 30 of 30 and 20 of 20); top SIGNOFF PASS (29 checks, figures of signoff-16, gatesim 20 of 20, mutants 30 of 30 and 20 of 20); the top-scan-chains step failed after 36 s in the top's synthesis, cause not known, and top-gds rebuilt the same stages and passed; detailed route 3,620 s at 14 threads; every other step passed; whole build 207 min"

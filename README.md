@@ -28,6 +28,10 @@ delays to the register that sign-off takes at each corner (ceca0bd),
 which brought the DMA input hold at FF from -1.7 ps to +4.7 ps
 (signoff-16, section 2). The RTL is frozen at commit 7fc9488 and has
 changed since only in 7d69101 and 2fa987b, each for one of those faults.
+Commit 3fa0438 adds a testbench case and changes no design file. Its
+closing run signoff-17 gave SIGNOFF PASS at both levels with the figures
+of signoff-16, but one step of its `make signoff` failed (see the open
+items).
 
 ![Finished top level, signoff-16 (commit a95f84b)](runs/ase_top_routed.png)
 
@@ -51,8 +55,8 @@ are estimates.
 | Hit latency, port to port, with the slice's ingress queue empty and no rehash step waiting | at most 11 cycles | 10 for the second lane of a same-slice pair, and more behind queued operations or a waiting rehash step | signoff-16 (bench) | a95f84b |
 | DMA latency | exactly 3 `clk_dma` cycles | 3 | signoff-16 (bench) | a95f84b |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels, with the power sequencer's unreachable default arm excluded at the top | signoff-16 | a95f84b |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | mutant-01 | ecfc57f |
-| Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutant-02 | 1246cd0 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 | signoff-17 | 3fa0438 |
+| Mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff-17 | 3fa0438 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, from an empty build in every closing run from signoff-04 on; the release run passes on the same build (28 checks) | signoff-16 | a95f84b |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the release run passes on the same build (29 checks) | signoff-16 | a95f84b |
 | Slice setup slack, SS, extracted | 0 ps | +10.2 ps | signoff-16 | a95f84b |
@@ -87,6 +91,13 @@ On signoff-16's build no item of the sign-off command is open. The
 misses and weaknesses below are the project's own, each a row of
 `signoff/pending` outside the command's checks unless it says otherwise.
 
+- In signoff-17 (3fa0438) the `top-scan-chains` step of `make signoff`
+  failed after 36 s in the top's synthesis, after Yosys had written its
+  netlist, and its log lost the failing command's message. The
+  `top-gds` step built the same stages again and passed, so both levels
+  still signed off, but the build took 207 min against 141. The cause is
+  not known. The same steps passed when repeated alone on an empty build
+  (signoff-17, section 2) (make-signoff-synth).
 - A router session on the top's saved detailed route finds 938 M1 and M2
   spacing markers before it changes anything, so every routed ECO that
   changes a net repairs them over the whole die. On signoff-15's routed
@@ -172,7 +183,8 @@ misses and weaknesses below are the project's own, each a row of
   bucket whose slot 0 the rehash left EMPTY. The basic run sends such a
   delete and insert in every slice, and fails at both levels when the
   inline unit's insert position is inverted, a change that passed every
-  run before (bench-03). The case has not run on the netlists.
+  run before (bench-03). The case passed on the netlists of both levels
+  in signoff-17 (gatesim).
 - The pipeline model defers an insert that needs the busy engine, as the
   slice does, and showed that such an insert can be deferred twice. The
   design specification states it, and the growth run tests it (model-01,
@@ -196,9 +208,9 @@ misses and weaknesses below are the project's own, each a row of
 - RTL of both levels at full size, frozen at commit 7fc9488 (specification,
   section 8.5), and changed since only for the faults F1 and F2. `IN_FLIGHT` is 8 after the first synthesis.
 - The testbench passes every run at both levels (bench, gatesim and rtl
-  checks of signoff-16 at both levels), and the mutant check kills
+  checks of signoff-17 at both levels), and the mutant check kills
   every drawn mutant that is not proved equivalent (mutant-01, mutant-02,
-  with the exception above). Coverage is 100% of lines and branches at both
+  signoff-17, with the exception above). Coverage is 100% of lines and branches at both
   levels (coverage-01, signoff-16). CI runs coverage from the freeze on. Every run but
   scan_reset fails if `scan_en` leaves 0, which covers the flow's relaxed
   `scan_en` timing.
