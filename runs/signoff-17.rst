@@ -93,6 +93,8 @@ and the UPF check passed.
 4 Not checked
 =============
 
-The cause of the failed synthesis is not known. The release runs and
+The cause of the failed synthesis is not known. No layout picture was
+made of this build, because every figure of both layouts equals that of
+signoff-16, whose pictures are those in ``runs/``. The release runs and
 ``make handoff`` were not run on this build, since no design file changed
 since signoff-16.
